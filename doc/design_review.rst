@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a second time later from the plan and the
+requirements alone. Each row gives the failing case that was shown, its
+severity, the fix that the plan and this specification now carry, and the test
+or run that covers it. Bench runs are the ``+test=NAME`` runs of
+``tb/sdn_tb.sv``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Overlap-add partial sums overflow 16 bits: a flat full-scale region with
+       unity gain gives contributions of 64282, 624, 624 and 6, which wrap to 0
+     - high
+     - Each windowed contribution is rounded down and clamped to
+       ``[0, lim[y][x]]``, and every add saturates at 65535; the model does the same
+     - bench ``fullscale`` (flat and edge tiles, unity and strong gain)
+   * - DR-2
+     - The single-port profile table is read in every cycle while tiles stream,
+       so a write waits forever; a read cannot return inside one ring packet
+     - high
+     - A column reads only its nine distinct radial indices; profile writes are
+       applied only in load mode, with the plane empty, else refused with a
+       sticky bit; profile and status reads are posted (``FETCH``, ``FETCHED``)
+     - bench ``profile`` and ``ring``
+   * - DR-3
+     - Inverse FFTs fed in bit-reversed order without a reorder return the wrong
+       frequencies (ky = 1 is read as ky = 8)
+     - medium
+     - Forward FFTs are decimation in frequency, inverse FFTs decimation in time;
+       the inverse transpose reads kx bit-reversed
+     - model self-check against a floating-point FFT; bench ``zeroprof``
+       (single-bin tiles along both axes)
+   * - DR-4
+     - A commit changes a tile already in flight, loads data written after the
+       commit, and reaches partitions on different tiles
+     - high
+     - Only the top has committed configuration; a commit copies the ring
+       registers into a held copy, crosses by a four-phase handshake into a
+       pending copy, and becomes active at a tile boundary; strengths are
+       captured at each tile start; a busy station refuses writes
+     - bench ``commit``
+   * - DR-5
+     - A synchronous reset does not reach a clock-gated stage whose gate is closed
+     - high
+     - The synchronized reset opens every clock gate
+     - bench ``reset_main`` (reset in mid-traffic with the output stalled, and an
+       access in the first cycle after it)
+   * - DR-6
+     - One inserted row cannot flush a pipelined single-path delay feedback FFT,
+       so the last tile of a stream never leaves
+     - high
+     - The unit in front of each FFT inserts whole empty rows or columns, enough
+       for the delay lines and every pipeline register of the FFTs behind it
+     - bench ``flush`` (stream end with no later input)
+   * - DR-7
+     - Tile framing is lost after a main reset or a bad marker
+     - medium
+     - The top alone decides tile boundaries, discards until a stripe start after
+       a main reset or a marker error, and regenerates markers
+     - bench ``reset_main`` and ``markers``
+   * - DR-8
+     - Overlap-add banks on the inner edge leave about 16 um for about 95 pins,
+       and the drain window was overstated
+     - medium
+     - No macro on the inner edge; banks along the south edge, set back, pins
+       toward the pin band; drain window corrected to about 4,200 cycles
+     - floorplan check in CI and the placed layout picture
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A commit of enable = 0 stops the input at a tile start; a later commit of
+       enable = 1 waits in the pending copy for a tile start that can never come,
+       so the input hangs until a main reset
+     - high
+     - The pending copy becomes active at once whenever the top is not inside a
+       tile (between tiles, stopped or searching), and at the next tile boundary
+       otherwise; the enable resets to 1
+     - bench ``commit`` (stop, then restart)
+   * - R2-2
+     - A marker error at quad 100 of a tile leaves 100 samples in the
+       partitions, which are then combined with the next stripe's first tile;
+       rows, tiles and scales stay misaligned
+     - high
+     - After a marker error the top completes the broken tile row with zero
+       quads, and sends their scales, before it searches for the next stripe
+       start; the quad that showed the error starts the search
+     - bench ``markers`` (tile start one quad early and late, stripe start in mid
+       row)
+   * - R2-3
+     - A profile load of 64 packets takes about 1.6 us; a stripe that starts in
+       the middle of it is filtered with part of the old and part of the new
+       profile, and a broadcast reaches the planes at different times
+     - medium
+     - Load mode: after ``LOAD`` = 1 the partition stops taking tiles from its
+       input buffer and applies ``PROFILE`` writes only once no tile is left
+       before the end of the gain stage. Credits stop the top meanwhile. This
+       needs no new port, unlike a stopped signal from the top
+     - bench ``profile``

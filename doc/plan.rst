@@ -1,0 +1,262 @@
+Orthosie-SDN plan
+=================
+
+Orthosie-SDN is the spatial denoiser that follows the merge engine in the
+camera ISP. It takes merged Bayer tiles, transforms each color plane of each
+tile with a 16x16 FFT, scales every frequency bin by a Wiener gain, transforms
+back, and overlap-adds the tiles into finished samples. It is built in ASAP7 at
+1.1 GHz as one top level, ``sdn_top``, and one hardened partition,
+``sdn_plane``, which is placed four times, once for each color plane. The ports,
+registers and number formats are specified in the Orthosie-SDN interface
+document. This document gives the structure, the clocking, the floorplan and
+the sizes and margins that follow from them.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top level, module and sign-off configuration
+     - ``sdn_top``
+   * - partition, module and sign-off configuration
+     - ``sdn_plane``
+   * - partition instances (lane, place)
+     - ``u_plane_nw`` (0), ``u_plane_ne`` (1), ``u_plane_sw`` (2), ``u_plane_se`` (3)
+   * - main clock
+     - ``clk``, 0.909 ns
+   * - ring clock
+     - ``ring_clk``, 5.0 ns, asynchronous to ``clk``
+   * - modes
+     - ``func``; ``shift`` (scan shift, both clocks at 10 ns)
+   * - resets
+     - ``rst_n`` (``clk``), ``ring_rst_n`` (``ring_clk``), active low
+   * - FFT word length
+     - ``FFT_WIDTH``, 15 to 17
+
+Data flow and throughput
+------------------------
+
+A quad carries one sample of each of the four planes. The top registers the
+input, checks the tile markers against its own count, splits the quad into
+lanes and sends lane k to partition k through pipeline stations. Each partition
+filters its plane and returns finished samples through stations to a 16-entry
+reassembly buffer at the top. A quad leaves when all four buffers hold a
+sample.
+
+Every unit in a partition handles one sample a cycle. Tiles start every 8 rows
+and 8 columns, so in the stripe's interior each tile of 256 quads finishes one
+8x8 block of every plane: one quad in a cycle gives one quad out a cycle. The 17
+tiles of a tile row give 16 blocks, so the output rate at the stripe edges is
+16/17 of the input rate, which is a property of the tiling and not a stall. The
+workload bench run measures the input acceptance with the output always ready
+and must read 1000 quads per 1000 cycles.
+
+Partition pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - storage
+   * - 1
+     - input buffer, 16 entries, one credit for each entry popped
+     - flip-flops
+   * - 2
+     - analysis window, ``c2[y][x]`` from a constant table
+     -
+   * - 3
+     - row FFT, radix-2-squared single-path delay feedback, decimation in frequency
+     - 15 delay words
+   * - 4
+     - forward transpose, ping-pong
+     - two 256x34
+   * - 5
+     - column FFT, as the row FFT
+     - 15 delay words
+   * - 6
+     - Wiener gain, nine profile reads a column
+     - one 64x21
+   * - 7
+     - inverse column FFT, decimation in time
+     - 15 delay words
+   * - 8
+     - inverse transpose, ping-pong, rows read with kx bit-reversed
+     - two 256x34
+   * - 9
+     - inverse row FFT, real output
+     - 15 delay words
+   * - 10
+     - synthesis window and clamp
+     -
+   * - 11
+     - overlap-add, four samples a word, saturating
+     - two 256x64
+   * - 12
+     - drain against output credits
+     -
+
+Every stage after the input buffer is clock gated by its own advance enable,
+and the synchronized reset and ``scan_en`` open every gate. A single-path delay
+feedback FFT advances only on an input sample, so the unit in front of each FFT
+inserts whole rows or columns of empty samples when no tile follows, enough to
+push the last real sample through the FFT's delay lines and pipeline registers.
+The column flush also pushes the last tile through the gain stage and the
+inverse column FFT, because each column FFT advance gives exactly one inverse
+column FFT advance.
+
+Overlap-add banks
+~~~~~~~~~~~~~~~~~
+
+Bank ``b mod 2`` holds band b, 8 rows of 128 samples in 256 words of four
+samples. A tile writes 4 quadrants of 16 words each. Its lower-right quadrant
+is a plain write (16 accesses), and the other three are read-modify-writes (32
+accesses each). The upper two go to one bank and the lower two to the other, so
+one bank sees at most 64 accesses in a tile of 256 cycles, a quarter of its
+cycles. The drain needs 16 word reads a block and one block is finished a
+tile, so it always finds free cycles.
+
+A block is finished by the upper-left quadrant of tile (b+1, c+1), in the
+middle of that tile, and the same rows are next written by the lower-right
+quadrant of tile (b+2, c), 16 tiles later, again in the middle of the tile.
+The drain therefore has about 16 x 256 = 4,096 cycles, plus the pipeline's
+spread, to send the block's 64 samples. A partition lets a tile leave its input
+buffer only when every bank word that the tile will write has been drained, so
+nothing in flight ever has to stop; when the output is held off that long the
+input buffer holds, credits stop and the top stops accepting input.
+
+SRAM timing
+~~~~~~~~~~~
+
+The SRAM models give a clock-to-output of 0.218 to 0.227 ns at their only
+(typical) corner, with a 10% derate on top. Every SRAM output is registered
+before any logic, which leaves a 0.909 ns cycle minus 0.25 ns, 27 ps of
+uncertainty and the flop's setup for the wire from the macro's pins to the
+register. Timing figures that rest on this typical-only model are estimates.
+
+Top
+---
+
+The top alone decides tile boundaries. It counts 256 quads a tile and 17
+tiles a row, checks each marker against the count, regenerates the markers, and
+after a main reset or a marker error discards until the next stripe start. On a
+marker error in the middle of a tile row it first completes the row with zero
+quads, so the partitions always receive whole tile rows.
+
+At each tile start the top captures the four active strengths with the frame
+count sum. After the tile's last quad it computes the four scales through a
+256-entry reciprocal table and one shared multiplier, in four cycles, and sends
+them to the partitions. The scale of a tile reaches a partition long before the
+tile leaves its forward transpose, which takes at least 256 cycles.
+
+Credits and latency
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - clock edges
+   * - input port to every partition's input pins
+     - 5 (limit 5, equal for all four)
+   * - partition output pins to ``out_data``
+     - at most 6, equal for all four
+   * - input credit round trip
+     - about 12, against 16 entries
+
+The credit round trip is the 5 edges to the partition, one to pop the entry,
+one for the credit register, the return stations and the counter and
+``in_ready`` registers. With 16 credits and a round trip under 16 cycles the
+input never waits for a credit while the output is ready.
+
+Configuration ring
+------------------
+
+The ring is a byte-wide chain on ``ring_clk``: the top's station, then nw, sw,
+se and ne. Each station forwards a byte one cycle after it receives it, so a
+packet takes five ring cycles to pass a station and the whole ring adds five
+cycles of latency. Writes that change ``clk`` state cross by a four-phase
+request and acknowledge with two-flop synchronizers each way. A crossing takes
+two synchronizer delays in each direction, about 4 ring cycles and 4 ``clk``
+cycles, or about 25 ns, so a station refuses writes for about 40 ns after such
+a write.
+
+Clocking and reset
+------------------
+
+``clk`` enters at the notch and runs up the spine on M6 and M7 to the four
+partition clock pins with equal delay. The top's registers on the partition
+buses are balanced to the partitions' internal clock latency. ``ring_clk`` has
+its own tree. Each reset is synchronized in the top by two flip-flops that
+assert at once and release on the second edge, and is then piped to the top's
+logic and to all four partitions through the same number of stages. ASAP7's
+scan flip-flop has no reset, so every other reset is synchronous.
+
+Test
+----
+
+Every flip-flop but the reset synchronizers is a scan flip-flop. The scan
+flip-flop has only an inverted output, so chains invert. A partition has seven
+chains on ``clk`` and one on ``ring_clk``, and the top four of its own, of about
+1,000 flip-flops each. No chain crosses a partition edge. ``scan_en`` opens
+every clock gate through the gate's test enable, and ``scan_mode`` holds both
+synchronized resets inactive during shift.
+
+Floorplan
+---------
+
+The outline is a rectangle with a notch at the middle of its south edge, where
+the merge engine sits. ``u_plane_nw`` and ``u_plane_sw`` stand on the west side
+in R0, ``u_plane_ne`` and ``u_plane_se`` on the east side in MY, so one
+partition layout serves all four places. The north pair flanks the top's spine
+logic and the south pair flanks the notch. Every partition pin is in one band
+in the southern part of the inner edge, so the north pair's pins face the lower
+spine and the south pair's pins face the notch, with equal station counts.
+
+Inside the partition the data runs out from the inner edge and back: forward
+transposes at the north-west, inverse transposes at the south-west, the profile
+table at the west beside the gain, and the overlap-add banks along the south
+edge, set back from the inner edge with their pins toward the pin band. Each
+SRAM has its pins on one edge (M4) and stands in R0 or MY with its pins toward
+the logic and a channel in front of them.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - partition SRAM area
+     - 4 x 8.93 x 42 + 2 x 16.72 x 42 + 5.51 x 11.2
+     - 2,966 um2
+   * - partition cell area
+     - first synthesis (runs/)
+     - see runs/
+   * - partition core at 53%
+     - (cells + SRAM) / 0.53
+     - see runs/
+   * - die
+     - two partitions and the spine wide, two partitions and a channel high
+     - see runs/
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition grid has M1 and M2 rails and M5 straps, with its power pins on
+M5. The top grid has M6 and M7 straps over the whole die and joins the
+partitions' M5 pins. The static drop limit of 2.5% for each rail is shared out
+as 1.0% inside a partition and 1.5% in the top, because the two drops add. For
+analysis each 256x34 SRAM draws 1.0 mW, each 256x64 1.6 mW and the 64x21 0.3 mW.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partitions route on M1 to M5. The top routes on M1 to M7 and crosses the
+partitions only on M6 and M7.
