@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+"""Reference model self-checks."""
+
+import argparse
+import random
+import sys
+
+import numpy as np
+
+import sdn_model as m
+
+failures = []
+
+
+def check(condition, message):
+    status = "ok  " if condition else "FAIL"
+    print(f"{status} {message}", flush=True)
+    if not condition:
+        failures.append(message)
+
+
+def random_frame(rng, width, count):
+    # keep the magnitude inside the W-bit range, as block data always is
+    limit = (1 << (width - 1)) - 1
+    frames = []
+    for _ in range(count):
+        radius = rng.uniform(0, limit) * np.sqrt(rng.uniform(0, 1, 16))
+        angle = rng.uniform(0, 2 * np.pi, 16)
+        re = [int(v) for v in np.floor(radius * np.cos(angle))]
+        im = [int(v) for v in np.floor(radius * np.sin(angle))]
+        frames.append((re, im))
+    return frames
+
+
+def check_tables():
+    check(m.w1[:8] == list(m.W1_HALF), "w1 matches the listed values")
+    # sum the four overlapping window products of every sample position
+    worst = 0.0
+    for y in range(8):
+        for x in range(8):
+            total = 0
+            for dy in (0, 8):
+                for dx in (0, 8):
+                    total += m.c2[y + dy][x + dx] ** 2
+            worst = max(worst, abs(total / 2 ** 32 - 1))
+    check(worst < 1e-3, f"2-D window products sum to one, largest error {worst:.2e}")
+
+    lim_sum = max(sum(m.lim[y + dy][x + dx] for dy in (0, 8) for dx in (0, 8))
+                  for y in range(8) for x in range(8))
+    check(lim_sum <= 65535, f"four clamp limits add to at most 65535 ({lim_sum})")
+
+    check(max(max(row) for row in m.RADIAL) == 62, "radial index reaches 62 at most")
+    folded = sorted(m.fold(m.bitrev4(q)) for q in m.PROFILE_SLOTS)
+    check(folded == list(range(9)), "profile slots cover every folded ky once")
+    check(m.R_TABLE[1] == 65535 and m.R_TABLE[255] == 257, "R table ends")
+
+
+def check_fft(width, rng):
+    scale_error = 0.0
+    inverse_error = 0.0
+    before = m.halving_overflows
+    for re, im in random_frame(rng, width, 400):
+        x = np.array(re) + 1j * np.array(im)
+        out_re, out_im = m.fft_fwd16(re, im, width)
+        got = np.array(out_re) + 1j * np.array(out_im)
+        want = np.fft.fft(x) / 16
+        want = want[[m.bitrev4(p) for p in range(16)]]
+        scale_error = max(scale_error, np.max(np.abs(got - want)))
+
+        # inverse of a bit-reversed spectrum small enough not to saturate
+        spectrum_re = [v >> 4 for v in re]
+        spectrum_im = [v >> 4 for v in im]
+        inv_re, inv_im = m.fft_inv16(spectrum_re, spectrum_im, width)
+        natural = np.zeros(16, dtype=complex)
+        for p in range(16):
+            natural[m.bitrev4(p)] = spectrum_re[p] + 1j * spectrum_im[p]
+        want_inv = np.fft.ifft(natural) * 16
+        got_inv = np.array(inv_re) + 1j * np.array(inv_im)
+        inverse_error = max(inverse_error, np.max(np.abs(got_inv - want_inv)))
+
+    check(scale_error < 4.0, f"W={width} forward FFT against numpy, largest error {scale_error:.2f} LSB")
+    check(inverse_error < 24.0, f"W={width} inverse FFT against numpy, largest error {inverse_error:.2f} LSB")
+    check(m.halving_overflows == before, f"W={width} no halving left the range")
+
+
+def check_gain(rng):
+    # zero noise gives a gain near one
+    worst = 32768
+    for _ in range(2000):
+        re = rng.integers(-65536, 65536)
+        im = rng.integers(-65536, 65536)
+        if re == 0 and im == 0:
+            continue
+        worst = min(worst, m.gain_value(int(re), int(im), 0, 65535))
+    check(worst >= 32760, f"gain with a zero profile is at least {worst}")
+
+    # compare against the real quotient
+    error = 0.0
+    for _ in range(4000):
+        re = int(rng.integers(-65536, 65536))
+        im = int(rng.integers(-65536, 65536))
+        profile_value = int(rng.integers(0, 1 << 21))
+        scale = int(rng.integers(0, 65536))
+        power = re * re + im * im
+        noise = (profile_value * scale) >> 4
+        if power + noise == 0:
+            continue
+        ideal = min(32768.0, 32768.0 * power / (power + noise))
+        error = max(error, abs(m.gain_value(re, im, profile_value, scale) - ideal))
+    check(error < 4.0, f"gain against P/(P+N), largest error {error:.2f} of 32768")
+
+
+def round_trip(width, rng, tiles):
+    """Filter random tiles with a zero profile and overlap-add them."""
+    height = 8 * (tiles + 1)
+    image = rng.integers(0, 65536, size=(height, 144)).astype(np.int64)
+    total = np.zeros((height, 144), dtype=np.int64)
+    profile = [0] * 64
+    for ty in range(tiles):
+        for tx in range(17):
+            top = 8 * ty
+            left = 8 * tx
+            samples = image[top:top + 16, left:left + 16].tolist()
+            out = m.filter_tile(samples, profile, 65535, width)
+            total[top:top + 16, left:left + 16] = np.minimum(
+                total[top:top + 16, left:left + 16] + np.array(out), 65535)
+
+    # keep rows and columns covered by four tiles
+    inner_total = total[8:8 * tiles, 8:136]
+    inner_image = image[8:8 * tiles, 8:136]
+    difference = inner_total - inner_image
+    return int(np.max(np.abs(difference))), float(np.sqrt(np.mean(difference ** 2))), float(np.mean(difference))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--tiles", type=int, default=4, help="tile rows in the round trip")
+    parser.add_argument("--widths", default="17,16,15")
+    args = parser.parse_args()
+    rng = np.random.default_rng(args.seed)
+    random.seed(args.seed)
+    widths = [int(w) for w in args.widths.split(",")]
+
+    print("checking tables", flush=True)
+    check_tables()
+
+    for width in widths:
+        print(f"checking FFTs at W={width}", flush=True)
+        check_fft(width, rng)
+
+    print("checking gain", flush=True)
+    check_gain(rng)
+
+    print("zero-profile round trip against the input, inner samples", flush=True)
+    for width in widths:
+        largest, rms, mean = round_trip(width, rng, args.tiles)
+        print(f"FIGURE round_trip W={width} largest {largest} rms {rms:.3f} mean {mean:+.3f}", flush=True)
+        bound = 40 << (17 - width)
+        check(largest <= bound, f"W={width} round trip largest error {largest} LSB (bound {bound})")
+
+    if failures:
+        print(f"CHECK FAIL ({len(failures)})")
+        return 1
+    print("CHECK PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
