@@ -298,3 +298,427 @@ def filter_tile(samples, profile, scale, W=W_DEFAULT):
                               [cols_im[p][y] for p in range(16)], W)
         out.append([synthesis_window(row_re[x], y, x, W) for x in range(16)])
     return out
+
+
+# Input quad fields
+
+def quad_sample(quad, lane):
+    return (quad >> (16 * lane)) & 0xFFFF
+
+
+def quad_count(quad):
+    return (quad >> 64) & 0xF
+
+
+def quad_tile_start(quad):
+    return (quad >> 68) & 1
+
+
+def quad_stripe_start(quad):
+    return (quad >> 69) & 1
+
+
+def make_quad(samples, count=0, tile_start=0, stripe_start=0):
+    quad = 0
+    for lane in range(4):
+        quad |= (samples[lane] & 0xFFFF) << (16 * lane)
+    return quad | (count & 0xF) << 64 | tile_start << 68 | stripe_start << 69
+
+
+# Configuration events
+
+WRITE_PAUSE = 0
+WRITE_FLOW = 1
+RESET_MAIN = 2
+RESET_RING = 3
+FETCH_CHECK = 4
+STOP = 5
+
+TOP_STATION = 0
+BROADCAST_STATION = 7
+
+ADDR_ID = 0x00
+ADDR_STRENGTH0 = 0x01
+ADDR_CONTROL = 0x05
+ADDR_LOAD = 0x03
+ADDR_COMMIT = 0x08
+ADDR_STATUS = 0x09
+ADDR_FETCH = 0x0A
+ADDR_FETCHED = 0x0B
+ADDR_PROFILE = 0x40
+
+# A commit sent during streaming must be pending well before the tile ends
+FLOW_COMMIT_LAST_QUAD = 128
+
+
+class Event:
+    def __init__(self, index, kind, header=0, address=0, data=0, mask=0, value=0):
+        self.index = index
+        self.kind = kind
+        self.header = header
+        self.address = address
+        self.data = data
+        self.mask = mask
+        self.value = value
+
+    @property
+    def station(self):
+        return self.header >> 5
+
+    @property
+    def is_write(self):
+        return (self.header >> 4) & 1
+
+    def encode(self):
+        if self.kind == FETCH_CHECK:
+            low = (self.mask << 32) | (self.header << 24) | ((self.data & 0xFFFF) << 8) | (self.value & 0xFF)
+        else:
+            low = (self.header << 32) | (self.address << 24) | (self.data & 0xFFFFFF)
+        return (self.index << 48) | (self.kind << 44) | low
+
+    @classmethod
+    def decode(cls, word):
+        index = word >> 48
+        kind = (word >> 44) & 0xF
+        if kind == FETCH_CHECK:
+            return cls(index, kind, header=(word >> 24) & 0xFF, address=ADDR_FETCH,
+                       data=(word >> 8) & 0xFFFF, mask=(word >> 32) & 0xFF, value=word & 0xFF)
+        return cls(index, kind, header=(word >> 32) & 0xFF, address=(word >> 24) & 0xFF,
+                   data=word & 0xFFFFFF)
+
+
+def header(station, write=1):
+    return (station << 5) | (write << 4)
+
+
+class ModelError(Exception):
+    pass
+
+
+# Partition: profile, load mode and overlap-add of one plane
+
+class Plane:
+    def __init__(self, part_id, width):
+        self.part_id = part_id
+        self.width = width
+        self.profile = [None] * 64
+        self.fetched = 0
+        self.reset_main()
+
+    def reset_main(self):
+        self.load_active = False
+        self.refused = False
+        self.blocks = {}
+
+    def reset_ring(self):
+        self.fetched = 0
+
+    def status(self):
+        return int(self.load_active) | int(self.refused) << 2
+
+    def write(self, address, data, kind):
+        if address == ADDR_LOAD:
+            if kind != WRITE_PAUSE:
+                raise ModelError("a LOAD write must hold the input")
+            self.load_active = bool(data & 1)
+        elif ADDR_PROFILE <= address < ADDR_PROFILE + 64:
+            if self.load_active:
+                self.profile[address - ADDR_PROFILE] = data & 0x1FFFFF
+            else:
+                self.refused = True
+        elif address == ADDR_FETCH:
+            if kind != WRITE_PAUSE:
+                raise ModelError("a FETCH must hold the input")
+            if data & 0x40:
+                entry = self.profile[data & 63]
+                self.fetched = 0 if entry is None else entry
+            else:
+                self.fetched = self.status()
+                if data & 1:
+                    self.refused = False
+
+    def new_stripe(self):
+        self.blocks = {}
+
+    def tile(self, band_row, column, samples, scale):
+        if self.load_active:
+            raise ModelError(f"plane {self.part_id} takes a tile in load mode")
+        if None in self.profile:
+            raise ModelError(f"plane {self.part_id} profile never loaded")
+        out = filter_tile(samples, self.profile, scale, self.width)
+        finished = []
+
+        # quadrants: (rows, columns, block band, block column)
+        quadrants = (
+            (8, 8, band_row, column),
+            (8, 0, band_row, column - 1),
+            (0, 8, band_row - 1, column),
+            (0, 0, band_row - 1, column - 1),
+        )
+        for top, left, band, block_column in quadrants:
+            if band < 0 or block_column < 0 or block_column > 15:
+                continue
+            values = [out[top + row][left + col] for row in range(8) for col in range(8)]
+            key = (band, block_column)
+            if top == 8 and left == 8:
+                self.blocks[key] = [values, 1]
+                continue
+            block = self.blocks[key]
+            block[0] = [min(a + b, 65535) for a, b in zip(block[0], values)]
+            block[1] += 1
+            if block[1] == 4:
+                finished.append((key, block[0]))
+                del self.blocks[key]
+        return finished
+
+
+# Whole block, untimed
+
+class SdnBlock:
+    def __init__(self, width=W_DEFAULT):
+        self.width = width
+        self.planes = [Plane(k, width) for k in range(4)]
+        self.output = []
+        self.fetch_results = []
+        self.tile_log = []
+        self.ring_strength = [0] * 4
+        self.ring_control = 1
+        self.held = None
+        self.top_fetched = 0
+        self.reset_main()
+
+    # Resets
+
+    def reset_main(self):
+        self.active_strength = [0] * 4
+        self.active_enable = 1
+        self.pending = None
+        self.marker_error = False
+        self.searching = True
+        self.tile_column = 0
+        self.tile_row = 0
+        self.quad_in_tile = 0
+        self.tile_quads = []
+        self.captured = None
+        self.commit_quad = None
+        for plane in self.planes:
+            plane.reset_main()
+
+    def reset_ring(self):
+        self.ring_strength = [0] * 4
+        self.ring_control = 1
+        self.held = None
+        self.top_fetched = 0
+        for plane in self.planes:
+            plane.reset_ring()
+
+    # Top state
+
+    def inside_tile(self):
+        return not self.searching and self.quad_in_tile != 0
+
+    def top_status(self):
+        stopped = self.active_enable == 0 and not self.inside_tile()
+        return (int(self.marker_error) | int(stopped) << 1 | self.active_enable << 2
+                | int(self.searching) << 3)
+
+    def activate_pending(self):
+        if self.pending is not None:
+            self.active_strength, self.active_enable = self.pending
+            self.pending = None
+
+    # Ring writes
+
+    def write_top(self, event):
+        address = event.address
+        data = event.data
+        if ADDR_STRENGTH0 <= address < ADDR_STRENGTH0 + 4:
+            if self.pending is not None:
+                self.ring_strength[address - ADDR_STRENGTH0] = None
+            else:
+                self.ring_strength[address - ADDR_STRENGTH0] = data & 0xFFFF
+        elif address == ADDR_CONTROL:
+            self.ring_control = None if self.pending is not None else data & 1
+        elif address == ADDR_COMMIT:
+            if self.pending is not None:
+                if event.kind == WRITE_PAUSE:
+                    raise ModelError("a held commit meets a pending one")
+                return
+            if None in self.ring_strength or self.ring_control is None:
+                raise ModelError("commit of a ring register whose write may have been refused")
+            self.held = (list(self.ring_strength), self.ring_control)
+            self.pending = (list(self.held[0]), self.held[1])
+            if not self.inside_tile():
+                self.activate_pending()
+            elif event.kind == WRITE_PAUSE:
+                raise ModelError("a held commit inside a tile never completes")
+            elif self.quad_in_tile > FLOW_COMMIT_LAST_QUAD:
+                raise ModelError("a commit during streaming too late in its tile")
+        elif address == ADDR_FETCH:
+            if event.kind != WRITE_PAUSE:
+                raise ModelError("a FETCH must hold the input")
+            self.top_fetched = self.top_status()
+            if data & 1:
+                self.marker_error = False
+
+    def write_ring(self, event):
+        if not event.is_write:
+            return
+        station = event.station
+        if station == TOP_STATION:
+            self.write_top(event)
+            return
+        if station == BROADCAST_STATION:
+            targets = self.planes
+        elif 1 <= station <= 4:
+            targets = [self.planes[station - 1]]
+        else:
+            return
+        if event.address == ADDR_LOAD and event.kind == WRITE_PAUSE and self.inside_tile():
+            raise ModelError("a held LOAD inside a tile never completes")
+        for plane in targets:
+            plane.write(event.address, event.data, event.kind)
+
+    def fetch_check(self, event):
+        station = event.station
+        if station == TOP_STATION:
+            self.write_top(Event(event.index, WRITE_PAUSE, event.header, ADDR_FETCH, event.data))
+            fetched = self.top_fetched
+        elif 1 <= station <= 4:
+            plane = self.planes[station - 1]
+            plane.write(ADDR_FETCH, event.data, WRITE_PAUSE)
+            fetched = plane.fetched
+        else:
+            raise ModelError("FETCH_CHECK needs one station")
+        return fetched
+
+    # Framing
+
+    def start_tile(self):
+        self.activate_pending()
+        self.captured = list(self.active_strength)
+        self.tile_quads = []
+
+    def finish_tile(self):
+        count_sum = sum(quad_count(quad) for quad in self.tile_quads)
+        scales = [top_scale(self.captured[k], count_sum) for k in range(4)]
+        finished = None
+        for k, plane in enumerate(self.planes):
+            samples = [[quad_sample(self.tile_quads[16 * y + x], k) for x in range(16)]
+                       for y in range(16)]
+            blocks = plane.tile(self.tile_row, self.tile_column, samples, scales[k])
+            if finished is None:
+                finished = [[key, [values]] for key, values in blocks]
+            else:
+                for entry, (key, values) in zip(finished, blocks):
+                    assert entry[0] == key
+                    entry[1].append(values)
+        self.tile_log.append((self.tile_row, self.tile_column, count_sum, scales))
+        for _, lanes in finished:
+            for n in range(64):
+                self.output.append(sum(lanes[k][n] << (16 * k) for k in range(4)))
+
+        self.quad_in_tile = 0
+        self.tile_column += 1
+        if self.tile_column == TILES_PER_ROW:
+            self.tile_column = 0
+            self.tile_row += 1
+
+    def complete_tile_row(self):
+        if self.quad_in_tile == 0 and self.tile_column == 0:
+            return
+        while True:
+            if self.quad_in_tile == 0:
+                self.start_tile()
+            while self.quad_in_tile < QUADS_PER_TILE:
+                self.tile_quads.append(0)
+                self.quad_in_tile += 1
+            self.finish_tile()
+            if self.tile_column == 0:
+                return
+
+    def accept(self, quad):
+        tile_start = quad_tile_start(quad)
+        stripe_start = quad_stripe_start(quad)
+
+        if not self.searching:
+            position_zero = self.quad_in_tile == 0
+            if position_zero and self.tile_column == 0:
+                good = tile_start == 1
+            elif position_zero:
+                good = tile_start == 1 and stripe_start == 0
+            else:
+                good = tile_start == 0 and stripe_start == 0
+            if not good:
+                self.marker_error = True
+                self.complete_tile_row()
+                self.searching = True
+
+        if self.searching:
+            if not self.active_enable:
+                raise ModelError("input stopped in search with quads left")
+            if not (tile_start and stripe_start):
+                return
+            self.searching = False
+            self.tile_column = 0
+            self.quad_in_tile = 0
+
+        if self.quad_in_tile == 0:
+            if not self.active_enable:
+                raise ModelError("input stopped between tiles with quads left")
+            if self.tile_column == 0 and stripe_start:
+                self.tile_row = 0
+                for plane in self.planes:
+                    plane.new_stripe()
+            self.start_tile()
+
+        self.tile_quads.append(quad)
+        self.quad_in_tile += 1
+        if self.quad_in_tile == QUADS_PER_TILE:
+            self.finish_tile()
+
+    # Run a case
+
+    def run(self, quads, events, honour_main_reset=True):
+        """Returns the outputs after the last main reset and the FETCH_CHECK values."""
+        events = sorted(enumerate(events), key=lambda item: (item[1].index, item[0]))
+        position = 0
+        fetched = {}
+        stopped = False
+        for index in range(len(quads) + 1):
+            while position < len(events) and events[position][1].index == index:
+                number, event = events[position]
+                position += 1
+                if event.kind in (WRITE_PAUSE, WRITE_FLOW):
+                    self.write_ring(event)
+                elif event.kind == RESET_MAIN:
+                    if honour_main_reset:
+                        self.reset_main()
+                        self.output = []
+                elif event.kind == RESET_RING:
+                    self.reset_ring()
+                elif event.kind == FETCH_CHECK:
+                    fetched[number] = self.fetch_check(event)
+                elif event.kind == STOP:
+                    stopped = True
+                else:
+                    raise ModelError(f"unknown event kind {event.kind}")
+            if index == len(quads):
+                break
+            if stopped:
+                raise ModelError("quads after STOP")
+            self.accept(quads[index])
+        if position != len(events):
+            raise ModelError("events beyond the last quad")
+        return self.output, fetched
+
+
+def run_case(quads, events, width=W_DEFAULT):
+    """Model a case; returns (out, out_pre or None, fetched values by event number)."""
+    has_reset = any(event.kind == RESET_MAIN for event in events)
+    block = SdnBlock(width)
+    out, fetched = block.run(quads, events)
+    out_pre = None
+    if has_reset:
+        out_pre, _ = SdnBlock(width).run(quads, events, honour_main_reset=False)
+    return out, out_pre, fetched

@@ -1,0 +1,490 @@
+#!/usr/bin/env python3
+"""Orthosie-SDN bench cases."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+import sdn_model as m
+from sdn_model import Event, header
+
+CASES = ("workload", "stalls", "reset_main", "reset_ring", "profile", "commit",
+         "markers", "fullscale", "zeroprof", "flush")
+
+ROW_QUADS = m.TILES_PER_ROW * m.QUADS_PER_TILE
+
+# Largest difference between output and input with a zero profile, by FFT width
+ZERO_PROFILE_BOUND = {17: 40, 16: 80, 15: 160}
+
+
+# Image content
+
+def natural_image(rng, height, planes=4, noise=900.0):
+    """Padded plane image of height rows and 144 columns, with noise."""
+    rows, cols = np.mgrid[0:height, 0:144].astype(float)
+    base = 14000 + 9000 * np.sin(rows / 37.0 + 0.4) + 7000 * np.cos(cols / 53.0)
+
+    # soft blobs
+    for _ in range(6):
+        center_row = rng.uniform(0, height)
+        center_col = rng.uniform(0, 144)
+        radius = rng.uniform(6, 30)
+        level = rng.uniform(-9000, 16000)
+        base += level * np.exp(-((rows - center_row) ** 2 + (cols - center_col) ** 2) / (2 * radius ** 2))
+
+    # hard-edged objects
+    for _ in range(5):
+        top = int(rng.integers(0, height))
+        left = int(rng.integers(0, 144))
+        base[top:top + int(rng.integers(4, 30)), left:left + int(rng.integers(4, 40))] += rng.uniform(-12000, 20000)
+
+    # fine texture
+    base += 2500 * np.sin(cols * 0.9 + rows * 0.3) * np.exp(-((cols - 72) / 40.0) ** 2)
+
+    image = np.zeros((height, 144, planes))
+    for k in range(planes):
+        gain = (1.0, 1.25, 1.15, 0.8)[k]
+        image[:, :, k] = base * gain + rng.normal(0, noise * (1 + 0.2 * k), size=(height, 144))
+    return np.clip(np.rint(image), 0, 65535).astype(np.int64)
+
+
+def frame_counts(rng, height):
+    rows, cols = np.mgrid[0:height, 0:144].astype(float)
+    counts = 8 + 5 * np.sin(rows / 11.0) * np.cos(cols / 17.0) + rng.normal(0, 1.5, size=(height, 144))
+    return np.clip(np.rint(counts), 1, 15).astype(np.int64)
+
+
+def stripe_quads(image, counts, tile_rows, first_row=0):
+    """Quads of tile rows first_row .. first_row + tile_rows - 1 of a padded image."""
+    quads = []
+    for t in range(first_row, first_row + tile_rows):
+        for c in range(m.TILES_PER_ROW):
+            for q in range(m.QUADS_PER_TILE):
+                y, x = divmod(q, 16)
+                row = 8 * t + y
+                col = 8 * c + x
+                samples = [int(image[row, col, k]) for k in range(4)]
+                quads.append(m.make_quad(samples, int(counts[row, col]), int(q == 0),
+                                         int(q == 0 and c == 0 and t == 0)))
+    return quads
+
+
+def expected_positions(tile_rows):
+    """Padded (row, column) of every output sample of one stripe, in output order."""
+    positions = []
+    for band in range(tile_rows - 1):
+        for block in range(16):
+            for row in range(8):
+                for col in range(8):
+                    positions.append((8 + 8 * band + row, 8 + 8 * block + col))
+    return positions
+
+
+# Configuration sequences
+
+def load_profile(index, station, profile):
+    events = [Event(index, m.WRITE_PAUSE, header(station), m.ADDR_LOAD, 1)]
+    events += [Event(index, m.WRITE_PAUSE, header(station), m.ADDR_PROFILE + n, value)
+               for n, value in enumerate(profile)]
+    events.append(Event(index, m.WRITE_PAUSE, header(station), m.ADDR_LOAD, 0))
+    return events
+
+
+def set_strengths(index, strengths, kind=m.WRITE_PAUSE, commit=True, enable=None):
+    events = [Event(index, kind, header(0), m.ADDR_STRENGTH0 + k, value)
+              for k, value in enumerate(strengths)]
+    if enable is not None:
+        events.append(Event(index, kind, header(0), m.ADDR_CONTROL, enable))
+    if commit:
+        events.append(Event(index, kind, header(0), m.ADDR_COMMIT, 0))
+    return events
+
+
+def fetch_check(index, station, mask, data=0):
+    return Event(index, m.FETCH_CHECK, header(station), m.ADDR_FETCH, data, mask=mask)
+
+
+def plane_profile(level, slope, lowest=0):
+    return [min((1 << 21) - 1, level + slope * r * r) if r >= lowest else 0 for r in range(64)]
+
+
+# Top-level status bits
+TOP_MARKER_ERROR = 0x01
+TOP_STOPPED = 0x02
+TOP_ENABLE = 0x04
+TOP_SEARCHING = 0x08
+
+# Partition status bits
+PLANE_LOAD = 0x01
+PLANE_REFUSED = 0x04
+
+
+# Cases
+
+def case_workload(rng):
+    rows = 6
+    image = natural_image(rng, 8 * (rows + 1))
+    counts = frame_counts(rng, 8 * (rows + 1))
+    quads = stripe_quads(image, counts, rows)
+    events = []
+    for k in range(4):
+        events += load_profile(0, k + 1, plane_profile(60 + 25 * k, 2 + k, lowest=1))
+    events += set_strengths(0, [900, 1200, 700, 1500])
+    events.append(Event(len(quads), m.STOP))
+    note = "one stripe of 6 tile rows, natural content with noise, a profile of its own for each plane"
+    return quads, events, note, (image, rows)
+
+
+def case_stalls(rng):
+    rows = 3
+    first = natural_image(rng, 8 * (rows + 1))
+    second = natural_image(rng, 8 * (rows + 1), noise=1500.0)
+    counts = frame_counts(rng, 8 * (rows + 1))
+
+    # one tile whose frame counts are all zero
+    zero_counts = counts.copy()
+    zero_counts[8:24, 40:56] = 0
+
+    quads = stripe_quads(first, zero_counts, rows) + stripe_quads(second, counts, rows)
+    events = load_profile(0, 7, plane_profile(80, 3, lowest=1))
+    events += set_strengths(0, [1000, 800, 1300, 600])
+    events.append(Event(len(quads), m.STOP))
+    note = ("two stripes of 3 tile rows, broadcast profile, tile (1, 5) of the first stripe "
+            "with all frame counts zero")
+    return quads, events, note, None
+
+
+def case_reset_main(rng):
+    rows = 3
+    first = natural_image(rng, 8 * (rows + 1))
+    second = natural_image(rng, 8 * (rows + 1), noise=1200.0)
+    counts = frame_counts(rng, 8 * (rows + 1))
+
+    # the merge engine is not reset and runs on into tile row 1, tile 10, of the first stripe
+    first_quads = stripe_quads(first, counts, rows)
+    reset_index = ROW_QUADS + 8 * 256 + 138
+    resume_end = ROW_QUADS + 10 * 256
+    quads = first_quads[:resume_end] + stripe_quads(second, counts, rows)
+    second_start = resume_end
+
+    events = load_profile(0, 7, plane_profile(70, 3, lowest=1))
+    events += set_strengths(0, [1100, 900, 1000, 700])
+    events.append(Event(reset_index, m.RESET_MAIN))
+
+    # check the reset status, then commit the kept ring registers one tile row later
+    events.append(fetch_check(reset_index + 200, 0, 0x0F))
+    events.append(Event(second_start + ROW_QUADS, m.WRITE_PAUSE, header(0), m.ADDR_COMMIT, 0))
+    events.append(fetch_check(second_start + ROW_QUADS, 0, 0x0F))
+    events.append(Event(len(quads), m.STOP))
+    note = (f"main reset at quad {reset_index} (tile row 1, tile 8, quad 138); the stream runs on "
+            f"and a new stripe starts at quad {second_start}; strengths stay 0 until a commit of "
+            f"the kept ring registers at quad {second_start + ROW_QUADS}")
+    return quads, events, note, None
+
+
+def case_reset_ring(rng):
+    rows = 3
+    first = natural_image(rng, 8 * (rows + 1))
+    second = natural_image(rng, 8 * (rows + 1), noise=1200.0)
+    counts = frame_counts(rng, 8 * (rows + 1))
+    quads = stripe_quads(first, counts, rows) + stripe_quads(second, counts, rows)
+    second_start = rows * ROW_QUADS
+
+    events = load_profile(0, 7, plane_profile(70, 3, lowest=1))
+    events += set_strengths(0, [1100, 900, 1000, 700])
+    reset_index = ROW_QUADS + 6 * 256 + 77
+    events.append(Event(reset_index, m.RESET_RING))
+
+    # the clk domain keeps its configuration, then new strengths at the next stripe
+    events.append(fetch_check(reset_index + 300, 0, 0x0F))
+    events += set_strengths(second_start, [500, 1500, 2500, 300])
+    events.append(Event(len(quads), m.STOP))
+    note = (f"ring reset at quad {reset_index} in mid-traffic; new strengths committed at the "
+            f"second stripe's start (quad {second_start})")
+    return quads, events, note, None
+
+
+def case_profile(rng):
+    rows = 2
+    image = natural_image(rng, 8 * (rows + 1), noise=1400.0)
+    counts = frame_counts(rng, 8 * (rows + 1))
+    quads = stripe_quads(image, counts, rows)
+
+    old_profile = plane_profile(200, 4, lowest=1)
+    new_profile = plane_profile(30, 40, lowest=0)
+    events = load_profile(0, 7, old_profile)
+    events += set_strengths(0, [1000, 1000, 1000, 1000])
+
+    # profile writes while streaming are refused
+    refused_writes = [(300, 1, 5), (700, 2, 9), (1500, 7, 0), (2300, 3, 63), (3100, 4, 30)]
+    for index, station, entry in refused_writes:
+        events.append(Event(index, m.WRITE_FLOW, header(station), m.ADDR_PROFILE + entry,
+                            0x1FFFFF))
+    for station in range(1, 5):
+        events.append(fetch_check(3600, station, PLANE_REFUSED | PLANE_LOAD))
+    events.append(fetch_check(3600, 2, PLANE_REFUSED, data=1))
+    events.append(fetch_check(3600, 2, PLANE_REFUSED))
+
+    # load mode at a tile boundary in tile row 1
+    boundary = ROW_QUADS + 6 * 256
+    events.append(Event(boundary, m.WRITE_PAUSE, header(7), m.ADDR_LOAD, 1))
+    events.append(fetch_check(boundary, 4, PLANE_LOAD))
+    events += [Event(boundary, m.WRITE_PAUSE, header(7), m.ADDR_PROFILE + n, value)
+               for n, value in enumerate(new_profile)]
+    events.append(fetch_check(boundary, 1, 0xFF, data=0x40 | 9))
+    events.append(fetch_check(boundary, 3, 0xFF, data=0x40 | 62))
+    events.append(Event(boundary, m.WRITE_PAUSE, header(7), m.ADDR_LOAD, 0))
+    events.append(fetch_check(boundary, 1, PLANE_LOAD | PLANE_REFUSED))
+    events.append(Event(len(quads), m.STOP))
+    note = (f"refused profile writes while streaming, sticky refused bit, then load mode at "
+            f"quad {boundary} with a new broadcast profile")
+    return quads, events, note, None
+
+
+def case_commit(rng):
+    rows = 2
+    image = natural_image(rng, 8 * (rows + 1), noise=1400.0)
+    counts = frame_counts(rng, 8 * (rows + 1))
+    quads = stripe_quads(image, counts, rows)
+
+    events = load_profile(0, 7, plane_profile(150, 5, lowest=1))
+    events += set_strengths(0, [800, 1600, 400, 3000])
+
+    # held commit at a tile boundary in tile row 0
+    events += set_strengths(5 * 256, [3000, 200, 2400, 900])
+    events.append(fetch_check(5 * 256, 0, TOP_STOPPED | TOP_ENABLE))
+
+    # commit while streaming, a write right after it, a second commit while pending
+    flow_tile = 9 * 256
+    events += set_strengths(flow_tile - 192, [100, 4000, 1000, 2000], kind=m.WRITE_FLOW, commit=False)
+    events.append(Event(flow_tile + 16, m.WRITE_FLOW, header(0), m.ADDR_COMMIT, 0))
+    events.append(Event(flow_tile + 17, m.WRITE_FLOW, header(0), m.ADDR_STRENGTH0, 7777))
+    events.append(Event(flow_tile + 18, m.WRITE_FLOW, header(0), m.ADDR_COMMIT, 0))
+
+    # stop the input at a tile boundary, then restart it
+    stop_index = 14 * 256
+    events += set_strengths(stop_index, [2500, 2500, 2500, 2500], enable=0)
+    events.append(fetch_check(stop_index, 0, TOP_STOPPED | TOP_ENABLE))
+    events += set_strengths(stop_index, [600, 600, 3500, 3500], enable=1)
+    events.append(fetch_check(stop_index, 0, TOP_STOPPED | TOP_ENABLE))
+
+    # held commit in tile row 1
+    events += set_strengths(ROW_QUADS + 4 * 256, [1200, 1200, 1200, 1200])
+    events.append(Event(len(quads), m.STOP))
+    note = ("commits at tile boundaries, a commit while streaming (active at the next tile), "
+            "a refused second commit, and an input stop and restart")
+    return quads, events, note, None
+
+
+def case_markers(rng):
+    image = natural_image(rng, 8 * 3, noise=1000.0)
+    other = natural_image(rng, 8 * 3, noise=1000.0)
+    counts = frame_counts(rng, 8 * 3)
+    full = stripe_quads(image, counts, 2)
+    second = stripe_quads(other, counts, 1)
+    quads = []
+    events = load_profile(0, 7, plane_profile(90, 3, lowest=1))
+    events += set_strengths(0, [1000, 1100, 1200, 1300])
+
+    # stripe A: tile 2 of tile row 1 starts one quad early
+    early_error = ROW_QUADS + 2 * 256 - 1
+    quads += full[:early_error]
+    quads += full[ROW_QUADS + 2 * 256:ROW_QUADS + 3 * 256]
+    events.append(fetch_check(len(quads), 0, TOP_MARKER_ERROR | TOP_SEARCHING, data=1))
+    events.append(fetch_check(len(quads), 0, TOP_MARKER_ERROR | TOP_SEARCHING))
+
+    # stripe B: tile 2 of tile row 0 starts one quad late
+    stripe_b = len(quads)
+    quads += second[:2 * 256]
+    quads.append(m.make_quad([1, 2, 3, 4], 5))
+    quads += second[2 * 256:3 * 256]
+    events.append(fetch_check(len(quads), 0, TOP_MARKER_ERROR | TOP_SEARCHING, data=1))
+
+    # stripe C: a stripe start at tile 3 of tile row 0 begins stripe D at once
+    stripe_c = len(quads)
+    quads += second[:3 * 256]
+    stripe_d = len(quads)
+    events.append(fetch_check(stripe_d, 0, TOP_MARKER_ERROR | TOP_SEARCHING))
+    quads += full[:256]
+    events.append(fetch_check(len(quads), 0, TOP_MARKER_ERROR | TOP_SEARCHING, data=1))
+
+    # stripe D: tile 1 ends with a stripe start one quad early, which begins stripe E
+    quads += full[256:511]
+    stripe_e = len(quads)
+    quads += full[:256]
+    events.append(fetch_check(len(quads), 0, TOP_MARKER_ERROR | TOP_SEARCHING))
+    events.append(Event(len(quads), m.STOP))
+    note = (f"stripe A at 0 (tile start one quad early at quad {early_error}, band 0 completed "
+            f"with zero quads), stripe B at {stripe_b} (tile start one quad late), stripe C at "
+            f"{stripe_c} (stripe start in mid row begins stripe D at {stripe_d}), stripe E at "
+            f"{stripe_e} (stripe start one quad early)")
+    return quads, events, note, None
+
+
+def case_fullscale(rng):
+    rows = 2
+    height = 8 * (rows + 1)
+    image = np.zeros((height, 144, 4), dtype=np.int64)
+
+    # flat full scale, vertical and horizontal edges, a checkerboard and zeros
+    pattern = np.zeros((height, 144), dtype=np.int64)
+    pattern[:, 0:40] = 65535
+    pattern[:, 52:68] = 65535
+    pattern[12:, 76:100] = 65535
+    for row in range(height):
+        for col in range(104, 144):
+            pattern[row, col] = 65535 if ((row // 3 + col // 5) % 2) else 0
+    for k in range(4):
+        image[:, :, k] = pattern if k % 2 == 0 else pattern[:, ::-1]
+    counts = np.full((height, 144), 15, dtype=np.int64)
+    counts[:, 60:] = 1
+    quads = stripe_quads(image, counts, rows)
+
+    # planes 0 and 2 with a zero profile, 1 and 3 strongly low-pass
+    events = load_profile(0, 1, [0] * 64)
+    events += load_profile(0, 2, [0] + [(1 << 21) - 1] * 63)
+    events += load_profile(0, 3, [0] * 64)
+    events += load_profile(0, 4, plane_profile(0, 3000, lowest=1))
+    events += set_strengths(0, [65535, 65535, 65535, 65535])
+    events += set_strengths(ROW_QUADS + 8 * 256, [0, 65535, 20000, 4000])
+    events.append(Event(len(quads), m.STOP))
+    note = ("full-scale flat regions and edges; planes 0 and 2 with a zero profile, planes 1 and 3 "
+            "with strong gain")
+    return quads, events, note, None
+
+
+def cosine_image(rng, height):
+    """Random columns, then cosines along x only and along y only."""
+    image = np.zeros((height, 144, 4), dtype=np.int64)
+    rows, cols = np.mgrid[0:height, 0:144].astype(float)
+    image[:, :, 0] = rng.integers(0, 65536, size=(height, 144))
+    for k, axis in ((1, cols), (2, rows), (3, None)):
+        plane = np.zeros((height, 144))
+        for region in range(6):
+            left = 24 * region
+            frequency = (1, 2, 3, 5, 7, 8)[region]
+            if axis is None:
+                along = cols if region % 2 == 0 else rows
+            else:
+                along = axis
+            wave = 32768 + 30000 * np.cos(2 * np.pi * frequency * along / 16 + 0.3 * region)
+            plane[:, left:left + 24] = wave[:, left:left + 24]
+        image[:, :, k] = np.clip(np.rint(plane), 0, 65535)
+    return image
+
+
+def case_zeroprof(rng):
+    rows = 2
+    height = 8 * (rows + 1)
+    image = cosine_image(rng, height)
+    counts = frame_counts(rng, height)
+    quads = stripe_quads(image, counts, rows)
+    events = load_profile(0, 7, [0] * 64)
+    events += set_strengths(0, [4000, 4000, 4000, 4000])
+    events.append(Event(len(quads), m.STOP))
+    note = ("zero profile: plane 0 random, plane 1 cosines along x, plane 2 along y, plane 3 "
+            "both, at 1, 2, 3, 5, 7 and 8 cycles a tile; the output equals the input within "
+            "the stated error")
+    return quads, events, note, (image, rows)
+
+
+def case_flush(rng):
+    rows = 3
+    image = natural_image(rng, 8 * (rows + 1))
+    counts = frame_counts(rng, 8 * (rows + 1))
+    quads = stripe_quads(image, counts, rows)
+    events = load_profile(0, 7, plane_profile(50, 2, lowest=1))
+    events += set_strengths(0, [700, 700, 700, 700])
+    events.append(Event(len(quads), m.STOP))
+    note = "3 tile rows and then no more input; both bands must leave"
+    return quads, events, note, None
+
+
+BUILDERS = {
+    "workload": case_workload,
+    "stalls": case_stalls,
+    "reset_main": case_reset_main,
+    "reset_ring": case_reset_ring,
+    "profile": case_profile,
+    "commit": case_commit,
+    "markers": case_markers,
+    "fullscale": case_fullscale,
+    "zeroprof": case_zeroprof,
+    "flush": case_flush,
+}
+
+
+# Writing
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def compare_with_input(name, out, image, rows, width):
+    expected = expected_positions(rows)
+    if len(out) != len(expected):
+        raise SystemExit(f"{name}: {len(out)} outputs, expected {len(expected)}")
+    difference = np.array([[((word >> (16 * k)) & 0xFFFF) - image[row, col, k] for k in range(4)]
+                           for word, (row, col) in zip(out, expected)])
+    largest = int(np.max(np.abs(difference)))
+    rms = float(np.sqrt(np.mean(difference.astype(float) ** 2)))
+    return largest, rms
+
+
+def generate(name, width, folder, seed):
+    rng = np.random.default_rng(seed + CASES.index(name))
+    quads, events, note, reference = BUILDERS[name](rng)
+    print(f"{name}: {len(quads)} quads, {len(events)} events, modelling", flush=True)
+    out, out_pre, fetched = m.run_case(quads, events, width)
+
+    # fill in the expected FETCHED values
+    for number, value in fetched.items():
+        events[number].value = value & events[number].mask
+
+    os.makedirs(folder, exist_ok=True)
+    write_lines(os.path.join(folder, "in.hex"), [f"{quad:018x}" for quad in quads])
+    write_lines(os.path.join(folder, "out.hex"), [f"{word:016x}" for word in out])
+    write_lines(os.path.join(folder, "cfg.hex"), [f"{event.encode():020x}" for event in events])
+    lengths = [len(quads), len(out), len(events), 0 if out_pre is None else len(out_pre)]
+    if out_pre is not None:
+        write_lines(os.path.join(folder, "out_pre.hex"), [f"{word:016x}" for word in out_pre])
+    elif os.path.exists(os.path.join(folder, "out_pre.hex")):
+        os.remove(os.path.join(folder, "out_pre.hex"))
+    write_lines(os.path.join(folder, "len.hex"), [f"{n:08x}" for n in lengths])
+
+    summary = [f"Generated by model/gen_cases.py --width {width} --seed {seed}; do not edit.",
+               f"{name}: {note}.",
+               f"{len(quads)} input quads, {len(out)} output quads, {len(events)} events"
+               + (f", {len(out_pre)} output quads without the reset." if out_pre is not None else ".")]
+    if reference is not None:
+        image, rows = reference
+        largest, rms = compare_with_input(name, out, image, rows, width)
+        print(f"{name}: output against input, largest {largest}, rms {rms:.2f}", flush=True)
+        summary.append(f"Output against input: largest difference {largest}, rms {rms:.2f}.")
+        if name == "zeroprof" and largest > ZERO_PROFILE_BOUND[width]:
+            raise SystemExit(f"zeroprof: difference {largest} above the bound {ZERO_PROFILE_BOUND[width]}")
+    write_lines(os.path.join(folder, "README"), summary)
+    print(f"{name}: {len(out)} outputs written to {folder}", flush=True)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("--width", type=int, default=17)
+    parser.add_argument("--seed", type=int, default=2026)
+    parser.add_argument("--out", default="tests/cases")
+    args = parser.parse_args()
+    for name in args.cases:
+        if name not in BUILDERS:
+            print(f"unknown case {name}", file=sys.stderr)
+            return 1
+        generate(name, args.width, os.path.join(args.out, name), args.seed)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
