@@ -1,0 +1,180 @@
+# Orthosie-SDN build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: FORCE
+
+BUILD := build
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+export THREADS FLOW_HOME PLATFORM_DIR
+
+include tools/tools.mk
+
+LEVELS := sdn_plane sdn_top
+STAGES := floorplan place cts route finish
+PREFIX_sdn_plane := plane
+PREFIX_sdn_top := top
+
+# sources, as the design files list them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+RTL_sdn_plane := $(call design_files,sdn_plane)
+RTL_sdn_top := $(call design_files,sdn_top)
+
+# slow-corner views: cells of each threshold voltage, LVT and RVT first, then the SRAMs
+VTS := LVT RVT SLVT
+CELL_GROUPS := SEQ INVBUF SIMPLE AO OA
+SLOW_CELL_LIBS := $(foreach vt,$(VTS),$(foreach group,$(CELL_GROUPS),\
+  $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
+SRAMS := fakeram7_256x34 fakeram_256x64 fakeram7_64x21
+SRAM_LIBS := $(SRAMS:%=$(LIB_DIR)/%.lib)
+
+# synthesis settings
+# Flops and latches without a scan twin are barred, and so are the asynchronous
+# flops outside the top, whose only ones are the reset synchronizers.
+SYN_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DHL* DLL*
+SYN_DONT_USE_sdn_plane := DFFASRHQN*
+SYN_DONT_USE_sdn_top :=
+SYN_BLACKBOX_sdn_plane :=
+SYN_BLACKBOX_sdn_top := sdn_plane
+SYN_RESETS := rst_n ring_rst_n
+SYN_LEAK_PRICE := 0.4
+
+# hardened partition views for the top
+PLANE_VIEWS := $(BUILD)/sdn_plane
+export PLANE_LEF := $(PLANE_VIEWS)/sdn_plane.lef
+export PLANE_LIB_SLOW := $(PLANE_VIEWS)/sdn_plane_slow.lib
+export PLANE_LIB_FAST := $(PLANE_VIEWS)/sdn_plane_fast.lib
+export PLANE_LIB_TYPICAL := $(PLANE_VIEWS)/sdn_plane_typical.lib
+
+# Write a stamp of the inputs' content and touch it only when that changes, so
+# that make rebuilds by content and not by date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Record the content of what a stage wrote, which is what the next stage's stamp reads.
+define record_outputs
+	find $(@D) -maxdepth 1 -type f -newer $(@D)/.$(1).start \
+	  ! -name '*.sha' ! -name '*.done' ! -name '*.log' ! -name '.*' | sort | xargs -r sha256sum > $@
+	@test -s $@ || { echo "$(1) wrote nothing"; rm -f $@; exit 1; }
+endef
+
+STAGE_SCRIPTS := $(foreach level,$(LEVELS),$(STAGES:%=flow/$(PREFIX_$(level))_%.tcl))
+FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
+
+# Synthesis and layout of one level: $(1) is the level.
+define level_rules
+
+$(BUILD)/$(1)/synth.sha: $(RTL_$(1)) designs/$(1).json constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$$(call stamp,$(SLOW_CELL_LIBS) $(SRAM_LIBS) $(SYN_DONT_USE) $(SYN_DONT_USE_$(1)) $(SYN_BLACKBOX_$(1)) $(SYN_RESETS) $(SYN_LEAK_PRICE))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.sha
+	@echo "synthesis: $(1)"
+	rm -rf $(BUILD)/$(1)/stages
+	SYN_TOP=$(1) SYN_OUT=$(BUILD)/$(1) SYN_FILES="$(RTL_$(1))" SYN_SDC=constraints/$(1).func.sdc \
+	SYN_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" SYN_DONT_USE="$(SYN_DONT_USE) $(SYN_DONT_USE_$(1))" \
+	SYN_BLACKBOX="$(SYN_BLACKBOX_$(1))" SYN_RESETS="$(SYN_RESETS)" SYN_LEAK_PRICE=$(SYN_LEAK_PRICE) \
+	SYN_THREADS=$(THREADS) $$(call SYNTHESIZE,$(BUILD)/$(1)) > $(BUILD)/$(1)/synth.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/synth.log; exit 1; }
+	python3 scripts/cell_counts.py $$@ | tee $(BUILD)/$(1)/synth_counts.txt
+
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+
+$(BUILD)/$(1)/floorplan.sha: $(BUILD)/$(1)/1_synth.v $(if $(filter sdn_top,$(1)),$(BUILD)/sdn_plane/finish.done)
+$(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/floorplan.done
+$(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/place.done
+$(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/cts.done
+$(BUILD)/$(1)/finish.sha: $(BUILD)/$(1)/route.done
+
+$(foreach stage,$(STAGES),$(call stage_rules,$(1),$(stage)))
+
+$(BUILD)/$(1)/placed.v: $(BUILD)/$(1)/place.done
+	PLACED_DB=$$$$(python3 scripts/placed_files.py $$< odb) NETLIST_OUT=$$@ \
+	  $(LAYOUT) scripts/write_netlist.tcl > $(BUILD)/$(1)/placed_netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/placed_netlist.log; exit 1; }
+
+equivalence-$(1): $(BUILD)/$(1)/placed.v
+	EQ_FILES="$(RTL_$(1))" EQ_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" EQ_BLACKBOX="$(SYN_BLACKBOX_$(1))" \
+	EQ_STAGES=$(BUILD)/$(1)/stages $(EQUIVALENCE) $(1) $$< $(BUILD)/$(1)/equivalence
+
+endef
+
+# One layout stage of a level: $(1) is the level, $(2) the stage.
+define stage_rules
+
+$(BUILD)/$(1)/$(2).sha: flow/$(PREFIX_$(1))_$(2).tcl $(FLOW_SHARED) constraints/$(1).func.sdc FORCE
+	$$(call stamp,$(THREADS))
+
+$(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).sha
+	@echo "layout: $(1) $(2)"
+	@touch $(BUILD)/$(1)/.$(2).start
+	DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v SDC=constraints/$(1).func.sdc \
+	  $(LAYOUT) flow/$(PREFIX_$(1))_$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }
+	$$(call record_outputs,$(2))
+
+$(2)-$(1): $(BUILD)/$(1)/$(2).done
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+.PHONY: synth $(STAGES) $(foreach level,$(LEVELS),synth-$(level) $(STAGES:%=%-$(level)) equivalence-$(level))
+synth: $(LEVELS:%=synth-%)
+$(foreach stage,$(STAGES),$(eval $(stage): $(LEVELS:%=$(stage)-%)))
+
+# Hold the placed partition to the floorplan and scan targets.
+.PHONY: check-placed check-floorplan check-floorplan-broken
+check-placed: $(BUILD)/sdn_plane/place.done
+	PLACED_DB=$$(python3 scripts/placed_files.py $< odb) SDC=constraints/sdn_plane.func.sdc \
+	LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" $(LAYOUT) scripts/check_placed.tcl
+
+check-floorplan: $(BUILD)/sdn_plane/place.done
+	python3 scripts/check_floorplan.py --def $$(python3 scripts/placed_files.py $< def) --level sdn_plane
+
+# Break a copy of the placed partition, and expect the check to fail on it.
+check-floorplan-broken: $(BUILD)/sdn_plane/place.done
+	mkdir -p $(BUILD)/broken
+	python3 scripts/break_floorplan.py $$(python3 scripts/placed_files.py $< def) $(BUILD)/broken/placed.def
+	if python3 scripts/check_floorplan.py --def $(BUILD)/broken/placed.def --level sdn_plane; then \
+	  echo "check-floorplan-broken: the check passed a broken floorplan"; exit 1; \
+	else echo "check-floorplan-broken: the check failed, as it must"; fi
+
+# sign-off checks before routing
+.PHONY: early-sdn_plane early-sdn_top
+early-sdn_plane: $(BUILD)/sdn_plane/place.done
+	signoff run signoff/sdn_plane.toml --early $$(python3 scripts/placed_files.py $< def)
+
+early-sdn_top: $(BUILD)/sdn_top/1_synth.v
+	signoff run signoff/sdn_top.toml --early $<
+
+# Hold the design files to the sources in rtl/.
+.PHONY: designs
+designs:
+	python3 scripts/update_designs.py --check
+
+# the RTL and its bench
+.PHONY: bench-sdn_plane bench-sdn_top
+bench-sdn_plane bench-sdn_top: bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench
+
+# Rebuild every level to GDS and sign it off, the partition first.
+.PHONY: signoff
+signoff: finish
+	signoff run signoff/sdn_plane.toml
+	signoff run signoff/sdn_top.toml
+
+# continuous integration
+CI_STEPS := designs bench-sdn_plane bench-sdn_top place-sdn_plane check-placed@place-sdn_plane \
+  equivalence-sdn_plane@place-sdn_plane early-sdn_plane@place-sdn_plane synth-sdn_top early-sdn_top@synth-sdn_top \
+  check-floorplan@place-sdn_plane check-floorplan-broken@place-sdn_plane
+.PHONY: ci
+ci:
+	scripts/run_steps.sh $(BUILD)/ci $(CI_STEPS)

@@ -1,0 +1,33 @@
+#!/usr/bin/env python3
+"""Break a copy of a placed DEF, for the floorplan check to catch"""
+
+import re
+import sys
+
+
+def main():
+    source, target = sys.argv[1], sys.argv[2]
+    text = open(source).read()
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+
+    # Turn the first SRAM on its side.
+    text, turned = re.subn(r"(- \S+ fakeram\S+\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)N\b", r"\1E", text, count=1)
+
+    # Move the first pin to the west edge.
+    pins = re.search(r"^PINS.*?^END PINS", text, re.S | re.M)
+    block = pins.group(0)
+    moved_block, moved = re.subn(r"(\+\s+PLACED\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))", r"\g<1>%s\3" % die.group(1), block, count=1)
+    text = text.replace(block, moved_block)
+
+    # Cut the first scan chain at its input.
+    text, cut = re.subn(r"(\(\s*PIN\s+scan_in\[0\]\s*\))\s*\(\s*\S+\s+SI\s*\)", r"\1", text, count=1)
+
+    with open(target, "w") as out:
+        out.write(text)
+    print("break_floorplan: %s with %d SRAM turned, %d pin moved west, %d chain cut" % (target, turned, moved, cut))
+    if turned + moved + cut == 0:
+        sys.exit("break_floorplan: nothing to break in %s" % source)
+
+
+if __name__ == "__main__":
+    main()

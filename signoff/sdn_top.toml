@@ -1,0 +1,68 @@
+# sdn_top sign-off, following the implementation
+include = "signoff/sdn_top.limits.toml"
+design = "designs/sdn_top.json"
+patience = 4
+
+[files]
+synth = "build/sdn_top/1_synth.v"
+def = "build/sdn_top/6_final.def"
+gds = "build/sdn_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sdn_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sdn_top.shift.sdc"]
+
+# the hardened partition, placed four times
+[[macro]]
+name = "sdn_plane"
+lef = "build/sdn_plane/sdn_plane.lef"
+gds = "build/sdn_plane/6_final.gds"
+lib = { slow = "build/sdn_plane/sdn_plane_slow.lib", typical = "build/sdn_plane/sdn_plane_typical.lib", fast = "build/sdn_plane/sdn_plane_fast.lib" }
+
+# SRAMs inside the partitions
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/models/fakeram7_64x21.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops after the floorplan and stitched after global placement; the RTL ties the top's scan outputs low"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside pins, each into its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds both synchronized resets inactive during shift"
+
+# ring station to clk domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_crossing.request", "u_ring.u_crossing.acknowledge"]
+reason = "four-phase request and acknowledge, two flip-flops each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_crossing.payload", "u_ring.u_crossing.reply"]
+reason = "the held copy and the fetched status stay still while the request is up and are read only behind the synchronized request or acknowledge"
