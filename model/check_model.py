@@ -2,8 +2,12 @@
 """Reference model self-checks."""
 
 import argparse
+import filecmp
+import os
 import random
+import subprocess
 import sys
+import tempfile
 
 import numpy as np
 
@@ -132,11 +136,60 @@ def round_trip(width, rng, tiles):
     return int(np.max(np.abs(difference))), float(np.sqrt(np.mean(difference ** 2))), float(np.mean(difference))
 
 
+def check_block(rng):
+    """A zero-profile stripe through the whole-block model, with a marker error."""
+    image = rng.integers(0, 65536, size=(24, 144, 4))
+    quads = []
+    for t in range(2):
+        for c in range(17):
+            for q in range(256):
+                y, x = divmod(q, 16)
+                samples = [int(image[8 * t + y, 8 * c + x, k]) for k in range(4)]
+                quads.append(m.make_quad(samples, 8, int(q == 0), int(q == 0 and c == 0 and t == 0)))
+    events = [m.Event(0, m.WRITE_PAUSE, m.header(7), m.ADDR_LOAD, 1)]
+    events += [m.Event(0, m.WRITE_PAUSE, m.header(7), m.ADDR_PROFILE + n, 0) for n in range(64)]
+    events += [m.Event(0, m.WRITE_PAUSE, m.header(7), m.ADDR_LOAD, 0),
+               m.Event(len(quads), m.STOP)]
+    out, _, _ = m.run_case(quads, events)
+    check(len(out) == 1024, f"one band of 1024 quads leaves ({len(out)})")
+    worst = 0
+    n = 0
+    for block in range(16):
+        for row in range(8):
+            for col in range(8):
+                for k in range(4):
+                    got = (out[n] >> (16 * k)) & 0xFFFF
+                    worst = max(worst, abs(got - int(image[8 + row, 8 + 8 * block + col, k])))
+                n += 1
+    check(worst <= 40, f"block output equals the input within {worst}")
+
+    # a tile start one quad early in tile row 1 still gives band 0
+    broken = quads[:17 * 256 + 100] + [quads[17 * 256 + 256]] + quads[17 * 256 + 101:17 * 256 + 140]
+    events[-1] = m.Event(len(broken), m.STOP)
+    out, _, _ = m.run_case(broken, events)
+    check(len(out) == 1024, f"a marker error completes the tile row ({len(out)} quads)")
+
+
+def check_cases():
+    """Rebuild every case and compare it with tests/cases."""
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    committed = os.path.join(root, "tests", "cases")
+    with tempfile.TemporaryDirectory() as folder:
+        subprocess.run([sys.executable, os.path.join(root, "model", "gen_cases.py"), "--out", folder],
+                       check=True, stdout=subprocess.DEVNULL)
+        for name in sorted(os.listdir(folder)):
+            files = sorted(os.listdir(os.path.join(folder, name)))
+            _, mismatch, errors = filecmp.cmpfiles(os.path.join(folder, name),
+                                                   os.path.join(committed, name), files, shallow=False)
+            check(not mismatch and not errors, f"case {name} matches the model ({mismatch + errors or 'all files'})")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--tiles", type=int, default=4, help="tile rows in the round trip")
+    parser.add_argument("--seed", type=int, default=5)
+    parser.add_argument("--tiles", type=int, default=24, help="tile rows in the round trip")
     parser.add_argument("--widths", default="17,16,15")
+    parser.add_argument("--cases", action="store_true", help="also rebuild and compare tests/cases")
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
     random.seed(args.seed)
@@ -152,12 +205,19 @@ def main():
     print("checking gain", flush=True)
     check_gain(rng)
 
+    print("checking the whole-block model", flush=True)
+    check_block(rng)
+
     print("zero-profile round trip against the input, inner samples", flush=True)
     for width in widths:
         largest, rms, mean = round_trip(width, rng, args.tiles)
         print(f"FIGURE round_trip W={width} largest {largest} rms {rms:.3f} mean {mean:+.3f}", flush=True)
         bound = 40 << (17 - width)
         check(largest <= bound, f"W={width} round trip largest error {largest} LSB (bound {bound})")
+
+    if args.cases:
+        print("rebuilding the bench cases", flush=True)
+        check_cases()
 
     if failures:
         print(f"CHECK FAIL ({len(failures)})")
