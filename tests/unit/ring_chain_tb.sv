@@ -276,11 +276,13 @@ module ring_chain_tb;
   // Wait until every byte has come back
   task automatic drain();
     int timeout = 0;
-    while ((transmit.size() > 0 || expected.size() > 0) && timeout < 400) begin
+    int limit;
+    limit = transmit.size() + 400;
+    while ((transmit.size() > 0 || expected.size() > 0) && timeout < limit) begin
       @(posedge ring_clk);
       timeout++;
     end
-    if (timeout >= 400) begin
+    if (timeout >= limit) begin
       fail("ring did not drain");
       transmit.delete();
       expected.delete();
@@ -346,6 +348,263 @@ module ring_chain_tb;
   function automatic int station_of(input int part);
     return part + 1;
   endfunction
+
+
+  // Random traffic against a register model. Writes to a station whose
+  // crossing may or may not have ended are postponed with idle cycles, so
+  // that every refusal is certain: a header within two cycles of the
+  // crossing's last byte is refused, and one twelve cycles (60 ns) later is
+  // accepted.
+  logic [15:0] model_strength [4];
+  logic        model_enable;
+  logic [20:0] model_fetched [5];
+  logic        model_fresh [5];
+  logic        model_pending [5];
+  logic [20:0] model_reply [5];
+  int          crossing_end [5];
+  int          slot;
+  logic [33:0] want_plane [4][$];
+  logic [64:0] want_commit [$];
+  int          refusals;
+  int          accepted_crossings;
+  int          follow_target = -1;
+
+  task automatic model_reset();
+    for (int plane = 0; plane < 4; plane++) begin
+      model_strength[plane] = 16'd0;
+    end
+    model_enable = 1'b1;
+    for (int station = 0; station < 5; station++) begin
+      model_fetched[station] = '0;
+      model_fresh[station] = 1'b0;
+      model_pending[station] = 1'b0;
+      crossing_end[station] = -100;
+    end
+  endtask
+
+  // Settle a finished fetch into the model
+  task automatic model_settle(input int station);
+    if (model_pending[station] && slot >= crossing_end[station] + 12) begin
+      model_pending[station] = 1'b0;
+      model_fetched[station] = model_reply[station];
+      model_fresh[station] = 1'b1;
+    end
+  endtask
+
+  function automatic bit addresses(input int target, input int station);
+    return target == station || (target == 7 && station >= 1);
+  endfunction
+
+  function automatic bit crossing_address(input int station, input logic [7:0] address);
+    if (station == 0) begin
+      return address == 8'h08 || address == 8'h0A;
+    end
+    return address == 8'h03 || address == 8'h0A || address[7:6] == 2'b01;
+  endfunction
+
+  task automatic random_packet();
+    int          target;
+    bit          write_packet;
+    logic [7:0]  address;
+    logic [23:0] data;
+    logic [23:0] want;
+    bit          refused;
+    bit          uncertain;
+    bit          status_read;
+    int          choice;
+
+    target = $urandom_range(0, 7);
+    write_packet = $urandom_range(0, 1);
+    status_read = 1'b0;
+
+    // Often follow a crossing with a write or a status read at the same station
+    if (follow_target >= 0 && $urandom_range(0, 1) == 0) begin
+      target = follow_target;
+      write_packet = $urandom_range(0, 2) != 0;
+      status_read = !write_packet;
+    end
+    follow_target = -1;
+    data = {$urandom} & 24'hFFFFFF;
+    choice = $urandom_range(0, 15);
+    if (target == 0) begin
+      case (choice)
+        0, 1, 2, 3, 4: address = 8'(choice + 1);
+        5:             address = 8'h05;
+        6, 7:          address = 8'h08;
+        8:             address = 8'h09;
+        9, 10:         address = 8'h0A;
+        11:            address = 8'h0B;
+        12:            address = 8'h00;
+        default:       address = 8'($urandom);
+      endcase
+    end else begin
+      case (choice)
+        0, 1:          address = 8'h03;
+        2, 3, 4, 5:    address = 8'h40 + 8'($urandom_range(0, 63));
+        6, 7:          address = 8'h0A;
+        8:             address = 8'h09;
+        9:             address = 8'h0B;
+        10:            address = 8'h00;
+        default:       address = 8'($urandom);
+      endcase
+    end
+    if (status_read) begin
+      address = 8'h09;
+    end
+    if (address == 8'h0A && $urandom_range(0, 1) == 1) begin
+      data[6] = 1'b0;
+    end
+
+    // Wait out crossings whose end is uncertain
+    do begin
+      uncertain = 1'b0;
+      for (int station = 0; station < 5; station++) begin
+        if (addresses(target, station) && slot > crossing_end[station] + 2 && slot < crossing_end[station] + 12) begin
+          if (write_packet || address == 8'h09 || address == 8'h0B) begin
+            uncertain = 1'b1;
+          end
+        end
+      end
+      if (uncertain) begin
+        gap(1);
+        slot++;
+      end
+    end while (uncertain);
+
+    for (int station = 0; station < 5; station++) begin
+      model_settle(station);
+    end
+
+    if (!write_packet) begin
+      want = data;
+      if (target == 0) begin
+        case (address)
+          8'h00:   want = 24'h5D4E00;
+          8'h01, 8'h02, 8'h03, 8'h04: want = {8'd0, model_strength[address - 1]};
+          8'h05:   want = {23'd0, model_enable};
+          8'h09:   want = {22'd0, model_fresh[0], slot <= crossing_end[0] + 2};
+          8'h0B:   want = {20'd0, model_fetched[0][3:0]};
+          default: want = 24'd0;
+        endcase
+        if (address == 8'h0B) begin
+          model_fresh[0] = 1'b0;
+        end
+      end else if (target <= 4) begin
+        case (address)
+          8'h00:   want = 24'h5D5000 + 24'(target - 1);
+          8'h09:   want = {22'd0, model_fresh[target], slot <= crossing_end[target] + 2};
+          8'h0B:   want = {3'd0, model_fetched[target]};
+          default: want = 24'd0;
+        endcase
+        if (address == 8'h0B) begin
+          model_fresh[target] = 1'b0;
+        end
+      end
+      packet(header(target, 1'b0), address, data, header(target, 1'b0), want);
+      slot += 5;
+      return;
+    end
+
+    // A write: refused by any addressed station that is still busy
+    refused = 1'b0;
+    for (int station = 0; station < 5; station++) begin
+      if (addresses(target, station) && slot <= crossing_end[station] + 2) begin
+        refused = 1'b1;
+      end
+    end
+    if (refused) begin
+      refusals++;
+    end
+
+    for (int station = 0; station < 5; station++) begin
+      if (addresses(target, station) && slot > crossing_end[station] + 2) begin
+        if (crossing_address(station, address)) begin
+          crossing_end[station] = slot + 4;
+          accepted_crossings++;
+          follow_target = target;
+        end
+        if (station == 0) begin
+          if (address >= 8'h01 && address <= 8'h04) begin
+            model_strength[address - 1] = data[15:0];
+          end else if (address == 8'h05) begin
+            model_enable = data[0];
+          end else if (address == 8'h08) begin
+            want_commit.push_back({model_enable, model_strength[3], model_strength[2], model_strength[1], model_strength[0]});
+          end else if (address == 8'h0A) begin
+            model_fresh[0] = 1'b0;
+            model_pending[0] = 1'b1;
+            model_reply[0] = {17'd0, fetch_value};
+          end
+        end else if (crossing_address(station, address)) begin
+          if (address == 8'h03) begin
+            want_plane[station - 1].push_back({2'd1, address, data});
+          end else if (address == 8'h0A) begin
+            want_plane[station - 1].push_back({2'd2, address, data});
+            model_fresh[station] = 1'b0;
+            model_pending[station] = 1'b1;
+            model_reply[station] = 21'(plane_reply(station - 1, data));
+          end else begin
+            want_plane[station - 1].push_back({2'd0, address, data});
+          end
+        end
+      end
+    end
+    packet(header(target, 1'b1), address, data, header(target, 1'b1, refused), data);
+    slot += 5;
+  endtask
+
+  task automatic random_traffic(input int packets);
+    slot = 0;
+    refusals = 0;
+    accepted_crossings = 0;
+    commit_log.delete();
+    fetch_log.delete();
+    for (int part = 0; part < 4; part++) begin
+      plane_log[part].delete();
+      want_plane[part].delete();
+    end
+    want_commit.delete();
+
+    // Start from an idle ring so that slots match ring cycles
+    drain();
+    for (int index = 0; index < packets; index++) begin
+      random_packet();
+      if (follow_target < 0 && $urandom_range(0, 3) == 0) begin
+        int idle;
+        idle = $urandom_range(1, 4);
+        gap(idle);
+        slot += idle;
+      end
+    end
+    settle();
+
+    if (commit_log.size() != want_commit.size()) begin
+      fail($sformatf("random traffic gave %0d commits, expected %0d", commit_log.size(), want_commit.size()));
+    end else begin
+      foreach (want_commit[index]) begin
+        if (commit_log[index] !== want_commit[index]) begin
+          fail($sformatf("random commit %0d is %h, expected %h", index, commit_log[index], want_commit[index]));
+        end
+      end
+    end
+    for (int part = 0; part < 4; part++) begin
+      if (plane_log[part].size() != want_plane[part].size()) begin
+        fail($sformatf("random traffic gave part %0d %0d commands, expected %0d", part,
+                       plane_log[part].size(), want_plane[part].size()));
+      end else begin
+        foreach (want_plane[part][index]) begin
+          if (plane_log[part][index] !== want_plane[part][index]) begin
+            fail($sformatf("part %0d command %0d is %h, expected %h", part, index,
+                           plane_log[part][index], want_plane[part][index]));
+          end
+        end
+      end
+      plane_log[part].delete();
+    end
+    commit_log.delete();
+    fetch_log.delete();
+    $display("ring_chain: %0d random packets, %0d crossings, %0d refusals", packets, accepted_crossings, refusals);
+  endtask
 
   initial begin
     for (int part = 0; part < 4; part++) begin
@@ -447,6 +706,14 @@ module ring_chain_tb;
     read(0, 8'h0B, 24'h00000A);
     read(0, 8'h09, 24'h000000);
     read(0, 8'h0B, 24'h00000A);
+    write(0, 8'h0A, 24'h000000);
+    settle();
+    read(0, 8'h09, 24'h000002);
+    write(0, 8'h0A, 24'h000000);
+    read(0, 8'h09, 24'h000001);
+    settle();
+    read(0, 8'h09, 24'h000002);
+    fetch_log.delete();
     drain();
 
     // Partition writes and posted reads
@@ -466,6 +733,17 @@ module ring_chain_tb;
       expect_plane(part, 2'd2, 8'h0A, 24'h000040 + 24'(part));
       read(station_of(part), 8'h09, 24'h000002);
       read(station_of(part), 8'h0B, plane_reply(part, 24'h000040 + 24'(part)) & 24'h1FFFFF);
+      read(station_of(part), 8'h09, 24'h000000);
+      write(station_of(part), 8'h0A, 24'h000000);
+      settle();
+      expect_plane(part, 2'd2, 8'h0A, 24'h000000);
+      read(station_of(part), 8'h09, 24'h000002);
+      write(station_of(part), 8'h0A, 24'h000001);
+      read(station_of(part), 8'h09, 24'h000001);
+      settle();
+      expect_plane(part, 2'd2, 8'h0A, 24'h000001);
+      read(station_of(part), 8'h09, 24'h000002);
+      read(station_of(part), 8'h0B, plane_reply(part, 24'h000001) & 24'h1FFFFF);
       read(station_of(part), 8'h09, 24'h000000);
       write(station_of(part), 8'h05, 24'h123456);
       write(station_of(part), 8'h3F, 24'h123456);
@@ -642,6 +920,17 @@ module ring_chain_tb;
     read(station_of(1), 8'h0B, plane_reply(1, 24'h000045) & 24'h1FFFFF);
     drain();
     expect_planes_quiet();
+
+    // Random traffic from a clean ring
+    $display("ring_chain: random traffic");
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    model_reset();
+    top_delay = 2;
+    fetch_value = 4'h6;
+    random_traffic(600);
 
     // Ring reset clears the fetched value
     $display("ring_chain: ring reset clears the read registers");
