@@ -424,7 +424,7 @@ def write_lines(path, lines):
             handle.write(line + "\n")
 
 
-def compare_with_input(name, out, image, rows, width):
+def compare_with_input(name, out, image, rows):
     expected = expected_positions(rows)
     if len(out) != len(expected):
         raise SystemExit(f"{name}: {len(out)} outputs, expected {len(expected)}")
@@ -462,7 +462,7 @@ def generate(name, width, folder, seed):
                + (f", {len(out_pre)} output quads without the reset." if out_pre is not None else ".")]
     if reference is not None:
         image, rows = reference
-        largest, rms = compare_with_input(name, out, image, rows, width)
+        largest, rms = compare_with_input(name, out, image, rows)
         print(f"{name}: output against input, largest {largest}, rms {rms:.2f}", flush=True)
         summary.append(f"Output against input: largest difference {largest}, rms {rms:.2f}.")
         if name == "zeroprof" and largest > ZERO_PROFILE_BOUND[width]:
