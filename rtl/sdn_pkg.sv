@@ -5,7 +5,7 @@ package sdn_pkg;
   // Unit latencies
   localparam int FFT_FWD_LATENCY = 21;
   localparam int FFT_INV_LATENCY = 21;
-  localparam int GAIN_LATENCY = 16;
+  localparam int GAIN_LATENCY = 13;
   localparam int WINDOW_ANALYSIS_LATENCY = 3;
   localparam int WINDOW_SYNTHESIS_LATENCY = 3;
 
