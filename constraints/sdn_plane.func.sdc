@@ -17,11 +17,12 @@ set sram_cells [get_lib_cells {*/fakeram7_256x34 */fakeram_256x64 */fakeram7_64x
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Hold the scan controls in sign-off. The flow leaves them free, so that the
-# shift paths are timed at the functional clock and get hold repair.
+# Hold scan_mode low, which lets the synchronized resets through. Hold scan_en
+# low in sign-off only: the flow leaves it free, so that the shift paths are
+# timed at the functional clock and get hold repair.
+set_case_analysis 0 [get_ports scan_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports scan_mode]
 }
 
 # drivers and loads
@@ -61,12 +62,11 @@ set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_edge -max 3950 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[7]}]
 
-# scan controls, which reach both clock domains
-set scan_controls [get_ports {scan_en scan_mode}]
-set_input_delay {*}$clk_edge -max 400 $scan_controls
-set_input_delay {*}$clk_edge -min 0 $scan_controls
-set_input_delay {*}$ring_edge -max 400 -add_delay $scan_controls
-set_input_delay {*}$ring_edge -min 0 -add_delay $scan_controls
+# scan enable, which reaches both clock domains
+set_input_delay {*}$clk_edge -max 400 [get_ports scan_en]
+set_input_delay {*}$clk_edge -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_edge -max 400 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
 
 # clock-domain crossings
 # The ring stations hand data to the clk domain behind a four-phase request

@@ -20,11 +20,12 @@ if {[llength $sram_cells]} {
     set_timing_derate -late 1.10 -cell_delay $sram_cells
 }
 
-# Hold the scan controls in sign-off. The flow leaves them free, so that the
-# shift paths are timed at the functional clock and get hold repair.
+# Hold scan_mode low, which lets the synchronized resets through. Hold scan_en
+# low in sign-off only: the flow leaves it free, so that the shift paths are
+# timed at the functional clock and get hold repair.
+set_case_analysis 0 [get_ports scan_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports scan_mode]
 }
 
 # drivers and loads
@@ -71,22 +72,21 @@ for {set chain 0} {$chain < 36} {incr chain} {
     }
 }
 
-# scan chains, with the budgets of the links on each clock
+# Give every scan pin the budget of the input and output links, on its own clock.
 set_input_delay {*}$clk_edge -max 320 [get_ports $clk_scan_inputs]
 set_input_delay {*}$clk_edge -min 0 [get_ports $clk_scan_inputs]
 set_output_delay {*}$clk_edge -max 455 [get_ports $clk_scan_outputs]
 set_output_delay {*}$clk_edge -min 0 [get_ports $clk_scan_outputs]
-set_input_delay {*}$ring_edge -max 2250 [get_ports $ring_scan_inputs]
+set_input_delay {*}$ring_edge -max 320 [get_ports $ring_scan_inputs]
 set_input_delay {*}$ring_edge -min 0 [get_ports $ring_scan_inputs]
-set_output_delay {*}$ring_edge -max 2250 [get_ports $ring_scan_outputs]
+set_output_delay {*}$ring_edge -max 455 [get_ports $ring_scan_outputs]
 set_output_delay {*}$ring_edge -min 0 [get_ports $ring_scan_outputs]
 
-# scan controls, which reach both clock domains and all four partitions
-set scan_controls [get_ports {scan_en scan_mode}]
-set_input_delay {*}$clk_edge -max 100 $scan_controls
-set_input_delay {*}$clk_edge -min 0 $scan_controls
-set_input_delay {*}$ring_edge -max 100 -add_delay $scan_controls
-set_input_delay {*}$ring_edge -min 0 -add_delay $scan_controls
+# scan enable, which reaches both clock domains and all four partitions
+set_input_delay {*}$clk_edge -max 100 [get_ports scan_en]
+set_input_delay {*}$clk_edge -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_edge -max 100 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
 
 # asynchronous resets
 # The raw resets reach only the asynchronous pins of the two-flop reset
