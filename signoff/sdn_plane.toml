@@ -16,6 +16,186 @@ sdc = ["constraints/sdn_plane.func.sdc"]
 name = "shift"
 sdc = ["constraints/sdn_plane.shift.sdc"]
 
+# port budgets of the partition, from the bus plan
+
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scale_*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 3.95]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 3.95]
+load_ff = 10
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["func"]
+input_ns = [0.0, 3.95]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "part_id*"
+modes = ["func"]
+input_ns = [0.0, 3.95]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 3.95]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 3.95]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.600]
+load_ff = 10
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scale_*"
+modes = ["shift"]
+input_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.95]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.95]
+load_ff = 10
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 3.95]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "part_id*"
+modes = ["shift"]
+input_ns = [0.0, 3.95]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+
+
+# clocks and scan controls, which carry no budget
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
 [[macro]]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]

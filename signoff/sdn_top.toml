@@ -16,6 +16,91 @@ sdc = ["constraints/sdn_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/sdn_top.shift.sdc"]
 
+# port budgets beyond the locked links
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.455]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.25]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+load_ff = 10
+
+# clocks, resets and scan controls, which carry no budget
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
 # the hardened partition, placed four times
 [[macro]]
 name = "sdn_plane"
