@@ -44,7 +44,8 @@ module sdn_cdc_handshake #(
     end
   end
 
-  // The payload has no reset: the destination may still read it for two cycles after a source reset.
+  // The payload has no reset, because the destination may still read it for two cycles after a
+  // source reset.
   always_ff @(posedge src_clk) begin
     if (src_start && !src_busy) begin
       payload <= src_data;
@@ -70,6 +71,7 @@ module sdn_cdc_handshake #(
     .q     (request_sync)
   );
 
+  // A source reset withdraws a request that is not yet answered, so valid can fall without done.
   assign dst_valid = request_sync && !acknowledge;
   assign dst_data = payload;
 

@@ -48,7 +48,7 @@ module sdn_ring_station #(
   assign write_addressed = header_write && (header_match || header_broadcast);
   assign refuse = write_addressed && busy;
 
-  // Count bytes; a gap ends the packet
+  // Count bytes, restarting at a gap
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position <= 3'd0;

@@ -89,7 +89,7 @@ module sdn_top_ring (
     end
   end
 
-  // Start a commit or a fetch; the crossing's own register is the held copy
+  // Start a commit or a fetch, whose payload register is the held copy
   assign commit_start = write_valid && write_addr == ADDR_COMMIT;
   assign fetch_start = write_valid && write_addr == ADDR_FETCH;
 

@@ -11,7 +11,7 @@ module fakeram7_256x34 (
 
   logic [33:0] memory [256];
 
-  // Write and read; a write cycle reads the old word
+  // Write and read, returning the old word on a write
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin

@@ -90,7 +90,7 @@ module ring_chain_tb;
     $display("ring_chain: ERROR at %0t: %s", $realtime, message);
   endtask
 
-  // Partition consumers: wait, then answer; a held consumer never answers
+  // Partition consumers answer after a delay, or never while held
   logic        plane_hold [4];
   int          plane_delay [4];
   logic [33:0] plane_log [4][$];
