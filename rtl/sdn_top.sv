@@ -133,7 +133,7 @@ module sdn_top (
     .active_enable      (active_enable),
     .config_load        (config_load),
     .clear_marker_error (clear_marker_error),
-    .searching          (searching),
+    .status_searching   (searching),
     .input_stopped      (input_stopped),
     .marker_error       (marker_error),
     .quad_valid         (quad_valid),

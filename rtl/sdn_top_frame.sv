@@ -21,7 +21,7 @@ module sdn_top_frame (
   input  logic        clear_marker_error,
 
   // status
-  output logic        searching,
+  output logic        status_searching,
   output logic        input_stopped,
   output logic        marker_error,
 
@@ -39,6 +39,7 @@ module sdn_top_frame (
 
   logic [7:0]  quad_index;
   logic [4:0]  tile_index;
+  logic        searching;
   logic        completing;
   logic        replay_valid;
   logic [67:0] replay_quad;
@@ -208,6 +209,9 @@ module sdn_top_frame (
       quad_tile_last    <= last_quad;
     end
   end
+
+  // Report the completion of a broken row as part of the search
+  assign status_searching = searching | completing;
 
   // Report the stop between tiles
   assign input_stopped = !active_enable & (searching | ((quad_index == 8'd0) & !completing));

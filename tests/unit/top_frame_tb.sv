@@ -55,7 +55,7 @@ module top_frame_tb;
     .active_enable      (active_enable),
     .config_load        (config_load),
     .clear_marker_error (clear_marker_error),
-    .searching          (searching),
+    .status_searching   (searching),
     .input_stopped      (input_stopped),
     .marker_error       (marker_error),
     .quad_valid         (quad_valid),
@@ -221,6 +221,7 @@ module top_frame_tb;
     logic [3:0]  expect_status;
     logic [64:0] data;
     int waited;
+    string when;
     kind = event_word[79:76];
     expect_status = event_word[75:72];
     data = event_word[64:0];
@@ -251,14 +252,19 @@ module top_frame_tb;
       @(negedge clk);
       commit_valid = 1'b0;
       repeat (3) @(negedge clk);
-    end else if (kind == 4'd1) begin
-      wait_idle();
+    end else if (kind == 4'd1 || kind == 4'd4) begin
+      when = "";
+      if (kind == 4'd1) begin
+        wait_idle();
+      end else begin
+        when = " during completion";
+      end
       fetch_valid = 1'b1;
       fetch_data = {23'd0, data[0]};
       while (!fetch_done) begin
         @(negedge clk);
       end
-      $display("fetch at quad %0d: status %b, expected %b", event_word[111:80], fetch_rdata[3:0], expect_status);
+      $display("fetch at quad %0d%s: status %b, expected %b", event_word[111:80], when, fetch_rdata[3:0], expect_status);
       if (fetch_rdata[3:0] !== expect_status) begin
         fail($sformatf("fetched status %b, expected %b", fetch_rdata[3:0], expect_status));
       end

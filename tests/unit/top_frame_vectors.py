@@ -17,6 +17,7 @@ KIND_COMMIT = 0
 KIND_FETCH = 1
 KIND_STOP = 2
 KIND_COMMIT_FLOW = 3
+KIND_FETCH_NOW = 4
 
 
 class FramingOnly(model.SdnBlock):
@@ -73,8 +74,8 @@ class Stream:
             data |= strength << (16 * lane)
         self.events.append((len(self.quads), KIND_COMMIT_FLOW, 0, data, (strengths, 1)))
 
-    def fetch(self, clear):
-        self.events.append((len(self.quads), KIND_FETCH, 0, clear, None))
+    def fetch(self, clear, wait=True):
+        self.events.append((len(self.quads), KIND_FETCH if wait else KIND_FETCH_NOW, 0, clear, None))
 
     def stop(self):
         self.events.append((len(self.quads), KIND_STOP, 0, 0, None))
@@ -109,6 +110,7 @@ def build(seed):
     for index in range(QUADS_PER_TILE - 1):
         stream.quad(int(index == 0))
     stream.quad(1)
+    stream.fetch(clear=0, wait=False)
     stream.junk(20)
     stream.fetch(clear=1)
     stream.fetch(clear=0)
@@ -155,7 +157,7 @@ def expected(stream):
                     block.activate_pending()
                 else:
                     raise model.ModelError("commit inside a tile")
-            elif event[1] == KIND_FETCH:
+            elif event[1] in (KIND_FETCH, KIND_FETCH_NOW):
                 fetches[position] = block.top_status()
                 if event[3] & 1:
                     block.marker_error = False
