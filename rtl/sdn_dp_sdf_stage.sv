@@ -38,8 +38,15 @@ module sdn_dp_sdf_stage #(
   logic signed [W-1:0] difference_re;
   logic signed [W-1:0] difference_im;
 
-  assign head_re = delay_re[DEPTH-1];
-  assign head_im = delay_im[DEPTH-1];
+  // Entries at odd places are held inverted, because the kit's flip-flop has
+  // only an inverted output and a plain shift would need an inverter a bit.
+  if ((DEPTH - 1) % 2 == 1) begin : g_head_inverted
+    assign head_re = ~delay_re[DEPTH-1];
+    assign head_im = ~delay_im[DEPTH-1];
+  end else begin : g_head
+    assign head_re = delay_re[DEPTH-1];
+    assign head_im = delay_im[DEPTH-1];
+  end
 
   if (!INVERSE) begin : g_forward
     logic signed [SW-1:0] operand_re;
@@ -87,7 +94,7 @@ module sdn_dp_sdf_stage #(
   always_ff @(posedge clk) begin
     delay_re[0] <= second_half ? difference_re : in_re;
     for (int k = 1; k < DEPTH; k++) begin
-      delay_re[k] <= delay_re[k-1];
+      delay_re[k] <= ~delay_re[k-1];
     end
   end
 
@@ -99,7 +106,7 @@ module sdn_dp_sdf_stage #(
     always_ff @(posedge clk) begin
       delay_im[0] <= second_half ? difference_im : in_im;
       for (int k = 1; k < DEPTH; k++) begin
-        delay_im[k] <= delay_im[k-1];
+        delay_im[k] <= ~delay_im[k-1];
       end
     end
 

@@ -36,15 +36,15 @@ module sdn_fft_fwd #(
   // Frame positions of the samples that each stage takes in this advance
   logic [3:0] stage1_position;
   logic [3:0] stage2_position;
-  logic [3:0] twiddle_load_position;
+  logic [3:0] twiddle_position;
   logic [3:0] stage3_position;
   logic [3:0] stage4_position;
 
   assign stage1_position = count - 4'd1;
   assign stage2_position = count - 4'd10;
-  assign twiddle_load_position = count - 4'd14;
-  assign stage3_position = count - 4'd1;
-  assign stage4_position = count - 4'd4;
+  assign twiddle_position = count - 4'd15;
+  assign stage3_position = count - 4'd2;
+  assign stage4_position = count - 4'd5;
 
   // Open the gate for a reset too, so that the count and tags clear
   sdn_clock_gate u_gate (
@@ -112,12 +112,12 @@ module sdn_fft_fwd #(
     .W       (W),
     .INVERSE (1'b0)
   ) u_twiddle (
-    .clk           (gclk),
-    .load_position (twiddle_load_position),
-    .in_re         (stage2_re),
-    .in_im         (stage2_im),
-    .out_re        (twiddle_re),
-    .out_im        (twiddle_im)
+    .clk      (gclk),
+    .position (twiddle_position),
+    .in_re    (stage2_re),
+    .in_im    (stage2_im),
+    .out_re   (twiddle_re),
+    .out_im   (twiddle_im)
   );
 
   sdn_dp_sdf_stage #(

@@ -37,15 +37,15 @@ module sdn_fft_inv #(
   // Frame positions of the samples that each stage takes in this advance
   logic [3:0] stage4_position;
   logic [3:0] stage3_position;
-  logic [3:0] twiddle_load_position;
+  logic [3:0] twiddle_position;
   logic [3:0] stage2_position;
   logic [3:0] stage1_position;
 
   assign stage4_position = count - 4'd1;
   assign stage3_position = count - 4'd3;
-  assign twiddle_load_position = count - 4'd5;
-  assign stage2_position = count - 4'd8;
-  assign stage1_position = count - 4'd13;
+  assign twiddle_position = count - 4'd6;
+  assign stage2_position = count - 4'd9;
+  assign stage1_position = count - 4'd14;
 
   // Open the gate for a reset too, so that the count and tags clear
   sdn_clock_gate u_gate (
@@ -113,12 +113,12 @@ module sdn_fft_inv #(
     .W       (W),
     .INVERSE (1'b1)
   ) u_twiddle (
-    .clk           (gclk),
-    .load_position (twiddle_load_position),
-    .in_re         (stage3_re),
-    .in_im         (stage3_im),
-    .out_re        (twiddle_re),
-    .out_im        (twiddle_im)
+    .clk      (gclk),
+    .position (twiddle_position),
+    .in_re    (stage3_re),
+    .in_im    (stage3_im),
+    .out_re   (twiddle_re),
+    .out_im   (twiddle_im)
   );
 
   sdn_dp_sdf_stage #(

@@ -114,10 +114,13 @@ module sdn_gain #(
     tag[1] <= in_tag;
   end
 
+  // Even stages hold the bin inverted, because the kit's flip-flop has only
+  // an inverted output and a plain shift would need an inverter a bit. The
+  // multiply reads stage 11, which holds it true.
   for (genvar k = 2; k < STAGES - 1; k++) begin : g_carry_bin
     always_ff @(posedge gclk[k]) begin
-      re[k] <= re[k-1];
-      im[k] <= im[k-1];
+      re[k] <= ~re[k-1];
+      im[k] <= ~im[k-1];
     end
   end
 

@@ -3,8 +3,8 @@
 package sdn_pkg;
 
   // Unit latencies
-  localparam int FFT_FWD_LATENCY = 21;
-  localparam int FFT_INV_LATENCY = 21;
+  localparam int FFT_FWD_LATENCY = 22;
+  localparam int FFT_INV_LATENCY = 22;
   localparam int GAIN_LATENCY = 13;
   localparam int WINDOW_ANALYSIS_LATENCY = 3;
   localparam int WINDOW_SYNTHESIS_LATENCY = 3;
@@ -115,6 +115,23 @@ package sdn_pkg;
     logic [16*16-1:0] table_bits;
     for (int p = 0; p < 16; p++) begin
       table_bits[p * 16 +: 16] = twiddle_sin(twiddle_exponent(p));
+    end
+    return table_bits;
+  endfunction
+
+  // C + S and S - C for the three-multiply rotation
+  function automatic logic [16*16-1:0] twiddle_sum_table();
+    logic [16*16-1:0] table_bits;
+    for (int p = 0; p < 16; p++) begin
+      table_bits[p * 16 +: 16] = twiddle_cos(twiddle_exponent(p)) + twiddle_sin(twiddle_exponent(p));
+    end
+    return table_bits;
+  endfunction
+
+  function automatic logic [16*16-1:0] twiddle_difference_table();
+    logic [16*16-1:0] table_bits;
+    for (int p = 0; p < 16; p++) begin
+      table_bits[p * 16 +: 16] = twiddle_sin(twiddle_exponent(p)) - twiddle_cos(twiddle_exponent(p));
     end
     return table_bits;
   endfunction
