@@ -79,6 +79,7 @@ module sdn_plane #(
   logic [W-1:0] column_re;
   logic [W-1:0] column_im;
   logic        column_real;
+  logic        bin_valid;
   logic [3:0]  bin_p;
   logic [3:0]  bin_q;
   logic        bin_last;
@@ -268,13 +269,16 @@ module sdn_plane #(
   );
 
   // Bin position and tile scale
-  sdn_plane_scale u_scale (
+  sdn_plane_scale #(
+    .SKIP (sdn_pkg::FFT_FWD_LATENCY)
+  ) u_scale (
     .clk         (clk),
     .rst_n       (rst_n),
     .scale_valid (port_scale_valid),
     .scale_value (port_scale_value),
-    .bin_valid   (column_adv),
+    .column_adv  (column_adv),
     .bin_real    (column_real),
+    .bin_valid   (bin_valid),
     .bin_p       (bin_p),
     .bin_q       (bin_q),
     .bin_last    (bin_last),
@@ -289,7 +293,7 @@ module sdn_plane #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .in_valid   (column_adv),
+    .in_valid   (bin_valid),
     .in_re      (column_re),
     .in_im      (column_im),
     .in_p       (bin_p),

@@ -1,6 +1,8 @@
 // Tile scales at the gain
 
-module sdn_plane_scale (
+module sdn_plane_scale #(
+  parameter int SKIP = 21
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -8,20 +10,34 @@ module sdn_plane_scale (
   input  logic        scale_valid,
   input  logic [15:0] scale_value,
 
-  // bins entering the gain
-  input  logic        bin_valid,
+  // bins from the column FFT into the gain
+  input  logic        column_adv,
   input  logic        bin_real,
+  output logic        bin_valid,
   output logic [3:0]  bin_p,
   output logic [3:0]  bin_q,
   output logic        bin_last,
   output logic [15:0] bin_scale
 );
 
+  logic [5:0]  skipped;
   logic [7:0]  count;
   logic        first;
   logic [15:0] queue_head;
   logic [15:0] current;
   logic        take;
+
+  // Drop the column FFT's first outputs after reset, which hold no sample, so that its frames
+  // line up with the frame count of the inverse column FFT behind the gain
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skipped <= 6'd0;
+    end else if (column_adv && skipped != 6'(SKIP)) begin
+      skipped <= skipped + 6'd1;
+    end
+  end
+
+  assign bin_valid = column_adv & (skipped == 6'(SKIP));
 
   // Queue two scales ahead of the tile at the gain
   sdn_plane_fifo #(
