@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: FORCE
+.DEFAULT_GOAL := synth
 
 BUILD := build
 THREADS ?= 4
