@@ -136,7 +136,10 @@ module sdn_top_frame (
     end
   end
 
-  assign credit_ok_next = forward ? (&credit_kept_forward) : (&credit_kept_idle);
+  // Count every accepted quad as sent here, whatever its markers, so that
+  // in_ready does not wait for the marker check; a discarded quad in the
+  // search can then cost one cycle of in_ready.
+  assign credit_ok_next = (accept | zero_forward | replay_forward) ? (&credit_kept_forward) : (&credit_kept_idle);
 
   // Update the framing state
   always_ff @(posedge clk) begin
@@ -199,15 +202,15 @@ module sdn_top_frame (
     end
   end
 
-  // Markers are regenerated from the count
+  // Load the data in every cycle and qualify it by quad_valid alone, which
+  // keeps the marker check off the enable of these 72 flops. A forwarded
+  // quad carries a stripe start only where the check allows one.
   always_ff @(posedge clk) begin
-    if (forward) begin
-      quad_sample       <= sample_next;
-      quad_count        <= count_next;
-      quad_tile_start   <= quad_index == 8'd0;
-      quad_stripe_start <= replay_forward | (accept_forward & mark_stripe);
-      quad_tile_last    <= last_quad;
-    end
+    quad_sample       <= sample_next;
+    quad_count        <= count_next;
+    quad_tile_start   <= quad_index == 8'd0;
+    quad_stripe_start <= replay_forward | (mark_stripe & !zero_forward);
+    quad_tile_last    <= last_quad;
   end
 
   // Report the completion of a broken row as part of the search

@@ -86,6 +86,10 @@ module sdn_top_scale (
   logic [15:0] operand;
   logic [1:0]  operand_lane;
   logic        operand_valid;
+  logic [23:0] partial_low;
+  logic [23:0] partial_high;
+  logic [1:0]  partial_lane;
+  logic        partial_valid;
   logic [31:0] product_full;
   logic [19:0] product;
   logic [1:0]  product_lane;
@@ -98,6 +102,7 @@ module sdn_top_scale (
       lane_active      <= 1'b0;
       lane             <= 2'd0;
       operand_valid    <= 1'b0;
+      partial_valid    <= 1'b0;
       product_valid    <= 1'b0;
       scale_valid      <= 4'd0;
     end else begin
@@ -106,12 +111,12 @@ module sdn_top_scale (
       lane_active      <= reciprocal_valid | (lane_active & (lane != 2'd3));
       lane             <= lane_active ? lane + 2'd1 : 2'd0;
       operand_valid    <= lane_active;
-      product_valid    <= operand_valid;
+      partial_valid    <= operand_valid;
+      product_valid    <= partial_valid;
       scale_valid      <= product_valid ? 4'b0001 << product_lane : 4'd0;
     end
   end
 
-  // Multiply in a stage of its own
   always_ff @(posedge clk) begin
     if (lane_active) begin
       operand      <= tile_strength[lane*16 +: 16];
@@ -119,12 +124,23 @@ module sdn_top_scale (
     end
   end
 
-  assign product_full = operand * reciprocal;
-
+  // Multiply in two stages: two 16x8 partial products, then their sum.
+  // A whole 16x16 product in one cycle was estimated a few ps short of the
+  // period at the slow corner.
   always_ff @(posedge clk) begin
     if (operand_valid) begin
+      partial_low  <= operand * reciprocal[7:0];
+      partial_high <= operand * reciprocal[15:8];
+      partial_lane <= operand_lane;
+    end
+  end
+
+  assign product_full = {8'd0, partial_low} + {partial_high, 8'd0};
+
+  always_ff @(posedge clk) begin
+    if (partial_valid) begin
       product      <= product_full[31:12];
-      product_lane <= operand_lane;
+      product_lane <= partial_lane;
     end
   end
 
