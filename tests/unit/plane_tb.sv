@@ -42,6 +42,11 @@ module plane_tb;
   int          output_count;
 
   string       case_dir;
+  string       test;
+  string       second_case;
+  int          reset_at;
+  int          reload_at;
+  logic [23:0] second_profile [64];
   int          gaps;
   int          hold;
   int          seed;
@@ -204,6 +209,7 @@ module plane_tb;
   logic [OUT_CREDIT_DELAY-1:0] out_credit_line = '0;
   int withheld = 0;
   int holding = 0;
+  logic rst_n_before = 1'b0;
 
   always @(posedge clk) begin
     logic give;
@@ -225,6 +231,12 @@ module plane_tb;
       out_credit <= 1'b0;
     end
 
+    if (!rst_n && !rst_n_before && (out_valid || in_credit)) begin
+      $display("BENCH FAIL output or credit in reset at cycle %0d", cycle);
+      errors++;
+    end
+    rst_n_before <= rst_n;
+
     if (rst_n && out_valid) begin
       if (received >= output_count) begin
         $display("BENCH FAIL extra output %0d: %04x", received, out_sample);
@@ -244,31 +256,111 @@ module plane_tb;
     end
   end
 
-  // Main sequence
-  initial begin
+  task automatic load_case(input string dir);
     int file;
     int got;
+    file = $fopen({dir, "/counts.txt"}, "r");
+    if (file == 0) begin
+      $display("BENCH FAIL cannot open %s/counts.txt", dir);
+      $finish;
+    end
+    got = $fscanf(file, "%d %d %d %d", input_count, tile_count, output_count, reload_at);
+    $fclose(file);
+    $readmemh({dir, "/in.hex"}, inputs);
+    $readmemh({dir, "/scale.hex"}, scales);
+    $readmemh({dir, "/profile.hex"}, profile);
+    $readmemh({dir, "/profile2.hex"}, second_profile);
+    $readmemh({dir, "/out.hex"}, expected);
+  endtask
+
+  // Write a whole profile in load mode
+  task automatic load_profile(input logic [23:0] values [64]);
+    logic [23:0] status;
+    ring_write(8'h03, 24'd1);
+    status = 24'd0;
+    for (int poll = 0; poll < 100 && status[0] !== 1'b1; poll++) begin
+      fetch_status(status);
+    end
+    if (status[0] !== 1'b1 || status[1] !== 1'b0) begin
+      $display("BENCH FAIL load mode not active: status %06x", status);
+      errors++;
+    end
+    for (int entry = 0; entry < 64; entry++) begin
+      ring_write(8'h40 + 8'(entry), values[entry]);
+    end
+    ring_write(8'h0A, 24'h000040 | 24'd17);
+    ring_read(8'h0B, status);
+    if (status !== values[17]) begin
+      $display("BENCH FAIL profile entry 17 reads %06x, expected %06x", status, values[17]);
+      errors++;
+    end
+    ring_write(8'h03, 24'd0);
+    fetch_status(status);
+    if (status[0] !== 1'b0) begin
+      $display("BENCH FAIL load mode still active: status %06x", status);
+      errors++;
+    end
+  endtask
+
+  // Profile write while tiles stream: refused, sticky until cleared
+  task automatic refused_write();
+    logic [23:0] status;
+    repeat (3000) @(posedge clk);
+    $display("plane_tb: profile write while streaming");
+    ring_write(8'h45, 24'h1FFFFF);
+    fetch_status(status);
+    if (status[2:0] !== 3'b110) begin
+      $display("BENCH FAIL status %06x after a refused write, expected refused and busy", status);
+      errors++;
+    end
+    ring_write(8'h0A, 24'd1);
+    ring_read(8'h0B, status);
+    if (status[2] !== 1'b1) begin
+      $display("BENCH FAIL clearing fetch returned %06x", status);
+      errors++;
+    end
+    fetch_status(status);
+    if (status[2] !== 1'b0) begin
+      $display("BENCH FAIL refused bit not cleared: status %06x", status);
+      errors++;
+    end
+  endtask
+
+  // Main reset in mid-traffic, then a new stream in the first cycle after it
+  task automatic main_reset();
+    repeat ($urandom_range(60, 0)) @(posedge clk);
+    $display("plane_tb: main reset at cycle %0d after %0d outputs", cycle, received);
+    rst_request <= 1'b0;
+    repeat (12) @(posedge clk);
+    load_case(second_case);
+    received        = 0;
+    credits         = 16;
+    credit_line     = '0;
+    out_credit_line = '0;
+    withheld        = 0;
+    holding         = 0;
+    next_scale      = 0;
+    for (int tile = 0; tile < MAX_TILES; tile++) scale_due[tile] = 0;
+    rst_request <= 1'b1;
+    @(posedge clk);
+  endtask
+
+  // Main sequence
+  initial begin
     logic [23:0] status;
 
+    if (!$value$plusargs("test=%s", test)) test = "stream";
     if (!$value$plusargs("case=%s", case_dir)) case_dir = "build/rtl_plane/vec/stream";
+    if (!$value$plusargs("case2=%s", second_case)) second_case = case_dir;
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 5000;
     if (!$value$plusargs("gaps=%d", gaps)) gaps = 0;
     if (!$value$plusargs("hold=%d", hold)) hold = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
-    file = $fopen({case_dir, "/counts.txt"}, "r");
-    if (file == 0) begin
-      $display("BENCH FAIL cannot open %s/counts.txt", case_dir);
-      $finish;
-    end
-    got = $fscanf(file, "%d %d %d", input_count, tile_count, output_count);
-    $fclose(file);
-    $readmemh({case_dir, "/in.hex"}, inputs);
-    $readmemh({case_dir, "/scale.hex"}, scales);
-    $readmemh({case_dir, "/profile.hex"}, profile);
-    $readmemh({case_dir, "/out.hex"}, expected);
-    $display("plane_tb: case %s, %0d samples, %0d tiles, %0d outputs, gaps %0d, hold %0d",
-             case_dir, input_count, tile_count, output_count, gaps, hold);
+    load_case(case_dir);
+    $display("plane_tb: test %s, case %s, %0d samples, %0d tiles, %0d outputs, gaps %0d, hold %0d",
+             test, case_dir, input_count, tile_count, output_count, gaps, hold);
 
     // Reset both domains
     repeat (20) @(posedge clk);
@@ -279,26 +371,25 @@ module plane_tb;
 
     // Load the profile
     $display("plane_tb: loading the profile");
-    ring_write(8'h03, 24'd1);
-    fetch_status(status);
-    if (status[0] !== 1'b1) begin
-      $display("BENCH FAIL load mode not active: status %06x", status);
-      errors++;
-    end
-    for (int entry = 0; entry < 64; entry++) begin
-      ring_write(8'h40 + 8'(entry), profile[entry]);
-    end
-    ring_write(8'h0A, 24'h000040 | 24'd17);
-    ring_read(8'h0B, status);
-    if (status !== profile[17]) begin
-      $display("BENCH FAIL profile entry 17 reads %06x, expected %06x", status, profile[17]);
-      errors++;
-    end
-    ring_write(8'h03, 24'd0);
+    load_profile(profile);
 
     // Stream every tile, then wait for the last band
     $display("plane_tb: streaming");
-    stream(0, input_count);
+    if (test == "profile") begin
+      fork
+        stream(0, reload_at * 256);
+        refused_write();
+      join
+      $display("plane_tb: new profile before tile %0d", reload_at);
+      load_profile(second_profile);
+      stream(reload_at * 256, input_count);
+    end else if (test == "reset") begin
+      stream(0, reset_at);
+      main_reset();
+      stream(0, input_count);
+    end else begin
+      stream(0, input_count);
+    end
     $display("plane_tb: input done at cycle %0d, %0d credit stalls", cycle, credit_stalls);
     while (received < output_count) @(posedge clk);
     repeat (3000) @(posedge clk);

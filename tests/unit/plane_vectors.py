@@ -41,19 +41,26 @@ def main():
     parser.add_argument("--style", default="noise", choices=["noise", "flat", "edge"])
     parser.add_argument("--profile", default="random", choices=["random", "zero", "strong"])
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--profile-seed", type=int, default=None,
+                        help="seed of the profile alone, to share it between cases")
+    parser.add_argument("--reload-at", type=int, default=-1,
+                        help="tile from which a second profile, loaded in load mode, applies")
     parser.add_argument("--width", type=int, default=sdn_model.W_DEFAULT)
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
     os.makedirs(args.out_dir, exist_ok=True)
 
-    # Profile and plane state
+    # Profiles and plane state
+    profile_rng = rng if args.profile_seed is None else random.Random(args.profile_seed)
     if args.profile == "zero":
         profile = [0] * 64
     elif args.profile == "strong":
         profile = [(1 << 21) - 1 - 4096 * k for k in range(64)]
     else:
-        profile = [rng.randint(0, (1 << 21) - 1) >> rng.randint(0, 12) for _ in range(64)]
+        profile = [profile_rng.randint(0, (1 << 21) - 1) >> profile_rng.randint(0, 12)
+                   for _ in range(64)]
+    second_profile = [profile_rng.randint(0, (1 << 21) - 1) for _ in range(64)]
 
     plane = sdn_model.Plane(0, args.width)
     plane.profile = list(profile)
@@ -66,7 +73,9 @@ def main():
         plane.new_stripe()
         image = plane_image(rng, 8 * tile_rows + 8, args.style)
         for t, c, samples in stripe_tiles(image, tile_rows):
-            scale = rng.randint(0, 65535) if args.profile != "zero" else rng.randint(0, 65535)
+            if len(scales) == args.reload_at:
+                plane.profile = list(second_profile)
+            scale = rng.randint(0, 65535)
             scales.append(scale)
             for y in range(16):
                 for x in range(16):
@@ -82,10 +91,12 @@ def main():
         handle.writelines(f"{value:04x}\n" for value in scales)
     with open(os.path.join(args.out_dir, "profile.hex"), "w") as handle:
         handle.writelines(f"{value:06x}\n" for value in profile)
+    with open(os.path.join(args.out_dir, "profile2.hex"), "w") as handle:
+        handle.writelines(f"{value:06x}\n" for value in second_profile)
     with open(os.path.join(args.out_dir, "out.hex"), "w") as handle:
         handle.writelines(f"{value:04x}\n" for value in samples_out)
     with open(os.path.join(args.out_dir, "counts.txt"), "w") as handle:
-        handle.write(f"{len(inputs)} {len(scales)} {len(samples_out)}\n")
+        handle.write(f"{len(inputs)} {len(scales)} {len(samples_out)} {args.reload_at}\n")
     print(f"plane_vectors: {len(inputs)} samples in, {len(scales)} tiles, "
           f"{len(samples_out)} samples out", flush=True)
 

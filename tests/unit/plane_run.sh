@@ -1,0 +1,58 @@
+#!/bin/sh
+# Build and run the partition bench; exits 1 if any run fails or cannot run.
+set -u
+cd "$(dirname "$0")/../.."
+build=build/rtl_plane
+vectors=$build/vec
+mkdir -p "$vectors"
+status=0
+
+echo "plane_run: writing vectors from the reference model"
+python3 tests/unit/plane_vectors.py "$vectors/stream" --stripes 4 || status=1
+python3 tests/unit/plane_vectors.py "$vectors/stripes" --stripes 4,3,2 --seed 2 || status=1
+python3 tests/unit/plane_vectors.py "$vectors/flat" --stripes 3 --style flat --profile zero || status=1
+python3 tests/unit/plane_vectors.py "$vectors/edge" --stripes 3 --style edge --profile strong --seed 4 || status=1
+python3 tests/unit/plane_vectors.py "$vectors/profile" --stripes 3 --seed 8 --reload-at 25 || status=1
+python3 tests/unit/plane_vectors.py "$vectors/reset_first" --stripes 3 --seed 5 --profile-seed 9 || status=1
+python3 tests/unit/plane_vectors.py "$vectors/reset_second" --stripes 2 --seed 6 --profile-seed 9 || status=1
+
+echo "plane_run: building plane_tb"
+files=$(python3 -c "import json; print(' '.join(json.load(open('designs/sdn_plane.json'))['files']))")
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module plane_tb \
+    -Mdir "$build/plane_tb_vl" $files tb/models/*.sv tests/unit/plane_tb.sv \
+    > "$build/plane_tb.build.log" 2>&1; then
+  echo "plane_run: plane_tb FAIL (build, see $build/plane_tb.build.log)"
+  exit 1
+fi
+
+run() {
+  name=$1
+  shift
+  echo "plane_run: running $name"
+  "$build/plane_tb_vl/Vplane_tb" "$@" > "$build/$name.log" 2>&1
+  grep "FIGURE\|credit stalls" "$build/$name.log"
+  if tail -n 5 "$build/$name.log" | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" "$build/$name.log"; then
+    echo "plane_run: $name PASS"
+  else
+    grep -m 5 "BENCH FAIL\|mismatch" "$build/$name.log"
+    echo "plane_run: $name FAIL (see $build/$name.log)"
+    status=1
+  fi
+}
+
+run stream +case=$vectors/stream
+run stripes +case=$vectors/stripes
+run stalls +case=$vectors/stripes +gaps=20 +hold=5 +seed=3
+run held +case=$vectors/stripes +gaps=5 +hold=20 +seed=7
+run flat +case=$vectors/flat
+run edge +case=$vectors/edge +hold=10 +seed=2
+run profile +test=profile +case=$vectors/profile
+run reset_late +test=reset +case=$vectors/reset_first +case2=$vectors/reset_second +reset_at=9000 +hold=10
+run reset_early +test=reset +case=$vectors/reset_first +case2=$vectors/reset_second +reset_at=4100 +seed=3
+
+if [ "$status" -eq 0 ]; then
+  echo "plane_run: all partition runs passed"
+else
+  echo "plane_run: some partition runs failed"
+fi
+exit "$status"
