@@ -93,11 +93,15 @@ module sdn_top_config (
   end
 
   // Capture the status, then clear the sticky bit if asked
+  logic [3:0] fetched_status;
+
   always_ff @(posedge clk) begin
     if (fetch_take) begin
-      fetch_rdata <= {20'd0, searching, active_enable, input_stopped, marker_error};
+      fetched_status <= {searching, active_enable, input_stopped, marker_error};
     end
   end
+
+  assign fetch_rdata = {20'd0, fetched_status};
 
   assign clear_marker_error = fetch_take & fetch_data[0];
 
