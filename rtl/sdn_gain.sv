@@ -78,7 +78,7 @@ module sdn_gain #(
   logic [15:0] power_normalized [7:10];
   logic [15:0] seed [7:9];
   logic [31:0] seed_product;
-  logic signed [24:0] seed_error;
+  logic signed [24:0] error_complement;
   logic signed [41:0] correction;
   logic [15:0] reciprocal;
   logic [31:0] gain_product;
@@ -223,10 +223,10 @@ module sdn_gain #(
 
   // Newton step, T*d + 2**30 with d = 2**31 - Dn*T. Dn*T lies within 2**24 of
   // 2**31, so -d is the low 25 bits of the product, and T*d is T*~(-d) + T.
-  assign seed_error = seed_product[24:0];
+  assign error_complement = ~seed_product[24:0];
 
   always_ff @(posedge gclk[9]) begin
-    correction <= $signed({1'b0, seed[8]}) * ~seed_error + $signed({26'b0, seed[8]}) + (42'sd1 <<< 30);
+    correction <= $signed({1'b0, seed[8]}) * error_complement + $signed({26'b0, seed[8]}) + (42'sd1 <<< 30);
     seed[9] <= seed[8];
     power_normalized[9] <= power_normalized[8];
   end

@@ -91,11 +91,11 @@ package sdn_pkg;
 
   // Twiddle exp(-2j*pi*e/16) in Q14: C = round(16384 cos), S = round(-16384 sin)
   function automatic logic signed [15:0] twiddle_cos(input int e);
-    return 16'(scaled_sine(e + 4, 8, 16384));
+    return 16'(scaled_sine(longint'(e) + 4, 8, 16384));
   endfunction
 
   function automatic logic signed [15:0] twiddle_sin(input int e);
-    return 16'(-scaled_sine(e, 8, 16384));
+    return 16'(-scaled_sine(longint'(e), 8, 16384));
   endfunction
 
   // Twiddle exponent of frame position p = 8*i1 + 4*i2 + m

@@ -2,11 +2,12 @@
 
 `timescale 1ns/1ps
 
-module dp_fft_inv_tb;
+module dp_fft_inv_tb #(
+  parameter int W = 17
+);
 
   import sdn_pkg::*;
 
-  localparam int W = 17;
   localparam int TAGW = 16;
   localparam int MAX_FRAMES = 1024;
   localparam int RESET_FRAME = 30;

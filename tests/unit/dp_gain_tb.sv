@@ -2,11 +2,12 @@
 
 `timescale 1ns/1ps
 
-module dp_gain_tb;
+module dp_gain_tb #(
+  parameter int W = 17
+);
 
   import sdn_pkg::*;
 
-  localparam int W = 17;
   localparam int TAGW = 16;
   localparam int MAX_BINS = 4096;
   localparam int MAX_GROUPS = 16;
@@ -31,8 +32,8 @@ module dp_gain_tb;
   logic [TAGW-1:0] out_tag;
 
   logic [20:0] profiles [MAX_GROUPS*64];
-  logic [57:0] stimulus [MAX_BINS];
-  logic [50:0] expected [MAX_BINS];
+  logic [2*W+23:0] stimulus [MAX_BINS];
+  logic [2*W+16:0] expected [MAX_BINS];
   logic [20:0] memory [64];
   int bin_count;
   int group_count;
@@ -103,9 +104,9 @@ module dp_gain_tb;
           errors++;
         end
         if (real_bin) begin
-          if ({out_re, out_im} != expected[index][50:17]) begin
+          if ({out_re, out_im} != expected[index][2*W+16:17]) begin
             $error("bin %0d: got %h %h, expected %h (G %0d)", index, out_re, out_im,
-                   expected[index][50:17], expected[index][16:0]);
+                   expected[index][2*W+16:17], expected[index][16:0]);
             errors++;
           end
           checked++;
@@ -142,9 +143,9 @@ module dp_gain_tb;
     count = 0;
     while (count < MAX_BINS && $fscanf(file, "%h", word) == 1) begin
       if (output_file) begin
-        expected[count] = word[50:0];
+        expected[count] = word[2*W+16:0];
       end else begin
-        stimulus[count] = word[57:0];
+        stimulus[count] = word[2*W+23:0];
       end
       count++;
     end
@@ -153,7 +154,7 @@ module dp_gain_tb;
   endfunction
 
   // Send one bin after a random number of idle cycles
-  task automatic send(input logic [57:0] word, input bit real_bin, input int index);
+  task automatic send(input logic [2*W+23:0] word, input bit real_bin, input int index);
     while ($urandom_range(0, 4) == 0) begin
       @(negedge clk);
       in_valid = 1'b0;
@@ -161,11 +162,9 @@ module dp_gain_tb;
     end
     @(negedge clk);
     in_valid = 1'b1;
-    in_p = word[57:54];
-    in_q = word[53:50];
-    in_scale = word[49:34];
-    in_re = real_bin ? word[33:17] : W'($urandom);
-    in_im = real_bin ? word[16:0] : W'($urandom);
+    {in_p, in_q, in_scale} = word[2*W+23:2*W];
+    in_re = real_bin ? word[2*W-1:W] : W'($urandom);
+    in_im = real_bin ? word[W-1:0] : W'($urandom);
     in_real = real_bin;
     in_tag = TAGW'(index);
     sent_cycle.push_back(cycle + 1);
@@ -207,7 +206,7 @@ module dp_gain_tb;
         // A flush column between real ones must read nothing
         if (column % 3 == 1) begin
           for (int q = 0; q < 16; q++) begin
-            send({stimulus[first + q][57:54], 4'(q), 50'(0)}, 1'b0, MAX_BINS + q);
+            send({stimulus[first + q][2*W+23:2*W+20], 4'(q), (2*W+16)'(0)}, 1'b0, MAX_BINS + q);
           end
         end
         for (int q = 0; q < 16; q++) begin

@@ -2,11 +2,12 @@
 
 `timescale 1ns/1ps
 
-module dp_window_tb;
+module dp_window_tb #(
+  parameter int W = 17
+);
 
   import sdn_pkg::*;
 
-  localparam int W = 17;
   localparam int TAGW = 16;
   localparam int MAX_SAMPLES = 4096;
 
