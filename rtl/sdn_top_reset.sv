@@ -19,7 +19,6 @@ module sdn_top_reset (
 );
 
   logic main_stage;
-  logic ring_stage;
 
   sdn_reset_sync u_main_sync (
     .clk       (clk),
@@ -35,18 +34,20 @@ module sdn_top_reset (
     .rst_out_n (ring_sync_n)
   );
 
-  // Pipe each reset through two stages, the second one for each destination,
-  // so that the top and all four partitions leave reset on the same edge
+  // Pipe the main reset through two stages, the second one for each
+  // destination, so that the top and all four partitions leave reset on the
+  // same edge
   always_ff @(posedge clk) begin
     main_stage  <= main_sync_n;
     top_rst_n   <= main_stage;
     plane_rst_n <= {4{main_stage}};
   end
 
-  always_ff @(posedge ring_clk) begin
-    ring_stage       <= ring_sync_n;
-    top_ring_rst_n   <= ring_stage;
-    plane_ring_rst_n <= {4{ring_stage}};
-  end
+  // The ring has no flow control, so a byte sent on the first ring edge after
+  // the synchronizer releases must find every station out of reset. Its
+  // reset therefore goes to all stations without pipeline stages, which the
+  // 5 ns period allows.
+  assign top_ring_rst_n   = ring_sync_n;
+  assign plane_ring_rst_n = {4{ring_sync_n}};
 
 endmodule
