@@ -4,7 +4,7 @@ module sdn_dp_sdf_stage #(
   parameter int W = 17,
   parameter int DEPTH = 8,
   parameter bit INVERSE = 1'b0,
-  parameter bit REAL_OUT = 1'b0
+  parameter bit REAL_ONLY = 1'b0
 ) (
   input  logic                clk,
   input  logic                second_half,
@@ -102,7 +102,8 @@ module sdn_dp_sdf_stage #(
     out_re <= second_half ? sum_re : head_re;
   end
 
-  if (!REAL_OUT) begin : g_imaginary
+  // Leave the imaginary half out where it is known to be zero
+  if (!REAL_ONLY) begin : g_imaginary
     always_ff @(posedge clk) begin
       delay_im[0] <= second_half ? difference_im : in_im;
       for (int k = 1; k < DEPTH; k++) begin

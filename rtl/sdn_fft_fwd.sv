@@ -2,7 +2,8 @@
 
 module sdn_fft_fwd #(
   parameter int W = 17,
-  parameter int TAGW = 1
+  parameter int TAGW = 1,
+  parameter bit REAL_IN = 1'b0
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -79,10 +80,10 @@ module sdn_fft_fwd #(
   end
 
   sdn_dp_sdf_stage #(
-    .W        (W),
-    .DEPTH    (8),
-    .INVERSE  (1'b0),
-    .REAL_OUT (1'b0)
+    .W         (W),
+    .DEPTH     (8),
+    .INVERSE   (1'b0),
+    .REAL_ONLY (REAL_IN)
   ) u_stage1 (
     .clk         (gclk),
     .second_half (stage1_position[3]),
@@ -94,10 +95,10 @@ module sdn_fft_fwd #(
   );
 
   sdn_dp_sdf_stage #(
-    .W        (W),
-    .DEPTH    (4),
-    .INVERSE  (1'b0),
-    .REAL_OUT (1'b0)
+    .W         (W),
+    .DEPTH     (4),
+    .INVERSE   (1'b0),
+    .REAL_ONLY (1'b0)
   ) u_stage2 (
     .clk         (gclk),
     .second_half (stage2_position[2]),
@@ -121,10 +122,10 @@ module sdn_fft_fwd #(
   );
 
   sdn_dp_sdf_stage #(
-    .W        (W),
-    .DEPTH    (2),
-    .INVERSE  (1'b0),
-    .REAL_OUT (1'b0)
+    .W         (W),
+    .DEPTH     (2),
+    .INVERSE   (1'b0),
+    .REAL_ONLY (1'b0)
   ) u_stage3 (
     .clk         (gclk),
     .second_half (stage3_position[1]),
@@ -136,10 +137,10 @@ module sdn_fft_fwd #(
   );
 
   sdn_dp_sdf_stage #(
-    .W        (W),
-    .DEPTH    (1),
-    .INVERSE  (1'b0),
-    .REAL_OUT (1'b0)
+    .W         (W),
+    .DEPTH     (1),
+    .INVERSE   (1'b0),
+    .REAL_ONLY (1'b0)
   ) u_stage4 (
     .clk         (gclk),
     .second_half (stage4_position[0]),

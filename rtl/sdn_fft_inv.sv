@@ -80,10 +80,10 @@ module sdn_fft_inv #(
   end
 
   sdn_dp_sdf_stage #(
-    .W        (W),
-    .DEPTH    (1),
-    .INVERSE  (1'b1),
-    .REAL_OUT (1'b0)
+    .W         (W),
+    .DEPTH     (1),
+    .INVERSE   (1'b1),
+    .REAL_ONLY (1'b0)
   ) u_stage4 (
     .clk         (gclk),
     .second_half (stage4_position[0]),
@@ -95,10 +95,10 @@ module sdn_fft_inv #(
   );
 
   sdn_dp_sdf_stage #(
-    .W        (W),
-    .DEPTH    (2),
-    .INVERSE  (1'b1),
-    .REAL_OUT (1'b0)
+    .W         (W),
+    .DEPTH     (2),
+    .INVERSE   (1'b1),
+    .REAL_ONLY (1'b0)
   ) u_stage3 (
     .clk         (gclk),
     .second_half (stage3_position[1]),
@@ -122,10 +122,10 @@ module sdn_fft_inv #(
   );
 
   sdn_dp_sdf_stage #(
-    .W        (W),
-    .DEPTH    (4),
-    .INVERSE  (1'b1),
-    .REAL_OUT (1'b0)
+    .W         (W),
+    .DEPTH     (4),
+    .INVERSE   (1'b1),
+    .REAL_ONLY (1'b0)
   ) u_stage2 (
     .clk         (gclk),
     .second_half (stage2_position[2]),
@@ -137,10 +137,10 @@ module sdn_fft_inv #(
   );
 
   sdn_dp_sdf_stage #(
-    .W        (W),
-    .DEPTH    (8),
-    .INVERSE  (1'b1),
-    .REAL_OUT (REAL_OUT)
+    .W         (W),
+    .DEPTH     (8),
+    .INVERSE   (1'b1),
+    .REAL_ONLY (REAL_OUT)
   ) u_stage1 (
     .clk         (gclk),
     .second_half (stage1_position[3]),

@@ -24,9 +24,16 @@ module dp_fft_fwd_tb #(
   logic signed [W-1:0] out_im;
   logic [TAGW-1:0] out_tag;
   logic [3:0] out_pos;
+  logic real_adv;
+  logic signed [W-1:0] real_re;
+  logic signed [W-1:0] real_im;
+  logic [TAGW-1:0] real_tag;
+  logic [3:0] real_pos;
 
   logic [2*W-1:0] stimulus [MAX_FRAMES*16];
   logic [2*W-1:0] expected [MAX_FRAMES*16];
+  bit real_frame [MAX_FRAMES];
+  int real_checked = 0;
   int frames;
   int samples;
   int next_check = 0;
@@ -56,6 +63,40 @@ module dp_fft_fwd_tb #(
     .out_tag (out_tag),
     .out_pos (out_pos)
   );
+
+  // Same input with the imaginary part dropped, checked on real frames only
+  sdn_fft_fwd #(
+    .W       (W),
+    .TAGW    (TAGW),
+    .REAL_IN (1'b1)
+  ) dut_real (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (1'b0),
+    .in_adv  (in_adv),
+    .in_re   (in_re),
+    .in_im   ('0),
+    .in_tag  (in_tag),
+    .out_adv (real_adv),
+    .out_re  (real_re),
+    .out_im  (real_im),
+    .out_tag (real_tag),
+    .out_pos (real_pos)
+  );
+
+  always @(posedge clk) begin
+    if (real_adv != out_adv || real_tag != out_tag || real_pos != out_pos) begin
+      $error("real-input copy differs in its controls");
+      errors++;
+    end
+    if (real_adv && real_tag[TAGW-1] && real_frame[real_tag[TAGW-2:4]]) begin
+      if ({real_re, real_im} != expected[real_tag[TAGW-2:0]]) begin
+        $error("real-input copy, sample %0d: got %h %h", real_tag[TAGW-2:0], real_re, real_im);
+        errors++;
+      end
+      real_checked++;
+    end
+  end
 
   function automatic int load(input string path, ref logic [2*W-1:0] words [MAX_FRAMES*16]);
     int file;
@@ -141,6 +182,14 @@ module dp_fft_fwd_tb #(
       $fatal(1, "vector files differ in length");
     end
     frames = samples / 16;
+    for (int frame = 0; frame < frames; frame++) begin
+      real_frame[frame] = 1'b1;
+      for (int n = 0; n < 16; n++) begin
+        if (stimulus[16 * frame + n][W-1:0] != '0) begin
+          real_frame[frame] = 1'b0;
+        end
+      end
+    end
     $display("forward FFT: %0d frames from %s", frames, folder);
     if (frames <= RESET_FRAME) begin
       $fatal(1, "too few frames");
@@ -179,7 +228,8 @@ module dp_fft_fwd_tb #(
       $error("%0d of %0d samples left the FFT", next_check, samples);
       errors++;
     end
-    $display("forward FFT: %0d samples checked, %0d errors", checked, errors);
+    $display("forward FFT: %0d samples checked, %0d of them on the real-input copy, %0d errors",
+             checked, real_checked, errors);
     if (errors == 0) begin
       $display("PASS");
     end else begin
