@@ -1,8 +1,5 @@
 #!/bin/bash
 # Datapath unit benches
-#
-# Writes the model's unit vectors for each FFT width and runs the forward
-# FFT, inverse FFT, gain and window benches on them in Verilator.
 # Usage: tests/unit/run_dp.sh [WIDTH...]   (default 15 16 17)
 
 set -u
