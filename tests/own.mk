@@ -28,7 +28,8 @@ endef
 
 own-checks: latency reset-check scan-shift
 
-# Bus latency, input port to partition pins and back
+# Bus latency, input port to partition pins and back. Every accepted quad must
+# reach the partitions, so the case can have no marker error or reset.
 LATENCY_BUILD = $(BUILD)/own_latency
 LATENCY_ARGS = +case=$(OWN_CASE) +input_limit=5 +output_limit=6
 

@@ -336,13 +336,27 @@ module latency_tb;
     end
   endtask
 
-  // Drive the input and the events
-  bit ring_busy;
+  // Send the writes made while the input flows, one at a time
+  logic [79:0] flow_writes [$];
+  bit          ring_busy = 1'b0;
 
+  initial begin : flow
+    forever begin
+      logic [79:0] event_word;
+
+      wait (flow_writes.size() != 0);
+      ring_busy  = 1'b1;
+      event_word = flow_writes.pop_front();
+      ring_write(int'(event_word[39:37]), event_word[31:24], event_word[23:0], 1'b0);
+      ring_busy  = 1'b0;
+    end
+  end
+
+  // Drive the input and the events
   initial begin : drive
     int next_event;
+    bit held;
 
-    ring_busy = 1'b0;
     #0.1;
     repeat (4) @(posedge ring_clk);
     ring_rst_n = 1'b1;
@@ -352,9 +366,12 @@ module latency_tb;
     $display("resets released at clk %0d", cycle);
 
     next_event = 0;
-    forever begin
+    while (!stopped) begin
       @(negedge clk);
-      if (next_event < event_count && int'(events[next_event][79:48]) == accepted) begin
+
+      // Take every event due at this count; held ones stop the input
+      held = 1'b0;
+      while (!held && !stopped && next_event < event_count && int'(events[next_event][79:48]) == accepted) begin
         logic [79:0] event_word;
 
         event_word = events[next_event];
@@ -362,33 +379,30 @@ module latency_tb;
         case (event_word[47:44])
           4'd0: begin
             in_valid = 1'b0;
-            wait (!ring_busy);
+            held     = 1'b1;
+            wait (flow_writes.size() == 0 && !ring_busy);
             held_write(event_word);
           end
           4'd1: begin
-            fork
-              begin
-                wait (!ring_busy);
-                ring_busy = 1'b1;
-                ring_write(int'(event_word[39:37]), event_word[31:24], event_word[23:0], 1'b0);
-                ring_busy = 1'b0;
-              end
-            join_none
+            flow_writes.push_back(event_word);
           end
           4'd4: begin
             in_valid = 1'b0;
-            wait (!ring_busy);
+            held     = 1'b1;
+            wait (flow_writes.size() == 0 && !ring_busy);
             fetch_check(event_word);
           end
           default: begin
             in_valid = 1'b0;
             stopped  = 1'b1;
             $display("input stopped after %0d quads at clk %0d", accepted, cycle);
-            break;
           end
         endcase
+      end
+      if (held || stopped) begin
         continue;
       end
+
       if (accepted < quad_count) begin
         in_valid = 1'b1;
         in_data  = quads[accepted][69:0];
@@ -566,7 +580,9 @@ module latency_tb;
     credit_drive <= credit_next;
   end
 
-  // Drive an overridden credit pin between edges
+  // Drive an overridden credit pin between edges. A release first forces the
+  // real value, because some simulators keep the last forced value until the
+  // driver next changes.
   task automatic override_credit(input int lane, input bit forced, input logic value);
     case ({forced, value})
       2'b11: begin
@@ -586,6 +602,7 @@ module latency_tb;
         endcase
       end
       default: begin
+        override_credit(lane, 1'b1, value);
         case (lane)
           0: release dut.u_plane_nw.out_credit;
           1: release dut.u_plane_ne.out_credit;
