@@ -49,6 +49,8 @@ module sdn_inbuf #(
   logic        next_row_parity;
   logic [4:0]  next_column;
   logic        block_free;
+  logic        free_after;
+  logic        free_stripe;
   logic        start;
 
   logic [15:0] undrained [2];
@@ -60,8 +62,9 @@ module sdn_inbuf #(
 
   // Buffer the samples
   sdn_plane_fifo #(
-    .WIDTH (18),
-    .DEPTH (16)
+    .WIDTH           (18),
+    .DEPTH           (16),
+    .REGISTERED_HEAD (1'b1)
   ) u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -92,8 +95,26 @@ module sdn_inbuf #(
     end
   end
 
-  // Admit a tile only when the bank words of its first contribution are drained
-  assign block_free = next_column[4] | ~undrained[next_row_parity][next_column[3:0]];
+  // Admit a tile only when the bank words of its first contribution are drained. Both
+  // candidates are looked up a cycle ahead to keep the scoreboard off the FIFO head path;
+  // a bit set by a start concerns the other bank, and a stale clear only delays a start.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_after  <= 1'b0;
+      free_stripe <= 1'b0;
+    end else begin
+      free_stripe <= ~undrained[0][0];
+      if (column == 5'd16) begin
+        free_after <= ~undrained[~row_parity][0];
+      end else if (column == 5'd15) begin
+        free_after <= 1'b1;
+      end else begin
+        free_after <= ~undrained[row_parity][column[3:0] + 4'd1];
+      end
+    end
+  end
+
+  assign block_free = head_stripe_start ? free_stripe : free_after;
   assign start      = ~in_tile & ~flushing & head_valid & head_tile_start & block_free & ~hold;
   assign take       = (in_tile & head_valid) | start;
 

@@ -42,6 +42,7 @@ module sdn_plane #(
   localparam int INVERSE_FLUSH = (sdn_pkg::FFT_INV_LATENCY + 15) / 16;
 
   // Port registers
+  logic        reset_n;
   logic        port_valid;
   logic [15:0] port_sample;
   logic        port_tile_start;
@@ -108,6 +109,7 @@ module sdn_plane #(
   logic [W-1:0] inverse_row_re;
   logic        inverse_row_real;
   logic        synthesis_in_valid;
+  logic        position_clk;
   logic [7:0]  synthesis_position;
   logic        synthesis_valid;
   logic [15:0] synthesis_o;
@@ -133,9 +135,14 @@ module sdn_plane #(
   logic        cmd_done;
   logic [23:0] cmd_rdata;
 
+  // Register the reset at the pin; its port budget leaves no time for the fanout
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Register every clk input and output at the pins
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       port_valid       <= 1'b0;
       port_scale_valid <= 1'b0;
       port_out_credit  <= 1'b0;
@@ -160,7 +167,7 @@ module sdn_plane #(
     .FLUSH_ROWS (ROW_FLUSH)
   ) u_inbuf (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .in_valid        (port_valid),
     .in_sample       (port_sample),
     .in_tile_start   (port_tile_start),
@@ -185,7 +192,7 @@ module sdn_plane #(
     .DEPTH (8)
   ) u_tiles (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .push      (tile_enter),
     .push_data (tile_descriptor),
     .pop       (ola_tile_done),
@@ -199,7 +206,7 @@ module sdn_plane #(
     .TAGW (1)
   ) u_analysis (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .scan_en   (scan_en),
     .in_valid  (window_valid),
     .in_sample (window_sample),
@@ -217,7 +224,7 @@ module sdn_plane #(
     .TAGW (1)
   ) u_row_fft (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n),
     .scan_en (scan_en),
     .in_adv  (analysis_valid),
     .in_re   (analysis_v),
@@ -237,7 +244,7 @@ module sdn_plane #(
     .READ_TRANSPOSED (1'b1)
   ) u_forward_transpose (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (reset_n),
     .scan_en  (scan_en),
     .in_adv   (row_adv),
     .in_real  (row_real),
@@ -255,7 +262,7 @@ module sdn_plane #(
     .TAGW (1)
   ) u_column_fft (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n),
     .scan_en (scan_en),
     .in_adv  (column_in_adv),
     .in_re   (column_in_re),
@@ -273,7 +280,8 @@ module sdn_plane #(
     .SKIP (sdn_pkg::FFT_FWD_LATENCY)
   ) u_scale (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .scale_valid (port_scale_valid),
     .scale_value (port_scale_value),
     .column_adv  (column_adv),
@@ -291,7 +299,7 @@ module sdn_plane #(
     .TAGW (1)
   ) u_gain (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .in_valid   (bin_valid),
     .in_re      (column_re),
@@ -318,7 +326,7 @@ module sdn_plane #(
     .REAL_OUT (1'b0)
   ) u_inverse_column_fft (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n),
     .scan_en (scan_en),
     .in_adv  (gain_valid),
     .in_re   (gain_re),
@@ -338,7 +346,7 @@ module sdn_plane #(
     .READ_TRANSPOSED (1'b0)
   ) u_inverse_transpose (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (reset_n),
     .scan_en  (scan_en),
     .in_adv   (inverse_column_adv),
     .in_real  (inverse_column_real),
@@ -357,7 +365,7 @@ module sdn_plane #(
     .REAL_OUT (1'b1)
   ) u_inverse_row_fft (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n),
     .scan_en (scan_en),
     .in_adv  (inverse_row_in_adv),
     .in_re   (inverse_row_in_re),
@@ -373,10 +381,17 @@ module sdn_plane #(
   // Count real samples into the synthesis window
   assign synthesis_in_valid = inverse_row_adv & inverse_row_real;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  sdn_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (synthesis_in_valid | ~reset_n),
+    .test_enable (scan_en),
+    .gclk        (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    if (!reset_n) begin
       synthesis_position <= 8'd0;
-    end else if (synthesis_in_valid) begin
+    end else begin
       synthesis_position <= synthesis_position + 8'd1;
     end
   end
@@ -387,7 +402,7 @@ module sdn_plane #(
     .TAGW (1)
   ) u_synthesis (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .scan_en   (scan_en),
     .in_valid  (synthesis_in_valid),
     .in_r      (inverse_row_re),
@@ -402,7 +417,7 @@ module sdn_plane #(
   // Overlap-add
   sdn_ola u_ola (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .in_valid        (synthesis_valid),
     .in_sample       (synthesis_o),
@@ -421,7 +436,7 @@ module sdn_plane #(
   // Drain against output credits
   sdn_drain u_drain (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .finished_valid (finished_valid),
     .finished_bank  (finished_bank),
@@ -442,7 +457,7 @@ module sdn_plane #(
   // Load mode, profile table and commands
   sdn_plane_control u_control (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .cmd_valid  (cmd_valid),
     .cmd_kind   (cmd_kind),
     .cmd_addr   (cmd_addr),
@@ -462,7 +477,7 @@ module sdn_plane #(
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .part_id        (part_id),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),

@@ -2,7 +2,8 @@
 
 module sdn_plane_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 16
+  parameter int DEPTH = 16,
+  parameter bit REGISTERED_HEAD = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -40,11 +41,35 @@ module sdn_plane_fifo #(
       if (pop) begin
         read_ptr <= read_ptr + 1'b1;
       end
-      count <= count + (AW+1)'(push) - (AW+1)'(pop);
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
     end
   end
 
-  assign head      = entries[read_ptr];
   assign not_empty = (count != '0);
+
+  // Keep a copy of the head in a register, so that a pop decided late in the cycle
+  // only selects between values that are ready
+  if (REGISTERED_HEAD) begin : g_registered_head
+    logic [AW-1:0]    next_ptr;
+    logic [WIDTH-1:0] head_copy;
+
+    assign next_ptr = read_ptr + 1'b1;
+
+    always_ff @(posedge clk) begin
+      if (pop) begin
+        head_copy <= (count == (AW+1)'(1)) ? push_data : entries[next_ptr];
+      end else if (count == '0) begin
+        head_copy <= push_data;
+      end
+    end
+
+    assign head = head_copy;
+  end else begin : g_plain_head
+    assign head = entries[read_ptr];
+  end
 
 endmodule

@@ -5,6 +5,7 @@ module sdn_plane_scale #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // scales from the port registers, in tile order
   input  logic        scale_valid,
@@ -20,6 +21,8 @@ module sdn_plane_scale #(
   output logic [15:0] bin_scale
 );
 
+  logic        enable;
+  logic        gclk;
   logic [5:0]  skipped;
   logic [7:0]  count;
   logic        first;
@@ -27,9 +30,18 @@ module sdn_plane_scale #(
   logic [15:0] current;
   logic        take;
 
+  assign enable = column_adv | scale_valid | ~rst_n;
+
+  sdn_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
   // Drop the column FFT's first outputs after reset, which hold no sample, so that its frames
   // line up with the frame count of the inverse column FFT behind the gain
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       skipped <= 6'd0;
     end else if (column_adv && skipped != 6'(SKIP)) begin
@@ -44,7 +56,7 @@ module sdn_plane_scale #(
     .WIDTH (16),
     .DEPTH (2)
   ) u_queue (
-    .clk       (clk),
+    .clk       (gclk),
     .rst_n     (rst_n),
     .push      (scale_valid),
     .push_data (scale_value),
@@ -57,7 +69,7 @@ module sdn_plane_scale #(
   assign first = (count == 8'd0);
   assign take  = bin_valid & bin_real & first;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       count <= 8'd0;
     end else if (bin_valid && bin_real) begin
@@ -65,7 +77,7 @@ module sdn_plane_scale #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (take) begin
       current <= queue_head;
     end

@@ -209,7 +209,7 @@ module plane_tb;
   logic [OUT_CREDIT_DELAY-1:0] out_credit_line = '0;
   int withheld = 0;
   int holding = 0;
-  logic rst_n_before = 1'b0;
+  logic [1:0] reset_history = 2'b00;
 
   always @(posedge clk) begin
     logic give;
@@ -231,11 +231,12 @@ module plane_tb;
       out_credit <= 1'b0;
     end
 
-    if (!rst_n && !rst_n_before && (out_valid || in_credit)) begin
+    // The partition registers its reset at the pin, so outputs stop two cycles after rst_n
+    if (!rst_n && reset_history == 2'b00 && (out_valid || in_credit)) begin
       $display("BENCH FAIL output or credit in reset at cycle %0d", cycle);
       errors++;
     end
-    rst_n_before <= rst_n;
+    reset_history <= {reset_history[0], rst_n};
 
     if (rst_n && out_valid) begin
       if (received >= output_count) begin
