@@ -66,12 +66,15 @@ reset-check-broken:
 
 # Scan shift through every chain of the placed netlists, with the kit's cell
 # models. The kit has RVT models only, so the LVT and SLVT ones are renamed copies.
+# SCAN_LENGTHS can name a file of the stitched chain lengths, one decimal line a
+# chain in port order, which the measured lengths must then equal.
 SCAN_BUILD = $(BUILD)/own_scan
 SCAN_NETLISTS ?= $(BUILD)/sdn_top/placed.v $(BUILD)/sdn_plane/placed.v
 SCAN_CELL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 SCAN_CELL_MODELS = $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*_RVT_*.v)
 SCAN_SRAM_MODELS = $(filter-out %/ICGx1_ASAP7_75t_R.sv,$(OWN_MODELS))
-SCAN_ARGS = +max_length=4000 +seed=1
+SCAN_LENGTHS ?=
+SCAN_ARGS = +max_length=4000 +seed=1 $(if $(SCAN_LENGTHS),+lengths=$(SCAN_LENGTHS))
 
 # Strip the kit's primitives from every copy and keep one set of them apart,
 # because each model file repeats them.

@@ -66,6 +66,8 @@ module scan_tb;
   int                max_length;
   int                length   [CHAINS];
   bit                inverted [CHAINS];
+  int                expected [CHAINS];
+  string             lengths_file;
   int                errors = 0;
 
   initial begin
@@ -83,6 +85,24 @@ module scan_tb;
       seed = 1;
     end
     void'($urandom(seed));
+
+    // Take the stitched lengths, one decimal line a chain, where they are given
+    expected = '{default: 0};
+    if ($value$plusargs("lengths=%s", lengths_file)) begin
+      int file;
+
+      file = $fopen(lengths_file, "r");
+      if (file == 0) begin
+        $fatal(1, "SCAN FAIL: cannot read %s", lengths_file);
+      end
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if ($fscanf(file, "%d", expected[chain]) != 1) begin
+          $fatal(1, "SCAN FAIL: %s has fewer than %0d lengths", lengths_file, CHAINS);
+        end
+      end
+      $fclose(file);
+      $display("expected chain lengths from %s", lengths_file);
+    end
     cycles = max_length + CHECK_BITS;
 
     // Flush every chain with zeros
@@ -138,6 +158,10 @@ module scan_tb;
       if (length[chain] == 0) begin
         $display("%16s  none  (no shift of 1 to %0d cycles matches)", chain_name(chain), max_length);
         errors++;
+      end else if (expected[chain] != 0 && expected[chain] != length[chain]) begin
+        $display("%16s  %6d  %s  (stitched with %0d cells)", chain_name(chain), length[chain],
+                 inverted[chain] ? "yes" : "no", expected[chain]);
+        errors++;
       end else begin
         $display("%16s  %6d  %s", chain_name(chain), length[chain], inverted[chain] ? "yes" : "no");
         total += length[chain];
@@ -149,7 +173,7 @@ module scan_tb;
       $display("SCAN PASS: %0d chains shift", CHAINS);
       $finish;
     end else begin
-      $display("SCAN FAIL: %0d chains do not shift", errors);
+      $display("SCAN FAIL: %0d chains do not shift as stitched", errors);
       $fatal(1, "SCAN FAIL");
     end
   end
