@@ -57,6 +57,7 @@ module plane_tb;
   longint      cycle = 0;
   longint      first_cycle = 0;
   longint      last_cycle = 0;
+  longint      last_output_cycle = 0;
   bit          stream_done = 1'b0;
 
   sdn_plane dut (
@@ -251,6 +252,7 @@ module plane_tb;
         errors++;
       end
       received++;
+      last_output_cycle = cycle;
       if (received % 1024 == 0) begin
         $display("plane_tb: %0d of %0d outputs at cycle %0d", received, output_count, cycle);
       end
@@ -312,6 +314,12 @@ module plane_tb;
     fetch_status(status);
     if (status[2:0] !== 3'b110) begin
       $display("BENCH FAIL status %06x after a refused write, expected refused and busy", status);
+      errors++;
+    end
+    ring_write(8'h0A, 24'h000040 | 24'd5);
+    ring_read(8'h0B, status);
+    if (status !== profile[5]) begin
+      $display("BENCH FAIL entry 5 reads %06x while streaming, expected %06x", status, profile[5]);
       errors++;
     end
     ring_write(8'h0A, 24'd1);
@@ -396,6 +404,7 @@ module plane_tb;
     repeat (3000) @(posedge clk);
 
     $display("FIGURE samples_per_kcycle %0d", (1000 * longint'(input_count)) / (last_cycle - first_cycle + 1));
+    $display("FIGURE last_output_after_last_input %0d", last_output_cycle - last_cycle);
     if (received != output_count) begin
       $display("BENCH FAIL %0d outputs, expected %0d", received, output_count);
       errors++;
