@@ -34,6 +34,14 @@ if [ -d "$EQ_STAGES" ]; then
     cp -r "$EQ_STAGES" "$real/stages"
 fi
 
+# Let an x of the RTL take any value only where the findings show one.
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$real/ref/findings.txt"; then
+    golden_x=dont_care
+    echo "equivalence: the RTL leaves values open, so its x may take any value:"
+    grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$real/ref/findings.txt" | sed 's/^/  /'
+fi
+
 # Compare in functional mode, with both clocks and the scan controls held.
 {
     echo "input_paths:"
@@ -49,11 +57,13 @@ fi
     done
     echo "]"
     echo "mode: replace"
-    echo "golden_x: free"
+    echo "golden_x: $golden_x"
     echo "coarse_cells: true"
     echo "clock: [clk, ring_clk]"
     echo "control_rule: off"
     echo "constants: {scan_en: 0, scan_mode: 0}"
+    echo "reset: {rst_n: 0, ring_rst_n: 0}"
+    echo "reset_cycles: ${EQ_RESET_CYCLES:-4}"
     echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"
     if [ -d "$real/stages" ]; then
         echo "hints: ['stages']"
