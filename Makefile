@@ -67,7 +67,17 @@ define record_outputs
 	@test -s $@ || { echo "$(1) wrote nothing"; rm -f $@; exit 1; }
 endef
 
-STAGE_SCRIPTS := $(foreach level,$(LEVELS),$(STAGES:%=flow/$(PREFIX_$(level))_%.tcl))
+# Each stage runs its scripts in turn, each in a session of its own: the first
+# is required, the others run where they exist.
+STAGE_PARTS_floorplan := floorplan pdn scan
+STAGE_PARTS_place := place stitch
+STAGE_PARTS_cts := cts
+STAGE_PARTS_route := route
+STAGE_PARTS_finish := finish
+stage_scripts = flow/$(PREFIX_$(1))_$(2).tcl \
+  $(wildcard $(foreach part,$(wordlist 2,9,$(STAGE_PARTS_$(2))),flow/$(PREFIX_$(1))_$(part).tcl))
+STAGE_SCRIPTS := $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
+  $(foreach part,$(STAGE_PARTS_$(stage)),flow/$(PREFIX_$(level))_$(part).tcl)))
 FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
 
 # Synthesis and layout of one level: $(1) is the level.
@@ -110,15 +120,18 @@ endef
 # One layout stage of a level: $(1) is the level, $(2) the stage.
 define stage_rules
 
-$(BUILD)/$(1)/$(2).sha: flow/$(PREFIX_$(1))_$(2).tcl $(FLOW_SHARED) constraints/$(1).func.sdc FORCE
+$(BUILD)/$(1)/$(2).sha: $(call stage_scripts,$(1),$(2)) $(FLOW_SHARED) constraints/$(1).func.sdc FORCE
 	$$(call stamp,$(THREADS))
 
 $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).sha
-	@echo "layout: $(1) $(2)"
 	@touch $(BUILD)/$(1)/.$(2).start
-	DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v SDC=constraints/$(1).func.sdc \
-	  $(LAYOUT) flow/$(PREFIX_$(1))_$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
-	  || { tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }
+	@rm -f $(BUILD)/$(1)/$(2).log
+	for script in $(call stage_scripts,$(1),$(2)); do \
+	  echo "layout: $(1) $$$$script"; \
+	  DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v SDC=constraints/$(1).func.sdc \
+	    $(LAYOUT) $$$$script >> $(BUILD)/$(1)/$(2).log 2>&1 \
+	    || { tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }; \
+	done
 	$$(call record_outputs,$(2))
 
 $(2)-$(1): $(BUILD)/$(1)/$(2).done
