@@ -145,12 +145,15 @@ synth: $(LEVELS:%=synth-%)
 $(foreach stage,$(STAGES),$(eval $(stage): $(LEVELS:%=$(stage)-%)))
 
 # Hold the placed partition to the floorplan and scan targets.
-.PHONY: check-placed check-floorplan check-floorplan-broken
+.PHONY: check-placed check-floorplan check-floorplan-final check-floorplan-broken
 check-placed: $(BUILD)/sdn_plane/place.done
 	PLACED_DB=$$(python3 scripts/placed_files.py $< odb) SDC=constraints/sdn_plane.func.sdc \
 	LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" $(LAYOUT) scripts/check_placed.tcl
 
 check-floorplan: $(BUILD)/sdn_plane/place.done
+	python3 scripts/check_floorplan.py --def $$(python3 scripts/placed_files.py $< def) --level sdn_plane
+
+check-floorplan-final: $(BUILD)/sdn_plane/finish.done
 	python3 scripts/check_floorplan.py --def $$(python3 scripts/placed_files.py $< def) --level sdn_plane
 
 # Break a copy of the placed partition, and expect the check to fail on it.
@@ -179,11 +182,18 @@ designs:
 bench-sdn_plane bench-sdn_top: bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench
 
-# Rebuild every level to GDS and sign it off, the partition first.
-.PHONY: signoff
-signoff: finish
+# Rebuild every level to GDS and sign it off, the partition first, then run
+# the project's own checks. Every step runs, and the count comes last.
+.PHONY: signoff signoff-sdn_plane signoff-sdn_top
+signoff-sdn_plane: $(BUILD)/sdn_plane/finish.done
 	signoff run signoff/sdn_plane.toml
+
+signoff-sdn_top: $(BUILD)/sdn_top/finish.done
 	signoff run signoff/sdn_top.toml
+
+SIGNOFF_STEPS := signoff-sdn_plane signoff-sdn_top check-floorplan-final
+signoff:
+	scripts/run_steps.sh $(BUILD)/signoff-steps $(SIGNOFF_STEPS)
 
 # continuous integration
 CI_STEPS := designs bench-sdn_plane bench-sdn_top place-sdn_plane check-placed@place-sdn_plane \
