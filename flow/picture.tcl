@@ -7,12 +7,14 @@ foreach lef $lef_files {
 }
 read_def $::env(DEF)
 
-# Show cells, macros, blockages, pins and wires, and save the view
+# Show cells, macros, blockages, pins and signal wires, and save the view
 set view {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true

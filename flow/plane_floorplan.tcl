@@ -69,8 +69,8 @@ proc srams {master pattern} {
   }
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
-set forward [srams fakeram7_256x34 *fwd*]
-set inverse [srams fakeram7_256x34 *inv*]
+set forward [srams fakeram7_256x34 *forward*]
+set inverse [srams fakeram7_256x34 *inverse*]
 set banks [srams fakeram_256x64 *]
 set profile [srams fakeram7_64x21 *]
 if {[llength $forward] != 2 || [llength $inverse] != 2 || [llength $banks] != 2 || [llength $profile] != 1} {
@@ -152,3 +152,9 @@ foreach port $pin_names {
 }
 
 save_stage 2_1_floorplan
+
+source [file join [file dirname [info script]] plane_grid.tcl]
+save_stage 2_2_grid
+
+source [file join [file dirname [info script]] scan_swap.tcl]
+save_stage 2_3_scan
