@@ -152,9 +152,3 @@ foreach port $pin_names {
 }
 
 save_stage 2_1_floorplan
-
-source [file join [file dirname [info script]] plane_grid.tcl]
-save_stage 2_2_grid
-
-source [file join [file dirname [info script]] scan_swap.tcl]
-save_stage 2_3_scan

@@ -8,31 +8,10 @@ load_stage 2_3_scan
 set_routing_layers -signal M2-M5 -clock M2-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 
-# Place for timing, with the clock gates' fan-out spread by their enables
+# Place for timing
 set density 0.65
 if {[info exists ::env(PLACE_DENSITY)]} {
   set density $::env(PLACE_DENSITY)
 }
 global_placement -timing_driven -density $density
 save_stage 3_1_global_place
-
-# Stitch chains 0 to 6 on clk and chain 7 on ring_clk
-set scan_chains {clk {0 1 2 3 4 5 6} ring_clk {7}}
-source [file join [file dirname [info script]] scan_stitch.tcl]
-save_stage 3_2_scan_chains
-
-# Repair slew, load and fan-out, scan_en's tree among them, then setup
-estimate_parasitics -placement
-repair_design
-repair_timing -setup
-detailed_placement
-check_placement -verbose
-save_stage 3_3_place
-
-# Report the slow corner
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 -corner slow \
-  > $results_dir/3_3_place_setup.rpt
-report_design_area

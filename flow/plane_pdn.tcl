@@ -1,5 +1,9 @@
 # Partition power grid
 
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 2_1_floorplan
+
 # Join every supply pin to VDD and VSS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -28,3 +32,5 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+save_stage 2_2_pdn
