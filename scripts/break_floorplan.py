@@ -13,11 +13,13 @@ def main():
     # Turn the first SRAM on its side.
     text, turned = re.subn(r"(- \S+ fakeram\S+\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)N\b", r"\1E", text, count=1)
 
-    # Move the first pin to the west edge.
-    pins = re.search(r"^PINS.*?^END PINS", text, re.S | re.M)
-    block = pins.group(0)
-    moved_block, moved = re.subn(r"(\+\s+PLACED\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))", r"\g<1>%s\3" % die.group(1), block, count=1)
-    text = text.replace(block, moved_block)
+    # Move the input pin in_valid to the west edge.
+    entry = re.search(r"- in_valid \+ NET[^;]*;", text)
+    moved = 0
+    if entry:
+        shifted = re.sub(r"((?:PLACED|FIXED)\s+\(\s*)(-?\d+)", r"\g<1>%s" % die.group(1), entry.group(0), count=1)
+        moved = int(shifted != entry.group(0))
+        text = text.replace(entry.group(0), shifted)
 
     # Cut the first scan chain at its input.
     text, cut = re.subn(r"(\(\s*PIN\s+scan_in\[0\]\s*\))\s*\(\s*\S+\s+SI\s*\)", r"\1", text, count=1)

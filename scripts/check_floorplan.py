@@ -103,13 +103,20 @@ def read_def(path):
     pins = {}
     for words in entries(parts["PINS"]):
         name = words[0]
+        if "POWER" in words or "GROUND" in words:
+            continue
         layer = None
+        shape = (0, 0, 0, 0)
         place = None
         for index, word in enumerate(words):
-            if word == "LAYER":
+            if word == "LAYER" and layer is None:
                 layer = words[index + 1]
+                numbers = [int(value) for value in words[index + 2:index + 10] if re.match(r"-?\d+$", value)]
+                shape = tuple(numbers[:4])
             if word in ("PLACED", "FIXED") and words[index + 1] == "(":
-                place = (int(words[index + 2]), int(words[index + 3]))
+                x, y = int(words[index + 2]), int(words[index + 3])
+                # Give the pin's box in die coordinates, for the upright orientation.
+                place = (x + shape[0], y + shape[1], x + shape[2], y + shape[3])
         pins[name] = (layer, place)
     nets = {}
     routed_layers = set()
@@ -153,7 +160,7 @@ def check_macros(result, targets, units, core, components, sizes, pins_of):
             result.check(False, "macro %s has no place" % name)
             continue
         boxes[name] = box_of((master, place), sizes, units)
-        result.check(place[2] in ORIENTATIONS, "macro %s stands %s, which keeps its pins level" % (name, place[2]))
+        result.check(place[2] in ORIENTATIONS, "macro %s stands %s (R0 or MY only)" % (name, place[2]))
     for name, box in boxes.items():
         # Keep a channel in front of the pin edge, left in R0 and right in MY.
         pin_left = components[name][1][2] == "N"
@@ -203,11 +210,11 @@ def check_utilization(result, targets, units, core, components, sizes, boxes):
 
 def check_pins(result, targets, units, die, pins, top_layer):
     edge = targets["pin_edge"]
-    wrong_edge = [name for name, (layer, place) in pins.items() if place is None or (edge == "east" and place[0] != die[2])]
+    wrong_edge = [name for name, (layer, place) in pins.items() if place is None or (edge == "east" and place[2] != die[2])]
     result.check(not wrong_edge, "%d of %d pins off the %s edge%s" % (len(wrong_edge), len(pins), edge,
                  (" (%s)" % ", ".join(sorted(wrong_edge)[:5])) if wrong_edge else ""))
     band = die[1] + targets["pin_band"] * (die[3] - die[1])
-    north = [name for name, (layer, place) in pins.items() if place and place[1] > band]
+    north = [name for name, (layer, place) in pins.items() if place and place[3] > band]
     result.check(not north, "%d pins north of the southern half of the inner edge" % len(north))
     high = [name for name, (layer, place) in pins.items() if layer_number(layer) > top_layer]
     result.check(not high, "%d pins above M%d" % (len(high), top_layer))
