@@ -25,7 +25,7 @@ module sdn_top_frame (
   output logic        input_stopped,
   output logic        marker_error,
 
-  // framed quad, the first station of every lane
+  // framed quad, the input register
   output logic        quad_valid,
   output logic [63:0] quad_sample,
   output logic [3:0]  quad_count,
@@ -137,7 +137,7 @@ module sdn_top_frame (
   end
 
   // Count every accepted quad as sent here, whatever its markers, so that
-  // in_ready does not wait for the marker check; a discarded quad in the
+  // in_ready does not wait for the marker check. A quad discarded in the
   // search can then cost one cycle of in_ready.
   assign credit_ok_next = (accept | zero_forward | replay_forward) ? (&credit_kept_forward) : (&credit_kept_idle);
 
@@ -203,8 +203,8 @@ module sdn_top_frame (
   end
 
   // Load the data in every cycle and qualify it by quad_valid alone, which
-  // keeps the marker check off the enable of these 72 flops. A forwarded
-  // quad carries a stripe start only where the check allows one.
+  // keeps the marker check off the enable of these flops. A forwarded quad
+  // carries a stripe start only where the check allows one.
   always_ff @(posedge clk) begin
     quad_sample       <= sample_next;
     quad_count        <= count_next;
