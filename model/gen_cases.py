@@ -474,7 +474,7 @@ def generate(name, width, folder, seed):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", default=list(CASES))
-    parser.add_argument("--width", type=int, default=17)
+    parser.add_argument("--width", type=int, default=15)
     parser.add_argument("--seed", type=int, default=2026)
     parser.add_argument("--out", default="tests/cases")
     args = parser.parse_args()

@@ -1,7 +1,7 @@
 // Color-plane partition
 
 module sdn_plane #(
-  parameter int FFT_WIDTH = 17
+  parameter int FFT_WIDTH = 15
 ) (
   input  logic        clk,
   input  logic        ring_clk,
