@@ -11,9 +11,15 @@ set_thread_count $threads
 
 source [file join [file dirname [info script]] views.tcl]
 
-# Read both corners' Liberty
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+# Read the Liberty of each corner, slow and fast unless a session names its own
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+}
+set processes {slow SS typical TT fast FF}
+define_corners {*}$corners
+foreach corner $corners {
+  set process [dict get $processes $corner]
   foreach tag $vt_tags {
     set vt [dict get $vt_names $tag]
     foreach {group issue} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
@@ -25,8 +31,9 @@ foreach {corner process} {slow SS fast FF} {
   }
 }
 if {$design eq "sdn_top"} {
-  read_liberty -corner slow $::env(PLANE_LIB_SLOW)
-  read_liberty -corner fast $::env(PLANE_LIB_FAST)
+  foreach corner $corners {
+    read_liberty -corner $corner $::env(PLANE_LIB_[string toupper $corner])
+  }
 }
 
 # Keep repairs off the smallest cells, the clock gates and the scan flops

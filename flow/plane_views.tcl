@@ -1,0 +1,33 @@
+# Partition abstract and timing view for one corner
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set stage $::env(VIEW_STAGE)
+set corner [lindex $corners 0]
+read_db $results_dir/$stage.odb
+
+# Read the constraints without their driving cells, which the model would
+# count into every arc, and without the global derate, which the top applies
+# to the block's arcs itself.
+set view_sdc $results_dir/views_$corner.sdc
+set lines {}
+foreach line [split [exec cat $::env(SDC)] "\n"] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    lappend lines $line
+  }
+}
+set file [open $view_sdc w]
+puts $file [join $lines "\n"]
+close $file
+read_sdc $view_sdc
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+source $platform_dir/setRC.tcl
+
+# Write the timing view, and the abstract with M1 to M5 closed over the block
+estimate_parasitics -placement
+write_timing_model -corner $corner -library_name sdn_plane_$corner -cell_name sdn_plane \
+  $results_dir/sdn_plane_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $results_dir/sdn_plane.lef
+}
