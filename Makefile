@@ -140,6 +140,9 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# bus latency, four-state reset and scan shift
+include tests/own.mk
+
 .PHONY: synth $(STAGES) $(foreach level,$(LEVELS),synth-$(level) $(STAGES:%=%-$(level)) equivalence-$(level))
 synth: $(LEVELS:%=synth-%)
 $(foreach stage,$(STAGES),$(eval $(stage): $(LEVELS:%=$(stage)-%)))
@@ -191,7 +194,7 @@ signoff-sdn_plane: $(BUILD)/sdn_plane/finish.done
 signoff-sdn_top: $(BUILD)/sdn_top/finish.done
 	signoff run signoff/sdn_top.toml
 
-SIGNOFF_STEPS := signoff-sdn_plane signoff-sdn_top check-floorplan-final
+SIGNOFF_STEPS := signoff-sdn_plane signoff-sdn_top check-floorplan-final latency reset-check scan-shift
 signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps $(SIGNOFF_STEPS)
 
