@@ -9,6 +9,7 @@
     "rtl/sdn_dp_twiddle.sv",
     "rtl/sdn_fft_fwd.sv",
     "rtl/sdn_fft_inv.sv",
+    "rtl/sdn_gain.sv",
     "rtl/sdn_plane_fifo.sv",
     "rtl/sdn_inbuf.sv",
     "rtl/sdn_sram_256x64.sv",
