@@ -11,12 +11,15 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Build M1 and M2 rails under M5 straps, which are the partition's supply pins.
-# The straps stand 2.7 um apart because the drop sits in the via stacks from
-# M2 to M5: at 5.4 um the estimate reached 4% in the multipliers, at 2.7 um 2.6%.
+# The drop sits in the via stacks from the M2 rails up to M5, so it follows the
+# strap pitch and width. At default activity the worst estimate was 4% for
+# 0.12 um straps 5.4 um apart, 2.0% at 2.7 um, and 0.93% for 0.216 um straps
+# 1.62 um apart, against 1.0% for the partition. Global routing still found
+# free tracks on M3 and M5.
 define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35 \
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 1.62 -offset 0.81 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
