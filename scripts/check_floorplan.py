@@ -255,6 +255,33 @@ def trace_clock(net, nets, components, driver_of, clock_ports):
     return None
 
 
+def next_scan_flop(net, end_port, nets, components, seen):
+    """Find the scan input or the chain's output port behind a net, through buffers and inverters."""
+    frontier = [net]
+    visited = set()
+    for _ in range(8):
+        following = []
+        for current in frontier:
+            if current in visited:
+                continue
+            visited.add(current)
+            members = nets.get(current, [])
+            if end_port in members:
+                return None, True
+            for inst, pin in members:
+                master = components.get(inst, (None,))[0]
+                if master is None or inst in seen:
+                    continue
+                if master.startswith("SDF") and pin == "SI":
+                    return inst, False
+                if re.match(r"(BUF|INV|HB|DLL)", master) and pin in ("A", "D"):
+                    output = pin_net(inst, "Y") or pin_net(inst, "Q")
+                    if output:
+                        following.append(output)
+        frontier = following
+    return None, False
+
+
 def check_chains(result, targets, components, nets, lef_pins):
     index_nets(nets)
     # Find each net's driver: an output pin of a cell, or an input port.
@@ -277,34 +304,17 @@ def check_chains(result, targets, components, nets, lef_pins):
     lengths = {}
     for chain, clock in sorted(targets["chains"].items()):
         port = "scan_in[%d]" % chain
+        end_port = ("PIN", "scan_out[%d]" % chain)
         net = next((name for name, members in nets.items() if ("PIN", port) in members), None)
         flops = []
         ended = False
-        for _ in range(100000):
-            if net is None:
+        while net is not None:
+            found, ended = next_scan_flop(net, end_port, nets, components, seen)
+            if ended or found is None:
                 break
-            if ("PIN", "scan_out[%d]" % chain) in nets.get(net, []):
-                ended = True
-                break
-            following = None
-            for inst, pin in nets.get(net, []):
-                master = components.get(inst, (None,))[0]
-                if master is None or inst in seen:
-                    continue
-                if master.startswith("SDF") and pin == "SI":
-                    following = inst
-                    break
-                if re.match(r"(BUF|INV|HB|DLL)", master) and pin in ("A", "D"):
-                    following = inst
-            if following is None:
-                break
-            seen.add(following)
-            master = components[following][0]
-            if master.startswith("SDF"):
-                flops.append(following)
-                net = pin_net(following, "QN") or pin_net(following, "Q")
-            else:
-                net = pin_net(following, "Y") or pin_net(following, "Q")
+            seen.add(found)
+            flops.append(found)
+            net = pin_net(found, "QN") or pin_net(found, "Q")
         lengths[chain] = len(flops)
         result.check(ended and flops, "chain %d runs from %s to scan_out[%d] through %d flops"
                      % (chain, port, chain, len(flops)))

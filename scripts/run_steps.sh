@@ -25,6 +25,10 @@ for entry in "$@"; do
     if make --no-print-directory "$step" > "$logs/$step.log" 2>&1; then
         passed=$((passed + 1))
         echo "   passed in $((SECONDS - start)) s"
+        # Show the verdict of a sign-off run, which passes with open items.
+        grep -h '^SIGNOFF' "$logs/$step.log" | tail -1 | sed 's/^/   | /'
+        grep -h '^OPEN' "$logs/$step.log" | sed 's/^/   | /'
+
     else
         failed=$((failed + 1))
         failed_steps="$failed_steps$step "
