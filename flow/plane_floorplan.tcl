@@ -77,10 +77,17 @@ if {[llength $forward] != 2 || [llength $inverse] != 2 || [llength $banks] != 2 
   error "expected 2 forward and 2 inverse transposes, 2 banks and 1 profile table"
 }
 
-set transpose_width 8.93
-set sram_height 42.0
-set bank_width 16.72
-set profile_height 11.2
+# Take the macros' sizes from their masters
+proc size_of {inst} {
+  set master [$inst getMaster]
+  return [list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]]
+}
+lassign [size_of [lindex $forward 0]] transpose_width sram_height
+set bank_width [lindex [size_of [lindex $banks 0]] 0]
+set profile_height [lindex [size_of [lindex $profile 0]] 1]
+
+# Leave a pocket of logic between transposes whose pins face each other, wide
+# enough for rows of 14 um or more, which get taps
 set pocket 20.0
 
 # Place the forward transposes at the north-west, pins facing each other
