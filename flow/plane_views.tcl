@@ -8,7 +8,7 @@ read_db $results_dir/$stage.odb
 
 # Read the constraints without their driving cells, which the model would
 # count into every arc, and without the global derate, which the top applies
-# to the block's arcs itself.
+# to the block's arcs itself. The SRAMs' own extra derate stays in the view.
 set view_sdc $results_dir/views_$corner.sdc
 set lines {}
 foreach line [split [exec cat $::env(SDC)] "\n"] {
