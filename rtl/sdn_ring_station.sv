@@ -123,8 +123,10 @@ module sdn_ring_station #(
     end
   end
 
-  // Forward nothing while in reset
-  assign out_valid = forward_valid && rst_n;
+  // The reset clears forward_valid on the next edge. Gating the output with
+  // rst_n as well would make a path from the partition's reset pin to its
+  // ring output; the top gates its ring port with the synchronizer instead.
+  assign out_valid = forward_valid;
   assign out_data = forward_data;
 
 endmodule

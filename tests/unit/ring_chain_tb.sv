@@ -231,10 +231,16 @@ module ring_chain_tb;
     end
   end
 
-  // Nothing leaves the ring while it is in reset
+  // Nothing leaves the ring once a station has seen its reset on an edge. The
+  // stations reset synchronously; the top gates its port at once.
+  logic reset_taken = 1'b0;
+  always @(posedge ring_clk) begin
+    reset_taken <= !ring_rst_n;
+  end
+
   always @(negedge ring_clk) begin
     #0.5;
-    if (!ring_rst_n && ring_out_valid) begin
+    if (!ring_rst_n && reset_taken && ring_out_valid) begin
       fail("byte forwarded during the ring reset");
     end
   end
