@@ -30,6 +30,11 @@ set rtl_options [list -top $top]
 foreach module $::env(SYN_BLACKBOX) {
     lappend rtl_options -blackbox $module
 }
+if {[info exists ::env(SYN_PARAMETERS)]} {
+    foreach parameter $::env(SYN_PARAMETERS) {
+        lappend rtl_options -parameter $parameter
+    }
+}
 read_rtl {*}$rtl_options {*}$::env(SYN_FILES)
 link_design
 
