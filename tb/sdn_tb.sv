@@ -137,6 +137,8 @@ module sdn_tb;
   longint ready_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
   longint long_hold_end = 0;
   bit long_hold_done = 1'b0;
+  int restart_index = -1;
+  bit withdraw = 1'b0;
 
   // Stall pattern
   logic [31:0] valid_state;
@@ -329,7 +331,11 @@ module sdn_tb;
 
     // Drive the input
     junk_state = next_random(junk_state);
-    if (!(in_valid && in_ready !== 1'b1)) begin
+    if (withdraw) begin
+      withdraw = 1'b0;
+      in_valid <= 1'b0;
+      in_data <= {junk_state[5:0], junk_state, junk_state};
+    end else if (!(in_valid && in_ready !== 1'b1)) begin
       if (random_valid) begin
         valid_state = next_random(valid_state);
         if (cycle % 1024 == 0)
@@ -842,6 +848,21 @@ module sdn_tb;
     return MAX_IN;
   endfunction
 
+  // Reset in mid-stream and start the case again from quad 0, so that every output after the
+  // reset is checked against the whole of out.hex
+  task automatic restart_case();
+    while (accepted < restart_index)
+      @(negedge clk);
+    $display("[clk %0d] main reset at quad %0d with %0d outputs checked, then the case again from quad 0", cycle,
+             accepted, outputs);
+    restart_index = -1;
+    hold_at = 0;
+    withdraw = 1'b1;
+    main_reset();
+    accepted = 0;
+    outputs = 0;
+  endtask
+
   task automatic run_events();
     logic [79:0] event_word;
     int index;
@@ -854,6 +875,11 @@ module sdn_tb;
       if (index > in_count) begin
         fail($sformatf("event %0d at quad %0d is beyond the %0d input quads", e, index, in_count));
         finish_run();
+      end
+      if (restart_index >= 0 && index > restart_index) begin
+        restart_case();
+        e = -1;
+        continue;
       end
       while (accepted < index)
         @(negedge clk);
@@ -1146,6 +1172,8 @@ module sdn_tb;
     random_ready = test_name == "stalls" || test_name == "reset_ring";
     reset_window = test_name == "reset_main";
     measure_rate = test_name == "workload";
+    if (test_name == "stalls")
+      restart_index = 6000 + int'((32'(seed) * 32'd7919) % 32'd4096);
     case_dir = {"tests/cases/", test_name};
     $display("sdn_tb: test %s, seed %0d, clk %.3f ns, ring_clk %.1f ns, phase %.3f ns", test_name, seed,
              period_ns, 2.0 * RING_HALF, ring_phase);
