@@ -139,6 +139,10 @@ module sdn_tb;
   bit long_hold_done = 1'b0;
   int restart_index = -1;
   bit withdraw = 1'b0;
+  bit probe_profile = 1'b0;
+  int probes = 0;
+  logic [20:0] profile_shadow [1:4][0:63];
+  bit profile_known [1:4][0:63];
 
   // Stall pattern
   logic [31:0] valid_state;
@@ -932,6 +936,19 @@ module sdn_tb;
       if (cfg_mem[e][47:44] == RESET_MAIN && reset_index < 0)
         reset_index = cfg_mem[e][79:48];
     end
+    for (int s = 1; s <= 4; s++)
+      for (int a = 0; a < 64; a++)
+        profile_known[s][a] = 1'b0;
+    for (int e = 0; e < cfg_count; e++) begin
+      if (cfg_mem[e][47:44] == WRITE_PAUSE && cfg_mem[e][36] && cfg_mem[e][31:30] == 2'b01) begin
+        for (int s = 1; s <= 4; s++) begin
+          if (cfg_mem[e][39:37] == 3'(s) || cfg_mem[e][39:37] == 3'd7) begin
+            profile_shadow[s][cfg_mem[e][29:24]] = cfg_mem[e][20:0];
+            profile_known[s][cfg_mem[e][29:24]] = 1'b1;
+          end
+        end
+      end
+    end
     if (reset_index >= 0 && pre_count == 0)
       fail("case has a main reset but no out_pre.hex");
     checking_pre = pre_count > 0;
@@ -940,6 +957,27 @@ module sdn_tb;
     if (reset_index >= 0)
       $display("main reset at quad %0d, stripe start there %b", reset_index, in_mem[reset_index][69]);
   endtask
+
+  // Read profile entries back while tiles stream, against the values the case loaded
+  initial begin
+    logic [31:0] state;
+    int station;
+    int entry;
+    state = 32'h1234567;
+    wait (probe_profile);
+    forever begin
+      repeat (40) @(posedge ring_clk);
+      state = next_random(state ^ 32'(seed));
+      station = 1 + int'(state[1:0]);
+      entry = int'(state[13:8]);
+      if (!stopped && job_q.size() == 0 && accepted >= 512 && accepted + 512 < in_count && hold_at > accepted &&
+          profile_known[station][entry]) begin
+        push_fetch(station, 24'h000040 | 24'(entry), 24'h1FFFFF, {3'b000, profile_shadow[station][entry]},
+                   "profile entry read while tiles stream");
+        probes++;
+      end
+    end
+  end
 
   // Case runs
   task automatic run_case();
@@ -972,6 +1010,8 @@ module sdn_tb;
       if (rate != 1000)
         fail($sformatf("throughput %0d quads per 1000 cycles, expected 1000", rate));
     end
+    if (probe_profile)
+      $display("%0d profile entries read while tiles streamed", probes);
     $display("input: first quad at clk %0d, last at clk %0d, in_valid low in %0d cycles; output held in %0d cycles",
              first_accept_cycle, last_accept_cycle, valid_low_cycles, output_held_cycles);
     $display("FIGURE cycles %0d", cycle);
@@ -1172,6 +1212,7 @@ module sdn_tb;
     random_ready = test_name == "stalls" || test_name == "reset_ring";
     reset_window = test_name == "reset_main";
     measure_rate = test_name == "workload";
+    probe_profile = test_name == "stalls";
     if (test_name == "stalls")
       restart_index = 6000 + int'((32'(seed) * 32'd7919) % 32'd4096);
     case_dir = {"tests/cases/", test_name};
