@@ -180,10 +180,10 @@ early-sdn_top: $(BUILD)/sdn_top/1_synth.v
 designs:
 	python3 scripts/update_designs.py --check
 
-# the RTL and its bench
+# the RTL, its bench and the mutants it must catch
 .PHONY: bench-sdn_plane bench-sdn_top
 bench-sdn_plane bench-sdn_top: bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only lock,design,bench,mutants
 
 # Rebuild every level to GDS and sign it off, the partition first, then run
 # the project's own checks. Every step runs, and the count comes last.
