@@ -67,15 +67,14 @@ define record_outputs
 	@test -s $@ || { echo "$(1) wrote nothing"; rm -f $@; exit 1; }
 endef
 
-# Each stage runs its scripts in turn, each in a session of its own: the first
-# is required, the others run where they exist.
+# Each stage runs those of its scripts that exist in turn, each in a session of
+# its own, and fails where none does.
 STAGE_PARTS_floorplan := floorplan pdn scan
 STAGE_PARTS_place := place stitch
 STAGE_PARTS_cts := cts
 STAGE_PARTS_route := route
-STAGE_PARTS_finish := finish
-stage_scripts = flow/$(PREFIX_$(1))_$(2).tcl \
-  $(wildcard $(foreach part,$(wordlist 2,9,$(STAGE_PARTS_$(2))),flow/$(PREFIX_$(1))_$(part).tcl))
+STAGE_PARTS_finish := finish views
+stage_scripts = $(wildcard $(foreach part,$(STAGE_PARTS_$(2)),flow/$(PREFIX_$(1))_$(part).tcl))
 STAGE_SCRIPTS := $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
   $(foreach part,$(STAGE_PARTS_$(stage)),flow/$(PREFIX_$(level))_$(part).tcl)))
 FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
@@ -124,6 +123,7 @@ $(BUILD)/$(1)/$(2).sha: $(call stage_scripts,$(1),$(2)) $(FLOW_SHARED) constrain
 	$$(call stamp,$(THREADS))
 
 $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).sha
+	@test -n "$(call stage_scripts,$(1),$(2))" || { echo "no flow script for the $(2) stage of $(1)"; exit 1; }
 	@touch $(BUILD)/$(1)/.$(2).start
 	@rm -f $(BUILD)/$(1)/$(2).log
 	for script in $(call stage_scripts,$(1),$(2)); do \
