@@ -94,11 +94,9 @@ proc buffer_bare_ports {cell} {
   puts "buffered $count ports"
 }
 
-# Run the router's own check on the routed design and return its marker count.
-# The count of detailed_route's last round leaves out markers that no wire can
-# mend, such as those at the die's edge, so it is not taken here.
+# Run the router's check on the routed design and return its marker count
 proc router_violations {report} {
-  detailed_route -check_only -output_drc $report -verbose 0
+  drt::check_drc -output_file $report
   set count 0
   set file [open $report]
   foreach line [split [read $file] "\n"] {

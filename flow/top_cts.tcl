@@ -8,9 +8,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 lift_notch_pins
 
-# Buffer the ports that placement left bare, and keep every port buffer
+# Buffer the ports that placement left bare
 buffer_bare_ports BUFx4_ASAP7_75t_R
-set_opt_config -keep_port_buffers 1
 detailed_placement
 
 # Build one tree for clk and one for ring_clk. Each partition's clock pin is a
@@ -19,7 +18,7 @@ detailed_placement
 # the registers at both ends of a partition bus see one clock edge. The skew
 # bound keeps the tree from spending skew on timing.
 set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx16f_ASAP7_75t_L -max_skew 20 -max_slew 45
+clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx16f_ASAP7_75t_L -max_skew 20
 
 # Time the ports against the built tree, as the constraints ask
 set ::clock_tree_built 1
@@ -28,14 +27,14 @@ relax_scan_enable
 estimate_parasitics -placement
 report_partition_clocks
 
-# Repair setup at the slow corner and hold at the fast one, with the margin
-# that the final views and extraction have taken at the top before
+# Repair setup at the slow corner and hold at the fast one. The hold margin
+# is for flat timing with the partitions' own wires, which reads hold a few ps
+# worse than their views.
 set setup_margin 15
 set hold_margin 12
 if {[info exists ::env(TOP_HOLD_MARGIN)]} {
   set hold_margin $::env(TOP_HOLD_MARGIN)
 }
-set_opt_config -close_reachable 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0

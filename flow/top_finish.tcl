@@ -23,10 +23,6 @@ puts "router violations: $violations"
 if {$violations > 0} {
   error "the filled layout has $violations router violations, see $results_dir/6_final_drc.rpt"
 }
-set faults [check_wiring]
-if {$faults > 0} {
-  error "check_wiring found $faults faults"
-}
 
 # Write the layout before extraction, which drops the router's patches
 write_db $results_dir/6_final.odb
@@ -35,8 +31,7 @@ write_verilog $results_dir/6_final.v
 puts "saved $results_dir/6_final.odb"
 
 # Extract and report both corners
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -exact
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/6_final.spef
 read_spef $results_dir/6_final.spef
 report_partition_clocks

@@ -9,7 +9,6 @@ load_clocked_stage 4_1_cts
 # close M1 to M5 over them, so only M6 and M7 cross a partition.
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $results_dir/5_1_congestion.rpt -verbose
-save_stage 5_1_global_route
 
 # Repair on global routes: setup at the slow corner, hold at the fast one
 set setup_margin 10
@@ -24,23 +23,17 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
-# Legalize what repair moved and route those nets again
+# Buffer any port that repair left bare, legalize what repair moved, and
+# route those nets again
+buffer_bare_ports BUFx4_ASAP7_75t_R
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/5_1_congestion_repaired.rpt
 check_placement -verbose
 save_stage 5_1_global_route
 
-# Route in detail and stop on any violation left
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+# Route in detail, and stop on any marker that the router's check still finds
 detailed_route -output_drc $results_dir/5_2_route_drc.rpt -verbose 1
-finish_route
-
-# Repair on extracted wires, routing again after each round
-repair_routed_timing -setup_margin 5 -hold_margin $hold_margin
-finish_route
-
-# Stop on any marker that the router's check still finds
 set violations [router_violations $results_dir/5_2_route_drc.rpt]
 puts "router violations: $violations"
 if {$violations > 0} {
@@ -50,7 +43,7 @@ if {$violations > 0} {
 save_stage 5_2_route
 
 # Report both corners on extracted wires
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_partition_clocks
 report_clock_skew -corner slow
 report_clock_skew -corner fast -hold
