@@ -6,6 +6,12 @@ set stage $::env(VIEW_STAGE)
 set corner [lindex $corners 0]
 read_db $results_dir/$stage.odb
 
+# Time a stage behind the tree with its propagated clocks
+set routed [file exists $results_dir/$stage.spef]
+if {![string match 3_* $stage]} {
+  set ::clock_tree_built 1
+}
+
 # Read the constraints without their driving cells, which the model would
 # count into every arc, and without the global derate, which the top applies
 # to the block's arcs itself. The SRAMs' own extra derate stays in the view.
@@ -23,9 +29,17 @@ read_sdc $view_sdc
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 source $platform_dir/setRC.tcl
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
 
 # Write the timing view, and the abstract with M1 to M5 closed over the block
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $results_dir/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+report_clock_latency -digits 1
 write_timing_model -corner $corner -library_name sdn_plane_$corner -cell_name sdn_plane \
   $results_dir/sdn_plane_$corner.lib
 if {$corner eq "slow"} {
