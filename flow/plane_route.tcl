@@ -12,9 +12,11 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
-# Route on M2 to M5, the partition's own layers, with M1 left to the cells
+# Route on M2 to M5, the partition's own layers, with M1 left to the cells.
+# Keep a tenth of each layer back: at a quarter, as in placement, a dozen
+# edges at the SRAM pin channels overflowed by one track.
 set_routing_layers -signal M2-M5 -clock M2-M5
-set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M2-M5 0.10
 
 # Route globally and repair on the routes
 global_route -congestion_report_file $results_dir/5_1_congestion.rpt
