@@ -2,7 +2,9 @@
 
 `timescale 1ps/1ps
 
-module plane_tb;
+module plane_tb #(
+  parameter int WIDTH = 0
+);
 
   localparam int MAX_IN  = 65536;
   localparam int MAX_OUT = 16384;
@@ -60,7 +62,9 @@ module plane_tb;
   longint      last_output_cycle = 0;
   bit          stream_done = 1'b0;
 
-  sdn_plane dut (
+  // Instantiate with the partition's own FFT width unless a run asks for another
+  if (WIDTH == 0) begin : g_default
+    sdn_plane dut (
     .clk             (clk),
     .ring_clk        (ring_clk),
     .rst_n           (rst_n),
@@ -85,6 +89,35 @@ module plane_tb;
     .scan_in         (8'd0),
     .scan_out        (scan_out)
   );
+  end else begin : g_width
+    sdn_plane #(
+      .FFT_WIDTH (WIDTH)
+    ) dut (
+    .clk             (clk),
+    .ring_clk        (ring_clk),
+    .rst_n           (rst_n),
+    .ring_rst_n      (ring_rst_n),
+    .in_valid        (in_valid),
+    .in_sample       (in_sample),
+    .in_tile_start   (in_tile_start),
+    .in_stripe_start (in_stripe_start),
+    .in_credit       (in_credit),
+    .scale_valid     (scale_valid),
+    .scale_value     (scale_value),
+    .out_valid       (out_valid),
+    .out_sample      (out_sample),
+    .out_credit      (out_credit),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .part_id         (2'd0),
+    .scan_en         (1'b0),
+    .scan_mode       (1'b0),
+    .scan_in         (8'd0),
+    .scan_out        (scan_out)
+  );
+  end
 
   // Clocks: 0.909 ns and 5 ns, unrelated phases
   always #454 clk = ~clk;
