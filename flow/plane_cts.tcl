@@ -5,6 +5,11 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 3_3_place
 set_routing_layers -signal M2-M5 -clock M2-M5
 
+# Buffer every data port, clocks aside, so that the top drives and loads one
+# known cell at each pin
+buffer_ports -inputs -outputs
+detailed_placement
+
 # Estimate clock wires on M5, where the router puts the trunks. The platform's
 # value (51 ohm/um) is far above M5's 19 and would size the tree for it.
 set_wire_rc -clock -layer M5
