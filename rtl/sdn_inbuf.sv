@@ -36,8 +36,6 @@ module sdn_inbuf #(
   logic        head_stripe_start;
   logic        head_tile_start;
   logic        take;
-  logic        discard;
-  logic        pop;
 
   logic        in_tile;
   logic [7:0]  position;
@@ -70,7 +68,7 @@ module sdn_inbuf #(
     .rst_n     (rst_n),
     .push      (in_valid),
     .push_data ({in_stripe_start, in_tile_start, in_sample}),
-    .pop       (pop),
+    .pop       (take),
     .head      (head),
     .not_empty (head_valid)
   );
@@ -117,10 +115,6 @@ module sdn_inbuf #(
   assign block_free = head_stripe_start ? free_stripe : free_after;
   assign start      = ~in_tile & ~flushing & head_valid & head_tile_start & block_free & ~hold;
   assign take       = (in_tile & head_valid) | start;
-
-  // Drop a sample found outside a tile
-  assign discard = ~in_tile & ~flushing & head_valid & ~head_tile_start;
-  assign pop     = take | discard;
 
   // Start flush rows after 16 idle cycles at a tile boundary
   assign flush_start = ~in_tile & ~flushing & ~start & (owed != 2'd0) & (idle_cycles == 4'd15);
@@ -213,7 +207,7 @@ module sdn_inbuf #(
     end
   end
 
-  assign credit          = pop;
+  assign credit          = take;
   assign tile_enter      = start;
   assign tile_descriptor = {next_row_zero, next_row_parity, next_column};
 

@@ -25,7 +25,6 @@ module sdn_plane_control (
 
   localparam logic [1:0] KIND_PROFILE = 2'd0;
   localparam logic [1:0] KIND_LOAD    = 2'd1;
-  localparam logic [1:0] KIND_FETCH   = 2'd2;
 
   logic [2:0]  tiles;
   logic        busy;
@@ -33,8 +32,8 @@ module sdn_plane_control (
   logic        load_active;
   logic        refused;
 
-  logic        waiting;
   logic        command;
+  logic        fetch;
   logic        profile_write;
   logic        profile_read;
   logic        fetch_pending;
@@ -55,14 +54,14 @@ module sdn_plane_control (
   assign busy = (tiles != 3'd0);
   assign hold = load_request;
 
-  // Take each command once; cmd_valid stays high for a few cycles after cmd_done
-  assign command       = cmd_valid & ~waiting & ~cmd_done & ~fetch_pending;
+  // Take each command once: cmd_valid falls in the cycle after cmd_done
+  assign command       = cmd_valid & ~cmd_done & ~fetch_pending;
   assign profile_write = command & (cmd_kind == KIND_PROFILE) & load_active & ~prof_rd;
-  assign profile_read  = command & (cmd_kind == KIND_FETCH) & cmd_data[6] & ~prof_rd;
+  assign fetch         = cmd_kind[1];
+  assign profile_read  = command & fetch & cmd_data[6] & ~prof_rd;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      waiting       <= 1'b0;
       fetch_pending <= 1'b0;
       cmd_done      <= 1'b0;
       load_request  <= 1'b0;
@@ -71,12 +70,6 @@ module sdn_plane_control (
     end else begin
       cmd_done      <= 1'b0;
       fetch_pending <= profile_read;
-
-      if (cmd_done) begin
-        waiting <= 1'b1;
-      end else if (!cmd_valid) begin
-        waiting <= 1'b0;
-      end
 
       // Enter load mode once the plane has no tile up to the gain
       if (load_request && !busy) begin
@@ -102,16 +95,14 @@ module sdn_plane_control (
             end
             cmd_done <= 1'b1;
           end
-          KIND_FETCH: begin
+          // FETCH, the only other kind
+          default: begin
             if (!cmd_data[6]) begin
               if (cmd_data[0]) begin
                 refused <= 1'b0;
               end
               cmd_done <= 1'b1;
             end
-          end
-          default: begin
-            cmd_done <= 1'b1;
           end
         endcase
       end
@@ -122,7 +113,7 @@ module sdn_plane_control (
   always_ff @(posedge clk) begin
     if (fetch_pending) begin
       cmd_rdata <= {3'd0, sram_rdata};
-    end else if (command && cmd_kind == KIND_FETCH && !cmd_data[6]) begin
+    end else if (command && fetch && !cmd_data[6]) begin
       cmd_rdata <= {21'd0, refused, busy, load_active};
     end
   end
