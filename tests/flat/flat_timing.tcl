@@ -1,0 +1,174 @@
+# Flat timing across the partition edges
+
+# Run with OpenROAD's sta from the project's root:
+#   sta -exit tests/flat/flat_timing.tcl
+# Alone it runs one session for each mode and corner and prints the verdict.
+# FLAT_MODE and FLAT_CORNER make it time that one case.
+
+set script [file normalize [info script]]
+set root [file dirname [file dirname [file dirname $script]]]
+cd $root
+set modes {func shift}
+set corners {slow fast}
+set partitions {u_plane_nw u_plane_ne u_plane_sw u_plane_se}
+
+# Take an input file from the environment or its default
+proc input {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set top_netlist [input FLAT_TOP_NETLIST build/sdn_top/6_final.v]
+set top_spef [input FLAT_TOP_SPEF build/sdn_top/6_final.spef]
+set plane_netlist [input FLAT_PLANE_NETLIST build/sdn_plane/6_final.v]
+set plane_spef [input FLAT_PLANE_SPEF build/sdn_plane/6_final.spef]
+set platform_dir [input PLATFORM_DIR [input FLOW_HOME /opt/orfs/flow]/platforms/asap7]
+set lib_dir $platform_dir/lib/NLDM
+
+# Run every case in a session of its own, so that each reads one corner alone
+if {![info exists ::env(FLAT_MODE)]} {
+  set failed 0
+  foreach file [list $top_netlist $top_spef $plane_netlist $plane_spef] {
+    if {![file isfile $file]} {
+      puts "flat: missing $file"
+      incr failed
+    }
+  }
+  if {$failed} {
+    puts "FLAT FAIL (missing files)"
+    exit 1
+  }
+  # Start the four sessions side by side, one thread each, and gather their lines
+  set sessions {}
+  foreach mode $modes {
+    foreach corner $corners {
+      puts "flat: timing $mode at the $corner corner"
+      set ::env(FLAT_MODE) $mode
+      set ::env(FLAT_CORNER) $corner
+      lappend sessions [list $mode $corner [open "|[list [info nameofexecutable] -no_splash -exit $script] 2>@1" r]]
+    }
+  }
+  unset ::env(FLAT_MODE) ::env(FLAT_CORNER)
+  set results {}
+  foreach session $sessions {
+    lassign $session mode corner channel
+    set output [read $channel]
+    if {[catch {close $channel}] || [string first "flat: $mode $corner done" $output] < 0} {
+      puts $output
+      puts "flat: the $mode $corner session failed"
+      incr failed
+      continue
+    }
+    foreach line [split $output "\n"] {
+      if {[string match "flat:*" $line]} {
+        puts $line
+      }
+      if {[string match "EDGE *" $line]} {
+        lappend results $line
+      }
+    }
+  }
+
+  # Judge every edge of every case
+  puts ""
+  puts [format "%-6s %-5s %-10s %-3s %-5s %9s  %s" mode corner partition dir check slack path]
+  foreach line $results {
+    lassign $line word mode corner partition direction check slack endpoint
+    puts [format "%-6s %-5s %-10s %-3s %-5s %9s  %s" $mode $corner $partition $direction $check $slack $endpoint]
+    if {$slack eq "none" || $slack < 0} {
+      incr failed
+    }
+  }
+  set expected [expr {[llength $modes] * [llength $corners] * [llength $partitions] * 4}]
+  if {[llength $results] != $expected} {
+    puts "flat: [llength $results] of $expected edge results came back"
+    incr failed
+  }
+  if {$failed} {
+    puts "FLAT FAIL ($failed misses)"
+    exit 1
+  }
+  puts "FLAT PASS"
+  exit 0
+}
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set process [dict get {slow SS fast FF} $corner]
+
+# Read the cells of the corner, ps and fF first, then the SRAMs
+foreach vt {RVT LVT SLVT} {
+  foreach {group issue} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$issue
+  }
+}
+foreach sram {fakeram7_256x34 fakeram_256x64 fakeram7_64x21} {
+  read_liberty $lib_dir/$sram.lib
+}
+
+# Link the top with the partition's own netlist in each place
+read_verilog $plane_netlist
+read_verilog $top_netlist
+link_design sdn_top
+foreach partition $partitions {
+  if {[llength [get_cells $partition]] != 1 || [get_property [get_cells $partition] ref_name] ne "sdn_plane"} {
+    puts "flat: no partition $partition in the linked top"
+    exit 1
+  }
+}
+
+# Read the wires of the top and of each partition
+read_spef $top_spef
+foreach partition $partitions {
+  read_spef -path $partition $plane_spef
+}
+
+# Read the mode's constraints as sign-off does, behind the built trees
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
+set ::clock_tree_built 1
+read_sdc constraints/sdn_top.$mode.sdc
+set_propagated_clock [all_clocks]
+with_output_to_variable annotation report_parasitic_annotation
+set unannotated 0
+regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated
+puts "flat: $mode $corner, $unannotated drivers without parasitics"
+
+# Return the slack, start and end of the worst path of one kind through some pins
+proc worst_through {pins check} {
+  with_output_to_variable text [list report_checks -path_delay $check -through $pins -format full -digits 1]
+  set slack none
+  set start ""
+  set end ""
+  regexp {Startpoint: (\S+)} $text -> start
+  regexp {Endpoint: (\S+)} $text -> end
+  regexp {(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text -> slack
+  return [list $slack $start $end]
+}
+
+# Time the paths into and out of each partition
+puts "flat: $mode $corner, clk mean arrival [format %.1f [mean_clock_arrival clk]] ps"
+foreach partition $partitions {
+  set cell [get_cells $partition]
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[lindex [split [get_full_name $pin] /] end] ni {clk ring_clk}} {
+      lappend inputs $pin
+    }
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  foreach {direction pins} [list in $inputs out $outputs] {
+    foreach check {max min} {
+      lassign [worst_through $pins $check] slack start end
+      set kind [dict get {max setup min hold} $check]
+      puts "EDGE $mode $corner $partition $direction $kind $slack $start->$end"
+    }
+  }
+}
+
+# Show the worst paths of the whole flat design too
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "flat: $mode $corner done"
