@@ -116,7 +116,7 @@ module sdn_inbuf #(
   assign start      = ~in_tile & ~flushing & head_valid & head_tile_start & block_free & ~hold;
   assign take       = (in_tile & head_valid) | start;
 
-  // Start flush rows after 16 idle cycles at a tile boundary
+  // Start flush rows after 16 idle cycles at a tile boundary, so that a short gap inserts none
   assign flush_start = ~in_tile & ~flushing & ~start & (owed != 2'd0) & (idle_cycles == 4'd15);
 
   // Track the tile and its position

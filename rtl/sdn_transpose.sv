@@ -85,7 +85,9 @@ module sdn_transpose #(
     end
   end
 
-  // Reader: a whole tile, or whole empty frames once the writer is idle
+  // Reader: a whole tile, or whole empty frames once the writer is idle. The writer never
+  // meets a full buffer, because a tile takes at least 256 cycles to write, a full buffer is
+  // read from the next cycle on, and empty frames only start while no tile is being written.
   assign full        = write_done ^ read_done;
   assign free        = ~reading & ~flushing;
   assign start_read  = free & full[read_select];
