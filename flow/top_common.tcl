@@ -22,7 +22,8 @@ proc relax_scan_enable {} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
-# Return the latency of the tree inside the partition behind one clock pin, from a view
+# Return the latency of the tree inside the partition behind one clock pin,
+# midway between its earliest and latest register at a sharp edge, from a view
 proc view_latency {lib_file pin} {
   set file [open $lib_file]
   set text [read $file]
@@ -33,10 +34,17 @@ proc view_latency {lib_file pin} {
   }
   set next [string first "pin(" $text [expr {$start + 1}]]
   set body [string range $text $start [expr {$next < 0 ? "end" : $next - 1}]]
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $body -> latency]} {
+  set times {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list KIND $kind] {KIND;\s*cell_rise\(\w+\)\s*\{\s*values\("([-0-9.eE]+)}]
+    if {[regexp $pattern $body -> time]} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
     return 0.0
   }
-  return $latency
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
 }
 
 # Return the mid arrival of a clock's rising edge at a pin, in ps
