@@ -89,8 +89,8 @@ foreach entry $sram_clock_pins {
 detailed_placement
 global_connect
 
-# Feed an SRAM buffer one level further up where the SRAM still comes more
-# than 20 ps after the mean register of its clock
+# Feed an SRAM buffer from further up the tree, a level at a time, while the
+# SRAM still comes more than 20 ps after the mean register of its clock
 estimate_parasitics -placement
 set total 0.0
 set registers [all_registers -clock clk -edge_triggered -clock_pins]
@@ -102,18 +102,19 @@ puts "mean register clock arrival [format %.1f $register_mean] ps"
 for {set index 0} {$index < $count} {incr index} {
   set buffer [$block findInst clkbuf_sram_$index]
   set input [$buffer findITerm A]
-  set sram_pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 0]
   foreach load [[[$buffer findITerm Y] getNet] getITerms] {
     if {[$load getInst] ne $buffer} {
-      set sram_pin $load
+      set sram_pin [get_pins [[$load getInst] getName]/clk]
     }
   }
-  set arrival [get_property [get_pins [[$sram_pin getInst] getName]/clk] arrival_max_rise]
-  set driver [[$input getNet] getFirstOutput]
-  if {$arrival - $register_mean > 20.0 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  for {set level 0} {$level < 4} {incr level} {
+    set arrival [get_property $sram_pin arrival_max_rise]
+    set driver [[$input getNet] getFirstOutput]
+    if {$arrival - $register_mean <= 20.0 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set upper [[[$driver getInst] findITerm A] getNet]
     $input disconnect
     $input connect $upper
+    estimate_parasitics -placement
     puts "clkbuf_sram_$index fed from [$upper getName], its SRAM was at [format %.1f $arrival] ps"
   }
 }

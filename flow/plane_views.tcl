@@ -1,8 +1,23 @@
-# Partition abstract and timing view for one corner
+# Partition abstract and timing views
+
+# Write each corner's view in a session of its own. With several corners
+# loaded, the fast view would get the slow corner's clock-to-output and hide
+# hold misses at the top.
+if {![info exists ::env(FLOW_CORNERS)]} {
+  foreach corner {slow typical fast} {
+    set ::env(FLOW_CORNERS) $corner
+    puts "views: $corner"
+    exec [info nameofexecutable] -exit [info script] >@ stdout 2>@ stderr
+  }
+  return
+}
 
 source [file join [file dirname [info script]] setup.tcl]
 
-set stage $::env(VIEW_STAGE)
+set stage 6_final
+if {[info exists ::env(VIEW_STAGE)]} {
+  set stage $::env(VIEW_STAGE)
+}
 set corner [lindex $corners 0]
 read_db $results_dir/$stage.odb
 
