@@ -167,7 +167,7 @@ module sdn_gain #(
   // Power, and the profile entry from the memory or from a held read
   always_ff @(posedge gclk[3]) begin
     power[3] <= re_square + im_square;
-    profile <= read[2] ? prof_rdata : held_profile[key[2]];
+    profile <= (read[2] || key[2] == 3'd0) ? prof_rdata : held_profile[key[2]];
     scale[3] <= scale[2];
   end
 
