@@ -18,6 +18,7 @@ module sdn_tb;
 
   // Resets and watchdog
   localparam int MAIN_RESET_CYCLES = 20;
+  localparam int LONG_RESET_CYCLES = 160;
   localparam int RING_RESET_CYCLES = 4;
   localparam int READY_RISE_LIMIT = 16;
   localparam int STALL_LIMIT = 60000;
@@ -165,6 +166,7 @@ module sdn_tb;
   localparam logic [7:0] OP_IDS = 8'd10;
   localparam logic [7:0] OP_PARTIAL = 8'd11;
   localparam logic [7:0] OP_RESET_COMMIT = 8'd12;
+  localparam logic [7:0] OP_RESET_FETCH = 8'd13;
 
   typedef struct packed {
     logic [7:0] op;
@@ -631,8 +633,8 @@ module sdn_tb;
       fail($sformatf("STRENGTH0 read %06h after the ring reset", rt_data[2]));
   endtask
 
-  // Pull rst_n low for the reset length, from a falling clk edge
-  task automatic main_reset();
+  // Pull rst_n low for the given length, from a falling clk edge
+  task automatic main_reset(input int length);
     rst_n = 1'b0;
     check_main_quiet();
     if (pre_count > 0 && checking_pre) begin
@@ -641,7 +643,7 @@ module sdn_tb;
                accepted, pre_outputs);
     end
     held_valid = 1'b0;
-    repeat (MAIN_RESET_CYCLES) @(negedge clk);
+    repeat (length) @(negedge clk);
     rst_n = 1'b1;
     reset_release_cycle = cycle;
     ready_hold_until = cycle + 100;
@@ -785,7 +787,7 @@ module sdn_tb;
         end
         OP_MAIN_RESET: begin
           @(negedge clk);
-          main_reset();
+          main_reset(MAIN_RESET_CYCLES);
           repeat (READY_RISE_LIMIT + 4) @(negedge clk);
         end
         OP_PARTIAL: begin
@@ -808,11 +810,32 @@ module sdn_tb;
             begin
               repeat (5) @(negedge ring_clk);
               @(negedge clk);
-              main_reset();
+              main_reset(MAIN_RESET_CYCLES);
             end
           join
           if (rt_hdr[0][3] !== 1'b0)
             fail($sformatf("%s: the commit was refused", note));
+        end
+        OP_RESET_FETCH: begin
+          pk_hdr[0] = job.header;
+          pk_addr[0] = job.addr;
+          pk_data[0] = job.value;
+          pk_hdr[1] = {job.header[7:5], 5'b00000};
+          pk_addr[1] = ADDR_STATUS;
+          pk_data[1] = FILLER;
+          fork
+            begin
+              @(negedge clk);
+              main_reset(LONG_RESET_CYCLES);
+            end
+            begin
+              repeat (2) @(posedge ring_clk);
+              ring_burst(2, 2, 1'b1);
+            end
+          join
+          if (rt_hdr[0][3] !== 1'b0)
+            fail($sformatf("%s: the FETCH was refused", note));
+          check_job(job, note, rt_hdr[1], rt_data[1]);
         end
         OP_IDS: begin
           for (int s = 0; s <= 4; s++) begin
@@ -862,7 +885,7 @@ module sdn_tb;
     restart_index = -1;
     hold_at = 0;
     withdraw = 1'b1;
-    main_reset();
+    main_reset(MAIN_RESET_CYCLES);
     accepted = 0;
     outputs = 0;
   endtask
@@ -899,7 +922,7 @@ module sdn_tb;
             @(negedge clk);
         end
         WRITE_FLOW, RESET_RING: push_cfg(event_word);
-        RESET_MAIN: main_reset();
+        RESET_MAIN: main_reset(MAIN_RESET_CYCLES);
         STOP: stopped = 1'b1;
         default: fail($sformatf("event %0d has unknown kind %0d", e, kind));
       endcase
@@ -1072,7 +1095,7 @@ module sdn_tb;
     push_read(0, ADDR_ID, 24'hFFFFFF, TOP_ID, "top ID after a write");
     push_read(0, 8'h06, 24'hFFFFFF, 24'h0, "undefined address after a write");
     push_read(0, ADDR_STATUS, 24'hFFFFFF, 24'h0, "top STATUS after a write");
-    push_fetch(0, 24'h000000, 24'h00000F, 24'h00000C, "top status before a commit (searching, enable)");
+    push_fetch(0, 24'h000000, 24'hFFFFFF, 24'h00000C, "top status before a commit (searching, enable)");
 
     // Commit and refusal while its crossing is busy
     push_pair({3'd0, 5'b10000}, ADDR_COMMIT, 24'h0, {3'd0, 5'b10000}, ADDR_STRENGTH0 + 8'd1, 24'h005555,
@@ -1082,21 +1105,21 @@ module sdn_tb;
     push_pair({3'd0, 5'b10000}, ADDR_COMMIT, 24'h0, {3'd0, 5'b00000}, ADDR_STATUS, FILLER,
               32'h08000001, 32'h00000001, "top STATUS during a commit's crossing shows busy");
     push_read(0, ADDR_STRENGTH0 + 8'd1, 24'hFFFFFF, strengths[1], "STRENGTH1 after a refused write");
-    push_fetch(0, 24'h000000, 24'h00000F, 24'h00000A, "top status after committing enable 0 (searching, stopped)");
+    push_fetch(0, 24'h000000, 24'hFFFFFF, 24'h00000A, "top status after committing enable 0 (searching, stopped)");
     push_read(0, ADDR_STATUS, 24'h000002, 24'h000000, "top STATUS fresh bit cleared by reading FETCHED");
     push_write(0, ADDR_CONTROL, 24'h000001, "CONTROL write after the crossing ended");
     push_taken(0, ADDR_COMMIT, 24'h0);
-    push_fetch(0, 24'h000001, 24'h00000F, 24'h00000C, "top status after committing enable 1");
+    push_fetch(0, 24'h000001, 24'hFFFFFF, 24'h00000C, "top status after committing enable 1");
 
     // Partition status, sticky refusal and clearing
     for (int s = 1; s <= 4; s++) begin
-      push_fetch(s, 24'h000000, 24'h000007, 24'h000000, "partition status after reset");
+      push_fetch(s, 24'h000000, 24'hFFFFFF, 24'h000000, "partition status after reset");
       push_read(s, ADDR_STATUS, 24'h000002, 24'h000000, "partition STATUS fresh bit cleared by reading FETCHED");
       push_write(s, ADDR_PROFILE + 8'(s), 24'h0ABCDE, "PROFILE write outside load mode");
       push(OP_WAIT_IDLE, {3'(s), 5'b00000}, '0, '0, '0, '0, "");
-      push_fetch(s, 24'h000000, 24'h000007, 24'h000004, "sticky bit after a PROFILE write outside load mode");
-      push_fetch(s, 24'h000001, 24'h000004, 24'h000004, "clearing FETCH captures the sticky bit first");
-      push_fetch(s, 24'h000000, 24'h000004, 24'h000000, "sticky bit cleared");
+      push_fetch(s, 24'h000000, 24'hFFFFFF, 24'h000004, "sticky bit after a PROFILE write outside load mode");
+      push_fetch(s, 24'h000001, 24'hFFFFFF, 24'h000004, "clearing FETCH captures the sticky bit first");
+      push_fetch(s, 24'h000000, 24'hFFFFFF, 24'h000000, "sticky bit cleared");
       push_read(0, ADDR_STRENGTH0, 24'hFFFFFF, strengths[0], "STRENGTH0 after partition traffic");
     end
     for (int s = 1; s <= 4; s++) begin
@@ -1106,7 +1129,15 @@ module sdn_tb;
                 32'h08000001, 32'h00000001, "partition STATUS during a crossing shows busy");
       push_pair({3'(s), 5'b10000}, ADDR_FETCH, 24'h0, {3'd7, 5'b10000}, ADDR_FETCH, 24'h000001,
                 32'h08000000, 32'h08000000, "broadcast write during one partition's crossing is refused");
-      push_fetch(s, 24'h000001, 24'h000001, 24'h000000, "no load mode from a refused LOAD write");
+      push_fetch(s, 24'h000001, 24'hFFFFFF, 24'h000004, "no load mode from a refused LOAD write");
+    end
+
+    // Fresh bit: set by a FETCH answer, cleared when FETCHED is read
+    for (int s = 0; s <= 4; s++) begin
+      push_taken(s, ADDR_FETCH, 24'h000000);
+      push_read(s, ADDR_STATUS, 24'hFFFFFF, 24'h000002, "STATUS after a FETCH answer shows a fresh value");
+      push_read(s, ADDR_FETCHED, 24'h000000, 24'h000000, "");
+      push_read(s, ADDR_STATUS, 24'hFFFFFF, 24'h000000, "STATUS after FETCHED is read");
     end
 
     // Broadcast LOAD, profile writes and profile FETCH
@@ -1114,7 +1145,7 @@ module sdn_tb;
     push(OP_LOAD_WAIT, {3'd7, 5'b00000}, '0, '0, '0, '0, "");
     push_taken(7, ADDR_FETCH, 24'h000000);
     for (int s = 1; s <= 4; s++)
-      push_read(s, ADDR_FETCHED, 24'h000007, 24'h000001, "status from a broadcast FETCH");
+      push_read(s, ADDR_FETCHED, 24'hFFFFFF, 24'h000001, "status from a broadcast FETCH");
     for (int s = 1; s <= 4; s++) begin
       push_taken(s, ADDR_PROFILE + 8'd5, 24'h1F0F00 ^ 24'(s * 24'h111));
       push_taken(s, ADDR_PROFILE + 8'(7 * s), 24'h000001 << (4 * s));
@@ -1123,22 +1154,22 @@ module sdn_tb;
     push_taken(7, ADDR_PROFILE + 8'd0, 24'h0FFFFF);
     for (int s = 1; s <= 4; s++) begin
       entry = 24'h1F0F00 ^ 24'(s * 24'h111);
-      push_fetch(s, 24'h000045, 24'h1FFFFF, entry, "profile entry 5 read back");
-      push_fetch(s, 24'h000040 | 24'(7 * s), 24'h1FFFFF, 24'h000001 << (4 * s), "profile entry 7s read back");
-      push_fetch(s, 24'h00007F, 24'h1FFFFF, 24'h1ABCDE, "profile entry 63 after a broadcast write");
-      push_fetch(s, 24'h000040, 24'h1FFFFF, 24'h0FFFFF, "profile entry 0 after a broadcast write");
-      push_fetch(s, 24'h000000, 24'h000007, 24'h000001, "load mode status after applied writes");
+      push_fetch(s, 24'h000045, 24'hFFFFFF, entry, "profile entry 5 read back");
+      push_fetch(s, 24'h000040 | 24'(7 * s), 24'hFFFFFF, 24'h000001 << (4 * s), "profile entry 7s read back");
+      push_fetch(s, 24'h00007F, 24'hFFFFFF, 24'h1ABCDE, "profile entry 63 after a broadcast write");
+      push_fetch(s, 24'h000040, 24'hFFFFFF, 24'h0FFFFF, "profile entry 0 after a broadcast write");
+      push_fetch(s, 24'h000000, 24'hFFFFFF, 24'h000001, "load mode status after applied writes");
     end
     push_taken(7, ADDR_LOAD, 24'h000000);
     for (int s = 1; s <= 4; s++)
-      push_fetch(s, 24'h000000, 24'h000001, 24'h000000, "load mode left");
+      push_fetch(s, 24'h000000, 24'hFFFFFF, 24'h000000, "load mode left");
 
     // A gap inside a packet ends it
     push(OP_PARTIAL, {3'd0, 5'b10000}, ADDR_STRENGTH0 + 8'd3, 24'h00EEEE, 32'h00FFFFFF, {8'h00, strengths[3]},
          "a gap inside a write packet ends it");
     push(OP_PARTIAL, {3'd2, 5'b10000}, ADDR_LOAD, 24'h000001, 32'h00FFFFFF, 32'h00000000,
          "a gap inside a LOAD packet ends it");
-    push_fetch(2, 24'h000000, 24'h000001, 24'h000000, "no load mode from a cut LOAD packet");
+    push_fetch(2, 24'h000000, 24'hFFFFFF, 24'h000000, "no load mode from a cut LOAD packet");
 
     // Main reset keeps the ring registers and the profile
     push_taken(2, ADDR_LOAD, 24'h000001);
@@ -1149,17 +1180,27 @@ module sdn_tb;
     for (int r = 0; r < 4; r++)
       push_read(0, ADDR_STRENGTH0 + 8'(r), 24'hFFFFFF, strengths[r], "STRENGTH kept through a main reset");
     push_read(0, ADDR_CONTROL, 24'hFFFFFF, 24'h0, "CONTROL kept through a main reset");
-    push_fetch(0, 24'h000000, 24'h00000F, 24'h00000C, "top status after a main reset (searching, enable 1)");
-    push_fetch(2, 24'h000000, 24'h000001, 24'h000000, "load mode off after a main reset");
-    push_fetch(3, 24'h000045, 24'h1FFFFF, 24'h1F0F00 ^ 24'(3 * 24'h111), "profile kept through a main reset");
+    push_fetch(0, 24'h000000, 24'hFFFFFF, 24'h00000C, "top status after a main reset (searching, enable 1)");
+    push_fetch(2, 24'h000000, 24'hFFFFFF, 24'h000000, "load mode off after a main reset");
+    push_fetch(3, 24'h000045, 24'hFFFFFF, 24'h1F0F00 ^ 24'(3 * 24'h111), "profile kept through a main reset");
+
+    // FETCH during a long main reset: it starts, clears the fresh bit and is answered after the reset
+    for (int s = 0; s <= 4; s++) begin
+      push_taken(s, ADDR_FETCH, 24'h000000);
+      push(OP_RESET_FETCH, {3'(s), 5'b10000}, ADDR_FETCH, 24'h0, 32'h08FFFFFF, 32'h00000001,
+           "STATUS shows busy and no fresh value while a FETCH waits for the end of a main reset");
+      push(OP_WAIT_IDLE, {3'(s), 5'b00000}, '0, '0, '0, '0, "");
+      push_read(s, ADDR_STATUS, 24'hFFFFFF, 24'h000002, "FETCH answered after the main reset");
+      push_read(s, ADDR_FETCHED, 24'hFFFFFF, (s == 0) ? 24'h00000C : 24'h000000, "status fetched after the main reset");
+    end
 
     // Main reset during a commit's crossing: the commit lands after the reset
     push(OP_RESET_COMMIT, {3'd0, 5'b10000}, ADDR_COMMIT, 24'h0, '0, '0, "main reset during a commit's crossing");
     push(OP_WAIT_IDLE, {3'd0, 5'b00000}, '0, '0, '0, '0, "");
-    push_fetch(0, 24'h000000, 24'h00000F, 24'h00000A, "commit lands after a main reset (enable 0)");
+    push_fetch(0, 24'h000000, 24'hFFFFFF, 24'h00000A, "commit lands after a main reset (enable 0)");
     push_write(0, ADDR_CONTROL, 24'h000001, "CONTROL write");
     push_taken(0, ADDR_COMMIT, 24'h0);
-    push_fetch(0, 24'h000001, 24'h00000F, 24'h00000C, "enable 1 committed");
+    push_fetch(0, 24'h000001, 24'hFFFFFF, 24'h00000C, "enable 1 committed");
     push_write(0, ADDR_CONTROL, 24'h000000, "CONTROL write");
 
     // Ring reset with bytes in flight during a crossing
@@ -1180,7 +1221,7 @@ module sdn_tb;
     push(OP_RING_RESET, '0, '0, '0, '0, '0, "second ring reset");
     push_fetch(0, 24'h000000, 24'h000004, 24'h000000, "a ring reset keeps the active enable");
     push_read(0, ADDR_CONTROL, 24'hFFFFFF, 24'h1, "CONTROL after the second ring reset");
-    push_fetch(4, 24'h000045, 24'h1FFFFF, 24'h1F0F00 ^ 24'(4 * 24'h111), "profile kept through a ring reset");
+    push_fetch(4, 24'h000045, 24'hFFFFFF, 24'h1F0F00 ^ 24'(4 * 24'h111), "profile kept through a ring reset");
   endfunction
 
   task automatic run_ring();
