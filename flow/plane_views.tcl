@@ -9,7 +9,7 @@ if {![info exists ::env(FLOW_CORNERS)]} {
     puts "views: $corner"
     exec [info nameofexecutable] -exit [info script] >@ stdout 2>@ stderr
   }
-  return
+  exit
 }
 
 source [file join [file dirname [info script]] setup.tcl]
