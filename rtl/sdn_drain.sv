@@ -30,8 +30,10 @@ module sdn_drain (
 
   logic        enable;
   logic        gclk;
+  logic        buffer_clk;
+  logic        sample_clk;
 
-  logic [15:0] finished [2];
+  logic [1:0][15:0] finished;
   logic        band_active;
   logic        band_select;
   logic [3:0]  block;
@@ -40,7 +42,7 @@ module sdn_drain (
 
   logic        pending;
   logic        pending_bank;
-  logic [63:0] buffer [2];
+  logic [1:0][63:0] buffer;
   logic        buffer_write;
   logic        buffer_read;
   logic [1:0]  buffer_count;
@@ -109,10 +111,8 @@ module sdn_drain (
   end
 
   always_ff @(posedge gclk) begin
-    if (drain_grant && last_word) begin
-      drained_bank  <= drain_bank;
-      drained_block <= block;
-    end
+    drained_bank  <= drain_bank;
+    drained_block <= block;
   end
 
   // Capture the SRAM word into the buffer
@@ -139,15 +139,18 @@ module sdn_drain (
   end
 
   always_ff @(posedge gclk) begin
-    if (drain_grant) begin
-      pending_bank <= drain_bank;
-    end
+    pending_bank <= drain_bank;
   end
 
-  always_ff @(posedge gclk) begin
-    if (pending) begin
-      buffer[buffer_write] <= drain_rdata[pending_bank];
-    end
+  sdn_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (pending),
+    .test_enable (scan_en),
+    .gclk        (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    buffer[buffer_write] <= drain_rdata[pending_bank];
   end
 
   // Output port and credits
@@ -161,10 +164,15 @@ module sdn_drain (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (send) begin
-      out_sample <= buffer[buffer_read][16*lane +: 16];
-    end
+  sdn_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gclk        (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    out_sample <= buffer[buffer_read][16*lane +: 16];
   end
 
 endmodule

@@ -51,7 +51,7 @@ module sdn_inbuf #(
   logic        free_stripe;
   logic        start;
 
-  logic [15:0] undrained [2];
+  logic [1:0][15:0] undrained;
   logic [1:0]  owed;
   logic [3:0]  idle_cycles;
   logic        flushing;
@@ -157,11 +157,10 @@ module sdn_inbuf #(
     end
   end
 
-  // Count flush rows owed and idle cycles
+  // Count flush rows owed
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed           <= 2'd0;
-      idle_cycles    <= 4'd0;
       flushing       <= 1'b0;
       flush_position <= 4'd0;
     end else begin
@@ -169,12 +168,6 @@ module sdn_inbuf #(
         owed <= 2'(FLUSH_ROWS);
       end else if (flushing && flush_position == 4'd15) begin
         owed <= owed - 2'd1;
-      end
-
-      if (in_tile || start) begin
-        idle_cycles <= 4'd0;
-      end else if (idle_cycles != 4'd15) begin
-        idle_cycles <= idle_cycles + 4'd1;
       end
 
       if (flush_start) begin
@@ -185,6 +178,15 @@ module sdn_inbuf #(
       if (flushing) begin
         flush_position <= flush_position + 4'd1;
       end
+    end
+  end
+
+  // Count idle cycles at a boundary; no flush is owed before the first tile clears the count
+  always_ff @(posedge clk) begin
+    if (in_tile || start) begin
+      idle_cycles <= 4'd0;
+    end else if (idle_cycles != 4'd15) begin
+      idle_cycles <= idle_cycles + 4'd1;
     end
   end
 
@@ -199,12 +201,11 @@ module sdn_inbuf #(
     end
   end
 
+  // Load the sample every cycle; the window ignores it in flush rows
   always_ff @(posedge clk) begin
-    if (take) begin
-      window_sample <= head[15:0];
-      window_y      <= position[7:4];
-      window_x      <= position[3:0];
-    end
+    window_sample <= head[15:0];
+    window_y      <= position[7:4];
+    window_x      <= position[3:0];
   end
 
   assign credit          = take;

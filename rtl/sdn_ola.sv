@@ -42,6 +42,9 @@ module sdn_ola (
 
   logic        pipe_enable;
   logic        pipe_clk;
+  logic        group_clk;
+  logic        read_clk;
+  logic        sum_clk;
   logic [3:0]  stage;
   logic [63:0] group_word;
   logic [7:0]  group_addr;
@@ -112,23 +115,41 @@ module sdn_ola (
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
-    if (group_done) begin
-      group_word  <= {in_sample, gather};
-      group_addr  <= {position[6:4], word_column[4:0]};
-      group_bank  <= row_parity ^ upper;
-      group_plain <= ~upper & ~left;
-      group_keep  <= ~discard;
-    end
+  // Clock the wide registers only in the cycle that loads them
+  sdn_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_done),
+    .test_enable (scan_en),
+    .gclk        (group_clk)
+  );
+
+  sdn_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (stage[1]),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  sdn_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (stage[2]),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_word  <= {in_sample, gather};
+    group_addr  <= {position[6:4], word_column[4:0]};
+    group_bank  <= row_parity ^ upper;
+    group_plain <= ~upper & ~left;
+    group_keep  <= ~discard;
   end
 
   assign ola_read  = stage[0] & group_keep & ~group_plain;
   assign ola_write = stage[3] & group_keep;
 
-  always_ff @(posedge pipe_clk) begin
-    if (stage[1]) begin
-      read_word <= sram_rdata[group_bank];
-    end
+  always_ff @(posedge read_clk) begin
+    read_word <= sram_rdata[group_bank];
   end
 
   // Add with saturation at full scale
@@ -138,15 +159,13 @@ module sdn_ola (
     return total[16] ? 16'hFFFF : total[15:0];
   endfunction
 
-  always_ff @(posedge pipe_clk) begin
-    if (stage[2]) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (group_plain) begin
-          sum_word[16*lane +: 16] <= group_word[16*lane +: 16];
-        end else begin
-          sum_word[16*lane +: 16] <= add_saturate(group_word[16*lane +: 16],
-                                                  read_word[16*lane +: 16]);
-        end
+  always_ff @(posedge sum_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (group_plain) begin
+        sum_word[16*lane +: 16] <= group_word[16*lane +: 16];
+      end else begin
+        sum_word[16*lane +: 16] <= add_saturate(group_word[16*lane +: 16],
+                                                read_word[16*lane +: 16]);
       end
     end
   end
@@ -193,10 +212,8 @@ module sdn_ola (
   end
 
   always_ff @(posedge pipe_clk) begin
-    if (group_done && position == 8'd255) begin
-      finished_bank  <= ~row_parity;
-      finished_block <= 4'(column - 5'd1);
-    end
+    finished_bank  <= ~row_parity;
+    finished_block <= 4'(column - 5'd1);
   end
 
 endmodule

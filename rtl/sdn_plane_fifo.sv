@@ -16,7 +16,7 @@ module sdn_plane_fifo #(
 
   localparam int AW = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [AW-1:0]    write_ptr;
   logic [AW-1:0]    read_ptr;
   logic [AW:0]      count;

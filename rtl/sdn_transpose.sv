@@ -30,6 +30,7 @@ module sdn_transpose #(
 
   logic        read_enable;
   logic        read_clk;
+  logic        data_clk;
   logic        reading;
   logic        flushing;
   logic [7:0]  read_count;
@@ -176,11 +177,16 @@ module sdn_transpose #(
     end
   end
 
-  always_ff @(posedge read_clk) begin
-    if (stage_real) begin
-      out_re <= read_word[W-1:0];
-      out_im <= read_word[2*W-1:W];
-    end
+  sdn_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (stage_real),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    out_re <= read_word[W-1:0];
+    out_im <= read_word[2*W-1:W];
   end
 
 endmodule

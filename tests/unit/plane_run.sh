@@ -27,6 +27,8 @@ vectors_for edge --stripes 3 --style edge --profile strong --seed 4
 vectors_for profile --stripes 3 --seed 8 --reload-at 25
 vectors_for reset_first --stripes 3 --seed 5 --profile-seed 9
 vectors_for reset_second --stripes 2 --seed 6 --profile-seed 9
+# An odd count of tiles that leaves each transpose reader idle on its second buffer
+vectors_for reset_idle --stripes 2,3 --seed 7 --profile-seed 9
 
 echo "plane_run: building plane_tb"
 files=$(python3 -c "import json; print(' '.join(json.load(open('designs/sdn_plane.json'))['files']))")
@@ -62,6 +64,7 @@ run flat +case=$vectors/flat
 run edge +case=$vectors/edge +hold=10 +seed=2
 run profile +test=profile +case=$vectors/profile
 run reset_late +test=reset +case=$vectors/reset_first +case2=$vectors/reset_second +reset_at=9000 +hold=10
+run reset_idle +test=idle_reset +case=$vectors/reset_idle +case2=$vectors/reset_second
 run reset_early +test=reset +case=$vectors/reset_first +case2=$vectors/reset_second +reset_at=4100 +seed=3
 
 # Repeat two runs at the other FFT widths the design accepts

@@ -134,7 +134,7 @@ module plane_tb #(
 
   // Watchdog
   initial begin
-    #2000000000;
+    #400000000;
     $display("BENCH FAIL watchdog at cycle %0d, %0d of %0d outputs", cycle, received, output_count);
     $finish;
   end
@@ -427,6 +427,12 @@ module plane_tb #(
       stream(reload_at * 256, input_count);
     end else if (test == "reset") begin
       stream(0, reset_at);
+      main_reset();
+      stream(0, input_count);
+    end else if (test == "idle_reset") begin
+      stream(0, input_count);
+      while (received < output_count) @(posedge clk);
+      repeat (500) @(posedge clk);
       main_reset();
       stream(0, input_count);
     end else begin
