@@ -39,6 +39,9 @@ module sdn_drain (
   logic [3:0]  block;
   logic [3:0]  word;
   logic        last_word;
+  logic        ready;
+  logic        moved;
+  logic        changed;
 
   logic        pending;
   logic        pending_bank;
@@ -54,8 +57,9 @@ module sdn_drain (
   // Pick the bank of the next band from its first finished block
   assign band_select = ~band_active & (finished[0][0] | finished[1][0]);
 
-  // Read the next word while the buffer has room
-  assign drain_request = band_active & finished[drain_bank][block]
+  // Read the next word while the buffer has room. The block's finished bit is looked up a
+  // cycle ahead, so no read is asked for in the cycle after the drain moves to a new block.
+  assign drain_request = band_active & ready & ~moved
                        & (2'(buffer_count) + 2'(pending) < 2'd2);
   assign drain_addr    = {word[3:1], block, word[0]};
   assign last_word     = (word == 4'd15);
@@ -64,7 +68,7 @@ module sdn_drain (
   assign send = (buffer_count != 2'd0) & (credits != 5'd0);
   assign pop  = send & (lane == 2'd3);
 
-  assign enable = finished_valid | drain_grant | band_select | pending | send
+  assign enable = finished_valid | drain_grant | band_select | changed | pending | send
                 | out_valid | out_credit | drained_valid | ~rst_n;
 
   sdn_clock_gate u_gate (
@@ -84,8 +88,14 @@ module sdn_drain (
       block         <= 4'd0;
       word          <= 4'd0;
       drained_valid <= 1'b0;
+      ready         <= 1'b0;
+      moved         <= 1'b0;
+      changed       <= 1'b0;
     end else begin
       drained_valid <= drain_grant & last_word;
+      ready         <= finished[drain_bank][block];
+      moved         <= drain_grant & last_word | band_select;
+      changed       <= drain_grant & last_word | band_select | finished_valid;
 
       if (drain_grant && last_word) begin
         finished[drain_bank][block] <= 1'b0;

@@ -142,17 +142,17 @@ module sdn_inbuf #(
     end
   end
 
-  // Mark the block that a tile finishes, clear it once drained
+  // Mark the block that a tile finishes, clear it once drained. A tile that finishes one
+  // follows its left neighbour in the same tile row, so the block is the current column.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      undrained[0] <= '0;
-      undrained[1] <= '0;
+      undrained <= '0;
     end else begin
       if (drained_valid) begin
         undrained[drained_bank][drained_block] <= 1'b0;
       end
-      if (start && !next_row_zero && next_column != 5'd0) begin
-        undrained[~next_row_parity][next_column[3:0] - 4'd1] <= 1'b1;
+      if (start && !head_stripe_start && !row_zero && column != 5'd16) begin
+        undrained[~row_parity][column[3:0]] <= 1'b1;
       end
     end
   end

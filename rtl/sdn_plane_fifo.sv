@@ -34,6 +34,7 @@ module sdn_plane_fifo #(
       write_ptr <= '0;
       read_ptr  <= '0;
       count     <= '0;
+      not_empty <= 1'b0;
     end else begin
       if (push) begin
         write_ptr <= write_ptr + 1'b1;
@@ -42,14 +43,14 @@ module sdn_plane_fifo #(
         read_ptr <= read_ptr + 1'b1;
       end
       if (push && !pop) begin
-        count <= count + 1'b1;
+        count     <= count + 1'b1;
+        not_empty <= 1'b1;
       end else if (pop && !push) begin
-        count <= count - 1'b1;
+        count     <= count - 1'b1;
+        not_empty <= (count != (AW+1)'(1));
       end
     end
   end
-
-  assign not_empty = (count != '0);
 
   // Keep a copy of the head in a register, so that a pop decided late in the cycle
   // only selects between values that are ready
