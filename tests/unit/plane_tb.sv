@@ -187,7 +187,9 @@ module plane_tb #(
     ring_read(8'h0B, status);
   endtask
 
-  // Input samples against credits
+  // Input samples against credits, and the cycle at which each tile's scale is due
+  longint scale_due [MAX_TILES];
+  int     next_scale = 0;
   int credits = 16;
   logic [CREDIT_DELAY-1:0] credit_line = '0;
 
@@ -227,8 +229,6 @@ module plane_tb #(
   endtask
 
   // Scale of each tile some cycles after its last sample
-  longint scale_due [MAX_TILES];
-  int     next_scale = 0;
 
   always @(posedge clk) begin
     scale_valid <= 1'b0;
