@@ -24,3 +24,27 @@ area is the design area that the layout tool reports.
      - 0
      - 0 (148 before the notch pins were lifted)
      - 64,226
+   * - plane-cts-1 (partition, synthesis before the ring output change)
+     - clock tree
+     - -2,991 (+24 on clk)
+     - -4,024
+     - -4.1
+     - not routed
+     - not routed
+     - 8,296
+   * - plane-route-1 (partition, same synthesis)
+     - finish, GDS
+     - -2,987 (+15.0 on clk)
+     - -2,987
+     - -3.1 (+11.3 on clk)
+     - 13 edges at 0.25, none at 0.10
+     - 0
+     - 8,321
+   * - plane-finish-1 (partition, current synthesis)
+     - finish, GDS and views
+     - +7.3 (sign-off +12.2)
+     - 0
+     - +11.6 (sign-off +11.2)
+     - 1 edge one track over the 10% reserve
+     - 0
+     - 8,159
