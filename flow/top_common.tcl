@@ -116,11 +116,13 @@ proc router_violations {report} {
   return $count
 }
 
-# Lift the pins that sit on the notch's edge 0.096 um into the die. The router
-# takes the notch for wide metal, which wants 0.072 um of space, so pins that
-# touch it keep a marker that no wire can mend.
+# Lift the pins that sit on the notch's edge 0.096 um into the die, and slide
+# any that then meets a supply strap's end to the nearest clear track. The
+# router takes the notch for wide metal, which wants 0.072 um of space, so
+# pins that touch it keep a marker that no wire can mend.
 proc lift_notch_pins {} {
   set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
   set die [$block getDieArea]
   set points [[$block getDieAreaPolygon] getPoints]
   set edges {}
@@ -131,23 +133,69 @@ proc lift_notch_pins {} {
       lappend edges [list [expr {min($x1, $x2)}] [expr {max($x1, $x2)}] $y1]
     }
   }
-  set lift [expr {round(0.096 * [$block getDefUnits])}]
-  set count 0
+  set lift [expr {round(0.096 * $dbu)}]
+  set space [expr {round(0.072 * $dbu)}]
+  set pitch [expr {round(0.048 * $dbu)}]
+
+  # Collect the supply wires by layer
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          dict lappend straps [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+
+  set lifted 0
+  set slid 0
   foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         foreach edge $edges {
           lassign $edge left right y
-          if {[$box yMin] == $y && [$box xMin] >= $left && [$box xMax] <= $right} {
-            set shape [list [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $lift}] [$box xMax] \
-              [expr {[$box yMax] + $lift}]]
-            odb::dbBox_destroy $box
-            odb::dbBox_create $bpin {*}$shape
-            incr count
+          if {[$box yMin] != $y || [$box xMin] < $left || [$box xMax] > $right} continue
+          set layer [$box getTechLayer]
+          set x1 [$box xMin]
+          set x2 [$box xMax]
+          set y1 [expr {[$box yMin] + $lift}]
+          set y2 [expr {[$box yMax] + $lift}]
+          set near {}
+          if {[dict exists $straps [$layer getName]]} {
+            foreach strap [dict get $straps [$layer getName]] {
+              lassign $strap sx1 sy1 sx2 sy2
+              if {$sy1 < $y2 + $space && $sy2 > $y1 - $space} {
+                lappend near $strap
+              }
+            }
+          }
+          foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+            set shift [expr {$step * $pitch}]
+            set clear 1
+            foreach strap $near {
+              lassign $strap sx1 sy1 sx2 sy2
+              if {$x2 + $shift + $space > $sx1 && $x1 + $shift - $space < $sx2} {
+                set clear 0
+                break
+              }
+            }
+            if {$clear} break
+          }
+          if {!$clear} {
+            error "no clear track for pin [$bterm getName]"
+          }
+          odb::dbBox_destroy $box
+          odb::dbBox_create $bpin $layer [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2
+          incr lifted
+          if {$shift != 0} {
+            incr slid
           }
         }
       }
     }
   }
-  puts "lifted $count pins off the notch's edge"
+  puts "lifted $lifted pins off the notch's edge, $slid of them slid clear of a supply strap"
 }

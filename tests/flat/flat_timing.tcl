@@ -52,6 +52,7 @@ if {![info exists ::env(FLAT_MODE)]} {
   }
   unset ::env(FLAT_MODE) ::env(FLAT_CORNER)
   set results {}
+  set wires {}
   foreach session $sessions {
     lassign $session mode corner channel
     set output [read $channel]
@@ -68,20 +69,35 @@ if {![info exists ::env(FLAT_MODE)]} {
       if {[string match "EDGE *" $line]} {
         lappend results $line
       }
+      if {[string match "WIRES *" $line]} {
+        lappend wires $line
+      }
     }
   }
 
   # Judge every edge of every case
   puts ""
-  puts [format "%-6s %-5s %-10s %-3s %-5s %9s  %s" mode corner partition dir check slack path]
+  puts [format "%-6s %-5s %-10s %-6s %-6s %-9s %9s  %s" mode corner partition dir check from slack path]
   foreach line $results {
-    lassign $line word mode corner partition direction check slack endpoint
-    puts [format "%-6s %-5s %-10s %-3s %-5s %9s  %s" $mode $corner $partition $direction $check $slack $endpoint]
+    lassign $line word mode corner partition direction check scope slack endpoint
+    puts [format "%-6s %-5s %-10s %-6s %-6s %-9s %9s  %s" $mode $corner $partition $direction $check $scope \
+      $slack $endpoint]
     if {$slack eq "none" || $slack < 0} {
       incr failed
     }
   }
-  set expected [expr {[llength $modes] * [llength $corners] * [llength $partitions] * 4}]
+  foreach line $wires {
+    lassign $line word mode corner loaded
+    if {$loaded > 0} {
+      puts "flat: $mode $corner has $loaded loaded nets without parasitics"
+      incr failed
+    }
+  }
+  if {[llength $wires] != [llength $sessions]} {
+    puts "flat: [llength $wires] of [llength $sessions] sessions counted their parasitics"
+    incr failed
+  }
+  set expected [expr {[llength $modes] * [llength $corners] * [llength $partitions] * 8}]
   if {[llength $results] != $expected} {
     puts "flat: [llength $results] of $expected edge results came back"
     incr failed
@@ -131,14 +147,35 @@ set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
 read_sdc constraints/sdn_top.$mode.sdc
 set_propagated_clock [all_clocks]
-with_output_to_variable annotation report_parasitic_annotation
-set unannotated 0
-regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated
-puts "flat: $mode $corner, $unannotated drivers without parasitics"
 
-# Return the slack, start and end of the worst path of one kind through some pins
-proc worst_through {pins check} {
-  with_output_to_variable text [list report_checks -path_delay $check -through $pins -format full -digits 1]
+# Count the drivers without parasitics, and those of them that drive a load,
+# which must be none
+with_output_to_variable annotation [list report_parasitic_annotation -report_unannotated]
+set unannotated 0
+set loaded 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set pin [get_pins -quiet [string map {\\ ""} $name]]
+  if {![llength $pin]} continue
+  incr unannotated
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    puts "flat: no parasitics on the loaded net of $name"
+    incr loaded
+  }
+}
+puts "flat: $mode $corner, $unannotated drivers without parasitics, $loaded of them loaded"
+puts "WIRES $mode $corner $loaded"
+
+# Return the slack, start and end of the worst path of one kind through some
+# pins, from any start or only between registers
+proc worst_through {pins check scope} {
+  set ends {}
+  if {$scope eq "registers"} {
+    set ends [list -from [all_registers] -to [all_registers]]
+  }
+  with_output_to_variable text [list report_checks -path_delay $check {*}$ends -through $pins -format full -digits 1]
   set slack none
   set start ""
   set end ""
@@ -161,9 +198,11 @@ foreach partition $partitions {
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
   foreach {direction pins} [list in $inputs out $outputs] {
     foreach check {max min} {
-      lassign [worst_through $pins $check] slack start end
-      set kind [dict get {max setup min hold} $check]
-      puts "EDGE $mode $corner $partition $direction $kind $slack $start->$end"
+      foreach scope {all registers} {
+        lassign [worst_through $pins $check $scope] slack start end
+        set kind [dict get {max setup min hold} $check]
+        puts "EDGE $mode $corner $partition $direction $kind $scope $slack $start->$end"
+      }
     }
   }
 }
