@@ -43,6 +43,7 @@ module sdn_plane #(
 
   // Port registers
   logic        reset_n;
+  logic        ring_reset_n;
   logic        port_valid;
   logic [15:0] port_sample;
   logic        port_tile_start;
@@ -138,6 +139,12 @@ module sdn_plane #(
   // Register the reset at the pin; its port budget leaves no time for the fanout
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
+  end
+
+  // The ring reset likewise, so that no ring input pin reaches a register's
+  // reset through the partition's logic in the same cycle
+  always_ff @(posedge ring_clk) begin
+    ring_reset_n <= ring_rst_n;
   end
 
   // Register every clk input and output at the pins
@@ -475,7 +482,7 @@ module sdn_plane #(
   // Ring station and crossing
   sdn_plane_ring u_ring (
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
+    .ring_rst_n     (ring_reset_n),
     .clk            (clk),
     .rst_n          (reset_n),
     .part_id        (part_id),
