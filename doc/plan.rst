@@ -107,7 +107,33 @@ inserts whole rows or columns of empty samples when no tile follows, enough to
 push the last real sample through the FFT's delay lines and pipeline registers.
 The column flush also pushes the last tile through the gain stage and the
 inverse column FFT, because each column FFT advance gives exactly one inverse
-column FFT advance.
+column FFT advance. The column FFT's first outputs after a reset, one for each
+advance of its latency, hold no sample and are dropped, so the inverse column
+FFT counts whole columns from its own reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FFT
+     - latency (advances)
+     - flush
+   * - row FFT
+     - 21
+     - 2 empty rows, after 16 idle cycles at a tile boundary
+   * - column FFT, gain and inverse column FFT
+     - 21, 13 cycles, 21
+     - 3 empty columns (42 advances cover both FFTs)
+   * - inverse row FFT
+     - 21
+     - 2 empty rows
+
+A tile's first sample leaves the input buffer 883 cycles before its last
+overlap-add write, and the last sample of a stream reaches the output 715
+cycles after it enters. At most four tiles are in flight. The partition
+registers every ``clk`` port, and also registers ``rst_n`` and ``ring_rst_n``
+at the pin, because their port budgets leave too little of the cycle for the
+fanout. A partition therefore enters and leaves each reset one edge after its
+pin.
 
 Overlap-add banks
 ~~~~~~~~~~~~~~~~~
