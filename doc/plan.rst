@@ -118,13 +118,13 @@ FFT counts whole columns from its own reset.
      - latency (advances)
      - flush
    * - row FFT
-     - 21
+     - 22
      - 2 empty rows, after 16 idle cycles at a tile boundary
    * - column FFT, gain and inverse column FFT
-     - 21, 13 cycles, 21
-     - 3 empty columns (42 advances cover both FFTs)
+     - 22, 13 cycles, 22
+     - 3 empty columns (44 advances cover both FFTs)
    * - inverse row FFT
-     - 21
+     - 22
      - 2 empty rows
 
 A tile's first sample leaves the input buffer 883 cycles before its last
