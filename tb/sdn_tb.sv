@@ -18,6 +18,9 @@ module sdn_tb;
 
   // Resets and watchdog
   localparam int MAIN_RESET_CYCLES = 20;
+  localparam int SHORT_RESET_CYCLES = 1;
+  localparam int SHORT_RESET_QUAD = 4500;
+  localparam int IDLE_RESET_QUAD = 1280;
   localparam int LONG_RESET_CYCLES = 160;
   localparam int RING_RESET_CYCLES = 4;
   localparam int READY_RISE_LIMIT = 16;
@@ -139,6 +142,8 @@ module sdn_tb;
   longint long_hold_end = 0;
   bit long_hold_done = 1'b0;
   int restart_index = -1;
+  int restart_cycles = MAIN_RESET_CYCLES;
+  bit restart_idle = 1'b0;
   bit withdraw = 1'b0;
   bit probe_profile = 1'b0;
   int probes = 0;
@@ -637,11 +642,6 @@ module sdn_tb;
   task automatic main_reset(input int length);
     rst_n = 1'b0;
     check_main_quiet();
-    if (pre_count > 0 && checking_pre) begin
-      checking_pre = 1'b0;
-      $display("[clk %0d] main reset at quad %0d, %0d outputs before it matched out_pre.hex", cycle,
-               accepted, pre_outputs);
-    end
     held_valid = 1'b0;
     repeat (length) @(negedge clk);
     rst_n = 1'b1;
@@ -876,19 +876,37 @@ module sdn_tb;
   endfunction
 
   // Reset in mid-stream and start the case again from quad 0, so that every output after the
-  // reset is checked against the whole of out.hex
+  // reset is checked against the whole of out.hex (or out_pre.hex ahead of the case's own reset)
   task automatic restart_case();
     while (accepted < restart_index)
       @(negedge clk);
-    $display("[clk %0d] main reset at quad %0d with %0d outputs checked, then the case again from quad 0", cycle,
-             accepted, outputs);
+
+    // Let the design run dry first, when asked
+    if (restart_idle) begin
+      $display("[clk %0d] input held at quad %0d until the design is idle", cycle, accepted);
+      while (cycle - progress_cycle < LINGER_CYCLES)
+        @(negedge clk);
+    end
+
+    $display("[clk %0d] main reset of %0d cycles at quad %0d with %0d outputs checked, then the case again from quad 0",
+             cycle, restart_cycles, accepted, checking_pre ? pre_outputs : outputs);
     restart_index = -1;
     hold_at = 0;
     withdraw = 1'b1;
-    main_reset(MAIN_RESET_CYCLES);
+    main_reset(restart_cycles);
+    rewind_case();
+  endtask
+
+  // Clear the case position after a restart
+  function automatic void rewind_case();
     accepted = 0;
     outputs = 0;
-  endtask
+    pre_outputs = 0;
+    checking_pre = pre_count > 0;
+    stopped = 1'b0;
+    expect_offer = 1'b0;
+    ready_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+  endfunction
 
   task automatic run_events();
     logic [79:0] event_word;
@@ -922,12 +940,21 @@ module sdn_tb;
             @(negedge clk);
         end
         WRITE_FLOW, RESET_RING: push_cfg(event_word);
-        RESET_MAIN: main_reset(MAIN_RESET_CYCLES);
+        RESET_MAIN: begin
+          if (pre_count > 0 && checking_pre) begin
+            checking_pre = 1'b0;
+            $display("[clk %0d] main reset at quad %0d, %0d outputs before it matched out_pre.hex", cycle,
+                     accepted, pre_outputs);
+          end
+          main_reset(MAIN_RESET_CYCLES);
+        end
         STOP: stopped = 1'b1;
         default: fail($sformatf("event %0d has unknown kind %0d", e, kind));
       endcase
       if (!stopped)
         hold_at = next_hold(e + 1);
+      if (restart_idle && restart_index >= 0 && hold_at > restart_index)
+        hold_at = restart_index;
       if (e + 1 < cfg_count && cfg_mem[e + 1][79:48] != index)
         $display("[clk %0d] events at quad %0d done, next hold at quad %0d", cycle, index, hold_at);
     end
@@ -1256,6 +1283,14 @@ module sdn_tb;
     probe_profile = test_name == "stalls";
     if (test_name == "stalls")
       restart_index = 6000 + int'((32'(seed) * 32'd7919) % 32'd4096);
+    if (test_name == "reset_main") begin
+      restart_index = SHORT_RESET_QUAD;
+      restart_cycles = SHORT_RESET_CYCLES;
+    end
+    if (test_name == "zeroprof") begin
+      restart_index = IDLE_RESET_QUAD;
+      restart_idle = 1'b1;
+    end
     case_dir = {"tests/cases/", test_name};
     $display("sdn_tb: test %s, seed %0d, clk %.3f ns, ring_clk %.1f ns, phase %.3f ns", test_name, seed,
              period_ns, 2.0 * RING_HALF, ring_phase);
