@@ -42,8 +42,10 @@ if {$violations > 0} {
 }
 save_stage 5_2_route
 
-# Report both corners on extracted wires
+# Report both corners on extracted wires, which reach the timer by SPEF
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_2_route.spef
+read_spef $results_dir/5_2_route.spef
 report_partition_clocks
 report_clock_skew -corner slow
 report_clock_skew -corner fast -hold

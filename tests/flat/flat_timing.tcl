@@ -77,7 +77,7 @@ if {![info exists ::env(FLAT_MODE)]} {
 
   # Judge every edge of every case
   puts ""
-  puts [format "%-6s %-5s %-10s %-6s %-6s %-9s %9s  %s" mode corner partition dir check from slack path]
+  puts [format "%-6s %-5s %-10s %-6s %-6s %-9s %9s  %s" mode corner partition dir check pins slack path]
   foreach line $results {
     lassign $line word mode corner partition direction check scope slack endpoint
     puts [format "%-6s %-5s %-10s %-6s %-6s %-9s %9s  %s" $mode $corner $partition $direction $check $scope \
@@ -168,14 +168,9 @@ foreach line [split $annotation "\n"] {
 puts "flat: $mode $corner, $unannotated drivers without parasitics, $loaded of them loaded"
 puts "WIRES $mode $corner $loaded"
 
-# Return the slack, start and end of the worst path of one kind through some
-# pins, from any start or only between registers
-proc worst_through {pins check scope} {
-  set ends {}
-  if {$scope eq "registers"} {
-    set ends [list -from [all_registers] -to [all_registers]]
-  }
-  with_output_to_variable text [list report_checks -path_delay $check {*}$ends -through $pins -format full -digits 1]
+# Return the slack, start and end of the worst path of one kind through some pins
+proc worst_through {pins check} {
+  with_output_to_variable text [list report_checks -path_delay $check -through $pins -format full -digits 1]
   set slack none
   set start ""
   set end ""
@@ -185,29 +180,30 @@ proc worst_through {pins check scope} {
   return [list $slack $start $end]
 }
 
-# Time the paths into and out of each partition
+# Time the paths into and out of each partition, the buses apart from the
+# scan pins, which the top joins to its ports alone
 puts "flat: $mode $corner, clk mean arrival [format %.1f [mean_clock_arrival clk]] ps"
 foreach partition $partitions {
-  set cell [get_cells $partition]
-  set inputs {}
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[lindex [split [get_full_name $pin] /] end] ni {clk ring_clk}} {
-      lappend inputs $pin
-    }
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells $partition]] {
+    set name [lindex [split [get_full_name $pin] /] end]
+    if {$name in {clk ring_clk}} continue
+    set direction [dict get {input in output out} [get_property $pin direction]]
+    set group [expr {[string match scan_* $name] ? "scan" : "bus"}]
+    dict lappend pins "$direction $group" $pin
   }
-  set outputs [get_pins -of_objects $cell -filter "direction == output"]
-  foreach {direction pins} [list in $inputs out $outputs] {
+  foreach key [lsort [dict keys $pins]] {
+    lassign $key direction group
     foreach check {max min} {
-      foreach scope {all registers} {
-        lassign [worst_through $pins $check $scope] slack start end
-        set kind [dict get {max setup min hold} $check]
-        puts "EDGE $mode $corner $partition $direction $kind $scope $slack $start->$end"
-      }
+      lassign [worst_through [dict get $pins $key] $check] slack start end
+      set kind [dict get {max setup min hold} $check]
+      puts "EDGE $mode $corner $partition $direction $kind $group $slack $start->$end"
     }
   }
 }
 
-# Show the worst paths of the whole flat design too
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+# Show the worst slack of the whole flat design too
+with_output_to_variable setup [list report_worst_slack -max -digits 1]
+with_output_to_variable hold [list report_worst_slack -min -digits 1]
+puts "flat: $mode $corner, whole design: [string trim $setup], [string trim $hold]"
 puts "flat: $mode $corner done"
