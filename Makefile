@@ -183,7 +183,7 @@ designs:
 # the RTL, its bench and the mutants it must catch
 .PHONY: bench-sdn_plane bench-sdn_top
 bench-sdn_plane bench-sdn_top: bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage
 
 # Rebuild every level to GDS and sign it off, the partition first, then run
 # the project's own checks. Every step runs, and the count comes last.
