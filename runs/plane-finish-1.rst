@@ -51,5 +51,21 @@ with 42,969 filler and decap cells. The router's checker, the antenna check
 and the wiring check found nothing. The SRAM cells in the GDS are empty, as
 the kit ships them as LEF only, and the checks treat them as black boxes.
 
-Not checked in this run: DRC, LVS, power, IR drop and the logic checks, which
-the whole sign-off run covers.
+A whole sign-off run on the same layout followed (33 minutes, ``-j 4``). Every
+layout, deck and timing check passed: placement, grid, routing, macros, LVS,
+DRC (36 of 169 windows, with 32,370 markers in the nine rules that stock
+blocks break too), parasitics, corners, slack, clocks, electrical, sdc,
+constrained, exceptions, power (39.8 mW) and IR drop. So did equivalence,
+gate simulation, bench and coverage. It failed on three checks that the layout
+does not decide::
+
+    ERROR rtl          read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2;
+                       read_verilog: yosys exited with 1: rtl/sdn_pkg.sv:16: ERROR: syntax error, unexpected '{'
+    FAIL  structure    fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": scan_mode
+    ERROR record       runs/signoff.csv has no row for sdn_plane: run once with --record, and commit it
+
+Mutants stay open at 25 of 30 caught (83%, bar 85%). These are listed in the
+pending file.
+
+The synthesized netlist has 29,488 cells, and the routed one 33,189 without
+taps and fill (21% SLVT). The core holds 5,122 um2 of cells.
