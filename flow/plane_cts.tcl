@@ -153,4 +153,5 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 -corner fast \
   > $results_dir/4_1_cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results_dir/4_1_cts_electrical.rpt
+report_clock_latency -digits 1 > $results_dir/4_1_cts_latency.rpt
 report_design_area
