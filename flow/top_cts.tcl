@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] top_common.tcl]
 load_stage 3_3_place
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Lift the notch pins clear of the notch and the supply straps
 lift_notch_pins
 
 # Buffer the ports that placement left bare

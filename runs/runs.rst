@@ -48,3 +48,11 @@ area is the design area that the layout tool reports.
      - 1 edge one track over the 10% reserve
      - 0
      - 8,159
+   * - top-be-routed (top on routed partition views)
+     - finish, GDS with the partitions merged
+     - +10.2 (sign-off +51.4)
+     - 0
+     - +11.0 (sign-off +10.1)
+     - 0
+     - 0
+     - 62,529
