@@ -48,35 +48,37 @@ module sdn_gain #(
   logic [STAGES:1] gclk;
   logic [STAGES-1:0] gate_enable;
 
-  // Bins, tags and real flags travel with every stage
-  logic signed [W-1:0] re [1:STAGES-2];
-  logic signed [W-1:0] im [1:STAGES-2];
-  logic real_bin [1:STAGES-1];
-  logic [TAGW-1:0] tag [1:STAGES-1];
+  // Bins, tags and real flags travel with every stage. The per-stage arrays
+  // are packed because each stage has its own gated clock, which an unpacked
+  // array would turn into a memory with one write port a clock.
+  logic [STAGES-2:1][W-1:0] re;
+  logic [STAGES-2:1][W-1:0] im;
+  logic [STAGES-1:1] real_bin;
+  logic [STAGES-1:1][TAGW-1:0] tag;
 
   // Profile read control
   logic read_slot;
   logic [2:0] in_key;
-  logic read [1:2];
-  logic [2:0] key [1:2];
+  logic [2:1] read;
+  logic [2:1][2:0] key;
   logic [5:0] radial;
-  logic [15:0] scale [1:3];
-  logic [20:0] held_profile [1:7];
+  logic [3:1][15:0] scale;
+  logic [7:1][20:0] held_profile;
   logic [7:1] hold_gclk;
 
   // Gain arithmetic
   logic [DW-1:0] re_square;
   logic [DW-1:0] im_square;
-  logic [DW-1:0] power [3:6];
+  logic [6:3][DW-1:0] power;
   logic [20:0] profile;
   logic [DW-1:0] noise;
-  logic [DW-1:0] total [5:6];
+  logic [6:5][DW-1:0] total;
   logic [5:0] normalize_shift;
   logic [DW-1:0] shifted_total;
   logic [DW-1:0] shifted_power;
   logic [15:0] total_normalized;
-  logic [15:0] power_normalized [7:10];
-  logic [15:0] seed [7:9];
+  logic [10:7][15:0] power_normalized;
+  logic [9:7][15:0] seed;
   logic [31:0] seed_product;
   logic signed [24:0] error_complement;
   logic signed [41:0] correction;
@@ -157,8 +159,8 @@ module sdn_gain #(
 
   // Square
   always_ff @(posedge gclk[2]) begin
-    re_square <= re[1] * re[1];
-    im_square <= im[1] * im[1];
+    re_square <= $signed(re[1]) * $signed(re[1]);
+    im_square <= $signed(im[1]) * $signed(im[1]);
     read[2] <= read[1];
     key[2] <= key[1];
     scale[2] <= scale[1];
@@ -247,8 +249,8 @@ module sdn_gain #(
 
   // Scale the bin
   always_ff @(posedge gclk[12]) begin
-    re_product <= re[11] * $signed({1'b0, gain});
-    im_product <= im[11] * $signed({1'b0, gain});
+    re_product <= $signed(re[11]) * $signed({1'b0, gain});
+    im_product <= $signed(im[11]) * $signed({1'b0, gain});
   end
 
   // Round

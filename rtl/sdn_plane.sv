@@ -136,15 +136,17 @@ module sdn_plane #(
   logic        cmd_done;
   logic [23:0] cmd_rdata;
 
-  // Register the reset at the pin; its port budget leaves no time for the fanout
+  // Register the reset at the pin; its port budget leaves no time for the
+  // fanout. The reset registers are scan flops, so scan_mode holds them
+  // inactive in capture as the top does with its synchronizers.
   always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+    reset_n <= rst_n | scan_mode;
   end
 
   // The ring reset likewise, so that no ring input pin reaches a register's
   // reset through the partition's logic in the same cycle
   always_ff @(posedge ring_clk) begin
-    ring_reset_n <= ring_rst_n;
+    ring_reset_n <= ring_rst_n | scan_mode;
   end
 
   // Register every clk input and output at the pins

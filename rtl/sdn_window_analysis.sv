@@ -27,7 +27,7 @@ module sdn_window_analysis #(
   logic [15:0] sample;
   logic [15:0] coefficient;
   logic [W-1:0] product_high;
-  logic [TAGW-1:0] tag [2];
+  logic [1:0][TAGW-1:0] tag;
 
   // Fold the position, since w1[15-n] = w1[n]
   assign folded_position = {in_y[3] ? ~in_y[2:0] : in_y[2:0], in_x[3] ? ~in_x[2:0] : in_x[2:0]};

@@ -28,10 +28,10 @@ module sdn_window_synthesis #(
   logic [5:0] folded_position;
   logic signed [W-1:0] value;
   logic [15:0] coefficient;
-  logic [15:0] limit [2];
+  logic [1:0][15:0] limit;
   logic signed [PW-1:0] product;
   logic signed [16:0] windowed;
-  logic [TAGW-1:0] tag [2];
+  logic [1:0][TAGW-1:0] tag;
 
   // Fold the position, since w1[15-n] = w1[n]
   assign folded_position = {in_y[3] ? ~in_y[2:0] : in_y[2:0], in_x[3] ? ~in_x[2:0] : in_x[2:0]};
