@@ -56,3 +56,11 @@ area is the design area that the layout tool reports.
      - 0
      - 0
      - 62,529
+   * - plane-finish-2 (partition, ring reset registered)
+     - finish, GDS and views
+     - +7.8 (sign-off +16.5)
+     - 0
+     - +11.3 (sign-off +10.4)
+     - 0
+     - 0
+     - 8,204
