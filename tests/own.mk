@@ -64,23 +64,42 @@ reset-check-broken:
 	  tests/reset/reset_tb.sv $(filter-out rtl/sdn_drain.sv,$(OWN_SOURCES)) $(RESET_BUILD)/broken/sdn_drain.sv \
 	  $(RESET_ARGS))
 
-# Scan shift through every chain of the placed netlists, with the kit's cell
+# Scan shift through every chain of the final netlists, with the kit's cell
 # models. The kit has RVT models only, so the LVT and SLVT ones are renamed copies.
-# SCAN_LENGTHS can name a file of the stitched chain lengths, one decimal line a
-# chain in port order, which the measured lengths must then equal.
+# SCAN_LENGTHS names a file of the stitched chain lengths, one decimal line a
+# chain in port order, which the measured lengths must then equal. By default
+# it is written from the stitch lines of both levels' placement logs.
 SCAN_BUILD = $(BUILD)/own_scan
-SCAN_NETLISTS ?= $(BUILD)/sdn_top/placed.v $(BUILD)/sdn_plane/placed.v
+SCAN_NETLISTS ?= $(BUILD)/sdn_top/6_final.v $(BUILD)/sdn_plane/6_final.v
 SCAN_CELL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 SCAN_CELL_MODELS = $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*_RVT_*.v)
+SCAN_EMPTY_MODELS = $(wildcard $(SCAN_CELL_DIR)/empty.v)
 SCAN_SRAM_MODELS = $(filter-out %/ICGx1_ASAP7_75t_R.sv,$(OWN_MODELS))
-SCAN_LENGTHS ?=
-SCAN_ARGS = +max_length=4000 +seed=1 $(if $(SCAN_LENGTHS),+lengths=$(SCAN_LENGTHS))
+SCAN_LENGTHS ?= $(SCAN_BUILD)/lengths.txt
+SCAN_SHIFT_ARGS = +max_length=4000 +seed=1
+SCAN_ARGS = $(SCAN_SHIFT_ARGS) $(if $(SCAN_LENGTHS),+lengths=$(SCAN_LENGTHS))
+
+# Take the final netlists from each level's finish stage
+$(BUILD)/sdn_top/6_final.v $(BUILD)/sdn_plane/6_final.v: $(BUILD)/%/6_final.v: $(BUILD)/%/finish.done
+	@test -f $@ || { echo "scan-shift: the finish stage of $* wrote no $@"; exit 1; }
+
+# List the partition's chains 0 to 7 once for each of its four places, then the
+# top's chains 32 to 35
+$(SCAN_BUILD)/lengths.txt: $(BUILD)/sdn_plane/place.done $(BUILD)/sdn_top/place.done
+	@mkdir -p $(@D)
+	for plane in 0 1 2 3; do \
+	  sed -n 's/^scan: chain \([0-7]\) of \([0-9]*\) flops.*/\1 \2/p' $(BUILD)/sdn_plane/place.log | sort -n | cut -d' ' -f2; \
+	done > $@
+	sed -n 's/^scan: chain \(3[2-5]\) of \([0-9]*\) flops.*/\1 \2/p' $(BUILD)/sdn_top/place.log | sort -n | cut -d' ' -f2 >> $@
+	@test $$(wc -l < $@) -eq 36 || { echo "scan-shift: $$(wc -l < $@) of 36 chain lengths in the placement logs"; rm -f $@; exit 1; }
 
 # Strip the kit's primitives from every copy and keep one set of them apart,
-# because each model file repeats them.
-$(SCAN_BUILD)/cells/.done: $(SCAN_CELL_MODELS)
+# because each model file repeats them. Routed netlists also hold fill, decap
+# and tap cells, whose empty modules the kit keeps in a file of their own.
+$(SCAN_BUILD)/cells/.done: $(SCAN_CELL_MODELS) $(SCAN_EMPTY_MODELS)
 	@mkdir -p $(@D)
 	@test -n "$(SCAN_CELL_MODELS)" || { echo "scan-shift: no cell models in $(SCAN_CELL_DIR)"; exit 1; }
+	@test -n "$(SCAN_EMPTY_MODELS)" || { echo "scan-shift: no empty.v for fill and tap cells in $(SCAN_CELL_DIR)"; exit 1; }
 	rm -f $(@D)/*.v
 	sed -n '/^primitive/,/^endprimitive/p' $(filter %_INVBUF_RVT_TT_201020.v,$(SCAN_CELL_MODELS)) > $(@D)/primitives.v
 	@test -s $(@D)/primitives.v || { echo "scan-shift: no primitives in $(filter %_INVBUF_RVT_TT_201020.v,$(SCAN_CELL_MODELS))"; exit 1; }
@@ -90,13 +109,16 @@ $(SCAN_BUILD)/cells/.done: $(SCAN_CELL_MODELS)
 	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(@D)/$$name.v > $(@D)/$${name}_lvt.v; \
 	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(@D)/$$name.v > $(@D)/$${name}_slvt.v; \
 	done
+	cp $(SCAN_EMPTY_MODELS) $(@D)/empty.v
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(SCAN_EMPTY_MODELS) > $(@D)/empty_lvt.v
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(SCAN_EMPTY_MODELS) > $(@D)/empty_slvt.v
 	touch $@
 
-scan-shift: $(SCAN_NETLISTS) $(SCAN_BUILD)/cells/.done
+scan-shift: $(SCAN_NETLISTS) $(SCAN_LENGTHS) $(SCAN_BUILD)/cells/.done
 	$(call own_run,scan_tb,$(SCAN_BUILD)/scan.log,SCAN,\
 	  tests/scan/scan_tb.sv $(SCAN_NETLISTS) $(wildcard $(SCAN_BUILD)/cells/*.v) $(SCAN_SRAM_MODELS) $(SCAN_ARGS))
 
 # The RTL leaves its chains to the layout, so not one of them shifts there
 scan-shift-broken:
 	$(call own_run_broken,scan_tb,$(SCAN_BUILD)/broken/scan.log,SCAN,\
-	  tests/scan/scan_tb.sv $(OWN_SOURCES) $(SCAN_ARGS))
+	  tests/scan/scan_tb.sv $(OWN_SOURCES) $(SCAN_SHIFT_ARGS))
