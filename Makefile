@@ -167,6 +167,23 @@ check-floorplan-broken: $(BUILD)/sdn_plane/place.done
 	  echo "check-floorplan-broken: the check passed a broken floorplan"; exit 1; \
 	else echo "check-floorplan-broken: the check failed, as it must"; fi
 
+# Hold the final levels to the targets that sign-off does not measure.
+.PHONY: check-targets check-targets-broken
+check-targets: $(BUILD)/sdn_plane/finish.done $(BUILD)/sdn_top/finish.done
+	python3 scripts/check_targets.py --plane-def $(BUILD)/sdn_plane/6_final.def --top-def $(BUILD)/sdn_top/6_final.def \
+	  --plane-lef $(PLANE_LEF)
+
+# Break copies of the final levels, and expect the check to fail each fault.
+check-targets-broken: $(BUILD)/sdn_plane/finish.done $(BUILD)/sdn_top/finish.done
+	python3 scripts/break_targets.py $(BUILD)/sdn_plane/6_final.def $(BUILD)/sdn_top/6_final.def $(BUILD)/broken
+	if python3 scripts/check_targets.py --plane-def $(BUILD)/broken/plane.def --top-def $(BUILD)/broken/top.def \
+	  --plane-lef $(PLANE_LEF) | tee $(BUILD)/broken/targets.log; then \
+	  echo "check-targets-broken: the check passed broken layouts"; exit 1; fi
+	for figure in "sdn_plane SLVT share" "sdn_plane routing layers" "channel sw to notch" "sdn_top nets over partitions"; do \
+	  grep -q "^$$figure .*FAIL" $(BUILD)/broken/targets.log || { echo "check-targets-broken: $$figure did not fail"; exit 1; }; \
+	done
+	@echo "check-targets-broken: the check failed every fault, as it must"
+
 # sign-off checks before routing
 .PHONY: early-sdn_plane early-sdn_top
 early-sdn_plane: $(BUILD)/sdn_plane/place.done
@@ -194,7 +211,8 @@ signoff-sdn_plane: $(BUILD)/sdn_plane/finish.done
 signoff-sdn_top: $(BUILD)/sdn_top/finish.done
 	signoff run signoff/sdn_top.toml
 
-SIGNOFF_STEPS := signoff-sdn_plane signoff-sdn_top check-floorplan-final latency reset-check scan-shift
+SIGNOFF_STEPS := signoff-sdn_plane signoff-sdn_top check-floorplan-final check-targets check-targets-broken \
+  latency reset-check scan-shift
 signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps $(SIGNOFF_STEPS)
 
