@@ -345,7 +345,8 @@ def check_crossings(table, layout, boxes, zones):
                     if part is None:
                         continue
                     if layer >= CROSSING_LOWEST:
-                        high.add(net)
+                        if section == "NETS":
+                            high.add(net)
                     elif not inside(part, zones[name]):
                         low.setdefault(net, (name, layer, part))
                 for x, y, layers in vias:
@@ -358,7 +359,7 @@ def check_crossings(table, layout, boxes, zones):
         print("check_targets: net %s runs on M%d over %s at (%.3f, %.3f)"
               % (net, layer, name, part[0] / layout.units, part[1] / layout.units))
     table.add("sdn_top nets over partitions below M%d" % CROSSING_LOWEST,
-              "%d (%d nets cross on M6 or M7)" % (len(low), len(high)), "0", not low)
+              "%d (%d signal nets cross on M6 or M7)" % (len(low), len(high)), "0", not low)
 
 
 def main():
