@@ -11,8 +11,8 @@ pins in 5 clock edges and every partition's output pins reach ``out_data`` in
 6, equal for all four lanes. The bus latency testbench (``make latency``)
 checks these counts in simulation.
 
-The figures on this page come from the routed top of the run recorded in
-``runs/top-be-routed.rst`` (commit 1a87163), with the partition netlist and
+The figures on this page come from the routed top of the run record "Top on
+the routed partition views" (commit 1a87163), with the partition netlist and
 SPEF that the top was routed against (SHA-256 c2a2bd07c930 and cecce1ae6b78).
 Slacks and transitions are flat figures, the top and all four partitions read
 with their own extracted wires, in the functional mode. Setup slack and
@@ -369,15 +369,16 @@ timing script select others.
 
 .. code-block:: sh
 
-   BUS_CORNER=slow laypnr -exit scripts/bus_figures.tcl
-   BUS_CORNER=fast laypnr -exit scripts/bus_figures.tcl
+   BUS_CORNER=slow sta -exit scripts/bus_figures.tcl
+   BUS_CORNER=fast sta -exit scripts/bus_figures.tcl
    python3 scripts/bus_wires.py --top-def build/sdn_top/6_final.def
    sta -exit tests/flat/flat_timing.tcl
    make check-targets latency
 
 ``scripts/bus_figures.tcl`` prints one ``BUS`` line a bus and one ``CLOCK``
 line a partition clock pin, and ``scripts/bus_wires.py`` one ``WIRES`` line a
-bus. The figures above were taken with
+bus. The layout tool's timer reads the same script in a fraction of the time,
+and it made the tables above, with
 ``FLAT_TOP_NETLIST=build/top_routed/6_final.v``,
 ``FLAT_TOP_SPEF=build/top_routed/6_final.spef``,
 ``FLAT_PLANE_NETLIST=build/top_routed/plane/6_final.v`` and
