@@ -64,3 +64,11 @@ area is the design area that the layout tool reports.
      - 0
      - 0
      - 8,204
+   * - top-be-final (make, partition of the last build)
+     - finish, GDS with the partitions merged
+     - +43.7 (sign-off +49.1)
+     - 0
+     - +12.1 (sign-off +11.7)
+     - 0
+     - 0 router markers; decks of the first routed top: 3,062 DRC markers inside the partition GDS
+     - 64,414
