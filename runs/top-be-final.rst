@@ -16,7 +16,7 @@ should depend on ``build/sdn_plane/finish.done`` too.
    * - figure
      - value
    * - die
-     - 359.424 x 257.04 um, 92,386 um2 less the notch (89.856 x 86.4 um)
+     - 359.424 x 257.04 um (92,386 um2 as a rectangle), notch 89.856 x 86.4 um
    * - ``clk`` at the partitions, slow and fast
      - -2.7 to +1.4 ps and +3.5 to +8.0 ps from the top registers' mean
    * - setup WNS, layout tool / sign-off
