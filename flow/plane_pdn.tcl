@@ -24,17 +24,63 @@ add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 1.62 -off
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# Join the SRAMs' M4 supply bars to the M5 straps that cross them
-set srams {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend srams [[$inst getMaster] getName]
-  }
-}
-define_pdn_grid -name sram -macro -cells [lsort -unique $srams] -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid sram -layers {M4 M5}
-
 pdngen
+
+# Join the SRAMs' M4 supply bars to the M5 straps that cross them with the
+# kit's single-cut via. pdngen's generated via covers the whole crossing with
+# M4 0.096 um tall, an even multiple of the minimum width, which the deck's
+# M4.W.3 forbids; the single via's M4 is one minimum width tall.
+set block [ord::get_db_block]
+set via [[ord::get_db_tech] findVia VIA45]
+set via_offsets {-58 58}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getName] ne $net_name} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] ne "M4"} {
+            continue
+          }
+          set rect [odb::Rect]
+          $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+          $transform apply $rect
+          set bar_y [expr {([$rect yMin] + [$rect yMax]) / 2}]
+          foreach strap $straps {
+            lassign $strap sx0 sy0 sx1 sy1
+            if {$sx1 <= [$rect xMin] || $sx0 >= [$rect xMax] || $sy1 <= [$rect yMin] || $sy0 >= [$rect yMax]} {
+              continue
+            }
+            set center_x [expr {($sx0 + $sx1) / 2}]
+            foreach offset $via_offsets {
+              odb::dbSBox_create $swire $via [expr {$center_x + $offset}] $bar_y STRIPE
+              incr count
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "SRAM supply vias on $net_name: $count"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
