@@ -98,10 +98,12 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.sha
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 
 $(BUILD)/$(1)/floorplan.sha: $(BUILD)/$(1)/1_synth.v $(if $(filter sdn_top,$(1)),$(BUILD)/sdn_plane/finish.done)
-$(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/floorplan.done
-$(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/place.done
-$(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/cts.done
-$(BUILD)/$(1)/finish.sha: $(BUILD)/$(1)/route.done
+# Every top stage reads the partition's views, so each follows the partition's
+# finish, not only the floorplan, whose outputs stay the same when the outline does.
+$(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/floorplan.done $(if $(filter sdn_top,$(1)),$(BUILD)/sdn_plane/finish.done)
+$(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/place.done $(if $(filter sdn_top,$(1)),$(BUILD)/sdn_plane/finish.done)
+$(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/cts.done $(if $(filter sdn_top,$(1)),$(BUILD)/sdn_plane/finish.done)
+$(BUILD)/$(1)/finish.sha: $(BUILD)/$(1)/route.done $(if $(filter sdn_top,$(1)),$(BUILD)/sdn_plane/finish.done)
 
 $(foreach stage,$(STAGES),$(call stage_rules,$(1),$(stage)))
 
@@ -212,9 +214,15 @@ signoff-sdn_top: $(BUILD)/sdn_top/finish.done
 	signoff run signoff/sdn_top.toml
 
 SIGNOFF_STEPS := signoff-sdn_plane signoff-sdn_top check-floorplan-final check-targets check-targets-broken \
-  latency reset-check scan-shift
+  flat-timing latency reset-check scan-shift
 signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps $(SIGNOFF_STEPS)
+
+# flat timing of the top with all four partitions and their wires
+.PHONY: flat-timing
+flat-timing: $(BUILD)/sdn_top/finish.done $(BUILD)/sdn_plane/finish.done
+	sta -no_splash -exit tests/flat/flat_timing.tcl | tee $(BUILD)/flat_timing.log
+	grep -q '^FLAT PASS' $(BUILD)/flat_timing.log
 
 # continuous integration
 CI_STEPS := designs bench-sdn_plane bench-sdn_top place-sdn_plane check-placed@place-sdn_plane \
