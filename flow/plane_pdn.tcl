@@ -33,6 +33,8 @@ pdngen
 set block [ord::get_db_block]
 set via [[ord::get_db_tech] findVia VIA45]
 set via_offsets {-58 58}
+set via_half_width 23
+set end_clearance 500
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set straps {}
@@ -68,10 +70,17 @@ foreach net_name {VDD VSS} {
             if {$sx1 <= [$rect xMin] || $sx0 >= [$rect xMax] || $sy1 <= [$rect yMin] || $sy0 >= [$rect yMax]} {
               continue
             }
+            # Keep each via inside the strap and the bar, and clear of the
+            # bar's ends, where the signal pins need room for their own vias
+            set low [expr {max($sx0, [$rect xMin] + $end_clearance) + $via_half_width}]
+            set high [expr {min($sx1, [$rect xMax] - $end_clearance) - $via_half_width}]
             set center_x [expr {($sx0 + $sx1) / 2}]
             foreach offset $via_offsets {
-              odb::dbSBox_create $swire $via [expr {$center_x + $offset}] $bar_y STRIPE
-              incr count
+              set x [expr {$center_x + $offset}]
+              if {$x >= $low && $x <= $high} {
+                odb::dbSBox_create $swire $via $x $bar_y STRIPE
+                incr count
+              }
             }
           }
         }
