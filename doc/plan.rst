@@ -263,14 +263,37 @@ Sizes
      - 4 x 8.93 x 42 + 2 x 16.72 x 42 + 5.51 x 11.2
      - 2,966 um2
    * - partition cell area
-     - first synthesis (runs/)
-     - see runs/
-   * - partition core at 53%
-     - (cells + SRAM) / 0.53
-     - see runs/
+     - final layout, sign-off figure ``cell_area_um2``
+     - 5,272 um2
+   * - partition core
+     - sized for 53% at placement, then held; 122.688 x 123.12 um
+     - 15,105 um2
+   * - partition outline
+     - core plus a 1.08 um margin on each side
+     - 124.848 x 125.28 um, 15,641 um2
    * - die
-     - two partitions and the spine wide, two partitions and a channel high
-     - see runs/
+     - two partitions and the 109 um spine wide, two partitions and a 6.48 um
+       channel high
+     - 359.424 x 257.04 um
+   * - notch
+     - a quarter of the width and a third of the height, with 9.936 um channels
+       to the south partitions
+     - 89.856 x 86.4 um
+   * - die area without the notch
+     - 92,386 - 7,764
+     - 84,623 um2
+
+The partition's utilization is 53% at placement (8,076 um2 of cells, taps and
+SRAMs over the core). The clock tree and hold repair bring the final layout to
+55.0%, as ``make check-targets`` reports. The planned cell count was 27,000;
+synthesis at ``FFT_WIDTH`` = 15 gives 31,652 cells, because the 22 multipliers
+and the FFT delay lines take more cells than the first estimate allowed.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit d5e8d1d. From then on an RTL change needs a reason
+from a report, a review or a failing test.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
