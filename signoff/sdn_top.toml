@@ -151,3 +151,8 @@ reason = "four-phase request and acknowledge, two flip-flops each way"
 scheme = "qualified"
 from = ["u_ring.u_crossing.payload", "u_ring.u_crossing.reply"]
 reason = "the held copy and the fetched status stay still while the request is up and are read only behind the synchronized request or acknowledge"
+
+# Each partition draws what its own sign-off run measured on the workload
+# (power_mw in runs/signoff.csv), so that the top's drop counts their current.
+[power]
+macro_mw.sdn_plane = 39.86
