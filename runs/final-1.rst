@@ -43,9 +43,9 @@ Each partition now draws its own measured 39.86 mW.
    * - cells (synthesis)
      - 31,652
      - 7,952
-   * - power on the workload
-     - 39.86 mW
-     - see the verdict run
+   * - power on the workload, static drop
+     - 39.86 mW, 0.19%
+     - 163 mW with the four partitions, 0.31%
    * - DRC windows drawn, markers beyond the stock rules
      - 36 of 169, 0
      - 188 of 936, 0
@@ -74,5 +74,11 @@ failed only ``levels``, because the partition's run had not finished::
     FAIL  levels       0 of 1 items passed, 0 s
             fail sdn_plane: no run of its own has judged this GDS; see 'signoff help levels'
 
-Both runs were repeated for the verdict, the partition first; their result is
-in the table of runs.
+With the stale row removed, the partition's run was repeated
+(``signoff run signoff/sdn_plane.toml -j 5``, 38 minutes) and gave SIGNOFF
+PASS, with every figure within 2% of ``runs/signoff.csv``. The top's run was
+repeated beside it with each partition drawing 39.86 mW (power 163 mW, drop
+0.31%) and again failed only ``levels``: a run reads the partition's verdict
+when it starts, and the partition's run was still going. ``signoff run
+signoff/sdn_top.toml --only levels`` after the partition's pass passed. The
+lines of these runs are in ``runs/final-1-signoff.txt``.

@@ -24,7 +24,7 @@ sdn_top,exceptions,16
 sdn_top,hold_slack_ns,0.011839
 sdn_top,max_delays_ns,0.909
 sdn_top,period_ns,0.909
-sdn_top,power_mw,3.55517
+sdn_top,power_mw,162.995
 sdn_top,setup_slack_ns,0.04662
 sdn_top,synth_cells,7952
 sdn_top,timed_endpoints,11865
