@@ -78,7 +78,8 @@ With the stale row removed, the partition's run was repeated
 (``signoff run signoff/sdn_plane.toml -j 5``, 38 minutes) and gave SIGNOFF
 PASS, with every figure within 2% of ``runs/signoff.csv``. The top's run was
 repeated beside it with each partition drawing 39.86 mW (power 163 mW, drop
-0.31%) and again failed only ``levels``: a run reads the partition's verdict
-when it starts, and the partition's run was still going. ``signoff run
-signoff/sdn_top.toml --only levels`` after the partition's pass passed. The
-lines of these runs are in ``runs/final-1-signoff.txt``.
+0.31%) and again failed only ``levels``: the partition's run was still going
+when the top's began. ``signoff run
+signoff/sdn_top.toml --only levels`` after the partition's pass passed, and a
+whole run of the top made then (``-j 14``, 22 minutes) gave SIGNOFF PASS with
+30 checks passed. The lines of these runs are in ``runs/final-1-signoff.txt``.

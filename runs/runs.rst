@@ -73,7 +73,7 @@ area is the design area that the layout tool reports.
      - 0 router markers; decks of the first routed top: 3,062 DRC markers inside the partition GDS
      - 64,414
    * - final-1 partition (make from 5fba047, RTL freeze d5e8d1d)
-     - finish, whole sign-off
+     - finish, SIGNOFF PASS
      - +17.9 (sign-off +23.0)
      - 0
      - +10.4 (sign-off +11.1)
@@ -81,7 +81,7 @@ area is the design area that the layout tool reports.
      - 0 router markers, 0 DRC markers beyond the stock rules (36 of 169 windows)
      - 8,309
    * - final-1 top (make on the final-1 partition)
-     - finish, whole sign-off
+     - finish, SIGNOFF PASS
      - +41.1 (sign-off +46.6)
      - 0
      - +12.3 (sign-off +11.8)
