@@ -45,3 +45,8 @@ uncertainty_ns = [0.008, 0.027]
 macro_mw.fakeram7_256x34 = 1.0
 macro_mw.fakeram_256x64 = 1.6
 macro_mw.fakeram7_64x21 = 0.3
+
+# outline frozen with the RTL: the core sized for 53% utilization at placement, with its margin
+[[goal]]
+figure = "die_area_um2"
+max = 15641

@@ -77,3 +77,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_quads_per_kcycle"
 min = 1000
+
+# outline frozen with the RTL: four partitions, their channels and the notch, as the bounding rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 92387
