@@ -145,6 +145,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # bus latency, four-state reset and scan shift
 include tests/own.mk
 
+# hand-off views, and the reports drawn from the final layouts
+include flow/handoff.mk
+include scripts/reports.mk
+
 .PHONY: synth $(STAGES) $(foreach level,$(LEVELS),synth-$(level) $(STAGES:%=%-$(level)) equivalence-$(level))
 synth: $(LEVELS:%=synth-%)
 $(foreach stage,$(STAGES),$(eval $(stage): $(LEVELS:%=$(stage)-%)))
@@ -207,11 +211,14 @@ bench-sdn_plane bench-sdn_top: bench-%:
 # Rebuild every level to GDS and sign it off, the partition first, then run
 # the project's own checks. Every step runs, and the count comes last.
 .PHONY: signoff signoff-sdn_plane signoff-sdn_top
+# Record the figures that the run gives into runs/signoff.csv, unless told otherwise
+SIGNOFF_FLAGS ?= --record
+
 signoff-sdn_plane: $(BUILD)/sdn_plane/finish.done
-	signoff run signoff/sdn_plane.toml
+	signoff run signoff/sdn_plane.toml $(SIGNOFF_FLAGS)
 
 signoff-sdn_top: $(BUILD)/sdn_top/finish.done
-	signoff run signoff/sdn_top.toml
+	signoff run signoff/sdn_top.toml $(SIGNOFF_FLAGS)
 
 SIGNOFF_STEPS := signoff-sdn_plane signoff-sdn_top check-floorplan-final check-targets check-targets-broken \
   flat-timing latency reset-check scan-shift
