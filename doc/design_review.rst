@@ -120,3 +120,19 @@ Second review
        before the end of the gain stage. Credits stop the top meanwhile. This
        needs no new port, unlike a stopped signal from the top
      - bench ``profile``
+   * - R2-4
+     - The control hub sends packets back to back, and a ring reset alone ends
+       after byte 2 of a packet. Every station restarts its byte count and takes
+       byte 3 as a header, so data bytes execute as writes or commits until the
+       hub pauses. The reset of each forwarding register also puts a gap into
+       the stream, and the next station takes the rest of the broken packet as
+       a new packet
+     - high
+     - Fixed. A station left reset counting bytes from wherever the stream
+       stood. It now executes nothing until it is armed, at once when its last
+       reset cycle saw an idle input and otherwise by the first idle input
+       cycle, and an unarmed station forwards every byte unchanged. The
+       forwarding registers have no reset, so a ring reset puts no gap into the
+       stream
+     - bench ``ringmid`` (ring reset ending inside a packet of a back-to-back
+       stream), at both levels

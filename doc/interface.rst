@@ -48,17 +48,22 @@ A reset of one domain alone resets that domain's logic and nothing else:
        to reset values), sticky status bits of the ``clk`` domain
      - ring registers, the held copy, the profile SRAM contents
    * - ``ring_rst_n`` low
-     - every ``ring_clk`` register: ring stations, ring registers (back to reset
-       values), the held copy, a handshake in progress (its side in the ring domain)
+     - every ``ring_clk`` register but the forwarding registers: the stations'
+       byte count, packet state and arming, ring registers (back to reset
+       values), the held copy, a handshake in progress (its side in the ring
+       domain)
      - the active and pending configuration, load mode, the profile SRAM
-       contents
+       contents, the bytes on the ring (they move on unchanged)
 
 A reset may be as short as one cycle of its clock. While ``rst_n`` is low,
-``in_ready`` and ``out_valid`` are low. While
-``ring_rst_n`` is low, ``ring_out_valid`` is low and the ring forwards nothing.
-The ring synchronizer releases on the second rising edge of ``ring_clk`` after
-``ring_rst_n`` rises, and every station takes its first byte on the third. The
-ring has no flow control, so the control hub must send nothing earlier.
+``in_ready`` and ``out_valid`` are low. ``ring_out_valid`` is low while
+``ring_rst_n`` is low and until the ring synchronizer releases, on the second
+rising edge of ``ring_clk`` after ``ring_rst_n`` rises. Every station takes its
+first byte on the third edge. The ring has no flow control, so the control hub
+must keep ``ring_in_valid`` low while ``ring_rst_n`` is low and until that third
+edge. The ring itself does not stop in a ring reset. The stations forward every
+byte unchanged, so the reset puts no gap into the stream, and each station
+leaves reset armed or unarmed as described under Configuration ring.
 
 A ring reset during a crossing withdraws a request that the ``clk`` side has
 not taken yet; a commit already in the pending copy still becomes active. The
@@ -205,7 +210,10 @@ is replayed after the zero quads that complete the broken tile row.
 The main reset passes two synchronizer edges and two distribution stages, the
 same for the top and every partition, so ``in_ready`` can first be high after
 the fifth rising edge of ``clk`` after ``rst_n`` rises. The ring reset has no
-distribution stages.
+distribution stages in the top. Each partition registers it at its pin, so a
+partition's station leaves reset one edge after the top's station. The bytes
+reach the first partition one edge after the top's station too, and the others
+later still.
 
 Image geometry
 --------------
@@ -448,6 +456,8 @@ gap.
 
 A gap in ``ring_in_valid`` inside a packet ends it: its bytes so far are
 forwarded unchanged, nothing executes, and the next valid byte is a header.
+A station takes part in packets only while it is armed, which it is in normal
+operation (see Ring reset below).
 A station executes a write addressed to it and forwards the packet unchanged.
 It answers a read by replacing the three data bytes with the register's value,
 captured when the address byte arrives. A read of station 7, or of a station
@@ -465,6 +475,56 @@ write, so repeat it only where a repeat does no harm (``LOAD``, ``PROFILE``). A 
 same station, or read ``STATUS`` first. A write to an undefined address changes
 nothing. A read of an undefined address, of a write-only register or of an
 unnamed bit returns zero.
+
+Ring reset
+~~~~~~~~~~
+
+The ring keeps moving through a ring reset. Every station forwards each byte
+one cycle after it receives it, in reset or not, so a byte sent on
+``ring_in_*`` comes back on ``ring_out_*`` five rising edges of ``ring_clk``
+later. A station in reset forwards every byte unchanged and executes nothing,
+and ``ring_out_valid`` is held low as given under Clocks, resets and modes. A
+packet that is on the ring when ``ring_rst_n`` falls is broken. Each of its
+writes may or may not have executed at a station, and only those of its bytes
+that reach ``ring_out_*`` after ``ring_out_valid`` is released come back.
+Repeat such a packet after the reset.
+
+A station that leaves reset must be armed before it executes a packet. It is
+armed as it leaves reset if ``ring_in_valid`` was low in its last cycle of
+reset, and otherwise by the first cycle in which its ``ring_in_valid`` is low.
+It then stays armed until the next ring reset. Until it is armed a station
+forwards every byte unchanged. It executes no write, answers no read and never
+sets ``refused``. The idle cycle that arms a station also ends any packet, so
+the next valid byte is a header.
+
+Seen at the ports, this gives three cases. They are decided by
+``ring_in_valid`` at four rising edges of ``ring_clk``, the second edge after
+``ring_rst_n`` rises and the three edges before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ring_in_valid`` at the four edges
+     - outcome
+   * - low at the last
+     - every station is armed in time for a packet that starts on the third
+       edge after ``ring_rst_n`` rises
+   * - high at all four
+     - every station stays unarmed until the first rising edge at which
+       ``ring_in_valid`` is low
+   * - low at one of the first three and high at the last
+     - not defined, each station may or may not execute the packets up to the
+       next edge at which ``ring_in_valid`` is low
+
+A control hub that keeps the ring idle during a ring reset and until the third
+edge after it, as required above, is always in the first case and sees the
+ring as it would without arming. The second case is a hub that keeps streaming
+packets back to back while a ring reset ends. Every packet up to the stream's
+first idle cycle then passes every station unchanged and executes nothing. Its
+writes, commits and fetches are lost, and its reads come back unanswered, with
+their data bytes as they were sent. You must therefore pause the stream for at
+least one cycle and repeat every packet that you sent since the reset. The
+first packet after the idle cycle executes normally.
 
 Top registers (station 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
