@@ -25,6 +25,7 @@ module sdn_ring_station #(
   localparam logic [2:0] ALL_PARTITIONS = 3'd7;
 
   logic [2:0]  position;
+  logic        armed;
   logic        header;
   logic        header_write;
   logic        header_match;
@@ -46,7 +47,18 @@ module sdn_ring_station #(
   assign header_match = (in_data[7:5] == station);
   assign header_broadcast = BROADCAST && (in_data[7:5] == ALL_PARTITIONS);
   assign write_addressed = header_write && (header_match || header_broadcast);
-  assign refuse = write_addressed && busy;
+  assign refuse = armed && write_addressed && busy;
+
+  // Arm at an idle input. A station released inside a stream must not take a
+  // data byte as a header, so it waits for the stream's first idle cycle,
+  // which also restarts the byte count.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= !in_valid;
+    end else if (!in_valid) begin
+      armed <= 1'b1;
+    end
+  end
 
   // Count bytes, restarting at a gap
   always_ff @(posedge clk) begin
@@ -65,8 +77,8 @@ module sdn_ring_station #(
       write_accepted <= 1'b0;
       read_hit <= 1'b0;
     end else if (in_valid && header) begin
-      write_accepted <= write_addressed && !busy;
-      read_hit <= !header_write && header_match;
+      write_accepted <= armed && write_addressed && !busy;
+      read_hit <= armed && !header_write && header_match;
     end
   end
 
@@ -98,34 +110,31 @@ module sdn_ring_station #(
     end
   end
 
-  // Choose the byte to forward
+  // Choose the byte to forward. Pass it unchanged in reset, because on the
+  // first reset edge read_hit and busy still hold their values from before.
   always_comb begin
     next_byte = in_data;
-    if (header) begin
-      next_byte[3] = in_data[3] | refuse;
-    end else if (read_hit && position == 3'd2) begin
-      next_byte = reply[23:16];
-    end else if (read_hit && position == 3'd3) begin
-      next_byte = reply[15:8];
-    end else if (read_hit && position == LAST_BYTE) begin
-      next_byte = reply[7:0];
+    if (rst_n) begin
+      if (header) begin
+        next_byte[3] = in_data[3] | refuse;
+      end else if (read_hit && position == 3'd2) begin
+        next_byte = reply[23:16];
+      end else if (read_hit && position == 3'd3) begin
+        next_byte = reply[15:8];
+      end else if (read_hit && position == LAST_BYTE) begin
+        next_byte = reply[7:0];
+      end
     end
   end
 
-  // Forward one cycle later
+  // Forward one cycle later, in reset too. A reset here would put a gap into
+  // the stream that the next station takes as the end of a packet. The top
+  // gates its ring port with the synchronizer instead.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      forward_valid <= 1'b0;
-      forward_data <= 8'd0;
-    end else begin
-      forward_valid <= in_valid;
-      forward_data <= next_byte;
-    end
+    forward_valid <= in_valid;
+    forward_data <= next_byte;
   end
 
-  // The reset clears forward_valid on the next edge. Gating the output with
-  // rst_n as well would make a path from the partition's reset pin to its
-  // ring output; the top gates its ring port with the synchronizer instead.
   assign out_valid = forward_valid;
   assign out_data = forward_data;
 
