@@ -170,6 +170,59 @@ def check_block(rng):
     check(len(out) == 1024, f"a marker error completes the tile row ({len(out)} quads)")
 
 
+def ring_stream(packets, gap_after=None):
+    """(valid, byte) entries of back-to-back packets, with one idle cycle after packet gap_after."""
+    entries = []
+    for number, packet in enumerate(packets):
+        entries += [(1, byte) for byte in packet]
+        if number == gap_after:
+            entries.append((0, 0))
+    return entries
+
+
+def check_ring(rule):
+    """Station arming around a ring reset, at the level of headers and of ring_out bytes."""
+    read_id = [m.header(0, 0), m.ADDR_ID, 0xA5, 0xC3, 0x5A]
+    write = [m.header(0), m.ADDR_STRENGTH0, 0x00, 0x10, 0x02]
+    stations = len(m.RING_ORDER)
+
+    # the ring idle through the reset: a packet on the third edge executes everywhere
+    fall, rise = 10, 13
+    ends = [last for ((_, last),) in m.ring_reset_windows([(fall, rise)])]
+    first = rise + 2
+    stream = [(0, 0)] * first + ring_stream([read_id, write]) + [(0, 0)] * 12
+    headers = m.ring_headers(stream, ends, rule)
+    check(all(found == [first, first + 5] for found in headers),
+          f"ring ({rule}): idle through the reset, both packets execute at every station")
+    out, _, _ = m.run_ring(stream, [(fall, rise)], rule)
+    check(out[first + 5:first + 10] == [0x00, 0x00, 0x5D, 0x4E, 0x00],
+          f"ring ({rule}): the top answers a read on the third edge after the reset")
+    check(all(out[c] is None for c in range(fall, rise + 2)),
+          f"ring ({rule}): ring_out_valid low in the reset and until the synchronizer releases")
+
+    # idle only at the second edge after the rise: still armed in time
+    stream = [(1, 0xB0)] * (rise + 1) + [(0, 0)] + ring_stream([read_id, write]) + [(0, 0)] * 12
+    headers = m.ring_headers(stream, ends, rule)
+    check(all(found == [first, first + 5] for found in headers),
+          f"ring ({rule}): idle at the last of the four edges arms every station")
+
+    # back-to-back packets through the reset's end, at every byte position
+    for position in range(m.PACKET_BYTES):
+        packets = [write] * 12
+        start = rise + 2 - position - 5 * 2
+        stream = [(0, 0)] * start + ring_stream(packets, gap_after=7) + [(0, 0)] * 12
+        after_gap = start + 5 * 8 + 1
+        headers = m.ring_headers(stream, ends, rule)
+        check(all(found == list(range(after_gap, after_gap + 20, 5)) for found in headers),
+              f"ring ({rule}): reset ends before byte {position} of a stream, nothing executes before the idle cycle")
+        out, placed, _ = m.run_ring(stream, [(fall, rise)], rule)
+        strays = [entry for station in placed for entry, *_ in station.executed if fall <= entry < after_gap]
+        check(not strays, f"ring ({rule}): reset ends before byte {position}, no stray write")
+        unchanged = all(out[c] is None or out[c] == stream[c - stations][1]
+                        for c in range(rise + 2, after_gap + stations))
+        check(unchanged, f"ring ({rule}): reset ends before byte {position}, bytes come back unchanged")
+
+
 def check_cases():
     """Rebuild every case and compare it with tests/cases."""
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -190,6 +243,8 @@ def main():
     parser.add_argument("--tiles", type=int, default=24, help="tile rows in the round trip")
     parser.add_argument("--widths", default="17,16,15")
     parser.add_argument("--cases", action="store_true", help="also rebuild and compare tests/cases")
+    parser.add_argument("--ring-rule", default="armed", choices=("armed", "restart"),
+                        help="station rule to check; restart, a count from the reset's end, must fail")
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
     random.seed(args.seed)
@@ -204,6 +259,9 @@ def main():
 
     print("checking gain", flush=True)
     check_gain(rng)
+
+    print("checking station arming on the ring", flush=True)
+    check_ring(args.ring_rule)
 
     print("checking the whole-block model", flush=True)
     check_block(rng)

@@ -722,3 +722,296 @@ def run_case(quads, events, width=W_DEFAULT):
     if has_reset:
         out_pre, _ = SdnBlock(width).run(quads, events, honour_main_reset=False)
     return out, out_pre, fetched
+
+
+# Configuration ring, byte by byte
+
+# Cycles are counted at the top's station: entry t of a stream is taken by the
+# top's station at cycle t and by the station at ring position k at cycle t + k.
+# ring_out shows entry t at cycle t + 5.
+
+RING_ORDER = (0, 1, 3, 4, 2)
+PACKET_BYTES = 5
+TOP_ID = 0x5D4E00
+PLANE_ID = 0x5D5000
+CROSSING_CYCLES = 8
+
+ADDR_STRENGTH3 = ADDR_STRENGTH0 + 3
+
+
+def ring_reset_windows(pulses):
+    """First and last reset cycle of each station, in ring order, for ring_rst_n pulses.
+
+    A pulse (fall, rise) holds ring_rst_n low in cycles fall to rise - 1. The
+    synchronizer asserts at once and releases on the second edge after the rise,
+    and each partition registers it at its pin, one cycle later than the top.
+    """
+    windows = []
+    for position in range(len(RING_ORDER)):
+        delay = 0 if position == 0 else 1
+        windows.append([(fall + delay, rise + 1 + delay) for fall, rise in pulses])
+    return windows
+
+
+def ring_out_gated(cycle, pulses):
+    """ring_out_valid is held low while ring_rst_n is low and until the synchronizer releases."""
+    return any(fall <= cycle <= rise + 1 for fall, rise in pulses)
+
+
+class TopRingRegisters:
+    number = TOP_STATION
+
+    def __init__(self, clock_state):
+        self.clock = clock_state
+        self.reset()
+
+    def reset(self):
+        self.strength = [0] * 4
+        self.control = 1
+        self.fresh = 0
+        self.fetched = 0
+        self.crossing = None
+
+    def addressed(self, station):
+        return station == self.number
+
+    def busy(self, cycle):
+        return self.crossing is not None and self.crossing[0] < cycle
+
+    def tick(self, cycle):
+        if self.crossing is None or cycle < self.crossing[1]:
+            return
+        _, _, kind, data = self.crossing
+        self.crossing = None
+        if kind == ADDR_COMMIT:
+            self.clock["enable"] = data
+        else:
+            enable = self.clock["enable"]
+            self.fetched = (int(self.clock["marker_error"]) | int(not enable) << 1 | enable << 2
+                            | int(self.clock["searching"]) << 3)
+            if data & 1:
+                self.clock["marker_error"] = False
+            self.fresh = 1
+
+    def read(self, address, cycle):
+        if address == ADDR_ID:
+            return TOP_ID
+        if ADDR_STRENGTH0 <= address <= ADDR_STRENGTH3:
+            return self.strength[address - ADDR_STRENGTH0]
+        if address == ADDR_CONTROL:
+            return self.control
+        if address == ADDR_STATUS:
+            return self.fresh << 1 | int(self.busy(cycle))
+        if address == ADDR_FETCHED:
+            self.fresh = 0
+            return self.fetched
+        return 0
+
+    def write(self, address, data, cycle, crossing):
+        if ADDR_STRENGTH0 <= address <= ADDR_STRENGTH3:
+            self.strength[address - ADDR_STRENGTH0] = data & 0xFFFF
+        elif address == ADDR_CONTROL:
+            self.control = data & 1
+        elif address == ADDR_COMMIT:
+            self.crossing = (cycle, cycle + crossing, ADDR_COMMIT, self.control)
+        elif address == ADDR_FETCH:
+            self.crossing = (cycle, cycle + crossing, ADDR_FETCH, data)
+            self.fresh = 0
+
+
+class PlaneRingRegisters:
+    def __init__(self, part_id, clock_state):
+        self.part_id = part_id
+        self.number = part_id + 1
+        self.clock = clock_state
+        self.reset()
+
+    def reset(self):
+        self.fresh = 0
+        self.fetched = 0
+        self.crossing = None
+
+    def addressed(self, station):
+        return station in (self.number, BROADCAST_STATION)
+
+    def busy(self, cycle):
+        return self.crossing is not None and self.crossing[0] < cycle
+
+    def tick(self, cycle):
+        if self.crossing is None or cycle < self.crossing[1]:
+            return
+        _, _, address, data = self.crossing
+        self.crossing = None
+        plane = self.clock
+        if address == ADDR_LOAD:
+            plane["load"] = bool(data & 1)
+        elif address == ADDR_FETCH:
+            if data & 0x40:
+                entry = plane["profile"][data & 63]
+                self.fetched = 0 if entry is None else entry
+            else:
+                self.fetched = int(plane["load"]) | int(plane["refused"]) << 2
+                if data & 1:
+                    plane["refused"] = False
+            self.fresh = 1
+        elif plane["load"]:
+            plane["profile"][address - ADDR_PROFILE] = data & 0x1FFFFF
+        else:
+            plane["refused"] = True
+
+    def read(self, address, cycle):
+        if address == ADDR_ID:
+            return PLANE_ID + self.part_id
+        if address == ADDR_STATUS:
+            return self.fresh << 1 | int(self.busy(cycle))
+        if address == ADDR_FETCHED:
+            self.fresh = 0
+            return self.fetched
+        return 0
+
+    def write(self, address, data, cycle, crossing):
+        profile = ADDR_PROFILE <= address < ADDR_PROFILE + 64
+        if address in (ADDR_LOAD, ADDR_FETCH) or profile:
+            self.crossing = (cycle, cycle + crossing, address, data)
+            if address == ADDR_FETCH:
+                self.fresh = 0
+
+
+class RingStation:
+    """Byte count, arming and packet state of one station.
+
+    With rule "armed" a station leaves reset armed only if its ring_in_valid was
+    low in its last reset cycle, and is otherwise armed by its first idle cycle.
+    Rule "restart" is a station that drops bytes in reset and counts from its
+    first byte after it, which misframes a stream that runs through the reset.
+    """
+
+    def __init__(self, position, registers=None, rule="armed", crossing=CROSSING_CYCLES):
+        if rule not in ("armed", "restart"):
+            raise ModelError(f"unknown ring rule {rule}")
+        self.position = position
+        self.registers = registers
+        self.rule = rule
+        self.crossing = crossing
+        self.armed = True
+        self.count = 0
+        self.packet = None
+        self.headers = []
+        self.executed = []
+
+    def step(self, entry, valid, byte, in_reset):
+        """Take entry `entry` of the stream; returns the byte forwarded, or None."""
+        cycle = entry + self.position
+        if self.registers is not None:
+            self.registers.tick(cycle)
+        if in_reset:
+            self.count = 0
+            self.packet = None
+            if self.registers is not None:
+                self.registers.reset()
+            if self.rule == "restart":
+                return None
+            self.armed = not valid
+            return byte if valid else None
+        if not valid:
+            self.armed = True
+            self.count = 0
+            self.packet = None
+            return None
+        out = byte
+        if self.armed or self.rule == "restart":
+            out = self.take(entry, cycle, byte)
+        self.count = (self.count + 1) % PACKET_BYTES
+        return out
+
+    def take(self, entry, cycle, byte):
+        registers = self.registers
+        if self.count == 0:
+            self.headers.append(entry)
+            station = byte >> 5
+            write = (byte >> 4) & 1
+            self.packet = {"header": byte, "entry": entry, "write": False, "read": False, "data": 0}
+            if registers is None:
+                return byte
+            addressed = write and registers.addressed(station)
+            if addressed and registers.busy(cycle):
+                return byte | 0x08
+            self.packet["write"] = bool(addressed)
+            self.packet["read"] = not write and station == registers.number
+            return byte
+        packet = self.packet
+        if self.count == 1:
+            packet["address"] = byte
+            if packet["read"]:
+                packet["reply"] = registers.read(byte, cycle)
+            return byte
+        packet["data"] = (packet["data"] << 8) | byte
+        if self.count == PACKET_BYTES - 1 and packet["write"]:
+            registers.write(packet["address"], packet["data"], cycle, self.crossing)
+            self.executed.append((packet["entry"], packet["header"], packet["address"], packet["data"]))
+        if packet["read"]:
+            return (packet["reply"] >> (8 * (PACKET_BYTES - 1 - self.count))) & 0xFF
+        return byte
+
+
+def ring_headers(stream, reset_ends, rule="armed"):
+    """Stream entries that each station, in ring order, takes as packet headers.
+
+    stream holds (valid, byte) for each cycle at the top's station. reset_ends
+    gives, for each station, the last cycle of its reset (None for a station
+    that is not reset), so that every earlier cycle is in reset. A packet
+    executes at a station if its header entry is in that station's list.
+    """
+    entries = list(stream)
+    headers = []
+    for position, last in enumerate(reset_ends):
+        station = RingStation(position, rule=rule)
+        forwarded = []
+        for entry, (valid, byte) in enumerate(entries):
+            in_reset = last is not None and entry + position <= last
+            out = station.step(entry, valid, byte, in_reset)
+            forwarded.append((0, 0) if out is None else (1, out))
+        headers.append(station.headers)
+        entries = forwarded
+    return headers
+
+
+def ring_clock_state(enable=1):
+    """clk-domain state that the ring can see: the top's and each partition's."""
+    top = {"enable": enable, "marker_error": False, "searching": True}
+    planes = [{"load": False, "refused": False, "profile": [None] * 64} for _ in range(4)]
+    return top, planes
+
+
+def run_ring(stream, pulses, rule="armed", crossing=CROSSING_CYCLES, clock_state=None):
+    """ring_out for every cycle of a stream with ring_rst_n pulses, with the ring's registers.
+
+    Returns (out, stations, clock_state): out[c] is the byte on ring_out at cycle
+    c or None, and stations the RingStation of each ring position. The clk domain
+    is idle, with no tile in flight.
+    """
+    top, planes = clock_state if clock_state is not None else ring_clock_state()
+    windows = ring_reset_windows(pulses)
+    entries = list(stream)
+    stations = []
+    for position, number in enumerate(RING_ORDER):
+        if number == TOP_STATION:
+            registers = TopRingRegisters(top)
+        else:
+            registers = PlaneRingRegisters(number - 1, planes[number - 1])
+        station = RingStation(position, registers, rule, crossing)
+        forwarded = []
+        for entry, (valid, byte) in enumerate(entries):
+            cycle = entry + position
+            in_reset = any(first <= cycle <= last for first, last in windows[position])
+            forwarded.append(station.step(entry, valid, byte, in_reset))
+        stations.append(station)
+        entries = [(0, 0) if byte is None else (1, byte) for byte in forwarded]
+    out = []
+    for cycle in range(len(stream)):
+        entry = cycle - len(RING_ORDER)
+        if entry < 0 or ring_out_gated(cycle, pulses) or not entries[entry][0]:
+            out.append(None)
+        else:
+            out.append(entries[entry][1])
+    return out, stations, (top, planes)
