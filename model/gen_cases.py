@@ -11,7 +11,7 @@ import sdn_model as m
 from sdn_model import Event, header
 
 CASES = ("workload", "stalls", "reset_main", "reset_ring", "profile", "commit",
-         "markers", "fullscale", "zeroprof", "flush")
+         "markers", "fullscale", "zeroprof", "flush", "ringmid")
 
 ROW_QUADS = m.TILES_PER_ROW * m.QUADS_PER_TILE
 
@@ -402,6 +402,221 @@ def case_flush(rng):
     return quads, events, note, None
 
 
+# Ring streams
+
+RING_SETUP = 0
+RING_IDLE_RESET = 1
+RING_STREAM_RESET = 2
+RING_SETTLE = 40
+RING_CROSSINGS = range(4, 21)
+
+
+def ring_packet(station, write, address, data):
+    header_byte = header(station, write)
+    return [header_byte, address, (data >> 16) & 0xFF, (data >> 8) & 0xFF, data & 0xFF]
+
+
+def ring_read(station, address, data=0xA5C35A):
+    return ring_packet(station, 0, address, data)
+
+
+def ring_write(station, address, data):
+    return ring_packet(station, 1, address, data)
+
+
+# Packets streamed through the end of a ring reset, none of which may execute.
+# Their data bytes are headers and addresses too, so that a station that counts
+# from any byte after the reset finds a write, a commit or a fetch.
+RING_UNARMED = (
+    ring_write(0, m.ADDR_STRENGTH0, 0x001002),
+    ring_write(0, m.ADDR_STRENGTH0 + 2, 0x1008F0),
+    ring_write(3, m.ADDR_LOAD, 0x000001),
+    ring_write(7, 0x70, 0x0A1005),
+    ring_read(0, m.ADDR_ID),
+    ring_write(0, m.ADDR_COMMIT, 0x000000),
+    ring_read(1, m.ADDR_ID, 0x123456),
+    ring_write(4, m.ADDR_FETCH, 0x000001),
+    ring_write(0, m.ADDR_FETCH, 0x000000),
+    ring_write(0, m.ADDR_CONTROL, 0x000000),
+    ring_read(0, m.ADDR_STATUS, 0x5AA53C),
+    ring_write(7, m.ADDR_LOAD, 0x000001),
+    ring_read(4, m.ADDR_ID, 0x776655),
+)
+
+# Packets to a station that does not exist, which every station passes unchanged
+RING_FILLER = ring_write(5, m.ADDR_STRENGTH0, 0x5A5A5A)
+
+
+def ring_armed_block(strengths):
+    """Reads of every register the stream could touch, then writes and their read-back."""
+    packets = [ring_read(0, m.ADDR_ID)]
+    packets += [ring_read(0, m.ADDR_STRENGTH0 + k) for k in range(4)]
+    packets += [ring_read(0, address) for address in (m.ADDR_CONTROL, m.ADDR_STATUS, m.ADDR_FETCHED)]
+    for station in range(1, 5):
+        packets += [ring_read(station, address) for address in (m.ADDR_ID, m.ADDR_STATUS, m.ADDR_FETCHED)]
+    packets += [ring_write(0, m.ADDR_STRENGTH0 + k, 0xC30000 | value) for k, value in enumerate(strengths)]
+    packets.append(ring_write(0, m.ADDR_CONTROL, 0x000000))
+    packets += [ring_read(0, m.ADDR_STRENGTH0 + k) for k in range(4)]
+    packets.append(ring_read(0, m.ADDR_CONTROL))
+    return packets
+
+
+class RingStream:
+    def __init__(self):
+        self.entries = []
+        self.steps = []
+        self.headers = set()
+        self.silent = set()
+        self.pulses = []
+        self.step = 0
+        self.kind = RING_SETUP
+        self.detail = 0
+
+    def begin(self, kind, position=0, length=0):
+        self.step += 1
+        self.kind = kind
+        self.detail = (position << 4) | length
+
+    def idle(self, cycles):
+        for _ in range(cycles):
+            self.entries.append((0, 0))
+            self.steps.append((self.step, self.kind, self.detail))
+
+    def send(self, packets, silent=False):
+        for packet in packets:
+            self.headers.add(len(self.entries))
+            if silent:
+                self.silent.update(range(len(self.entries), len(self.entries) + len(packet)))
+            for byte in packet:
+                self.entries.append((1, byte))
+                self.steps.append((self.step, self.kind, self.detail))
+
+    def fetch_checks(self):
+        """FETCH at the top and at every partition, then STATUS and FETCHED of each."""
+        self.idle(2)
+        self.send([ring_write(0, m.ADDR_FETCH, 0x000000)])
+        self.idle(RING_SETTLE)
+        self.send([ring_read(0, m.ADDR_STATUS), ring_read(0, m.ADDR_FETCHED)])
+        self.idle(2)
+        self.send([ring_write(7, m.ADDR_FETCH, 0x000001)])
+        self.idle(RING_SETTLE)
+        self.send([ring_read(station, address) for station in range(1, 5)
+                   for address in (m.ADDR_STATUS, m.ADDR_FETCHED)])
+        self.idle(12)
+
+
+def ring_stream_case():
+    stream = RingStream()
+
+    # stop the input with a commit, so that a stray commit shows in the top's status
+    stream.idle(8)
+    stream.send([ring_write(0, m.ADDR_CONTROL, 0x000000)])
+    stream.idle(2)
+    stream.send([ring_write(0, m.ADDR_COMMIT, 0x000000)])
+    stream.idle(RING_SETTLE)
+    stream.fetch_checks()
+
+    # the ring idle through a reset, and a packet on the third edge after it
+    stream.begin(RING_IDLE_RESET, 0, 3)
+    stream.idle(10)
+    fall = len(stream.entries)
+    stream.idle(3)
+    rise = len(stream.entries)
+    stream.pulses.append((fall, rise))
+    stream.idle(2)
+    stream.send(ring_armed_block([0x0101, 0x0202, 0x0303, 0x0404]))
+    stream.fetch_checks()
+
+    # back-to-back packets through the end of a reset, which ends before byte 0 to 4
+    for position, length in ((3, 1), (0, 2), (1, 3), (2, 4), (4, 5)):
+        stream.begin(RING_STREAM_RESET, position, length)
+        stream.idle(8)
+        # Start the stream at least 12 cycles before the reset, with packets
+        # to a missing station, so that RING_UNARMED begins where the reset ends.
+        fillers = (12 + length - position + m.PACKET_BYTES - 1) // m.PACKET_BYTES
+        start = len(stream.entries) + m.PACKET_BYTES * fillers
+        rise = start + position - 2
+        stream.pulses.append((rise - length, rise))
+        stream.send([RING_FILLER] * fillers, silent=True)
+        stream.send(RING_UNARMED, silent=True)
+        stream.idle(1)
+        base = 0x1000 * (position + 1)
+        stream.send(ring_armed_block([base + 0x11, base + 0x22, base + 0x33, base + 0x44]))
+        stream.fetch_checks()
+    return stream
+
+
+def ring_misframed(stream, out, crossing):
+    """Writes that a station counting from the first byte after each reset executes."""
+    found = {}
+    misframed, stations, _ = m.run_ring(stream.entries, stream.pulses, "restart", crossing)
+    for station, number in zip(stations, m.RING_ORDER):
+        for entry, header_byte, address, data in station.executed:
+            _, kind, detail = stream.steps[entry]
+            stray = entry in stream.silent or entry not in stream.headers
+            if kind == RING_STREAM_RESET and stray:
+                found.setdefault(detail >> 4, []).append((entry, number, header_byte, address, data))
+    differs = {}
+    for cycle, (expected, got) in enumerate(zip(out, misframed)):
+        _, kind, detail = stream.steps[cycle]
+        if expected != got and kind == RING_STREAM_RESET:
+            differs.setdefault(detail >> 4, 0)
+            differs[detail >> 4] += 1
+    return found, differs
+
+
+def generate_ring(name, folder):
+    stream = ring_stream_case()
+    entries = stream.entries
+    print(f"{name}: {len(entries)} ring cycles, {len(stream.pulses)} ring resets, modelling", flush=True)
+    out, stations, _ = m.run_ring(entries, stream.pulses)
+    for station in stations:
+        for entry, *_ in station.executed:
+            if entry in stream.silent or entry not in stream.headers:
+                raise SystemExit(f"{name}: the packet at ring cycle {entry} must not execute")
+
+    # the outcome must not depend on how long a crossing takes
+    for crossing in RING_CROSSINGS:
+        if m.run_ring(entries, stream.pulses, crossing=crossing)[0] != out:
+            raise SystemExit(f"{name}: ring_out depends on the crossing time ({crossing} cycles)")
+
+    # a station that counts from the reset's end must be caught at every byte position
+    found, differs = ring_misframed(stream, out, m.CROSSING_CYCLES)
+    misframing = []
+    for position in range(m.PACKET_BYTES):
+        writes = found.get(position, [])
+        if not writes or not differs.get(position):
+            raise SystemExit(f"{name}: a count from the reset's end at byte {position} goes unseen")
+        names = ", ".join(f"station {number} at {address:02x}" for _, number, _, address, _ in writes[:4])
+        misframing.append(f"reset ending before byte {position}: stray writes {len(writes)} "
+                          f"({names}{', ...' if len(writes) > 4 else ''}), "
+                          f"{differs[position]} ring_out cycles differ")
+        print(f"{name}: {misframing[-1]}", flush=True)
+
+    lines = []
+    for cycle, (valid, byte) in enumerate(entries):
+        step, kind, detail = stream.steps[cycle]
+        level = 0 if any(fall <= cycle < rise for fall, rise in stream.pulses) else 1
+        expected = out[cycle]
+        first = cycle in stream.headers
+        word = (step << 36) | (kind << 32) | (detail << 24) | (first << 23) | (level << 22) | (valid << 21)
+        word |= (expected is not None) << 20 | (byte << 8) | (expected or 0)
+        lines.append(f"{word:010x}")
+
+    os.makedirs(folder, exist_ok=True)
+    write_lines(os.path.join(folder, "ring.hex"), lines)
+    write_lines(os.path.join(folder, "len.hex"), [f"{len(lines):08x}"])
+    summary = ["Generated by model/gen_cases.py; do not edit.",
+               f"{name}: a ring reset with the ring idle and a packet on the third edge after it, "
+               f"then ring resets that end while packets stream back to back, before byte 0 to 4 "
+               f"of a packet; after one idle cycle the next packets must execute.",
+               f"{len(lines)} ring cycles, {len(stream.pulses)} ring resets.",
+               "A station that counted from the end of the reset would be seen:"]
+    summary += [f"- {line}" for line in misframing]
+    write_lines(os.path.join(folder, "README"), summary)
+    print(f"{name}: {len(lines)} ring cycles written to {folder}", flush=True)
+
+
 BUILDERS = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -436,6 +651,9 @@ def compare_with_input(name, out, image, rows):
 
 
 def generate(name, width, folder, seed):
+    if name == "ringmid":
+        generate_ring(name, folder)
+        return
     rng = np.random.default_rng(seed + CASES.index(name))
     quads, events, note, reference = BUILDERS[name](rng)
     print(f"{name}: {len(quads)} quads, {len(events)} events, modelling", flush=True)
@@ -479,7 +697,7 @@ def main():
     parser.add_argument("--out", default="tests/cases")
     args = parser.parse_args()
     for name in args.cases:
-        if name not in BUILDERS:
+        if name not in BUILDERS and name != "ringmid":
             print(f"unknown case {name}", file=sys.stderr)
             return 1
         generate(name, args.width, os.path.join(args.out, name), args.seed)
