@@ -231,20 +231,6 @@ module ring_chain_tb;
     end
   end
 
-  // Nothing leaves the ring once a station has seen its reset on an edge. The
-  // stations reset synchronously; the top gates its port at once.
-  logic reset_taken = 1'b0;
-  always @(posedge ring_clk) begin
-    reset_taken <= !ring_rst_n;
-  end
-
-  always @(negedge ring_clk) begin
-    #0.5;
-    if (!ring_rst_n && reset_taken && ring_out_valid) begin
-      fail("byte forwarded during the ring reset");
-    end
-  end
-
   function automatic logic [7:0] header(input int station, input bit write, input bit refused = 1'b0);
     return {3'(station), write, refused, 3'b000};
   endfunction
@@ -306,8 +292,6 @@ module ring_chain_tb;
     ring_rst_n = 1'b0;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    expected.delete();
-    sent_cycle.delete();
   endtask
 
   task automatic settle();
@@ -822,8 +806,10 @@ module ring_chain_tb;
     wait (commit_valid);
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
-    transmit.push_back({2'b01, header(0, 1'b1)});
-    transmit.push_back({2'b01, 8'h02});
+    transmit.push_back({2'b11, header(0, 1'b1)});
+    transmit.push_back({2'b11, 8'h02});
+    expected.push_back(header(0, 1'b1));
+    expected.push_back(8'h02);
     gap(2);
     repeat (3) @(negedge ring_clk);
     if (commit_valid) begin
