@@ -85,7 +85,8 @@
       "+test=fullscale",
       "+test=zeroprof",
       "+test=flush",
-      "+test=ring"
+      "+test=ring",
+      "+test=ringmid"
     ]
   },
   "spec": "doc/interface.rst",

@@ -7,6 +7,7 @@ module sdn_tb;
   localparam int MAX_IN = 32768;
   localparam int MAX_OUT = 32768;
   localparam int MAX_CFG = 4096;
+  localparam int MAX_RING = 4096;
 
   // Ring timing
   localparam int RING_DELAY = 5;
@@ -15,6 +16,7 @@ module sdn_tb;
   localparam int RING_RETURN_LIMIT = 40;
   localparam int POLL_LIMIT = 400;
   localparam int RETRY_LIMIT = 100;
+  localparam int RING_REPORTS = 12;
 
   // Resets and watchdog
   localparam int MAIN_RESET_CYCLES = 20;
@@ -111,6 +113,7 @@ module sdn_tb;
   logic [63:0] pre_mem [0:MAX_OUT-1];
   logic [79:0] cfg_mem [0:MAX_CFG-1];
   logic [31:0] len_mem [0:3];
+  logic [39:0] ring_mem [0:MAX_RING-1];
   int in_count;
   int out_count;
   int cfg_count;
@@ -198,6 +201,7 @@ module sdn_tb;
   int burst_first_length = 5;
   logic [7:0] ret_q [$];
   logic [RING_DELAY-1:0] sent_history = '0;
+  bit ring_stream = 1'b0;
   logic [7:0] pk_hdr [0:15];
   logic [7:0] pk_addr [0:15];
   logic [23:0] pk_data [0:15];
@@ -391,10 +395,10 @@ module sdn_tb;
       sent_history = '0;
       ret_q.delete();
     end else begin
-      if (ring_out_valid !== sent_history[RING_DELAY-1])
+      if (!ring_stream && ring_out_valid !== sent_history[RING_DELAY-1])
         fail($sformatf("ring_out_valid is %b, expected %b from the byte sent %0d ring cycles before",
                        ring_out_valid, sent_history[RING_DELAY-1], RING_DELAY));
-      if (ring_out_valid === 1'b1)
+      if (!ring_stream && ring_out_valid === 1'b1)
         ret_q.push_back(ring_out_data);
       sent_history = {sent_history[RING_DELAY-2:0], ring_in_valid};
     end
@@ -1262,6 +1266,122 @@ module sdn_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // Ring stream from a case: one line a ring cycle, with ring_rst_n, the byte
+  // sent and the byte expected on ring_out at the same edge
+  function automatic string ring_step_text(input logic [39:0] word);
+    case (word[35:32])
+      4'd0: return "commit enable 0 and read the status of every station";
+      4'd1: return $sformatf("ring reset of %0d cycles with the ring idle, first packet on the third edge",
+                             word[27:24]);
+      default: return $sformatf("ring reset of %0d cycles ending before byte %0d of back-to-back packets",
+                                word[27:24], word[31:28]);
+    endcase
+  endfunction
+
+  function automatic string ring_byte_text(input logic valid, input logic [7:0] data);
+    return valid ? $sformatf(" %02h", data) : " --";
+  endfunction
+
+  task automatic run_ringmid();
+    logic [39:0] word;
+    int count;
+    int checked;
+    int wrong;
+    int step_wrong;
+    int reported;
+    int resets;
+    int sent_at;
+    bit packet_wrong;
+    string sent;
+    string back;
+    string expected;
+    for (int i = 0; i < 4; i++)
+      len_mem[i] = '0;
+    $readmemh({case_dir, "/len.hex"}, len_mem);
+    count = len_mem[0];
+    if (count <= 0 || count > MAX_RING) begin
+      fail($sformatf("case %s: bad or missing len.hex (%0d ring cycles)", case_dir, count));
+      finish_run();
+    end
+    $readmemh({case_dir, "/ring.hex"}, ring_mem, 0, count - 1);
+    $display("case %s: %0d ring cycles", case_dir, count);
+
+    ring_stream = 1'b1;
+    checked = 0;
+    wrong = 0;
+    step_wrong = 0;
+    reported = 0;
+    resets = 0;
+    sent_at = -1;
+    for (int i = 0; i < count; i++) begin
+      word = ring_mem[i];
+      if (i == 0 || word[39:36] != ring_mem[i - 1][39:36]) begin
+        $display("[ring %0d] step %0d: %s", ring_cycle, word[39:36], ring_step_text(word));
+        step_wrong = 0;
+        reported = 0;
+      end
+
+      // Drive the cycle, then compare ring_out as the next rising edge will take it
+      @(negedge ring_clk);
+      if (ring_rst_n && !word[22])
+        resets++;
+      ring_rst_n = word[22];
+      ring_in_valid = word[21];
+      ring_in_data = word[21] ? word[15:8] : junk_state[15:8];
+      #0.05;
+      checked++;
+      if (ring_out_valid !== word[20] || (word[20] && ring_out_data !== word[7:0])) begin
+        wrong++;
+        step_wrong++;
+        packet_wrong = 1'b1;
+        if (sent_at < 0 && reported < RING_REPORTS) begin
+          reported++;
+          $display("ringmid step %0d, case cycle %0d: ring_out%s, expected%s, sent 5 cycles before%s",
+                         word[39:36], i, ring_byte_text(ring_out_valid, ring_out_data),
+                         ring_byte_text(word[20], word[7:0]),
+                   (i >= RING_DELAY) ? ring_byte_text(ring_mem[i - RING_DELAY][21], ring_mem[i - RING_DELAY][15:8]) : " --");
+        end
+      end
+
+      // Report a returned packet as a whole
+      if (i >= RING_DELAY && ring_mem[i - RING_DELAY][23]) begin
+        sent_at = i - RING_DELAY;
+        packet_wrong = ring_out_valid !== word[20] || (word[20] && ring_out_data !== word[7:0]);
+        sent = "";
+        back = "";
+        expected = "";
+      end
+      if (sent_at >= 0) begin
+        sent = {sent, ring_byte_text(ring_mem[i - RING_DELAY][21], ring_mem[i - RING_DELAY][15:8])};
+        back = {back, ring_byte_text(ring_out_valid, ring_out_data)};
+        expected = {expected, ring_byte_text(word[20], word[7:0])};
+        if (i - sent_at == RING_DELAY + 4) begin
+          if (packet_wrong && reported < RING_REPORTS) begin
+            reported++;
+            $display("ringmid step %0d: packet%s sent at case cycle %0d came back as%s, expected%s",
+                     word[39:36], sent, sent_at, back, expected);
+          end
+          sent_at = -1;
+        end
+      end
+
+      if (i + 1 == count || ring_mem[i + 1][39:36] != word[39:36]) begin
+        $display("[ring %0d] step %0d done: %0d ring_out cycles wrong", ring_cycle, word[39:36], step_wrong);
+        if (step_wrong > 0)
+          fail($sformatf("ringmid step %0d: %0d ring_out cycles wrong", word[39:36], step_wrong));
+      end
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_rst_n = 1'b1;
+    repeat (RING_DELAY + 2) @(negedge ring_clk);
+    ring_stream = 1'b0;
+    $display("ringmid: %0d ring resets, %0d ring_out cycles checked, %0d wrong", resets, checked, wrong);
+    if (outputs != 0)
+      fail($sformatf("%0d outputs without input", outputs));
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
   // Run selection and reset
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1312,6 +1432,8 @@ module sdn_tb;
 
     if (test_name == "ring")
       run_ring();
+    else if (test_name == "ringmid")
+      run_ringmid();
     else if (test_name == "workload" || test_name == "stalls" || test_name == "reset_main" ||
              test_name == "reset_ring" || test_name == "profile" || test_name == "commit" ||
              test_name == "markers" || test_name == "fullscale" || test_name == "zeroprof" ||
