@@ -1,394 +1,847 @@
 Orthosie-SDN bus plan
 =====================
 
-Every top-level bus of ``sdn_top`` is a plain pipeline. No ready signal
-crosses the spine, because both directions between the spine and a partition
-run on credits. A station is one register stage whose data flip-flops hold
-their value between transfers (the hold mux), and the router may add
-repeaters between two stations but nothing else. Each lane has four stations
-on each of its five buses, so the input port reaches every partition's input
-pins in 5 clock edges and every partition's output pins reach ``out_data`` in
-6, equal for all four lanes. The bus latency testbench (``make latency``)
-checks these counts in simulation.
+Every top-level bus of ``sdn_top`` is a plain pipeline. Both directions
+between the spine and a partition run on credits, so no ready signal crosses
+the spine. A station is one register stage whose data flip-flops hold their
+value between transfers (the hold mux), and the router may add repeaters
+between two stations but nothing else. Each lane has four stations on each of
+its buses. With the input register and, on the way back, the reassembly buffer
+and the output register, the input ports reach every partition's input pins in
+5 clock edges and every partition's output pins reach ``out_data`` in 6, equal
+for all four lanes as the specification requires. The bus latency testbench
+(``make latency``) checks these counts in simulation, and the register counts
+below are read from the routed netlist.
 
-The figures on this page come from the routed top of the run record "Top on
-the routed partition views" (commit 1a87163), with the partition netlist and
-SPEF that the top was routed against (SHA-256 c2a2bd07c930 and cecce1ae6b78).
-Slacks and transitions are flat figures, the top and all four partitions read
-with their own extracted wires, in the functional mode. Setup slack and
-transition are at the slow corner, hold slack at the fast corner, and all are
-in ps.
+How the buses run
+-----------------
 
-Lane buses
-----------
-
-Each lane ``L`` (``nw``, ``ne``, ``sw`` or ``se``) has these five buses between
-the spine and ``u_plane_L``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - bus
-     - direction
-     - width
-     - partition pins
-     - stations
-   * - samples and markers
-     - down
-     - 19
-     - ``in_valid``, ``in_sample[15:0]``, ``in_tile_start``, ``in_stripe_start``
-     - 4
-   * - scale
-     - down
-     - 17
-     - ``scale_valid``, ``scale_value[15:0]``
-     - 4
-   * - output credit
-     - down
-     - 1
-     - ``out_credit``
-     - 4
-   * - samples
-     - up
-     - 17
-     - ``out_valid``, ``out_sample[15:0]``
-     - 4
-   * - input credit
-     - up
-     - 1
-     - ``in_credit``
-     - 4
-
-The stations of a lane are placed in fenced regions along one path from the
-spine's start, 12 um above the input pins on the notch's north edge, to the
-lane's partition pins. The down station k and the up station 3-k share a
-region, so both directions of a lane run side by side. The north lanes run
-diagonally up the spine to the north partitions' pin bands. The south lanes
-run across the top of the notch and then turn south into the 9.9 um channel
-between the notch and their partition. The partition pins stand on M4 in a
-band on the inner edge, between about 5 and 43 um above the partition's south
-edge.
-
-The station places in the routed top, as the mean of each station's cells, are
-given in um from the die's south-west corner.
-
-.. list-table::
-   :header-rows: 1
-
-   * - lane
-     - down 0
-     - down 1
-     - down 2
-     - down 3
-   * - nw
-     - (164.6, 109.5)
-     - (159.3, 123.2)
-     - (148.8, 135.8)
-     - (135.2, 151.5)
-   * - ne
-     - (189.1, 110.1)
-     - (193.8, 121.8)
-     - (204.4, 134.6)
-     - (218.6, 150.2)
-   * - sw
-     - (154.1, 92.6)
-     - (132.8, 92.2)
-     - (128.4, 80.1)
-     - (126.2, 53.8)
-   * - se
-     - (199.3, 92.6)
-     - (220.6, 91.9)
-     - (226.1, 83.3)
-     - (227.8, 53.6)
-
-The up stations stand within a few um of the down station of the same region.
-Down station 0 is the one next to the spine, and up station 0 the one next to
-the partition.
-
-Flat figures of each lane bus follow. A bus's slack is the worst of the paths
-into its stations, out of its stations and through its partition pins, without
-the scan paths that start or end on a station. Its transition is the largest
-slew at any pin of the nets between its stations, the partition pins and the
-repeaters on them. The wire length covers these nets, and for the up samples
-also the fan-out of the last station into the reassembly buffer.
-
-.. list-table::
-   :header-rows: 1
-
-   * - lane
-     - bus
-     - setup slack
-     - hold slack
-     - transition
-     - wire (um)
-     - wire by layer (%)
-   * - nw
-     - samples and markers down
-     - +437.0
-     - +30.9
-     - 91.1
-     - 2,263
-     - M2 13, M3 20, M4 32, M5 30, M6 3, M7 2
-   * - nw
-     - scale down
-     - +450.5
-     - +37.4
-     - 83.1
-     - 1,986
-     - M2 12, M3 23, M4 32, M5 29, M6 2, M7 2
-   * - nw
-     - output credit down
-     - +217.0
-     - +37.5
-     - 69.8
-     - 80
-     - M2 23, M3 10, M4 38, M5 30
-   * - nw
-     - samples up
-     - +154.7
-     - +33.7
-     - 80.0
-     - 2,675
-     - M2 15, M3 30, M4 30, M5 19, M6 3, M7 3
-   * - nw
-     - input credit up
-     - +183.5
-     - +38.6
-     - 74.9
-     - 104
-     - M2 20, M3 38, M4 27, M5 11, M6 4
-   * - ne
-     - samples and markers down
-     - +448.6
-     - +35.0
-     - 87.4
-     - 2,383
-     - M2 14, M3 27, M4 27, M5 27, M6 4, M7 1
-   * - ne
-     - scale down
-     - +436.8
-     - +38.6
-     - 89.9
-     - 1,951
-     - M2 12, M3 27, M4 31, M5 23, M6 4, M7 3
-   * - ne
-     - output credit down
-     - +222.4
-     - +36.4
-     - 71.3
-     - 89
-     - M2 18, M3 52, M4 31
-   * - ne
-     - samples up
-     - +152.4
-     - +36.7
-     - 83.1
-     - 2,704
-     - M2 11, M3 31, M4 34, M5 20, M6 2, M7 2
-   * - ne
-     - input credit up
-     - +189.8
-     - +36.7
-     - 105.5
-     - 125
-     - M2 12, M3 24, M4 47, M5 15, M6 2
-   * - sw
-     - samples and markers down
-     - +414.2
-     - +31.0
-     - 94.3
-     - 2,179
-     - M2 13, M3 31, M4 18, M5 23, M6 5, M7 9
-   * - sw
-     - scale down
-     - +413.0
-     - +36.0
-     - 89.5
-     - 2,062
-     - M2 16, M3 23, M4 25, M5 30, M6 2, M7 3
-   * - sw
-     - output credit down
-     - +200.7
-     - +39.0
-     - 89.1
-     - 152
-     - M2 15, M3 32, M4 13, M5 20, M6 3, M7 17
-   * - sw
-     - samples up
-     - +225.9
-     - +35.7
-     - 93.9
-     - 3,109
-     - M2 14, M3 26, M4 17, M5 32, M6 2, M7 10
-   * - sw
-     - input credit up
-     - +202.7
-     - +36.6
-     - 78.3
-     - 148
-     - M2 22, M3 36, M4 13, M5 29
-   * - se
-     - samples and markers down
-     - +415.8
-     - +36.7
-     - 89.5
-     - 2,083
-     - M2 13, M3 34, M4 19, M5 27, M6 2, M7 4
-   * - se
-     - scale down
-     - +414.9
-     - +39.5
-     - 91.7
-     - 2,051
-     - M2 15, M3 28, M4 25, M5 28, M6 3, M7 2
-   * - se
-     - output credit down
-     - +187.7
-     - +42.1
-     - 71.8
-     - 155
-     - M2 22, M3 27, M4 6, M5 46
-   * - se
-     - samples up
-     - +157.4
-     - +38.0
-     - 94.7
-     - 3,235
-     - M2 12, M3 29, M4 18, M5 30, M6 1, M7 10
-   * - se
-     - input credit up
-     - +167.1
-     - +38.6
-     - 68.1
-     - 176
-     - M2 21, M3 26, M4 24, M5 29
-
-The worst setup slack of any lane bus is +152.4 ps (ne samples up, partition
-output to the first up station), and the worst hold slack is +30.9 ps (nw
-samples down, between two stations). The largest transition is 105.5 ps, on
-the ne input credit.
-
-The flat timing script passed on the same files in both modes at both corners.
-At the partition pins alone it gives +152.8 ps of setup for the ne samples up,
-0.4 ps more than the table, and +87.5 ps of hold for the ne samples down into
-``u_plane_ne``.
-
-Links, ring, clocks and resets
-------------------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - bus
-     - width
-     - stations
-     - route
-     - setup slack
-     - hold slack
-     - transition
-     - wire (um)
-     - wire by layer (%)
-   * - input link
-     - 72 (``in_valid``, ``in_ready``, ``in_data[69:0]``)
-     - 1, the input register at the notch
-     - ports on M5 on the notch's north edge, west lanes to the west
-     - +59.2
-     - +17.4
-     - 47.6
-     - 1,177
-     - M2 14, M3 61, M4 13, M5 11
-   * - output link
-     - 66 (``out_valid``, ``out_ready``, ``out_data[63:0]``)
-     - 1, the output register after the reassembly buffer
-     - ports on M5 on the north edge over the spine
-     - +79.5
-     - +19.3
-     - 81.2
-     - 7,894
-     - M2 2, M3 47, M4 3, M5 35, M6 1, M7 12
-   * - ring
-     - 9 each hop (``ring_*_valid``, ``ring_*_data[7:0]``)
-     - the top's ring station, and a register at each partition's pins
-     - north edge ports, top station, then nw, sw, se, ne and back to the north edge
-     - +2,005.3
-     - +26.1
-     - 80.8
-     - 7,402
-     - M2 8, M3 28, M4 14, M5 37, M6 3, M7 10
-   * - resets
-     - 2 ports (``rst_n``, ``ring_rst_n``), 8 partition pins
-     - ``rst_n`` two synchronizer and two pipe stages, ``ring_rst_n`` the synchronizer alone
-     - ``rst_n`` enters at the notch, ``ring_rst_n`` on the north edge
-     - +229.5
-     - +115.0
-     - 75.0
-     - 1,210
-     - M2 12, M3 34, M4 20, M5 30, M6 4
-   * - ``clk``
-     - 1
-     - clock tree, 201 buffers
-     - from the notch up the spine to the four partition pins and the top's registers
-     -
-     -
-     - 18.1 at a partition pin
-     - 3,311
-     - M2 8, M3 17, M4 14, M5 12, M6 24, M7 25
-   * - ``ring_clk``
-     - 1
-     - clock tree, 20 buffers
-     - from the north edge to the ring stations and the four partition pins
-     -
-     -
-     - 25.1 at a partition pin
-     - 832
-     - M2 9, M3 10, M4 9, M5 8, M6 27, M7 37
-
-The two clock trees are routed on M4 to M7, and the shares on M2 and M3 are
-their connections to register pins. At the slow corner ``clk`` arrives at the
-partition pins after 81.0 to 88.4 ps and ``ring_clk`` after 133.4 to 142.7 ps.
-The pins are reached early by the delay of each partition's own tree, so that
-the registers at both ends of a partition bus see one clock edge. The ring's setup slack is large because its ports carry
-2.25 ns budgets on a 5 ns period. The reset figures are the paths from the
-synchronizers and pipe stages to the top's logic and to the partition pins.
-
-Over the partitions
--------------------
+The input link enters on the notch's north edge, where the input register
+stands. The stations of a lane stand along one path from there to the lane's
+partition pins, and the down station k and the up station 3-k share a region,
+so both directions of a lane run side by side. The north lanes run up the
+spine to the north partitions' pin bands. The south lanes run across the top
+of the notch and then turn south into the channel between the notch and their
+partition. The partition pins stand in one band on the inner edge, in its
+southern part. Output, ring and scan ports stand on the north edge.
 
 Partitions route on M1 to M5 and their abstracts close those layers, so the
-top crosses a partition only on M6 and M7. In the routed top, seven signal
-nets cross a partition, all on M6 and M7, five of them over ``u_plane_se``.
-No top wire or via below M6 lies over a partition outside its pins. The top's
-power grid reaches the partitions' M5 supply straps through M5 to M6 vias.
+top crosses a partition only on M6 and M7. ``make check-targets`` holds the
+top to this.
+
+A route is given as the bus's share of wire in each part of the die, from the
+far end toward the partition:
+
+- the spine, between the north partitions and above the notch,
+- the west and east notch channels, between the notch and a south partition,
+- the west and east pair channels, between a north and a south partition,
+- over a partition, given in um with its layers, since only M6 and M7 may
+  cross.
+
+Figures
+-------
+
+.. Begin of the figures that make bus-plan writes. Edit the scripts, not these lines.
+
+The figures below are flat: the top and all four partitions are read with their
+own extracted wires. Setup slack and transition are at the slow corner, hold
+slack at the fast corner, all in ps and in the functional mode unless a row
+says otherwise. Wire lengths are in um, and the layer and route shares are
+percentages of a bus's wire. They were made by ``make bus-plan``
+(``scripts/bus_figures.tcl``, ``scripts/bus_wires.py`` and
+``scripts/bus_plan.py``) from the layouts in ``build/sdn_top`` and
+``build/sdn_plane`` of final-1, which the sign-off runs in ``build/signoff``
+judged (verdicts PASS for the top and PASS for the partition). The top's run
+records 43 sources, all equal to those of commit 5fba047.
+
+From the input ports to the input pins of all four partitions the samples pass
+5 registers, and from the output pins of all four partitions to ``out_data`` 6
+registers. The worst setup slack of any lane bus is +165.8 ps (output credit,
+se), the worst hold slack +27.3 ps (tile scale, ne) and the largest transition
+100.1 ps (output lane samples, se).
+
+Lane buses
+~~~~~~~~~~
+
+Input lane samples: partition pins ``in_valid``, ``in_sample[15:0]``, from the
+input register at the notch.
+
+.. list-table:: Input lane samples
+   :header-rows: 1
+   :widths: 22 19 19 20 20
+
+   * - figure
+     - ``u_plane_nw``
+     - ``u_plane_ne``
+     - ``u_plane_sw``
+     - ``u_plane_se``
+   * - width (bits)
+     - 17
+     - 17
+     - 17
+     - 17
+   * - stations in the lane
+     - 4
+     - 4
+     - 4
+     - 4
+   * - registers from ``in_data`` and ``in_valid``
+     - 5
+     - 5
+     - 5
+     - 5
+   * - route
+     - spine 100%
+     - spine 100%
+     - spine 40%, west notch channel 60%
+     - spine 35%, east notch channel 65%
+   * - wire (um)
+     - 2030
+     - 2161
+     - 2063
+     - 1864
+   * - layers (%)
+     - M2 13, M3 19, M4 27, M5 29, M6 6, M7 5
+     - M2 14, M3 27, M4 23, M5 29, M6 6, M7 1
+     - M2 12, M3 30, M4 20, M5 17, M6 6, M7 14
+     - M2 12, M3 32, M4 19, M5 24, M6 5, M7 8
+   * - setup slack
+     - +436.0
+     - +454.0
+     - +370.7
+     - +481.1
+   * - hold slack
+     - +33.1
+     - +28.2
+     - +28.0
+     - +34.5
+   * - transition
+     - 91.5
+     - 86.6
+     - 87.0
+     - 91.0
+
+A further 816 um of wire, from the spine logic to the first stations, is shared
+by the four lanes.
+
+Tile markers: partition pins ``in_tile_start``, ``in_stripe_start``, from the
+input register at the notch.
+
+.. list-table:: Tile markers
+   :header-rows: 1
+   :widths: 22 19 19 20 20
+
+   * - figure
+     - ``u_plane_nw``
+     - ``u_plane_ne``
+     - ``u_plane_sw``
+     - ``u_plane_se``
+   * - width (bits)
+     - 2
+     - 2
+     - 2
+     - 2
+   * - stations in the lane
+     - 4
+     - 4
+     - 4
+     - 4
+   * - registers from ``in_data`` and ``in_valid``
+     - 5
+     - 5
+     - 5
+     - 5
+   * - route
+     - spine 100%
+     - spine 100%
+     - spine 35%, west notch channel 65%
+     - spine 35%, east notch channel 65%
+   * - wire (um)
+     - 212
+     - 217
+     - 232
+     - 234
+   * - layers (%)
+     - M2 10, M3 32, M4 38, M5 20
+     - M2 12, M3 39, M4 33, M5 13, M6 2
+     - M2 14, M3 42, M4 19, M5 25
+     - M2 18, M3 42, M4 16, M5 25
+   * - setup slack
+     - +463.4
+     - +386.1
+     - +455.3
+     - +381.3
+   * - hold slack
+     - +37.5
+     - +36.7
+     - +45.0
+     - +43.4
+   * - transition
+     - 71.5
+     - 69.9
+     - 67.6
+     - 85.6
+
+A further 177 um of wire, from the spine logic to the first stations, is shared
+by the four lanes.
+
+Tile scale: partition pins ``scale_valid``, ``scale_value[15:0]``, from the
+scale unit in the spine.
+
+.. list-table:: Tile scale
+   :header-rows: 1
+   :widths: 22 19 19 20 20
+
+   * - figure
+     - ``u_plane_nw``
+     - ``u_plane_ne``
+     - ``u_plane_sw``
+     - ``u_plane_se``
+   * - width (bits)
+     - 17
+     - 17
+     - 17
+     - 17
+   * - stations in the lane
+     - 4
+     - 4
+     - 4
+     - 4
+   * - registers from ``in_data`` and ``in_valid``
+     - 8 to 12
+     - 8 to 12
+     - 8 to 12
+     - 8 to 12
+   * - route
+     - spine 100%
+     - spine 100%
+     - spine 46%, west notch channel 54%
+     - spine 45%, east notch channel 54%, over ``u_plane_se`` (M7) 11 um
+   * - wire (um)
+     - 2076
+     - 1937
+     - 2101
+     - 2128
+   * - layers (%)
+     - M2 12, M3 25, M4 29, M5 23, M6 6, M7 4
+     - M2 15, M3 27, M4 28, M5 23, M6 3, M7 3
+     - M2 12, M3 29, M4 28, M5 28, M6 2, M7 1
+     - M2 15, M3 33, M4 25, M5 25, M6 1, M7 2
+   * - setup slack
+     - +452.0
+     - +474.7
+     - +443.1
+     - +458.3
+   * - hold slack
+     - +35.3
+     - +27.3
+     - +40.1
+     - +43.8
+   * - transition
+     - 87.0
+     - 96.8
+     - 94.2
+     - 95.5
+
+A further 1372 um of wire, from the spine logic to the first stations, is
+shared by the four lanes.
+
+Output credit: partition pins ``out_credit``, from the reassembly buffer's pop.
+
+.. list-table:: Output credit
+   :header-rows: 1
+   :widths: 22 19 19 20 20
+
+   * - figure
+     - ``u_plane_nw``
+     - ``u_plane_ne``
+     - ``u_plane_sw``
+     - ``u_plane_se``
+   * - width (bits)
+     - 1
+     - 1
+     - 1
+     - 1
+   * - stations in the lane
+     - 4
+     - 4
+     - 4
+     - 4
+   * - registers from ``out_ready``
+     - 4
+     - 4
+     - 4
+     - 4
+   * - route
+     - spine 100%
+     - spine 100%
+     - spine 42%, west notch channel 58%
+     - spine 39%, east notch channel 61%
+   * - wire (um)
+     - 86
+     - 94
+     - 150
+     - 141
+   * - layers (%)
+     - M2 13, M3 34, M4 50, M5 3
+     - M2 14, M3 25, M4 45, M5 16
+     - M2 7, M3 24, M4 7, M5 44, M6 15, M7 3
+     - M2 13, M3 16, M4 9, M5 62
+   * - setup slack
+     - +186.4
+     - +173.0
+     - +175.6
+     - +165.8
+   * - hold slack
+     - +28.2
+     - +29.1
+     - +38.3
+     - +40.4
+   * - transition
+     - 63.3
+     - 55.0
+     - 82.7
+     - 72.0
+
+A further 348 um of wire, from the spine logic to the first stations, is shared
+by the four lanes.
+
+Output lane samples: partition pins ``out_valid``, ``out_sample[15:0]``, from
+the partition's output pins.
+
+.. list-table:: Output lane samples
+   :header-rows: 1
+   :widths: 22 19 19 20 20
+
+   * - figure
+     - ``u_plane_nw``
+     - ``u_plane_ne``
+     - ``u_plane_sw``
+     - ``u_plane_se``
+   * - width (bits)
+     - 17
+     - 17
+     - 17
+     - 17
+   * - stations in the lane
+     - 4
+     - 4
+     - 4
+     - 4
+   * - registers from ``out_data`` and ``out_valid``
+     - 6
+     - 6
+     - 6
+     - 6
+   * - route
+     - spine 100%
+     - spine 100%
+     - spine 48%, west notch channel 52%
+     - spine 45%, east notch channel 55%
+   * - wire (um)
+     - 2486
+     - 2608
+     - 3359
+     - 3127
+   * - layers (%)
+     - M2 14, M3 28, M4 27, M5 23, M6 2, M7 6
+     - M2 12, M3 33, M4 34, M5 18, M6 2, M7 2
+     - M2 9, M3 26, M4 21, M5 32, M6 3, M7 7
+     - M2 10, M3 26, M4 19, M5 32, M6 2, M7 12
+   * - setup slack
+     - +347.8
+     - +346.7
+     - +393.1
+     - +340.1
+   * - hold slack
+     - +39.4
+     - +31.6
+     - +43.4
+     - +39.9
+   * - transition
+     - 84.3
+     - 92.2
+     - 96.8
+     - 100.1
+
+Input credit: partition pins ``in_credit``, from the partition's output pin.
+
+.. list-table:: Input credit
+   :header-rows: 1
+   :widths: 22 19 19 20 20
+
+   * - figure
+     - ``u_plane_nw``
+     - ``u_plane_ne``
+     - ``u_plane_sw``
+     - ``u_plane_se``
+   * - width (bits)
+     - 1
+     - 1
+     - 1
+     - 1
+   * - stations in the lane
+     - 4
+     - 4
+     - 4
+     - 4
+   * - registers from ``in_ready``
+     - 5
+     - 5
+     - 5
+     - 5
+   * - route
+     - spine 100%
+     - spine 100%
+     - spine 48%, west notch channel 52%
+     - spine 51%, east notch channel 49%
+   * - wire (um)
+     - 115
+     - 138
+     - 137
+     - 147
+   * - layers (%)
+     - M2 20, M3 29, M4 28, M5 22
+     - M2 16, M3 23, M4 35, M5 26
+     - M2 21, M3 35, M4 20, M5 24
+     - M2 26, M3 36, M4 17, M5 21
+   * - setup slack
+     - +373.7
+     - +388.4
+     - +368.3
+     - +381.5
+   * - hold slack
+     - +31.9
+     - +31.7
+     - +40.3
+     - +42.8
+   * - transition
+     - 82.3
+     - 79.0
+     - 54.5
+     - 63.4
+
+Resets: partition pins ``rst_n`` and ``ring_rst_n``. Registers are counted as
+the synchronizer's flip-flops plus the pipe stages after it.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 22 19 19 20 20
+
+   * - figure
+     - ``u_plane_nw``
+     - ``u_plane_ne``
+     - ``u_plane_sw``
+     - ``u_plane_se``
+   * - width (bits)
+     - 2
+     - 2
+     - 2
+     - 2
+   * - registers from ``rst_n``
+     - 2 + 2
+     - 2 + 2
+     - 2 + 2
+     - 2 + 2
+   * - registers from ``ring_rst_n``
+     - 2 + 0
+     - 2 + 0
+     - 2 + 0
+     - 2 + 0
+   * - route
+     - spine 100%
+     - spine 100%
+     - spine 65%, west notch channel 35%
+     - spine 59%, east notch channel 41%
+   * - wire (um)
+     - 120
+     - 125
+     - 197
+     - 170
+   * - layers (%)
+     - M2 15, M3 30, M4 32, M5 10, M6 6, M7 7
+     - M2 14, M3 28, M4 38, M5 16, M7 3
+     - M2 5, M3 32, M4 25, M5 30, M6 7
+     - M2 19, M3 44, M4 13, M5 22, M6 1
+   * - setup slack
+     - +299.2
+     - +325.1
+     - +297.5
+     - +329.0
+   * - hold slack
+     - +154.1
+     - +116.1
+     - +162.9
+     - +149.2
+   * - transition
+     - 77.3
+     - 88.2
+     - 77.3
+     - 77.3
+
+A further 470 um of reset wire is shared by the four partitions.
+
+Scan chains: partition pins ``scan_in`` and ``scan_out``, straight from and to
+the ports on the north edge.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 22 19 19 20 20
+
+   * - figure
+     - ``u_plane_nw``
+     - ``u_plane_ne``
+     - ``u_plane_sw``
+     - ``u_plane_se``
+   * - width (bits)
+     - 16
+     - 16
+     - 16
+     - 16
+   * - registers from the ports
+     - 0
+     - 0
+     - 0
+     - 0
+   * - route
+     - spine 100%
+     - spine 100%
+     - spine 72%, west notch channel 27%, over ``u_plane_sw`` (M6-M7) 24 um
+     - spine 70%, east notch channel 29%, over ``u_plane_se`` (M6-M7) 39 um
+   * - wire (um)
+     - 1900
+     - 2065
+     - 4192
+     - 4038
+   * - layers (%)
+     - M3 52, M4 6, M5 33, M6 1, M7 8
+     - M2 1, M3 39, M4 9, M5 38, M6 5, M7 8
+     - M3 19, M4 3, M5 28, M6 4, M7 45
+     - M3 22, M4 3, M5 31, M6 1, M7 43
+   * - setup slack
+     - +122.9
+     - +118.3
+     - +60.5
+     - +87.3
+   * - hold slack
+     - +39.1
+     - +53.2
+     - +103.4
+     - +90.6
+   * - setup slack, shift
+     - +6607.2
+     - +6566.6
+     - +6477.1
+     - +6463.1
+   * - hold slack, shift
+     - +39.1
+     - +53.2
+     - +103.4
+     - +90.6
+   * - transition
+     - 81.1
+     - 80.9
+     - 71.4
+     - 77.8
+
+Station places
+~~~~~~~~~~~~~~
+
+Each place is the mean of a station's registers, in um from the die's
+south-west corner. Down station 0 stands next to the spine logic, up station 0
+next to the partition pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - station 0
+     - station 1
+     - station 2
+     - station 3
+   * - ``nw`` down
+     - (166.6, 111.3)
+     - (160.3, 124.6)
+     - (149.3, 134.8)
+     - (138.7, 153.7)
+   * - ``nw`` up
+     - (139.1, 145.0)
+     - (151.7, 138.8)
+     - (159.4, 130.2)
+     - (168.1, 117.6)
+   * - ``ne`` down
+     - (191.6, 111.9)
+     - (196.4, 123.8)
+     - (207.9, 135.9)
+     - (221.1, 153.7)
+   * - ``ne`` up
+     - (219.2, 144.9)
+     - (208.1, 135.3)
+     - (199.2, 130.6)
+     - (188.3, 117.7)
+   * - ``sw`` down
+     - (155.7, 94.8)
+     - (133.5, 93.6)
+     - (128.5, 84.2)
+     - (127.1, 54.9)
+   * - ``sw`` up
+     - (131.3, 52.2)
+     - (131.8, 82.0)
+     - (135.2, 100.6)
+     - (153.3, 103.1)
+   * - ``se`` down
+     - (202.2, 95.0)
+     - (223.9, 94.0)
+     - (228.0, 83.1)
+     - (230.6, 52.7)
+   * - ``se`` up
+     - (226.6, 52.6)
+     - (226.3, 75.9)
+     - (222.7, 101.1)
+     - (204.8, 102.9)
+
+Configuration ring
+~~~~~~~~~~~~~~~~~~
+
+The segments are given in station order. Each is 9 bits (valid and a byte) on
+``ring_clk``, and the stations stand inside the partitions, so a segment
+between two partitions passes no register of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - width
+     - registers
+     - route
+     - wire (um)
+     - layers (%)
+     - setup slack
+     - hold slack
+     - transition
+   * - control hub to ``u_plane_nw``, through the top's station
+     - 9
+     - 1
+     - spine 100%
+     - 1588
+     - M2 6, M3 28, M4 21, M5 45
+     - +1970.6
+     - +19.3
+     - 79.7
+   * - ``u_plane_nw`` to ``u_plane_sw``
+     - 9
+     - 0
+     - spine 51%, west notch channel 49%
+     - 1191
+     - M2 1, M3 42, M4 2, M5 36, M7 18
+     - +4035.4
+     - +152.6
+     - 74.7
+   * - ``u_plane_sw`` to ``u_plane_se``
+     - 9
+     - 0
+     - over ``u_plane_sw`` (M6-M7) 19 um, west notch channel 27%, spine 46%, east notch channel 26%
+     - 2326
+     - M2 8, M3 22, M4 27, M5 27, M6 9, M7 7
+     - +3898.4
+     - +209.6
+     - 78.5
+   * - ``u_plane_se`` to ``u_plane_ne``
+     - 9
+     - 0
+     - east notch channel 49%, over ``u_plane_se`` (M7) 39 um, over ``u_plane_ne`` (M7) 23 um, spine 46%
+     - 1259
+     - M2 1, M3 39, M4 2, M5 49, M7 9
+     - +4069.3
+     - +155.5
+     - 79.4
+   * - ``u_plane_ne`` to the control hub
+     - 9
+     - 0
+     - spine 100%
+     - 1193
+     - M2 1, M3 29, M4 20, M5 49, M6 1
+     - +2283.6
+     - +98.4
+     - 80.5
+
+Links, scan and resets at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - input link
+     - output link
+     - top's own scan chains
+     - ``scan_en``, ``scan_mode``
+     - ``rst_n``, ``ring_rst_n`` to the synchronizers
+   * - width (ports)
+     - 72
+     - 66
+     - 8
+     - 2
+     - 2
+   * - registers at the ports
+     - 1
+     - 1
+     - none
+     - none
+     - 2 and 2 flip-flops
+   * - route
+     - spine 100%
+     - spine 100%
+     - spine 100%
+     - spine 87%, west notch channel 6%, east notch channel 6%
+     - spine 100%
+   * - wire (um)
+     - 1227
+     - 7480
+     - 658
+     - 3923
+     - 143
+   * - layers (%)
+     - M2 18, M3 60, M4 14, M5 7
+     - M2 2, M3 51, M4 2, M5 33, M6 1, M7 10
+     - M2 2, M3 66, M4 8, M5 21, M7 3
+     - M2 18, M3 42, M4 20, M5 13, M6 4, M7 3
+     - M3 25, M4 13, M5 54, M6 9
+   * - setup slack
+     - +45.8
+     - +50.4
+     - +89.4
+     - none
+     - +804.7
+   * - hold slack
+     - +21.2
+     - +32.7
+     - +20.2
+     - none
+     - none
+   * - setup slack, shift
+     -
+     -
+     - +6635.4
+     -
+     -
+   * - hold slack, shift
+     -
+     -
+     - +20.2
+     -
+     -
+   * - transition
+     - 47.5
+     - 81.2
+     - 81.2
+     - 19.5
+     - 29.0
+
+A slack of none means that no path is timed: ``scan_en`` and ``scan_mode`` are
+constant in both modes, and the raw resets reach only the synchronizers'
+asynchronous pins, whose hold and removal checks are not made.
+
+Clocks
+~~~~~~
+
+.. list-table:: Clock pins of the partitions
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - figure
+     - ``u_plane_nw``
+     - ``u_plane_ne``
+     - ``u_plane_sw``
+     - ``u_plane_se``
+   * - ``clk`` arrival, slow corner
+     - 112.3
+     - 117.8
+     - 117.5
+     - 114.6
+   * - ``clk`` arrival, fast corner
+     - 65.5
+     - 70.8
+     - 67.9
+     - 64.7
+   * - ``clk`` transition at the pin
+     - 14.3
+     - 8.9
+     - 14.5
+     - 14.2
+   * - ``ring_clk`` arrival, slow corner
+     - 148.2
+     - 147.0
+     - 144.1
+     - 144.7
+   * - ``ring_clk`` arrival, fast corner
+     - 89.7
+     - 90.2
+     - 90.4
+     - 91.0
+   * - ``ring_clk`` transition at the pin
+     - 19.0
+     - 15.5
+     - 15.5
+     - 15.3
+
+.. list-table:: Clock trees
+   :header-rows: 1
+
+   * - tree
+     - buffers
+     - route
+     - wire (um)
+     - layers (%)
+     - spread at the pins
+     - transition
+   * - ``clk``
+     - 119
+     - spine 85%, east notch channel 7%, west notch channel 8%
+     - 3060
+     - M2 9, M3 19, M4 17, M5 13, M6 22, M7 21
+     - 5.5
+     - 60.1
+   * - ``ring_clk``
+     - 34
+     - spine 85%, west notch channel 8%, east notch channel 8%
+     - 894
+     - M2 9, M3 9, M4 6, M5 8, M6 31, M7 37
+     - 4.1
+     - 50.8
+
+A tree's wire, buffers and transition run from its port to the partition pins
+and the top's clock gates and registers, without the gated branches behind the
+gates.
+
+.. End of the figures that make bus-plan writes.
 
 Making the figures
 ------------------
 
-You can make the figures again from the project's root. The inputs default to
-``build/sdn_top`` and ``build/sdn_plane``, and the same variables as the flat
-timing script select others.
-
-.. code-block:: sh
-
-   BUS_CORNER=slow sta -exit scripts/bus_figures.tcl
-   BUS_CORNER=fast sta -exit scripts/bus_figures.tcl
-   python3 scripts/bus_wires.py --top-def build/sdn_top/6_final.def
-   sta -exit tests/flat/flat_timing.tcl
-   make check-targets latency
-
-``scripts/bus_figures.tcl`` prints one ``BUS`` line a bus and one ``CLOCK``
-line a partition clock pin, and ``scripts/bus_wires.py`` one ``WIRES`` line a
-bus. The layout tool's timer reads the same script in a fraction of the time,
-and it made the tables above, with
-``FLAT_TOP_NETLIST=build/top_routed/6_final.v``,
-``FLAT_TOP_SPEF=build/top_routed/6_final.spef``,
-``FLAT_PLANE_NETLIST=build/top_routed/plane/6_final.v`` and
-``FLAT_PLANE_SPEF=build/top_routed/plane/6_final.spef``.
+You make the figures again with ``make bus-plan``, which rewrites the part of
+this page between its two markers. It runs ``scripts/bus_figures.tcl`` in the
+timer once for each mode and corner, ``scripts/bus_wires.py`` on the top's DEF
+and the partition's abstract, and ``scripts/bus_plan.py``, which writes the
+tables. Every input comes from the build folder (``BUILD``): the final
+netlists, SPEF and DEF of both levels, the partition's LEF and the sign-off
+run records. ``RUN_NAME`` names the run in the text, and ``RUN_COMMIT`` gives
+the commit that the run records are compared with (``HEAD`` unless given).
+The timer is the layout tool's by default, and ``BUS_TIMER="sta -no_splash
+-exit"`` runs the same script in OpenROAD's sta. ``make bus-plan-broken``
+shows that the table writer fails when a bus is missing from a timer run.
 
 Limits of these figures
 -----------------------
 
-Note that the partition has been synthesized and routed again since this top
-was routed, so the figures hold for the partition copy named above, and they
-must be taken again once the top is routed on the current partition. The shift
-mode is not tabulated here, and the flat timing script times it at both
-corners. Transitions are read at the slow corner only.
+The slacks and transitions are flat figures of the timer, not sign-off
+figures, since sign-off times each level alone. The SRAM models are typical
+only, so any slack that rests on an SRAM is an estimate, although no bus path
+passes one. Transitions are read at the slow corner only, and the shift mode
+is tabulated for the scan chains alone. A register count is the fewest
+registers on any path between the named ports and the partition pins, so the
+count of the tile scale runs through the scale computation and differs from
+bit to bit. The wire of a bus counts every net between its stations, its
+partition pins and the repeaters on them. The nets from the spine logic to the
+first stations that serve all four lanes at once are given apart from the
+lanes.

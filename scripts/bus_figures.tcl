@@ -1,8 +1,4 @@
-# Bus figures of the flat top
-
-# Run from the project's root with OpenROAD's sta or the layout tool, once a corner:
-#   BUS_CORNER=slow sta -exit scripts/bus_figures.tcl
-# The inputs default to the final netlists and SPEF, as in the flat timing script.
+# Bus timing of the flat top
 
 proc input {name default} {
   if {[info exists ::env($name)]} {
@@ -15,17 +11,22 @@ set top_netlist [input FLAT_TOP_NETLIST build/sdn_top/6_final.v]
 set top_spef [input FLAT_TOP_SPEF build/sdn_top/6_final.spef]
 set plane_netlist [input FLAT_PLANE_NETLIST build/sdn_plane/6_final.v]
 set plane_spef [input FLAT_PLANE_SPEF build/sdn_plane/6_final.spef]
+set mode [input BUS_MODE func]
 set corner [input BUS_CORNER slow]
 set platform_dir [input PLATFORM_DIR [input FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set lib_dir $platform_dir/lib/NLDM
 set lanes {nw ne sw se}
 
-foreach file [list $top_netlist $top_spef $plane_netlist $plane_spef] {
+foreach file [list $top_netlist $top_spef $plane_netlist $plane_spef constraints/sdn_top.$mode.sdc] {
   if {![file isfile $file]} {
     puts "bus: missing $file"
     puts "BUS FAIL (missing files)"
     exit 1
   }
+}
+if {![dict exists {slow SS fast FF} $corner]} {
+  puts "BUS FAIL (no corner $corner)"
+  exit 1
 }
 
 # Read the cells of the corner, then the SRAMs
@@ -47,27 +48,34 @@ read_spef $top_spef
 foreach lane $lanes {
   read_spef -path u_plane_$lane $plane_spef
 }
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
-read_sdc constraints/sdn_top.func.sdc
+read_sdc constraints/sdn_top.$mode.sdc
 set_propagated_clock [all_clocks]
-puts "bus: $corner corner read"
+puts "bus: $mode mode at the $corner corner read"
 
-# Sort the top's station registers by lane and bus
+# Sort the top's station registers by lane and bus. The two marker bits ride
+# in the sample station as bits 16 and 17.
 set stations {}
-set stages {}
 foreach cell [get_cells *] {
   set name [string map {\\ ""} [get_full_name $cell]]
-  if {[regexp {^u_lane_(\w+)\.g_stage\[(\d+)\]\.u_(down_sample|down_scale|down_credit|up_sample|up_credit)\.} $name -> lane stage bus]} {
-    dict lappend stations "$lane $bus" $cell
-    dict set stages "$lane $bus" $stage 1
+  if {![regexp {^u_lane_(\w+)\.g_stage\[(\d+)\]\.u_(down_sample|down_scale|down_credit|up_sample|up_credit)\.(\w+)(?:\[(\d+)\])?} \
+    $name -> lane stage unit signal bit]} {
+    continue
   }
+  set bus [dict get {down_sample samples_down down_scale scale_down down_credit credit_down up_sample samples_up
+    up_credit credit_up} $unit]
+  if {$unit eq "down_sample" && $bit in {16 17}} {
+    set bus markers_down
+  }
+  dict lappend stations "$lane/$bus" $cell
 }
 
 # Return the worst slack of the paths from, to or through some objects. Scan
-# paths are left out, because a chain may start or end on a bus register.
-proc worst {check args} {
+# paths are left out unless asked for, because a chain may start or end on a
+# bus register.
+proc worst {check scan args} {
   set slack ""
   foreach option {-from -to -through} {
     if {![dict exists $args $option] || ![llength [dict get $args $option]]} continue
@@ -78,14 +86,17 @@ proc worst {check args} {
       if {[catch {get_property $endpoint lib_pin_name} pin]} {
         set pin [get_full_name $endpoint]
       }
-      if {$pin in {SI SE} || [string match scan_out* $pin]} continue
+      if {!$scan && ($pin in {SI SE} || [string match scan_out* $pin])} continue
       set value [get_property $path slack]
       if {$slack eq "" || $value < $slack} {
         set slack $value
       }
     }
   }
-  return $slack
+  if {$slack eq ""} {
+    return none
+  }
+  return [format %.1f $slack]
 }
 
 # Return the largest transition on the nets of some pins, and through the
@@ -121,69 +132,87 @@ proc worst_slew {pins} {
     }
     set frontier $next
   }
-  return $slew
+  return [format %.1f $slew]
 }
 
-# Print one line a bus: name, lane, width, stations, check, slack and transition
-proc report {bus lane width stations registers pins} {
+# Print one line a bus: key, mode, corner, check, width, slack and transition
+proc report {key width slack slew} {
   set check [expr {$::corner eq "slow" ? "max" : "min"}]
-  set slack [worst $check -from $registers -to $registers -through $pins]
-  set endpoints $pins
-  foreach pin [get_pins -of_objects $registers] {
-    if {[get_property $pin lib_pin_name] in {D Q QN}} {
-      lappend endpoints $pin
-    }
-  }
-  set slew [worst_slew $endpoints]
-  if {$slack eq ""} {
-    set slack none
-  } else {
-    set slack [format %.1f $slack]
-  }
-  puts [format "BUS %-22s %-4s %3d %2s %-6s %8s %7.1f" $bus $lane $width $stations $::corner $slack $slew]
+  puts [join [list BUS $key $::mode $::corner $check $width $slack $slew] \t]
 }
 
+proc partition_pins {lane patterns} {
+  set pins {}
+  foreach pattern $patterns {
+    set pins [concat $pins [get_pins -quiet u_plane_$lane/$pattern]]
+  }
+  return $pins
+}
+
+set check [expr {$corner eq "slow" ? "max" : "min"}]
 set lane_buses {
-  down_sample {samples down} {in_valid in_sample[*] in_tile_start in_stripe_start}
-  down_scale {scale down} {scale_valid scale_value[*]}
-  down_credit {output credit down} {out_credit}
-  up_sample {samples up} {out_valid out_sample[*]}
-  up_credit {input credit up} {in_credit}
+  samples_down {in_valid in_sample[*]}
+  markers_down {in_tile_start in_stripe_start}
+  scale_down {scale_valid scale_value[*]}
+  credit_down {out_credit}
+  samples_up {out_valid out_sample[*]}
+  credit_up {in_credit}
 }
 foreach lane $lanes {
-  foreach {bus title patterns} $lane_buses {
-    set pins {}
-    foreach pattern $patterns {
-      set pins [concat $pins [get_pins u_plane_$lane/$pattern]]
+  foreach {bus patterns} $lane_buses {
+    set pins [partition_pins $lane $patterns]
+    if {![dict exists $stations "$lane/$bus"] || ![llength $pins]} {
+      puts "bus: no stations or pins for $lane $bus"
+      puts "BUS FAIL"
+      exit 1
     }
-    set registers [dict get $stations "$lane $bus"]
-    set count [dict size [dict get $stages "$lane $bus"]]
-    report $title $lane [llength $pins] $count $registers $pins
+    set registers [dict get $stations "$lane/$bus"]
+    set endpoints $pins
+    foreach pin [get_pins -of_objects $registers] {
+      if {[get_property $pin lib_pin_name] in {D Q QN}} {
+        lappend endpoints $pin
+      }
+    }
+    set slack [worst $check 0 -from $registers -to $registers -through $pins]
+    report $lane/$bus [llength $pins] $slack [worst_slew $endpoints]
   }
+
+  # Resets and scan chains of the partition
+  set pins [partition_pins $lane {rst_n ring_rst_n}]
+  report $lane/resets [llength $pins] [worst $check 0 -through $pins] [worst_slew $pins]
+  set pins [partition_pins $lane {scan_in[*] scan_out[*]}]
+  report $lane/scan [llength $pins] [worst $check 1 -through $pins] [worst_slew $pins]
 }
 
-# Top links, the ring and the resets, through their ports and partition pins
-proc ports_and_pins {ports pin_patterns} {
-  set objects [get_ports $ports]
-  foreach lane $::lanes {
-    foreach pattern $pin_patterns {
-      set objects [concat $objects [get_pins -quiet u_plane_$lane/$pattern]]
-    }
-  }
-  return $objects
+# Ring segments in station order, from the hub's ports round to them again
+set ring_in {ring_in_valid ring_in_data[*]}
+set ring_out {ring_out_valid ring_out_data[*]}
+set stops {hub nw sw se ne hub}
+for {set index 0} {$index < [llength $stops] - 1} {incr index} {
+  set source [lindex $stops $index]
+  set sink [lindex $stops [expr {$index + 1}]]
+  set objects [expr {$source eq "hub" ? [get_ports $ring_in] : [partition_pins $source $ring_out]}]
+  set width [llength $objects]
+  set objects [concat $objects [expr {$sink eq "hub" ? [get_ports $ring_out] : [partition_pins $sink $ring_in]}]]
+  report top/ring_${source}_$sink $width [worst $check 0 -through $objects] [worst_slew $objects]
 }
-set check [expr {$corner eq "slow" ? "max" : "min"}]
-foreach {title ports pin_patterns} {
-  {input link} {in_valid in_ready in_data[*]} {}
-  {output link} {out_valid out_ready out_data[*]} {}
-  {ring} {ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]} {ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]}
-  {resets} {rst_n ring_rst_n} {rst_n ring_rst_n}
-} {
-  set objects [ports_and_pins $ports $pin_patterns]
-  set slack [worst $check -through $objects]
-  set slack [expr {$slack eq "" ? "none" : [format %.1f $slack]}]
-  set width [llength [get_ports $ports]]
-  puts [format "BUS %-22s %-4s %3d %2s %-6s %8s %7.1f" $title top $width - $corner $slack [worst_slew $objects]]
+
+# Links, resets, the top's own scan chains and the scan controls, through their ports
+set chains [llength [get_pins u_plane_nw/scan_in[*]]]
+set top_scan {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  regexp {\[(\d+)\]} [get_full_name $port] -> chain
+  if {$chain >= 4 * $chains} {
+    lappend top_scan $port
+  }
+}
+foreach {key ports scan} [list \
+  input_link [get_ports {in_valid in_ready in_data[*]}] 0 \
+  output_link [get_ports {out_valid out_ready out_data[*]}] 0 \
+  resets [get_ports {rst_n ring_rst_n}] 0 \
+  scan $top_scan 1 \
+  scan_control [get_ports {scan_en scan_mode}] 1] {
+  report top/$key [llength $ports] [worst $check $scan -through $ports] [worst_slew $ports]
 }
 
 # Clock pins of the partitions: transition and arrival
@@ -191,8 +220,9 @@ foreach clock {clk ring_clk} {
   foreach lane $lanes {
     set pin [get_pins u_plane_$lane/$clock]
     set arrival [get_property $pin arrival_max_rise]
-    puts [format "CLOCK %-8s %-4s %-6s slew %6.1f arrival %7.1f" $clock $lane $corner [get_property $pin slew_max] \
-      $arrival]
+    puts [join [list CLOCK $clock $lane $mode $corner [format %.1f [get_property $pin slew_max]] \
+      [format %.1f $arrival]] \t]
   }
+  report top/$clock 1 none [worst_slew [get_ports $clock]]
 }
-puts "BUS DONE $corner"
+puts "BUS DONE $mode $corner"

@@ -7,7 +7,7 @@ RUN_COMMIT ?= HEAD
 # worst paths of both levels' sign-off runs
 SIGNOFF_RUNS = $(BUILD)/signoff/sdn_plane $(BUILD)/signoff/sdn_top
 WORST_PATHS ?= runs/worst-paths.txt
-WORST_BROKEN = $(BUILD)/broken/worst-paths
+WORST_BROKEN ?= $(BUILD)/broken/worst-paths
 
 .PHONY: worst-paths worst-paths-broken
 worst-paths:
@@ -34,3 +34,45 @@ worst-paths-broken:
 	  grep -q '^WORST PATHS FAIL' $(WORST_BROKEN)/$$damage.log; \
 	done
 	@echo "worst-paths-broken: the script failed on both damaged reports, as it must"
+
+# bus plan of the final layouts, written into doc/bus_plan.rst
+# The layout tool times the flat design in a fraction of sta's time, and
+# BUS_TIMER="sta -no_splash -exit" runs the same script in OpenROAD's sta.
+BUS_TIMER ?= $(LAYOUT)
+BUS_PLAN_WORK ?= $(BUILD)/bus_plan
+BUS_PLAN_DOC ?= doc/bus_plan.rst
+BUS_CASES := func_slow func_fast shift_slow shift_fast
+BUS_INPUTS = FLAT_TOP_NETLIST=$(BUILD)/sdn_top/6_final.v FLAT_TOP_SPEF=$(BUILD)/sdn_top/6_final.spef \
+  FLAT_PLANE_NETLIST=$(BUILD)/sdn_plane/6_final.v FLAT_PLANE_SPEF=$(BUILD)/sdn_plane/6_final.spef
+
+.PHONY: bus-plan bus-plan-broken
+bus-plan:
+	mkdir -p $(BUS_PLAN_WORK)
+	for case in $(BUS_CASES); do \
+	  echo "bus-plan: timing the $${case%_*} mode at the $${case#*_} corner"; \
+	  $(BUS_INPUTS) BUS_MODE=$${case%_*} BUS_CORNER=$${case#*_} \
+	    $(BUS_TIMER) scripts/bus_figures.tcl > $(BUS_PLAN_WORK)/timing_$$case.log 2>&1 \
+	    || { tail -20 $(BUS_PLAN_WORK)/timing_$$case.log; exit 1; }; \
+	  grep "^BUS DONE\|^BUS FAIL" $(BUS_PLAN_WORK)/timing_$$case.log; \
+	done
+	python3 scripts/bus_wires.py --top-def $(BUILD)/sdn_top/6_final.def --plane-lef $(PLANE_LEF) \
+	  --json $(BUS_PLAN_WORK)/wires.json > $(BUS_PLAN_WORK)/wires.log || { tail -20 $(BUS_PLAN_WORK)/wires.log; exit 1; }
+	tail -1 $(BUS_PLAN_WORK)/wires.log
+	python3 scripts/bus_plan.py --wires $(BUS_PLAN_WORK)/wires.json \
+	  --timing $(BUS_CASES:%=$(BUS_PLAN_WORK)/timing_%.log) --doc $(BUS_PLAN_DOC) --build $(BUILD) \
+	  --name "$(RUN_NAME)" --commit $(RUN_COMMIT)
+
+# Drop one bus from a copy of a timer run, and expect the table writer to fail.
+bus-plan-broken:
+	mkdir -p $(BUS_PLAN_WORK)/broken
+	cp $(BUS_PLAN_DOC) $(BUS_PLAN_WORK)/broken/bus_plan.rst
+	for case in $(BUS_CASES); do \
+	  grep -v "^BUS	se/credit_up	func	slow" $(BUS_PLAN_WORK)/timing_$$case.log > $(BUS_PLAN_WORK)/broken/timing_$$case.log || true; \
+	done
+	! cmp -s $(BUS_PLAN_WORK)/timing_func_slow.log $(BUS_PLAN_WORK)/broken/timing_func_slow.log
+	if python3 scripts/bus_plan.py --wires $(BUS_PLAN_WORK)/wires.json \
+	  --timing $(BUS_CASES:%=$(BUS_PLAN_WORK)/broken/timing_%.log) --doc $(BUS_PLAN_WORK)/broken/bus_plan.rst \
+	  --build $(BUILD) | tee $(BUS_PLAN_WORK)/broken/plan.log; then \
+	  echo "bus-plan-broken: the table writer passed a timer run without a bus"; exit 1; fi
+	grep -q '^BUS PLAN FAIL' $(BUS_PLAN_WORK)/broken/plan.log
+	@echo "bus-plan-broken: the table writer failed, as it must"

@@ -385,11 +385,10 @@ def vt_share(netlist):
     return counts["SLVT"], cells
 
 
-def sources_line(run, commit):
-    """Compare the run's recorded inputs with a commit's files."""
-    inputs = run["inputs"]
+def compare_sources(run, commit):
+    """Count the run's recorded sources that are files of a commit, and those equal to it."""
     tracked = same = 0
-    for name, digest in inputs.items():
+    for name, digest in run.get("inputs", {}).items():
         if name.startswith("build/") or os.path.isabs(name):
             continue
         shown = subprocess.run(["git", "show", "%s:%s" % (commit, name)], capture_output=True)
@@ -397,6 +396,11 @@ def sources_line(run, commit):
             continue
         tracked += 1
         same += hashlib.sha256(shown.stdout).hexdigest() == digest
+    return tracked, same
+
+
+def sources_line(run, commit):
+    tracked, same = compare_sources(run, commit)
     if not tracked:
         return "no recorded input is a file of commit %s" % commit
     if same == tracked:
