@@ -253,6 +253,17 @@ the logic and a channel in front of them.
 Sizes
 ~~~~~
 
+The outline of both levels is frozen with the RTL at commit d5e8d1d and is a
+locked goal of sign-off: the die area must stay at most 15,641 um2 for
+``sdn_plane`` and at most 92,387 um2 for ``sdn_top``. The floorplan scripts
+take the sizes below as fixed numbers, so a change of the cell count moves the
+partition's utilization and never its outline. The partition floorplan prints
+the utilization that results in its log (``utilization 52.6% of the frozen
+core`` for the final-1 netlist), and the top floorplan stops when the
+partition's outline differs from the frozen one, because its channels would
+then change. The table gives the derivation from the 53% target and the final-1
+synthesis.
+
 .. list-table::
    :header-rows: 1
 
@@ -261,27 +272,51 @@ Sizes
      - value
    * - partition SRAM area
      - 4 x 8.93 x 42 + 2 x 16.72 x 42 + 5.51 x 11.2
-     - 2,966 um2
-   * - partition cell area
-     - final layout, sign-off figure ``cell_area_um2``
-     - 5,272 um2
+     - 2,966.4 um2
+   * - partition cell area at synthesis
+     - final-1 netlist, every flip-flop counted at the size of its scan
+       flip-flop
+     - 4,972.6 um2
+   * - core area at 53%
+     - (4,972.6 + 2,966.4) / 0.53, a square of 122.39 um
+     - 14,979 um2
    * - partition core
-     - sized for 53% at placement, then held; 122.688 x 123.12 um
-     - 15,105 um2
+     - width rounded up to 0.432 um (8 sites, 9 M5 tracks), height rounded up
+       to 2.16 um (8 rows, 45 M4 tracks)
+     - 122.688 x 123.12 um, 15,105 um2
    * - partition outline
      - core plus a 1.08 um margin on each side
      - 124.848 x 125.28 um, 15,641 um2
-   * - die
-     - two partitions and the 109 um spine wide, two partitions and a 6.48 um
-       channel high
-     - 359.424 x 257.04 um
-   * - notch
-     - a quarter of the width and a third of the height, with 9.936 um channels
-       to the south partitions
-     - 89.856 x 86.4 um
+   * - notch channels
+     - 10 um rounded to 0.432 um
+     - 9.936 um
+   * - notch width
+     - a third of two partitions and two notch channels, rounded to 0.432 um,
+       which is a quarter of the die width
+     - 89.856 um
+   * - die width
+     - 2 x 124.848 + 2 x 9.936 + 89.856
+     - 359.424 um
+   * - die height
+     - two partitions and 6 um, rounded up to 2.16 um, which leaves a 6.48 um
+       channel between the pairs
+     - 257.04 um
+   * - notch height
+     - a third of the die height, rounded to 2.16 um
+     - 86.4 um
+   * - die area
+     - 359.424 x 257.04, the bounding box that sign-off counts
+     - 92,386 um2
    * - die area without the notch
-     - 92,386 - 7,764
+     - 92,386 - 89.856 x 86.4
      - 84,623 um2
+   * - partition cell area in the final layout
+     - final-1, sign-off figure ``cell_area_um2``
+     - 5,272 um2
+
+With the final-1 netlist the frozen outline gives the same floorplan as the
+outline computed from the cell area did: a rebuild from that netlist wrote DEF,
+SPEF, netlist and views equal byte for byte to final-1's at both levels.
 
 The partition's utilization is 53% at placement (8,076 um2 of cells, taps and
 SRAMs over the core). The clock tree and hold repair bring the final layout to

@@ -28,19 +28,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size a square core for the target utilization
-set utilization 0.53
-if {[info exists ::env(PLANE_UTILIZATION)]} {
-  set utilization $::env(PLANE_UTILIZATION)
-}
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_width [expr {ceil($side / 0.432) * 0.432}]
-set core_height [expr {ceil($side / 2.16) * 2.16}]
+# Take the outline frozen with the RTL, and report the utilization it gives.
+# The core was sized for 53% from the cell area of the frozen netlist, so a
+# later change of the cell count moves the utilization and never the outline.
+set core_width 122.688
+set core_height 123.12
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "utilization %.1f%% of the frozen core" [expr {100 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -15,16 +15,20 @@ set plane_master [[ord::get_db] findMaster sdn_plane]
 set plane_width [expr {double([$plane_master getWidth]) / $dbu}]
 set plane_height [expr {double([$plane_master getHeight]) / $dbu}]
 
-# Size the outline around four partitions, the notch a quarter of the width
-# and a third of the height. Sizes are kept on a 0.432 um grid in x (sites and
-# M5 tracks) and a 2.16 um grid in y (rows and M4 tracks).
-set channel [expr {round(10.0 / 0.432) * 0.432}]
-set notch_width [expr {round((2 * $plane_width + 2 * $channel) / 3 / 0.432) * 0.432}]
-set die_width [expr {2 * $plane_width + 2 * $channel + $notch_width}]
-set die_height [expr {ceil((2 * $plane_height + 6.0) / 2.16) * 2.16}]
-set notch_height [expr {round($die_height / 3 / 2.16) * 2.16}]
-set notch_left [expr {$plane_width + $channel}]
+# Take the outline frozen with the RTL, with the notch a quarter of the width
+# and a third of the height. The partitions stand in its corners, so the
+# channels beside the notch and between the pairs hold only for the frozen
+# partition outline.
+set die_width 359.424
+set die_height 257.04
+set notch_width 89.856
+set notch_height 86.4
+if {abs($plane_width - 124.848) > 0.0005 || abs($plane_height - 125.28) > 0.0005} {
+  error [format "partition outline %.3f x %.3f um, frozen at 124.848 x 125.280 um" $plane_width $plane_height]
+}
+set notch_left [expr {($die_width - $notch_width) / 2}]
 set notch_right [expr {$notch_left + $notch_width}]
+set channel [expr {$notch_left - $plane_width}]
 set outline [list 0 0 $notch_left 0 $notch_left $notch_height $notch_right $notch_height \
   $notch_right 0 $die_width 0 $die_width $die_height 0 $die_height]
 puts [format "die %.3f x %.3f um, notch %.3f x %.3f um, notch channels %.3f um, middle channels %.3f um" \
@@ -64,6 +68,21 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.08 \
   -halo_width_y 1.08
+
+# Report the share of the rows that the top's own cells take
+set cell_area 0.0
+set row_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+puts [format "cells %.1f um2 in %.1f um2 of rows, utilization %.1f%%" \
+  $cell_area $row_area [expr {100 * $cell_area / $row_area}]]
 
 # Place a list of ports in order along a horizontal edge, on M5, reaching into the die
 proc place_edge_pins {ports edge_y inward x_first x_last} {
