@@ -232,7 +232,7 @@ class Netlist:
             registers, ends = self.backward(inputs)
 
 
-def port_nets(netlist, members, names):
+def port_nets(members, names):
     nets = []
     for net, pins in members.items():
         if any(inst == "PIN" and base(pin) in names for inst, pin in pins):
@@ -254,7 +254,7 @@ def count_registers(netlist, members):
         if values:
             counts[key] = [min(values), max(values)]
 
-    link_in = port_nets(netlist, members, ("in_valid", "in_data"))
+    link_in = port_nets(members, ("in_valid", "in_data"))
     reached = netlist.count_forward(link_in)
     for lane in LANES:
         inst = "u_plane_" + lane
@@ -265,22 +265,22 @@ def count_registers(netlist, members):
     direct = [end for end, level in reached.items() if level == 0 and base(end[1]) not in TEST_PORTS]
     counts["top/input_link"] = [0, 0] if direct else [1, 1]
 
-    reached = netlist.count_forward(port_nets(netlist, members, ("out_ready",)))
+    reached = netlist.count_forward(port_nets(members, ("out_ready",)))
     for lane in LANES:
         keep("%s/credit_down" % lane, reached, lambda end: end == ("u_plane_" + lane, "out_credit"))
-    reached = netlist.count_backward(port_nets(netlist, members, ("out_valid", "out_data")))
+    reached = netlist.count_backward(port_nets(members, ("out_valid", "out_data")))
     for lane in LANES:
         keep("%s/samples_up" % lane, reached,
              lambda end: end[0] == "u_plane_" + lane and base(end[1]) in ("out_valid", "out_sample"))
     direct = [end for end, level in reached.items() if level == 0 and base(end[1]) not in TEST_PORTS]
     counts["top/output_link"] = [0, 0] if direct else [1, 1]
-    reached = netlist.count_backward(port_nets(netlist, members, ("in_ready",)))
+    reached = netlist.count_backward(port_nets(members, ("in_ready",)))
     for lane in LANES:
         keep("%s/credit_up" % lane, reached, lambda end: end == ("u_plane_" + lane, "in_credit"))
 
     # Count a reset's synchronizer apart, since the port reaches it through the asynchronous pins.
     for port in ("rst_n", "ring_rst_n"):
-        synchronizer, _ = netlist.forward(port_nets(netlist, members, (port,)))
+        synchronizer, _ = netlist.forward(port_nets(members, (port,)))
         stages = netlist.count_forward([net for inst in synchronizer for net in netlist.outputs(inst)],
                                        start=synchronizer)
         for lane in LANES:
@@ -288,15 +288,15 @@ def count_registers(netlist, members):
         counts["top/resets/%s" % port] = [len(synchronizer), len(synchronizer)]
 
     # Scan chains and ring segments
-    reached = netlist.count_forward(port_nets(netlist, members, ("scan_in",)))
-    reached.update(netlist.count_backward(port_nets(netlist, members, ("scan_out",))))
+    reached = netlist.count_forward(port_nets(members, ("scan_in",)))
+    reached.update(netlist.count_backward(port_nets(members, ("scan_out",))))
     for lane in LANES:
         keep("%s/scan" % lane, reached, lambda end: end[0] == "u_plane_" + lane and base(end[1]).startswith("scan_"))
     stops = ("hub",) + RING_ORDER + ("hub",)
     for index in range(len(stops) - 1):
         source, sink = stops[index], stops[index + 1]
         if source == "hub":
-            nets = port_nets(netlist, members, ("ring_in_valid", "ring_in_data"))
+            nets = port_nets(members, ("ring_in_valid", "ring_in_data"))
         else:
             nets = pin_nets(netlist, source, ("ring_out_valid", "ring_out_data"))
         reached = netlist.count_forward(nets)

@@ -646,11 +646,10 @@ def speed_section(near, period):
         worst = min(item[1]["worst"] for item in rest)
         sentences.append("The other %d endpoints miss by %.0f ps at most, which sizing and SLVT swaps can take." % (
             count, -worst))
-    for level in levels:
-        share = 100.0 * near[level]["slvt"][0] / near[level]["slvt"][1]
-        if near[level]["entries"] and share < 28.0:
-            sentences.append("%s uses %.1f%% SLVT against the cap of 28%%, so about %d more of its cells can be "
-                             "made SLVT." % (level, share, int((0.28 - share / 100.0) * near[level]["slvt"][1])))
+    share = 100.0 * near[first]["slvt"][0] / near[first]["slvt"][1]
+    if share < 28.0:
+        sentences.append("%s uses %.1f%% SLVT against the cap of 28%%, so about %d more of its cells can be "
+                         "made SLVT." % (first, share, int((0.28 - share / 100.0) * near[first]["slvt"][1])))
     lines += wrap(" ".join(sentences))
     return lines
 
