@@ -206,6 +206,17 @@ def check_ring(rule):
     check(all(found == [first, first + 5] for found in headers),
           f"ring ({rule}): idle at the last of the four edges arms every station")
 
+    # idle at one of the first three edges only: either outcome, but never a data byte as a header
+    for idle in range(rise - 2, rise + 1):
+        stream = [(0, 0)] * (idle - 10) + ring_stream([write] * 2) + [(0, 0)]
+        stream += ring_stream([write] * 8, gap_after=5) + [(0, 0)] * 12
+        after_gap = idle + 1 + 5 * 6 + 1
+        starts = set(range(idle - 10, idle, 5)) | set(range(idle + 1, after_gap, 5))
+        starts |= set(range(after_gap, after_gap + 10, 5))
+        headers = m.ring_headers(stream, ends, rule)
+        check(all(set(found) <= starts and after_gap in found for found in headers),
+              f"ring ({rule}): idle {rise + 1 - idle} edges before the last, only real headers, all armed after the next idle")
+
     # back-to-back packets through the reset's end, at every byte position
     for position in range(m.PACKET_BYTES):
         packets = [write] * 12
