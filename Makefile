@@ -221,15 +221,30 @@ signoff-sdn_top: $(BUILD)/sdn_top/finish.done
 	signoff run signoff/sdn_top.toml $(SIGNOFF_FLAGS)
 
 SIGNOFF_STEPS := signoff-sdn_plane signoff-sdn_top check-floorplan-final check-targets check-targets-broken \
-  flat-timing latency reset-check scan-shift
+  flat-timing flat-timing-broken latency latency-broken reset-check reset-check-broken scan-shift scan-shift-broken
 signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps $(SIGNOFF_STEPS)
 
 # flat timing of the top with all four partitions and their wires
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-broken
 flat-timing: $(BUILD)/sdn_top/finish.done $(BUILD)/sdn_plane/finish.done
-	sta -no_splash -exit tests/flat/flat_timing.tcl | tee $(BUILD)/flat_timing.log
+	BUILD=$(BUILD) sta -no_splash -exit tests/flat/flat_timing.tcl | tee $(BUILD)/flat_timing.log
 	grep -q '^FLAT PASS' $(BUILD)/flat_timing.log
+
+# Raise the resistance of the top's wire into one input pin of u_plane_sw
+# 2000 times, in a copy of the top's SPEF, and expect setup into it to fail
+FLAT_BROKEN_PIN := u_plane_sw/in_sample[0]
+flat-timing-broken: $(BUILD)/sdn_top/finish.done $(BUILD)/sdn_plane/finish.done
+	mkdir -p $(BUILD)/broken
+	python3 tests/flat/break_spef.py $(BUILD)/sdn_top/6_final.spef $(BUILD)/broken/flat_top.spef '$(FLAT_BROKEN_PIN)' 2000
+	if BUILD=$(BUILD) FLAT_TOP_SPEF=$(BUILD)/broken/flat_top.spef sta -no_splash -exit tests/flat/flat_timing.tcl \
+	  | tee $(BUILD)/broken/flat_timing.log; then \
+	  echo "flat-timing-broken: the check passed a broken top"; exit 1; fi
+	grep -q '^FLAT FAIL' $(BUILD)/broken/flat_timing.log || { echo "flat-timing-broken: no FLAT FAIL line"; exit 1; }
+	awk '$$1 == "func" && $$2 == "slow" && $$3 == "u_plane_sw" && $$4 == "in" && $$5 == "setup" && $$6 == "bus" \
+	  && $$7 < 0 { found = 1 } END { exit !found }' $(BUILD)/broken/flat_timing.log \
+	  || { echo "flat-timing-broken: setup into u_plane_sw did not fail"; exit 1; }
+	@echo "flat-timing-broken: the check failed on the broken top, as it must"
 
 # continuous integration
 CI_STEPS := designs bench-sdn_plane bench-sdn_top place-sdn_plane check-placed@place-sdn_plane \

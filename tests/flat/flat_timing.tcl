@@ -20,10 +20,11 @@ proc input {name default} {
   return $default
 }
 
-set top_netlist [input FLAT_TOP_NETLIST build/sdn_top/6_final.v]
-set top_spef [input FLAT_TOP_SPEF build/sdn_top/6_final.spef]
-set plane_netlist [input FLAT_PLANE_NETLIST build/sdn_plane/6_final.v]
-set plane_spef [input FLAT_PLANE_SPEF build/sdn_plane/6_final.spef]
+set build [input BUILD build]
+set top_netlist [input FLAT_TOP_NETLIST $build/sdn_top/6_final.v]
+set top_spef [input FLAT_TOP_SPEF $build/sdn_top/6_final.spef]
+set plane_netlist [input FLAT_PLANE_NETLIST $build/sdn_plane/6_final.v]
+set plane_spef [input FLAT_PLANE_SPEF $build/sdn_plane/6_final.spef]
 set platform_dir [input PLATFORM_DIR [input FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set lib_dir $platform_dir/lib/NLDM
 
