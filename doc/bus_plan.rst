@@ -56,9 +56,9 @@ records 43 sources, all equal to those of commit 5fba047.
 
 From the input ports to the input pins of all four partitions the samples pass
 5 registers, and from the output pins of all four partitions to ``out_data`` 6
-registers. The worst setup slack of any lane bus is +165.8 ps (output credit,
-se), the worst hold slack +27.3 ps (tile scale, ne) and the largest transition
-100.1 ps (output lane samples, se).
+registers. The worst setup slack of any lane bus is +340.1 ps (output lane
+samples, se), the worst hold slack +28.1 ps (input lane samples, sw) and the
+largest transition 100.1 ps (output lane samples, se).
 
 Lane buses
 ~~~~~~~~~~
@@ -106,20 +106,20 @@ input register at the notch.
      - M2 12, M3 30, M4 20, M5 17, M6 6, M7 14
      - M2 12, M3 32, M4 19, M5 24, M6 5, M7 8
    * - setup slack
-     - +436.0
-     - +454.0
-     - +370.7
-     - +481.1
+     - +436.4
+     - +454.1
+     - +371.1
+     - +481.2
    * - hold slack
-     - +33.1
-     - +28.2
-     - +28.0
-     - +34.5
+     - +41.0
+     - +32.8
+     - +28.1
+     - +41.8
    * - transition
      - 91.5
      - 86.6
      - 87.0
-     - 91.0
+     - 90.5
 
 A further 816 um of wire, from the spine logic to the first stations, is shared
 by the four lanes.
@@ -169,18 +169,18 @@ input register at the notch.
    * - setup slack
      - +463.4
      - +386.1
-     - +455.3
-     - +381.3
+     - +455.2
+     - +381.2
    * - hold slack
-     - +37.5
-     - +36.7
-     - +45.0
-     - +43.4
+     - +45.6
+     - +44.6
+     - +45.7
+     - +45.6
    * - transition
      - 71.5
      - 69.9
-     - 67.6
-     - 85.6
+     - 67.5
+     - 85.5
 
 A further 177 um of wire, from the spine logic to the first stations, is shared
 by the four lanes.
@@ -228,20 +228,20 @@ scale unit in the spine.
      - M2 12, M3 29, M4 28, M5 28, M6 2, M7 1
      - M2 15, M3 33, M4 25, M5 25, M6 1, M7 2
    * - setup slack
-     - +452.0
+     - +452.2
      - +474.7
      - +443.1
      - +458.3
    * - hold slack
-     - +35.3
-     - +27.3
-     - +40.1
-     - +43.8
+     - +38.1
+     - +31.3
+     - +40.4
+     - +44.0
    * - transition
      - 87.0
-     - 96.8
+     - 96.3
      - 94.2
-     - 95.5
+     - 95.4
 
 A further 1372 um of wire, from the spine logic to the first stations, is
 shared by the four lanes.
@@ -288,13 +288,13 @@ Output credit: partition pins ``out_credit``, from the reassembly buffer's pop.
      - M2 7, M3 24, M4 7, M5 44, M6 15, M7 3
      - M2 13, M3 16, M4 9, M5 62
    * - setup slack
-     - +186.4
-     - +173.0
-     - +175.6
-     - +165.8
+     - +487.0
+     - +477.0
+     - +451.4
+     - +456.8
    * - hold slack
      - +28.2
-     - +29.1
+     - +29.2
      - +38.3
      - +40.4
    * - transition
@@ -354,14 +354,14 @@ the partition's output pins.
      - +393.1
      - +340.1
    * - hold slack
-     - +39.4
-     - +31.6
-     - +43.4
-     - +39.9
+     - +42.6
+     - +39.5
+     - +43.5
+     - +40.5
    * - transition
-     - 84.3
-     - 92.2
-     - 96.8
+     - 84.4
+     - 92.3
+     - 96.9
      - 100.1
 
 Input credit: partition pins ``in_credit``, from the partition's output pin.
@@ -406,10 +406,10 @@ Input credit: partition pins ``in_credit``, from the partition's output pin.
      - M2 21, M3 35, M4 20, M5 24
      - M2 26, M3 36, M4 17, M5 21
    * - setup slack
-     - +373.7
-     - +388.4
-     - +368.3
-     - +381.5
+     - +373.8
+     - +396.5
+     - +368.2
+     - +393.5
    * - hold slack
      - +31.9
      - +31.7
@@ -464,20 +464,20 @@ the synchronizer's flip-flops plus the pipe stages after it.
      - M2 5, M3 32, M4 25, M5 30, M6 7
      - M2 19, M3 44, M4 13, M5 22, M6 1
    * - setup slack
-     - +299.2
-     - +325.1
+     - +299.0
+     - +324.6
      - +297.5
      - +329.0
    * - hold slack
-     - +154.1
+     - +154.2
      - +116.1
      - +162.9
      - +149.2
    * - transition
-     - 77.3
-     - 88.2
-     - 77.3
-     - 77.3
+     - 77.4
+     - 88.3
+     - 77.4
+     - 77.4
 
 A further 470 um of reset wire is shared by the four partitions.
 
@@ -519,29 +519,29 @@ the ports on the north edge.
      - M3 19, M4 3, M5 28, M6 4, M7 45
      - M3 22, M4 3, M5 31, M6 1, M7 43
    * - setup slack
-     - +122.9
-     - +118.3
-     - +60.5
-     - +87.3
+     - +179.3
+     - +155.4
+     - +65.9
+     - +103.7
    * - hold slack
      - +39.1
-     - +53.2
-     - +103.4
-     - +90.6
+     - +52.8
+     - +102.9
+     - +93.0
    * - setup slack, shift
-     - +6607.2
-     - +6566.6
-     - +6477.1
-     - +6463.1
+     - +6611.0
+     - +6570.3
+     - +6480.8
+     - +6486.9
    * - hold slack, shift
      - +39.1
-     - +53.2
-     - +103.4
-     - +90.6
+     - +56.4
+     - +106.6
+     - +96.7
    * - transition
-     - 81.1
+     - 81.0
      - 80.9
-     - 71.4
+     - 71.7
      - 77.8
 
 Station places
@@ -626,7 +626,7 @@ between two partitions passes no register of the top.
      - 1588
      - M2 6, M3 28, M4 21, M5 45
      - +1970.6
-     - +19.3
+     - +19.5
      - 79.7
    * - ``u_plane_nw`` to ``u_plane_sw``
      - 9
@@ -634,35 +634,35 @@ between two partitions passes no register of the top.
      - spine 51%, west notch channel 49%
      - 1191
      - M2 1, M3 42, M4 2, M5 36, M7 18
-     - +4035.4
+     - +4035.9
      - +152.6
-     - 74.7
+     - 74.8
    * - ``u_plane_sw`` to ``u_plane_se``
      - 9
      - 0
      - over ``u_plane_sw`` (M6-M7) 19 um, west notch channel 27%, spine 46%, east notch channel 26%
      - 2326
      - M2 8, M3 22, M4 27, M5 27, M6 9, M7 7
-     - +3898.4
+     - +3898.9
      - +209.6
-     - 78.5
+     - 78.6
    * - ``u_plane_se`` to ``u_plane_ne``
      - 9
      - 0
      - east notch channel 49%, over ``u_plane_se`` (M7) 39 um, over ``u_plane_ne`` (M7) 23 um, spine 46%
      - 1259
      - M2 1, M3 39, M4 2, M5 49, M7 9
-     - +4069.3
-     - +155.5
-     - 79.4
+     - +4076.5
+     - +155.4
+     - 79.5
    * - ``u_plane_ne`` to the control hub
      - 9
      - 0
      - spine 100%
      - 1193
      - M2 1, M3 29, M4 20, M5 49, M6 1
-     - +2283.6
-     - +98.4
+     - +2302.7
+     - +106.0
      - 80.5
 
 Links, scan and resets at the ports
@@ -708,35 +708,35 @@ Links, scan and resets at the ports
      - M2 18, M3 42, M4 20, M5 13, M6 4, M7 3
      - M3 25, M4 13, M5 54, M6 9
    * - setup slack
-     - +45.8
-     - +50.4
-     - +89.4
+     - +45.6
+     - +51.8
+     - +145.8
      - none
      - +804.7
    * - hold slack
-     - +21.2
-     - +32.7
-     - +20.2
+     - +20.7
+     - +32.2
+     - +19.7
      - none
      - none
    * - setup slack, shift
      -
      -
-     - +6635.4
+     - +6665.4
      -
      -
    * - hold slack, shift
      -
      -
-     - +20.2
+     - +23.4
      -
      -
    * - transition
-     - 47.5
-     - 81.2
-     - 81.2
-     - 19.5
-     - 29.0
+     - 47.3
+     - 81.3
+     - 81.3
+     - 95.2
+     - 29.1
 
 A slack of none means that no path is timed: ``scan_en`` and ``scan_mode`` are
 constant in both modes, and the raw resets reach only the synchronizers'
@@ -755,35 +755,35 @@ Clocks
      - ``u_plane_sw``
      - ``u_plane_se``
    * - ``clk`` arrival, slow corner
-     - 112.3
-     - 117.8
-     - 117.5
-     - 114.6
+     - -inf
+     - -inf
+     - -inf
+     - -inf
    * - ``clk`` arrival, fast corner
-     - 65.5
-     - 70.8
-     - 67.9
-     - 64.7
+     - -inf
+     - -inf
+     - -inf
+     - -inf
    * - ``clk`` transition at the pin
-     - 14.3
-     - 8.9
-     - 14.5
-     - 14.2
+     - -inf
+     - -inf
+     - -inf
+     - -inf
    * - ``ring_clk`` arrival, slow corner
-     - 148.2
-     - 147.0
-     - 144.1
-     - 144.7
+     - -inf
+     - -inf
+     - -inf
+     - -inf
    * - ``ring_clk`` arrival, fast corner
-     - 89.7
-     - 90.2
-     - 90.4
-     - 91.0
+     - -inf
+     - -inf
+     - -inf
+     - -inf
    * - ``ring_clk`` transition at the pin
-     - 19.0
-     - 15.5
-     - 15.5
-     - 15.3
+     - -inf
+     - -inf
+     - -inf
+     - -inf
 
 .. list-table:: Clock trees
    :header-rows: 1
@@ -800,14 +800,14 @@ Clocks
      - spine 85%, east notch channel 7%, west notch channel 8%
      - 3060
      - M2 9, M3 19, M4 17, M5 13, M6 22, M7 21
-     - 5.5
-     - 60.1
+     - nan
+     - 60.0
    * - ``ring_clk``
      - 34
      - spine 85%, west notch channel 8%, east notch channel 8%
      - 894
      - M2 9, M3 9, M4 6, M5 8, M6 31, M7 37
-     - 4.1
+     - nan
      - 50.8
 
 A tree's wire, buffers and transition run from its port to the partition pins
@@ -824,12 +824,13 @@ this page between its two markers. It runs ``scripts/bus_figures.tcl`` in the
 timer once for each mode and corner, ``scripts/bus_wires.py`` on the top's DEF
 and the partition's abstract, and ``scripts/bus_plan.py``, which writes the
 tables. Every input comes from the build folder (``BUILD``): the final
-netlists, SPEF and DEF of both levels, the partition's LEF and the sign-off
-run records. ``RUN_NAME`` names the run in the text, and ``RUN_COMMIT`` gives
-the commit that the run records are compared with (``HEAD`` unless given).
-The timer is the layout tool's by default, and ``BUS_TIMER="sta -no_splash
--exit"`` runs the same script in OpenROAD's sta. ``make bus-plan-broken``
-shows that the table writer fails when a bus is missing from a timer run.
+netlists, SPEF and DEF of both levels, the partition's LEF and the sign-off run
+records. ``RUN_NAME`` names the run in the text, and ``RUN_COMMIT`` gives the
+commit that the run records are compared with (``HEAD`` unless given). The
+timer is OpenROAD's sta, which has the timing engine of sign-off, and the four
+sessions run side by side. ``BUS_TIMER`` names another timer that reads
+OpenROAD's commands. ``make bus-plan-broken`` shows that the table writer fails
+when a bus is missing from a timer run.
 
 Limits of these figures
 -----------------------
@@ -837,11 +838,24 @@ Limits of these figures
 The slacks and transitions are flat figures of the timer, not sign-off
 figures, since sign-off times each level alone. The SRAM models are typical
 only, so any slack that rests on an SRAM is an estimate, although no bus path
-passes one. Transitions are read at the slow corner only, and the shift mode
-is tabulated for the scan chains alone. A register count is the fewest
-registers on any path between the named ports and the partition pins, so the
-count of the tile scale runs through the scale computation and differs from
-bit to bit. The wire of a bus counts every net between its stations, its
-partition pins and the repeaters on them. The nets from the spine logic to the
-first stations that serve all four lanes at once are given apart from the
-lanes.
+passes one.
+
+The port budgets are measured from a register near the mean clock arrival,
+which the constraints find when they are read. In the flat design that
+register stands inside a partition and is not the one that the top's sign-off
+uses, and another timer may pick another one, so the flat slack of a path from
+or to a top port can move by tens of ps. The lane buses, the partition resets
+and the ring segments between two partitions therefore leave out every path
+from or to a top port. The rows of the links, the scan chains and the ring's
+two ends keep their port paths, and for those the top's sign-off run is the
+figure that counts. The layout tool's timer reads the same script in a
+twentieth of the time, but on final-1 it gave up to 12 ps less slack than sta
+on a few bus paths.
+
+Transitions are read at the slow corner only, and the shift mode is tabulated
+for the scan chains alone. A register count is the fewest registers on any path
+between the named ports and the partition pins, so the count of the tile scale
+runs through the scale computation and differs from bit to bit. The wire of a
+bus counts every net between its stations, its partition pins and the repeaters
+on them. The nets from the spine logic to the first stations that serve all
+four lanes at once are given apart from the lanes.

@@ -74,8 +74,12 @@ foreach cell [get_cells *] {
 
 # Return the worst slack of the paths from, to or through some objects. Scan
 # paths are left out unless asked for, because a chain may start or end on a
-# bus register.
-proc worst {check scan args} {
+# bus register. Paths from or to a top port are left out of the buses between
+# the spine and the partitions: in the flat design the constraint helper
+# measures the port budgets from a register inside a partition, not from the
+# top's own mean clock arrival as sign-off does, and two timers pick different
+# ones.
+proc worst {check scan ports args} {
   set slack ""
   foreach option {-from -to -through} {
     if {![dict exists $args $option] || ![llength [dict get $args $option]]} continue
@@ -87,6 +91,8 @@ proc worst {check scan args} {
         set pin [get_full_name $endpoint]
       }
       if {!$scan && ($pin in {SI SE} || [string match scan_out* $pin])} continue
+      set start [get_full_name [get_property $path startpoint]]
+      if {!$ports && ([string first / $start] < 0 || [string first / [get_full_name $endpoint]] < 0)} continue
       set value [get_property $path slack]
       if {$slack eq "" || $value < $slack} {
         set slack $value
@@ -105,7 +111,10 @@ proc worst_slew {pins} {
   set seen {}
   set frontier {}
   foreach pin $pins {
-    foreach net [get_nets -quiet -of_objects $pin] {
+    if {[catch {get_nets -quiet -of_objects $pin} nets]} {
+      set nets [get_nets -quiet [get_full_name $pin]]
+    }
+    foreach net $nets {
       lappend frontier $net
     }
   }
@@ -173,15 +182,15 @@ foreach lane $lanes {
         lappend endpoints $pin
       }
     }
-    set slack [worst $check 0 -from $registers -to $registers -through $pins]
+    set slack [worst $check 0 0 -from $registers -to $registers -through $pins]
     report $lane/$bus [llength $pins] $slack [worst_slew $endpoints]
   }
 
   # Resets and scan chains of the partition
   set pins [partition_pins $lane {rst_n ring_rst_n}]
-  report $lane/resets [llength $pins] [worst $check 0 -through $pins] [worst_slew $pins]
+  report $lane/resets [llength $pins] [worst $check 0 0 -through $pins] [worst_slew $pins]
   set pins [partition_pins $lane {scan_in[*] scan_out[*]}]
-  report $lane/scan [llength $pins] [worst $check 1 -through $pins] [worst_slew $pins]
+  report $lane/scan [llength $pins] [worst $check 1 1 -through $pins] [worst_slew $pins]
 }
 
 # Ring segments in station order, from the hub's ports round to them again
@@ -194,7 +203,8 @@ for {set index 0} {$index < [llength $stops] - 1} {incr index} {
   set objects [expr {$source eq "hub" ? [get_ports $ring_in] : [partition_pins $source $ring_out]}]
   set width [llength $objects]
   set objects [concat $objects [expr {$sink eq "hub" ? [get_ports $ring_out] : [partition_pins $sink $ring_in]}]]
-  report top/ring_${source}_$sink $width [worst $check 0 -through $objects] [worst_slew $objects]
+  set ports [expr {"hub" in [list $source $sink]}]
+  report top/ring_${source}_$sink $width [worst $check 0 $ports -through $objects] [worst_slew $objects]
 }
 
 # Links, resets, the top's own scan chains and the scan controls, through their ports
@@ -212,7 +222,7 @@ foreach {key ports scan} [list \
   resets [get_ports {rst_n ring_rst_n}] 0 \
   scan $top_scan 1 \
   scan_control [get_ports {scan_en scan_mode}] 1] {
-  report top/$key [llength $ports] [worst $check $scan -through $ports] [worst_slew $ports]
+  report top/$key [llength $ports] [worst $check $scan 1 -through $ports] [worst_slew $ports]
 }
 
 # Clock pins of the partitions: transition and arrival

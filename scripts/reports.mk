@@ -36,9 +36,10 @@ worst-paths-broken:
 	@echo "worst-paths-broken: the script failed on both damaged reports, as it must"
 
 # bus plan of the final layouts, written into doc/bus_plan.rst
-# The layout tool times the flat design in a fraction of sta's time, and
-# BUS_TIMER="sta -no_splash -exit" runs the same script in OpenROAD's sta.
-BUS_TIMER ?= $(LAYOUT)
+# OpenROAD's sta times the flat design with the engine that sign-off uses, one
+# session a mode and corner side by side. BUS_TIMER="$(LAYOUT)" runs the same
+# script in the layout tool, far faster but a few ps apart on some paths.
+BUS_TIMER ?= sta -no_splash -exit
 BUS_PLAN_WORK ?= $(BUILD)/bus_plan
 BUS_PLAN_DOC ?= doc/bus_plan.rst
 BUS_CASES := func_slow func_fast shift_slow shift_fast
@@ -48,13 +49,18 @@ BUS_INPUTS = FLAT_TOP_NETLIST=$(BUILD)/sdn_top/6_final.v FLAT_TOP_SPEF=$(BUILD)/
 .PHONY: bus-plan bus-plan-broken
 bus-plan:
 	mkdir -p $(BUS_PLAN_WORK)
+	echo "bus-plan: timing $(BUS_CASES) side by side, logs in $(BUS_PLAN_WORK)"
+	pids=""; \
 	for case in $(BUS_CASES); do \
-	  echo "bus-plan: timing the $${case%_*} mode at the $${case#*_} corner"; \
 	  $(BUS_INPUTS) BUS_MODE=$${case%_*} BUS_CORNER=$${case#*_} \
-	    $(BUS_TIMER) scripts/bus_figures.tcl > $(BUS_PLAN_WORK)/timing_$$case.log 2>&1 \
-	    || { tail -20 $(BUS_PLAN_WORK)/timing_$$case.log; exit 1; }; \
-	  grep "^BUS DONE\|^BUS FAIL" $(BUS_PLAN_WORK)/timing_$$case.log; \
-	done
+	    $(BUS_TIMER) scripts/bus_figures.tcl > $(BUS_PLAN_WORK)/timing_$$case.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for case in $(BUS_CASES); do \
+	  grep "^BUS DONE" $(BUS_PLAN_WORK)/timing_$$case.log || { tail -20 $(BUS_PLAN_WORK)/timing_$$case.log; failed=1; }; \
+	done; \
+	test $$failed = 0
 	python3 scripts/bus_wires.py --top-def $(BUILD)/sdn_top/6_final.def --plane-lef $(PLANE_LEF) \
 	  --json $(BUS_PLAN_WORK)/wires.json > $(BUS_PLAN_WORK)/wires.log || { tail -20 $(BUS_PLAN_WORK)/wires.log; exit 1; }
 	tail -1 $(BUS_PLAN_WORK)/wires.log
