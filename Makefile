@@ -221,7 +221,8 @@ signoff-sdn_top: $(BUILD)/sdn_top/finish.done
 	signoff run signoff/sdn_top.toml $(SIGNOFF_FLAGS)
 
 SIGNOFF_STEPS := signoff-sdn_plane signoff-sdn_top check-floorplan-final check-targets check-targets-broken \
-  flat-timing flat-timing-broken latency latency-broken reset-check reset-check-broken scan-shift scan-shift-broken
+  flat-timing flat-timing-broken clock-check clock-check-broken latency latency-broken \
+  reset-check reset-check-broken scan-shift scan-shift-broken
 signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps $(SIGNOFF_STEPS)
 
@@ -245,6 +246,26 @@ flat-timing-broken: $(BUILD)/sdn_top/finish.done $(BUILD)/sdn_plane/finish.done
 	  && $$7 < 0 { found = 1 } END { exit !found }' $(BUILD)/broken/flat_timing.log \
 	  || { echo "flat-timing-broken: setup into u_plane_sw did not fail"; exit 1; }
 	@echo "flat-timing-broken: the check failed on the broken top, as it must"
+
+# clock insertion delay, skew and balance across the hierarchy
+.PHONY: clock-check clock-check-broken
+clock-check: $(BUILD)/sdn_top/finish.done $(BUILD)/sdn_plane/finish.done
+	BUILD=$(BUILD) sta -no_splash -exit tests/clocks/clock_check.tcl | tee $(BUILD)/clock_check.log
+	grep -q '^CLOCKS PASS' $(BUILD)/clock_check.log
+
+# Raise the resistance of the top's clk wire into u_plane_se 50 times, in a
+# copy of the top's SPEF, and expect that partition's balance to fail
+CLOCK_BROKEN_PIN := u_plane_se/clk
+clock-check-broken: $(BUILD)/sdn_top/finish.done $(BUILD)/sdn_plane/finish.done
+	mkdir -p $(BUILD)/broken
+	python3 tests/flat/break_spef.py $(BUILD)/sdn_top/6_final.spef $(BUILD)/broken/clock_top.spef '$(CLOCK_BROKEN_PIN)' 50
+	if BUILD=$(BUILD) FLAT_TOP_SPEF=$(BUILD)/broken/clock_top.spef sta -no_splash -exit tests/clocks/clock_check.tcl \
+	  | tee $(BUILD)/broken/clock_check.log; then \
+	  echo "clock-check-broken: the check passed a broken top"; exit 1; fi
+	grep -q '^CLOCKS FAIL' $(BUILD)/broken/clock_check.log || { echo "clock-check-broken: no CLOCKS FAIL line"; exit 1; }
+	awk '$$1 == "clk" && $$3 == "u_plane_se" && NF == 11 && $$11 == "FAIL" { found = 1 } END { exit !found }' \
+	  $(BUILD)/broken/clock_check.log || { echo "clock-check-broken: the balance of u_plane_se did not fail"; exit 1; }
+	@echo "clock-check-broken: the check failed on the broken top, as it must"
 
 # continuous integration
 CI_STEPS := designs bench-sdn_plane bench-sdn_top place-sdn_plane check-placed@place-sdn_plane \

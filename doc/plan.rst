@@ -222,6 +222,118 @@ assert at once and release on the second edge, and is then piped to the top's
 logic and to all four partitions through the same number of stages. ASAP7's
 scan flip-flop has no reset, so every other reset is synchronous.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level builds one tree for ``clk`` and one for ``ring_clk``, with a skew
+bound of 25 ps in the partition and 20 ps in the top. The top's tree takes
+each partition clock pin as a sink that carries the delay of the partition's
+own tree from its view, so it reaches the four pins early by that delay, and
+the partitions' registers are clocked together with the top's.
+
+``make clock-check`` measures the trees of the final layouts flat, reading the
+top, the four partition copies and their extracted wires as the flat timing
+does. The insertion delay of a sink is the arrival of the rising clock edge at
+a register or SRAM clock pin, counted from the clock port and without the 5%
+derates, late at the slow corner and early at the fast one. ASAP7 has one set
+of extraction rules, so the final SPEF stands for maximum and minimum RC alike.
+The skew of a tree is its largest insertion delay minus its smallest. The
+balance of a partition is the mean insertion delay of its sinks (the arrival at
+its clock pin plus the mean insertion inside) minus the mean of the top's own
+sinks. The check fails on a missing file, a clock that it cannot read and a
+tree without sinks. ``make clock-check-broken`` raises the resistance of the
+top's ``clk`` wire into ``u_plane_se`` 50 times in a copy of the top's SPEF, and
+requires the check to fail on that partition's balance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, each clock and corner
+     - limit
+   * - skew of the top's own tree
+     - 28 ps
+   * - skew of a partition's tree
+     - 33 ps
+   * - skew of the whole design
+     - 73.4 ps slow, 55.9 ps fast
+   * - balance of each partition, either sign
+     - 40.4 ps slow, 22.9 ps fast
+
+The tree builder holds its skew bound on its own estimate of the wires. The
+extracted wires and the timing repair after the tree move the sinks by a few
+ps, and the skew limits allow them the hold uncertainty of 8 ps on top of the
+bound, the margin that every hold check keeps for what the analysis does not
+see.
+
+The balance limit comes from the port budgets. The partition's budgets count
+from its mean clock arrival and give its inputs a minimum delay of 0 ps, so the
+partition's own hold checks take the top's data to change right at the
+partition's mean edge. In the flat design the top's data change no earlier than
+the top's clock arrival plus the clock-to-output of the launching flip-flop.
+For the kit's fastest scan flip-flops, at the smallest load and input slew of
+their tables, that is 22.9 ps at the fast corner (``SDFHx1`` in SLVT) and 40.4
+ps at the slow one (``SDFHx4`` in SLVT). A partition whose mean arrival is
+later than the top's by less than that keeps its own hold sign-off true in the
+flat design. The same bound is used when the partition is early, which moves
+time from the top's share of an output bus to the partition's. The setup side
+of the balance, which moves time between the two shares of the 600 ps link
+budgets, is not limited here, because ``make flat-timing`` times every path
+across a partition edge whole. The limit for the whole design is the sum of the
+partition's skew limit and the balance limit.
+
+The final-1 layouts give the figures below, in ps, and every one of them is
+within its limit (``CLOCKS PASS``). A partition's tree has the same skew in
+all four places, and each range runs over the four partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``clk`` slow
+     - ``clk`` fast
+     - ``ring_clk`` slow
+     - ``ring_clk`` fast
+   * - sinks in the top, in each partition
+     - 2,564, 5,818
+     - 2,564, 5,818
+     - 203, 114
+     - 203, 114
+   * - mean insertion of the top's sinks
+     - 377.8
+     - 214.6
+     - 246.7
+     - 141.4
+   * - skew of the top's tree
+     - 15.5
+     - 9.1
+     - 4.2
+     - 3.6
+   * - arrival at the partition clock pins
+     - 108.3 to 113.4
+     - 61.0 to 65.4
+     - 141.3 to 143.9
+     - 84.7 to 86.7
+   * - mean insertion inside a partition
+     - 271.3 to 273.1
+     - 157.2 to 158.1
+     - 94.6 to 95.2
+     - 57.2 to 57.5
+   * - skew of a partition's tree
+     - 27.5
+     - 20.8
+     - 3.4
+     - 2.7
+   * - balance of the partitions
+     - +3.5 to +8.6
+     - +4.5 to +8.0
+     - -10.6 to -7.7
+     - +0.5 to +2.7
+   * - skew of the whole design
+     - 32.6
+     - 25.8
+     - 14.2
+     - 5.4
+
 Test
 ----
 
