@@ -432,9 +432,181 @@ SPEF, netlist and views equal byte for byte to final-1's at both levels.
 
 The partition's utilization is 53% at placement (8,076 um2 of cells, taps and
 SRAMs over the core). The clock tree and hold repair bring the final layout to
-55.0%, as ``make check-targets`` reports. The planned cell count was 27,000;
-synthesis at ``FFT_WIDTH`` = 15 gives 31,652 cells, because the 22 multipliers
-and the FFT delay lines take more cells than the first estimate allowed.
+55.0%, as ``make check-targets`` reports.
+
+Cell counts
+~~~~~~~~~~~
+
+The first estimate was about 27,000 cells for the partition and 11,000 for the
+top, so about 119,000 for the chip, with no figure for each unit. Synthesis at
+``FFT_WIDTH`` = 15 gives 31,652 cells in the partition, because the 22
+multipliers and the FFT delay lines take more cells than the estimate allowed,
+and 7,952 in the top. The planned sizes are therefore those of the final-1
+synthesis, rounded up: 32,000 cells for the partition and 8,000 for the top.
+The layout adds the clock trees and the buffers of timing and hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first estimate
+     - synthesis
+     - placement
+     - final layout
+   * - ``sdn_plane``
+     - 27,000
+     - 31,652
+     - 32,426
+     - 34,787
+   * - ``sdn_top``
+     - 11,000
+     - 7,952
+     - 8,483
+     - 10,575
+   * - chip, with four partitions
+     - 119,000
+     - 134,560
+     - 138,187
+     - 149,723
+
+All counts are of final-1 and leave out the SRAMs, taps, fill and decap cells.
+The layout counts come from ``scripts/cell_counts.py`` on the netlist of the
+placement stage (``make build/LEVEL/placed.v``) and on the final netlist.
+
+The synthesized netlist is flat, so the counts by unit come from a second run
+of the same synthesis on the final-1 RTL that keeps the module hierarchy after
+optimizing across its borders. It gives the same cells and area as the flat
+run at both levels, grouped by the instance they belong to. The cells that the
+optimization leaves between the units, mostly inverters, are counted with the
+level itself.
+
+.. list-table:: Partition units
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - cells
+     - registers
+   * - gain
+     - ``u_gain``
+     - 6,841
+     - 1,133
+   * - column FFT
+     - ``u_column_fft``
+     - 4,591
+     - 851
+   * - row FFT
+     - ``u_row_fft``
+     - 4,517
+     - 851
+   * - inverse column FFT
+     - ``u_inverse_column_fft``
+     - 4,394
+     - 851
+   * - inverse row FFT
+     - ``u_inverse_row_fft``
+     - 4,007
+     - 716
+   * - input buffer, with its FIFO
+     - ``u_inbuf``
+     - 1,603
+     - 407
+   * - synthesis window
+     - ``u_synthesis``
+     - 1,082
+     - 99
+   * - overlap-add
+     - ``u_ola``
+     - 936
+     - 269
+   * - analysis window
+     - ``u_analysis``
+     - 934
+     - 68
+   * - drain
+     - ``u_drain``
+     - 883
+     - 209
+   * - ring station
+     - ``u_ring``
+     - 461
+     - 137
+   * - inverse transpose
+     - ``u_inverse_transpose``
+     - 293
+     - 62
+   * - forward transpose
+     - ``u_forward_transpose``
+     - 291
+     - 62
+   * - tile FIFO
+     - ``u_tiles``
+     - 207
+     - 62
+   * - bin position and tile scale
+     - ``u_scale``
+     - 186
+     - 64
+   * - control and profile table
+     - ``u_control``
+     - 104
+     - 29
+   * - synthesis position clock gate
+     - ``u_position_gate``
+     - 2
+     - 0
+   * - port registers, and inverters between the units
+     - ``sdn_plane`` itself
+     - 320
+     - 48
+   * - total
+     -
+     - 31,652
+     - 5,918
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - cells
+     - registers
+   * - reassembly buffer
+     - ``u_reassembly``
+     - 2,136
+     - 1,141
+   * - lanes, four of them
+     - ``u_lane_nw``, ``u_lane_ne``, ``u_lane_sw``, ``u_lane_se``
+     - 2,460 (611 to 617 each)
+     - 880 (220 each)
+   * - tile scale
+     - ``u_scale``
+     - 1,521
+     - 211
+   * - ring station
+     - ``u_ring``
+     - 674
+     - 208
+   * - tile framing
+     - ``u_frame``
+     - 440
+     - 178
+   * - configuration
+     - ``u_config``
+     - 284
+     - 139
+   * - reset synchronizers
+     - ``u_reset``
+     - 14
+     - 10
+   * - inverters between the units, and port logic
+     - ``sdn_top`` itself
+     - 423
+     - 0
+   * - total
+     -
+     - 7,952
+     - 2,767
 
 RTL freeze
 ~~~~~~~~~~
