@@ -27,7 +27,7 @@ c2 = [[(w1[x] * w1[y] + 32768) >> 16 for x in range(16)] for y in range(16)]
 lim = [[(65535 * c2[y][x] * c2[y][x]) >> 32 for x in range(16)] for y in range(16)]
 
 
-# Fixed-point helpers
+# Fixed-point arithmetic
 
 def sat(value, width):
     top = (1 << (width - 1)) - 1

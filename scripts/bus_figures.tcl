@@ -75,7 +75,7 @@ foreach cell [get_cells *] {
 # Return the worst slack of the paths from, to or through some objects. Scan
 # paths are left out unless asked for, because a chain may start or end on a
 # bus register. Paths from or to a top port are left out of the buses between
-# the spine and the partitions: in the flat design the constraint helper
+# the spine and the partitions: in the flat design the constraint procedure
 # measures the port budgets from a register inside a partition, not from the
 # top's own mean clock arrival as sign-off does, and two timers pick different
 # ones.

@@ -246,7 +246,7 @@ def main():
         ]
         out += list_table(header, rows, [22, 19, 19, 20, 20], title)
         shared = sum(wires["buses"][name]["wire_um"] for name in
-                     ("shared/" + label for label in SHARED[key]) if name in wires["buses"])
+                     ("common/" + label for label in SHARED[key]) if name in wires["buses"])
         if shared:
             out += wrap("A further %.0f um of wire, from the spine logic to the first stations, is shared by the "
                         "four lanes." % shared)
@@ -287,9 +287,9 @@ def main():
         rows.append(["transition"] + [timed(timing, "%s/%s" % (lane, key), "func", "slow", "slew")
                                       for lane in LANES])
         out += list_table(header, rows, [22, 19, 19, 20, 20], title)
-        if key == "resets" and "shared/resets" in wires["buses"]:
+        if key == "resets" and "common/resets" in wires["buses"]:
             out += wrap("A further %.0f um of reset wire is shared by the four partitions."
-                        % wires["buses"]["shared/resets"]["wire_um"])
+                        % wires["buses"]["common/resets"]["wire_um"])
             out.append("")
 
     # Station places

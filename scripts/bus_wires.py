@@ -447,7 +447,7 @@ def main():
         if len(chosen) == 1:
             group_label[group] = chosen.pop()
         else:
-            group_label[group] = ("shared", "+".join(sorted({bus for _, bus in chosen})))
+            group_label[group] = ("common", "+".join(sorted({bus for _, bus in chosen})))
 
     # Sum the wire of each bus by layer and by region
     figures = {}
