@@ -88,6 +88,19 @@ proc view_tree {lib_file pin} {
   return $times
 }
 
+# Return the path of a report that has the least slack
+proc worst_path {text} {
+  set worst ""
+  set least ""
+  foreach path [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
+    if {[regexp {(-?[0-9.]+)\s+slack} $path -> slack] && ($least eq "" || $slack < $least)} {
+      set least $slack
+      set worst $path
+    }
+  }
+  return $worst
+}
+
 if {[string match flat_* $case]} {
   set corner [string range $case 5 end]
   set check [dict get {slow max fast min} $corner]
@@ -165,25 +178,27 @@ if {[string match flat_* $case]} {
   set_propagated_clock [all_clocks]
   puts [format "FIGURE sram worst %.2f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 
-  # Print the worst setup path launched by each SRAM's read and captured at its inputs
+  # Print the worst setup path launched by each SRAM's read and captured at
+  # its inputs. A report holds a path for each path group, so take the one
+  # with the least slack.
   foreach cell [lsort [lmap cell [get_cells -filter "ref_name =~ fakeram*"] {get_full_name $cell}]] {
     set master [get_property [get_cells $cell] ref_name]
     set outputs [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
     set inputs [get_pins -of_objects [get_cells $cell] -filter "direction == input && name != clk"]
-    set text [report_text report_checks -through $outputs -path_delay max -format full -digits 2]
-    if {![regexp {([-0-9.]+)\s+[-0-9.]+\s+[v^]\s+\S+/rd_out\[\d+\]} $text -> read]
-        || ![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
-      error "no read path from $cell:\n$text"
+    set path [worst_path [report_text report_checks -through $outputs -path_delay max -format full -digits 2]]
+    if {![regexp {([-0-9.]+)\s+[-0-9.]+\s+[v^]\s+\S+/rd_out\[\d+\]} $path -> read]
+        || ![regexp {(-?[0-9.]+)\s+slack} $path -> slack]} {
+      error "no read path from $cell:\n$path"
     }
     puts "FIGURE sram launch $cell $master $slack $read"
-    set text [report_text report_checks -to $inputs -path_delay max -format full -digits 2]
-    if {![regexp {(-?[0-9.]+)\s+[-0-9.]+\s+library setup time} $text -> setup]
-        || ![regexp {(-?[0-9.]+)\s+slack} $text -> slack]
-        || ![llength [set ends [regexp -all -inline {(\S+/\S+) \(fakeram} $text]]]} {
-      error "no input path into $cell:\n$text"
+    set path [worst_path [report_text report_checks -to $inputs -path_delay max -format full -digits 2]]
+    set arrival [string range $path 0 [string first "data arrival time" $path]]
+    if {![regexp {(-?[0-9.]+)\s+[-0-9.]+\s+library setup time} $path -> setup]
+        || ![regexp {(-?[0-9.]+)\s+slack} $path -> slack]
+        || ![llength [set ends [regexp -all -inline {(\S+/\S+) \(fakeram} $arrival]]]} {
+      error "no input path into $cell:\n$path"
     }
-    set endpoint [lindex $ends end]
-    puts "FIGURE sram capture $cell $master $slack [expr {-$setup}] $endpoint"
+    puts "FIGURE sram capture $cell $master $slack [expr {-$setup}] [lindex $ends end]"
   }
 }
 puts "FIGURE $case done"

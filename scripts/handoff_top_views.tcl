@@ -48,8 +48,10 @@ write_timing_model -corner $corner -library_name sdn_top_$corner -cell_name sdn_
   $out_dir/lib/sdn_top_$corner.lib
 puts "top views: wrote $out_dir/lib/sdn_top_$corner.lib"
 
-# Write the abstract once, with every layer that the top uses closed over it
+# Write the abstract once. Keep the shapes within 2 um of the edges, so that
+# the chip's router reaches the pins, and close the rest of each layer that the
+# top uses. Closing every layer over the block would take M8 and M9 from the chip.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/lef/sdn_top.lef
+  write_abstract_lef -edge_detail 2 $out_dir/lef/sdn_top.lef
   puts "top views: wrote $out_dir/lef/sdn_top.lef"
 }
