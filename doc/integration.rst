@@ -1,0 +1,836 @@
+Orthosie-SDN integration notes
+==============================
+
+Orthosie-SDN is one hard block, ``sdn_top``, that you place once in the camera
+SoC between the merge engine and the demosaic stage. It holds its own top
+level and four copies of the hardened partition ``sdn_plane``, one for each
+color plane, and it is built in ASAP7 for ``clk`` at 1.1 GHz. The ports,
+registers and number formats are specified in the Orthosie-SDN interface
+document, and the bus latencies and routes in the Orthosie-SDN bus plan. These
+notes give what you need to place, supply, clock, time and test the block.
+
+The figures are those of run final-1, the layouts that make rebuilt from
+commit 5fba047 and that both gave SIGNOFF PASS (run record "Final layouts and
+sign-off"). The tables marked as generated are written by
+``make integration-figures`` from the reports of the build folder, and every
+other figure names its source. When a later run replaces final-1, renew the
+generated tables with ``make integration-figures HANDOFF_RUN=NAME`` and read
+the hand-written figures again.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/`` from the final
+databases of both levels. It depends only on the finish stamps of the two
+layouts, so it never starts a layout stage once they are up to date. It ends
+with ``make handoff-check``, which also reads the flat timing log, so run
+``make flat-timing`` first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``gds/sdn_top.gds``
+     - the top with the four partitions merged, as the top's finish stage
+       streamed it
+   * - ``gds/sdn_plane.gds``
+     - the partition alone
+   * - ``lef/sdn_top.lef``
+     - abstract of the top, written by the router from the top's final
+       database
+   * - ``lef/sdn_plane.lef``
+     - abstract of the partition, as the partition's finish stage wrote it
+   * - ``lib/sdn_top_{slow,typical,fast}.lib``
+     - timing views of the top at SS, TT and FF, one session a corner
+   * - ``lib/sdn_plane_{slow,typical,fast}.lib``
+     - timing views of the partition, as its finish stage wrote them
+   * - ``verilog/sdn_top.v``, ``verilog/sdn_plane.v``
+     - final netlists
+   * - ``spef/sdn_top.spef``, ``spef/sdn_plane.spef``
+     - parasitics of each final database
+   * - ``sdc/sdn_top.{func,shift}.sdc``, ``sdc/sdn_plane.{func,shift}.sdc``
+     - constraints of each level and mode, as plain SDC
+   * - ``sdc/sdn_plane.budgets.{func,shift}.sdc``
+     - the partition's port budgets
+   * - ``MANIFEST.txt``
+     - every file above with its size and SHA-256, and the commit of the
+       checkout that made them
+
+Every timing view is written in a session that has only its own corner loaded,
+because with several corners loaded the fast view takes the slow corner's
+clock-to-output and hides hold misses. The views are written from the
+functional constraints without their driving cells, which the view would
+otherwise count into every arc, and without the 5% derate, which you apply to
+the view's arcs yourself. The views keep the clock insertion delay as clock
+tree path arcs on ``clk`` and ``ring_clk``. You must therefore time them with
+propagated clocks, or every port slack is off by the insertion delay.
+
+The parasitics are extracted by the router from each final database with the
+platform's extraction rules and via resistances. Sign-off extracts one set of
+parasitics a level and times SS, TT and FF with it, because the platform has
+one set of rules, so one file a level serves all three corners. Sign-off's own
+extraction is made by OpenROAD from the same layout and differs. In final-1
+the router's files carry more wire capacitance, 12.26 against 11.17 pF in the
+top and 24.64 against 22.21 pF in the partition (total of all nets, compared
+at the time these notes were written), so timing on the hand-off files is
+slightly pessimistic against sign-off.
+
+The SDC files are the project's constraints read into sta on each final
+netlist with its parasitics and written out again, so that they source no other
+file and hold only numbers and object names. They carry sign-off's mode
+settings, so ``scan_en`` is held at 0 in the functional mode. Port budgets
+count from a reference pin, the register nearest the mean clock arrival, which
+is chosen with the slow, typical and fast corners loaded together, so one file
+serves all three. The driving cells name no library, so that each corner finds
+its own buffer. The top's files also derate the SRAM models, which matters
+only when you read the top flat with the partition netlists.
+
+Each file is read back in sta on its final netlist beside the original, and
+must give no error, no more warnings and the same number of unconstrained
+endpoints. In the functional mode that number must be zero. In the shift mode
+sta passes no clock edge through the kit's clock gate while its test enable is
+held at 1, so the registers behind the gates are unclocked in both readings
+and the number is not zero. Sign-off times those registers. The reference
+pins are chosen in sta for the same reason, because a register behind a clock
+gate would leave the port delays of the shift mode without a clock there.
+
+The top's netlist holds its fill, decap and tap cells, and the partition's
+netlist does not. Both are the netlists that the layouts were checked against.
+
+Outline and placement
+---------------------
+
+The block is a rectangle with a notch at the middle of its south edge, where
+the merge engine sits. The notch is not part of the block: the block has no
+shapes in it, and the input link's pins face it from its north edge.
+
+.. generated outline
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - shape
+     - corners (um)
+     - size (um)
+   * - die (bounding box)
+     - (0, 0) to (359.424, 257.040)
+     - 359.424 x 257.040
+   * - notch, open to the south edge
+     - (134.784, 0) to (224.640, 86.400)
+     - 89.856 x 86.400
+
+Generated by ``make integration-figures`` from run final-1. Top DEF.
+
+.. end generated outline
+
+The four partitions stand in the corners. The west pair is placed in R0 and
+the east pair mirrored (MY), so that every partition has its pins on its inner
+edge.
+
+.. generated placements
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - master
+     - lower left (um)
+     - upper right (um)
+     - orientation
+   * - ``u_plane_nw``
+     - sdn_plane
+     - (0.000, 131.760)
+     - (124.848, 257.040)
+     - R0
+   * - ``u_plane_ne``
+     - sdn_plane
+     - (234.576, 131.760)
+     - (359.424, 257.040)
+     - MY
+   * - ``u_plane_sw``
+     - sdn_plane
+     - (0.000, 0.000)
+     - (124.848, 125.280)
+     - R0
+   * - ``u_plane_se``
+     - sdn_plane
+     - (234.576, 0.000)
+     - (359.424, 125.280)
+     - MY
+
+Generated by ``make integration-figures`` from run final-1. Top DEF.
+
+.. end generated placements
+
+The abstract in ``lef/sdn_top.lef`` is rectangular. It closes M1 to M7 over
+the whole block, keeps detail within 2 um of the edges so that your router
+reaches the pins, and leaves M8 and M9 open. The router that writes it also
+closes the notch on every layer, because the notch lies outside the block's
+outline. To place the merge engine in the notch, you must take those
+obstructions out of your copy of the abstract or place the block by its
+outline polygon (the DEF's DIEAREA).
+
+Pins
+----
+
+Every signal pin is on M5, 0.024 um wide, and reaches 0.384 um into the block
+from its edge. The input link, ``clk`` and ``rst_n`` face the notch, and the
+output link, the ring, the scan pins and ``ring_clk`` leave on the north edge,
+toward the demosaic stage and the ISP control hub. The table walks each edge
+from west to east and gives each run of bits of one bus with the span of its
+pin centres.
+
+.. generated pins
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 10 34
+
+   * - port
+     - side
+     - layer
+     - x, west to east (um)
+   * - ``scan_in[0:7]``
+     - north edge
+     - M5
+     - 128.844 to 133.308
+   * - ``scan_out[0:7]``
+     - north edge
+     - M5
+     - 133.980 to 138.444
+   * - ``scan_in[16:23]``
+     - north edge
+     - M5
+     - 139.068 to 143.580
+   * - ``scan_out[16:23]``
+     - north edge
+     - M5
+     - 144.204 to 148.668
+   * - ``ring_clk``
+     - north edge
+     - M5
+     - 149.340
+   * - ``ring_rst_n``
+     - north edge
+     - M5
+     - 149.964
+   * - ``ring_in_valid``
+     - north edge
+     - M5
+     - 150.588
+   * - ``ring_in_data[0:7]``
+     - north edge
+     - M5
+     - 151.260 to 155.724
+   * - ``scan_en``
+     - north edge
+     - M5
+     - 156.348
+   * - ``scan_mode``
+     - north edge
+     - M5
+     - 157.020
+   * - ``scan_in[32:35]``
+     - north edge
+     - M5
+     - 157.644 to 159.564
+   * - ``scan_out[32:35]``
+     - north edge
+     - M5
+     - 160.188 to 162.108
+   * - ``out_ready``
+     - north edge
+     - M5
+     - 162.780
+   * - ``out_valid``
+     - north edge
+     - M5
+     - 163.404
+   * - ``out_data[0:63]``
+     - north edge
+     - M5
+     - 164.028 to 204.348
+   * - ``ring_out_valid``
+     - north edge
+     - M5
+     - 204.972
+   * - ``ring_out_data[0:7]``
+     - north edge
+     - M5
+     - 205.644 to 210.108
+   * - ``scan_in[8:15]``
+     - north edge
+     - M5
+     - 210.732 to 215.244
+   * - ``scan_out[8:15]``
+     - north edge
+     - M5
+     - 215.868 to 220.332
+   * - ``scan_in[24:31]``
+     - north edge
+     - M5
+     - 220.956 to 225.468
+   * - ``scan_out[24:31]``
+     - north edge
+     - M5
+     - 226.092 to 230.556
+   * - ``in_data[32:47]``
+     - notch, north edge
+     - M5
+     - 138.780 to 155.580
+   * - ``in_data[0:15]``
+     - notch, north edge
+     - M5
+     - 156.732 to 173.532
+   * - ``in_data[64:69]``
+     - notch, north edge
+     - M5
+     - 174.684 to 180.252
+   * - ``in_valid``
+     - notch, north edge
+     - M5
+     - 181.404
+   * - ``in_ready``
+     - notch, north edge
+     - M5
+     - 182.508
+   * - ``clk``
+     - notch, north edge
+     - M5
+     - 183.660
+   * - ``rst_n``
+     - notch, north edge
+     - M5
+     - 184.764
+   * - ``in_data[16:31]``
+     - notch, north edge
+     - M5
+     - 185.868 to 202.716
+   * - ``in_data[48:63]``
+     - notch, north edge
+     - M5
+     - 203.820 to 220.620
+
+Generated by ``make integration-figures`` from run final-1. Top DEF, pin centres.
+
+.. end generated pins
+
+The partitions' pins are all on M4 in one band on their inner edge. They are
+reached by the top alone, and you never route to them.
+
+Power grid
+----------
+
+The block has two supply nets, ``VDD`` and ``VSS``, at 0.63 V at the slow
+corner. Its supply pins are the M7 straps, which run north to south over the
+whole block, outside the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - level
+     - shape
+   * - M1, M2
+     - both
+     - rails along the cell rows, 0.018 um
+   * - M5
+     - partition
+     - straps 0.216 um wide at a 1.62 um pitch, the partition's supply pins
+   * - M5
+     - top
+     - straps 0.216 um wide at a 2.16 um pitch, over the top's own cells
+   * - M6
+     - top
+     - straps 0.288 um wide at a 5.4 um pitch, joined to the partitions' M5
+       straps through M5 to M6 vias
+   * - M7
+     - top
+     - straps 0.544 um wide at a 10.8 um pitch, ``VSS`` from x = 3.508 um and
+       ``VDD`` 0.64 um east of it, the block's supply pins
+
+The specification's static drop limit of 2.5% a rail is divided into 1.0%
+inside a partition and 1.5% in the top, because the two drops add. Sign-off
+fed the top over every M7 strap along its whole length, with each partition
+drawing the 39.86 mW that its own sign-off run measured on the workload.
+
+.. generated power
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off verdict
+     - power on the workload (mW)
+     - worst static drop (%)
+     - share of the 2.5% limit (%)
+   * - ``sdn_plane``
+     - PASS
+     - 39.86
+     - 0.19 (1.32 mV)
+     - 1.0
+   * - ``sdn_top``
+     - PASS
+     - 163.00
+     - 0.31 (2.16 mV)
+     - 1.5
+
+Generated by ``make integration-figures`` from run final-1. Sign-off reports of both levels.
+
+.. end generated power
+
+These drops hold only if your grid feeds every M7 strap along its length.
+Connect each strap from M8 at the pitch of your own straps, and count your own
+drop down to M7 against what the specification leaves for the chip.
+
+Clocks
+------
+
+``clk`` enters at the notch and runs up the spine on M6 and M7 to the four
+partition clock pins and the top's registers. ``ring_clk`` enters on the north
+edge and has its own tree. The two clocks are asynchronous to each other, and
+every crossing between them is synchronized inside the block.
+
+The table gives the insertion delay from each clock port, at the slow and fast
+corners. The insertion to all registers includes the partition trees as their
+views give them. The top's registers on the partition buses are balanced to
+the partitions' own trees, which is why the partition pins are reached early.
+No make target checks these figures yet. They come from a short sta query
+(``scripts/handoff_figures.tcl``) on the final top with the partition's views
+and the top's own parasitics.
+
+.. generated clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion, all registers (ps)
+     - skew (ps)
+     - mean at the top's registers (ps)
+     - at partition pins nw / ne / sw / se (ps)
+     - spread at the pins (ps)
+     - partition tree, pin to registers (ps)
+   * - ``clk``
+     - slow
+     - 336.3 to 405.8
+     - 69.5
+     - 368.8
+     - 105.5 / 109.7 / 110.6 / 108.1
+     - 5.1
+     - 245.3 to 282.7
+   * - ``ring_clk``
+     - slow
+     - 215.4 to 260.6
+     - 45.2
+     - 239.3
+     - 140.0 / 139.7 / 137.5 / 137.8
+     - 2.5
+     - 83.4 to 91.2
+   * - ``clk``
+     - fast
+     - 200.2 to 249.1
+     - 48.9
+     - 218.8
+     - 62.5 / 66.5 / 64.9 / 62.1
+     - 4.4
+     - 149.5 to 176.7
+   * - ``ring_clk``
+     - fast
+     - 132.7 to 156.6
+     - 23.8
+     - 143.1
+     - 86.2 / 87.3 / 87.8 / 88.2
+     - 2.0
+     - 53.4 to 59.0
+
+Generated by ``make integration-figures`` from run final-1. Own sta query, functional mode, top with the partition's views.
+
+.. end generated clocks
+
+The timing view of the top gives the same insertion as clock tree path arcs,
+so your clock tree balances against it when you time with propagated clocks.
+
+Resets and scan
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - enters
+     - use
+   * - ``rst_n``
+     - notch, north edge
+     - main reset, active low, asserted asynchronously, synchronized in the
+       block by two flip-flops and released on the second ``clk`` edge
+   * - ``ring_rst_n``
+     - north edge
+     - ring reset, active low, asserted asynchronously, synchronized on
+       ``ring_clk`` in the same way
+   * - ``scan_mode``
+     - north edge
+     - hold high throughout scan test and low in normal operation. It holds
+       both synchronized resets inactive.
+   * - ``scan_en``
+     - north edge
+     - high to shift. It also opens every clock gate, so hold it low in
+       normal operation.
+
+Each reset of one domain alone resets that domain's logic, as the interface
+document specifies. Both resets are bounded by 909 ps from the port to their
+synchronizers and have no hold or removal check, because the synchronizers
+make the release safe.
+
+The block has 36 scan chains, kept apart by clock and by partition, which you
+shift at up to 100 MHz. The scan flip-flop has only an inverted output, so
+every chain inverts. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+.. generated scan
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 14 32
+
+   * - scan ports (out alike)
+     - chains
+     - clock
+     - flip-flops a chain
+   * - ``scan_in[6:0]``
+     - ``u_plane_nw`` chains 0 to 6
+     - ``clk``
+     - 829 829 829 829 829 829 830
+   * - ``scan_in[7]``
+     - ``u_plane_nw`` chain 7
+     - ``ring_clk``
+     - 114
+   * - ``scan_in[14:8]``
+     - ``u_plane_ne`` chains 0 to 6
+     - ``clk``
+     - 829 829 829 829 829 829 830
+   * - ``scan_in[15]``
+     - ``u_plane_ne`` chain 7
+     - ``ring_clk``
+     - 114
+   * - ``scan_in[22:16]``
+     - ``u_plane_sw`` chains 0 to 6
+     - ``clk``
+     - 829 829 829 829 829 829 830
+   * - ``scan_in[23]``
+     - ``u_plane_sw`` chain 7
+     - ``ring_clk``
+     - 114
+   * - ``scan_in[30:24]``
+     - ``u_plane_se`` chains 0 to 6
+     - ``clk``
+     - 829 829 829 829 829 829 830
+   * - ``scan_in[31]``
+     - ``u_plane_se`` chain 7
+     - ``ring_clk``
+     - 114
+   * - ``scan_in[34:32]``
+     - top chains 32 to 34
+     - ``clk``
+     - 854 854 854
+   * - ``scan_in[35]``
+     - top chain 35
+     - ``ring_clk``
+     - 201
+
+Generated by ``make integration-figures`` from run final-1. Stitch lines of both placement logs, 26435 scan flip-flops in all.
+
+.. end generated scan
+
+``make scan-shift`` shifts every chain of the final netlists in simulation at
+these lengths. No test patterns are generated.
+
+Configuration ring
+------------------
+
+The ring enters on ``ring_in_valid`` and ``ring_in_data[7:0]`` and leaves on
+``ring_out_valid`` and ``ring_out_data[7:0]``, both on the north edge and on
+``ring_clk``. Its stations are, in order, the top, then ``u_plane_nw``,
+``u_plane_sw``, ``u_plane_se`` and ``u_plane_ne``. Each station forwards a
+byte one ``ring_clk`` cycle after it receives it, so the ring adds five cycles
+of latency. The ring has no flow control, so keep ``ring_in_valid`` low while
+``ring_rst_n`` is low and until the third rising edge of ``ring_clk`` after it
+rises. Every station is then armed for the first packet, as the interface
+document describes under Configuration ring.
+
+Port budgets of the partition
+-----------------------------
+
+Every partition port has a budget that counts from the mean clock arrival at
+the partition's registers. An input window gives the earliest and latest
+arrival of the data at the pin after that edge, and an output window the
+earliest and latest time that the top needs after the pin. Every ``clk`` port
+is registered inside the partition, so a budget of 600 ps gives the top 600 ps
+of the 909 ps cycle and leaves the partition the rest, less uncertainty and
+setup, between its pin and its register. Ring ports get 3.95 ns of the 5 ns
+ring cycle, and scan pins the budget of their clock's buses. The files
+``sdc/sdn_plane.budgets.func.sdc`` and ``.shift.sdc`` hold the same budgets in
+SDC, with the partition's drivers and loads.
+
+The table gives each port group's budget in the functional mode, the worst
+flat slack that the top achieved through those pins in all four placements,
+and the clock insertion delay from the partition's clock pin to its registers
+that the budget assumes.
+
+.. generated budgets
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - clock
+     - budget (ps)
+     - flat setup slack, SS (ps)
+     - flat hold slack, FF (ps)
+     - insertion assumed, SS / FF (ps)
+   * - ``in_*``
+     - ``clk``
+     - in 0 to 600, out 0 to 600
+     - 450.2
+     - 67.8
+     - 274.4 / 168.3
+   * - ``scale_*``
+     - ``clk``
+     - in 0 to 600
+     - 443.1
+     - 72.7
+     - 274.4 / 168.3
+   * - ``out_*``
+     - ``clk``
+     - in 0 to 600, out 0 to 600
+     - 409.0
+     - 70.2
+     - 274.4 / 168.3
+   * - ``rst_n``
+     - ``clk``
+     - in 0 to 600
+     - 297.5
+     - 146.8
+     - 274.4 / 168.3
+   * - ``ring_in_*``
+     - ``ring_clk``
+     - in 0 to 3950
+     - 3898.9
+     - 72.5
+     - 104.4 / 64.5
+   * - ``ring_out_*``
+     - ``ring_clk``
+     - out 0 to 3950
+     - 2302.7
+     - 127.2
+     - 104.4 / 64.5
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - in 0 to 3950
+     - 4297.7
+     - 116.1
+     - 104.4 / 64.5
+   * - ``part_id*``
+     - ``ring_clk``
+     - in 0 to 3950
+     - untimed
+     - untimed
+     - 104.4 / 64.5
+   * - ``scan_in[7]``
+     - ``ring_clk``
+     - in 0 to 3950
+     - 4184.4
+     - 39.1
+     - 104.4 / 64.5
+   * - ``scan_out[7]``
+     - ``ring_clk``
+     - out 0 to 3950
+     - 4031.9
+     - 127.5
+     - 104.4 / 64.5
+   * - ``scan_in*``
+     - ``clk``
+     - in 0 to 600
+     - 65.8
+     - 50.7
+     - 274.4 / 168.3
+   * - ``scan_out*``
+     - ``clk``
+     - out 0 to 600
+     - 116.8
+     - 105.7
+     - 274.4 / 168.3
+   * - ``scan_en``
+     - ``clk``
+     - in 0 to 400
+     - untimed
+     - untimed
+     - 274.4 / 168.3
+
+Generated by ``make integration-figures`` from run final-1. Flat sta run, functional mode; insertion from the partition's sign-off report.
+
+.. end generated budgets
+
+``part_id`` is tied at the top and ``rst_n`` of the partition is driven by the
+top's reset pipe, so some groups have no timed path or only that one.
+
+Checking the timing views
+-------------------------
+
+``make handoff-check`` times the top's ports against its slow view and
+compares each port's setup and hold slack with the flat design, the top with
+all four partition netlists and their parasitics. Both sides get the port
+constraints of ``sdc/sdn_top.func.sdc`` on ideal clock edges and no derate,
+because the view holds the insertion in its arcs and carries no derate. The
+flat side is first held to the flat timing log: with the project's own
+constraints it must give every scan port figure of that log at the slow corner
+again, to the printed tenth. The check fails on a missing file, and ``make
+handoff-check-broken`` shows it failing on a copy of the view with one
+clock-to-output arc made 15 ps faster.
+
+A view slack may lie at most 5 ps above the flat figure, because a view that
+times a port better than the flat design would hide a miss. The bound allows
+for three effects, each estimated rather than measured. The view's tables are
+indexed at input transitions of 0, 5, 10, 20 and 40 ps and loads of 5.76 and
+11.52 fF around the points used here (about 10 ps and 10 fF), and they are
+close to linear there, so interpolation costs well under 1 ps. The view sees
+each port's wire as a pin capacitance instead of a resistance and
+capacitance, which moves the driving buffer's delay by up to about 2 ps at the
+slow corner. On the scan paths the partition's own view stands in for its
+netlist inside the top's view, which is worth about as much again. A view
+slack may lie at most 15 ps below the flat figure. Only a grossly wrong view
+breaks that bound, and it is wide because a pessimistic view hides no miss.
+
+In final-1 the check compared 456 slacks. The view was at most 3.5 ps above
+the flat figure (setup of ``in_valid`` and ``in_data[68]``), and at most 10.9
+ps below it (hold of ``out_ready``, and 9.1 ps for ``in_data[34]``). On those
+two ports the view's hold arc for a falling input is more pessimistic than
+any flat path. The cause was not found.
+
+SRAM-facing paths
+-----------------
+
+The SRAMs are the platform's fakeram models, with a typical view only, timed
+at every corner with twice the cell derate. Every figure in this section rests
+on that model and is an estimate. When the real SRAM views arrive, compare
+their read time (clock to output) and input setup time with the figures below.
+A path group fails when the real figure exceeds the one that fails.
+
+Paths launched by an SRAM read, worst of each group, setup at SS:
+
+.. generated sram-launch
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - model
+     - worst slack (ps)
+     - read time as timed (ps)
+     - read time that fails (ps)
+   * - forward transposes
+     - ``fakeram7_256x34``
+     - 569.6
+     - 239.8
+     - 809
+   * - inverse transposes
+     - ``fakeram7_256x34``
+     - 536.1
+     - 239.8
+     - 776
+   * - overlap-add banks
+     - ``fakeram_256x64``
+     - 414.5
+     - 239.8
+     - 654
+   * - noise profile
+     - ``fakeram7_64x21``
+     - 440.9
+     - 239.8
+     - 681
+
+Generated by ``make integration-figures`` from run final-1. Own sta query on sign-off's netlist and parasitics of the partition, functional mode, SS; its worst slack is 22.4 ps against sign-off's 23.0 ps.
+
+.. end generated sram-launch
+
+Paths captured at the SRAM inputs, worst of each group, setup at SS. The read
+time plays no part here, so the table gives the input setup time that fails
+instead.
+
+.. generated sram-capture
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - model
+     - worst slack (ps)
+     - sign-off slack (ps)
+     - setup time as timed (ps)
+     - setup time that fails (ps)
+     - worst pin
+   * - forward transposes
+     - ``fakeram7_256x34``
+     - 298.1
+     - 298.1
+     - 50.0
+     - 348
+     - ``addr_in[1]``
+   * - inverse transposes
+     - ``fakeram7_256x34``
+     - 335.2
+     - 335.2
+     - 50.0
+     - 385
+     - ``addr_in[3]``
+   * - overlap-add banks
+     - ``fakeram_256x64``
+     - 189.3
+     - 189.3
+     - 50.0
+     - 239
+     - ``addr_in[2]``
+   * - noise profile
+     - ``fakeram7_64x21``
+     - 154.4
+     - 154.4
+     - 50.0
+     - 204
+     - ``addr_in[0]``
+
+Generated by ``make integration-figures`` from run final-1. Same query; the sign-off column is the partition's sign-off timing.
+
+.. end generated sram-capture
+
+Known limits
+------------
+
+- The SRAM views are typical only, so every figure that involves an SRAM is an
+  estimate, and the SRAM cells in the GDS are empty. DRC and LVS treat the
+  SRAMs as black boxes.
+- DRC ran on a sample of windows: 36 of 169 in the partition and 188 of 936 in
+  the top (run record "Final layouts and sign-off").
+- No scan test patterns exist. Scan is checked by shifting every chain in
+  simulation.
+- The abstract closes the notch, as described under Outline and placement.
+- The hand-off parasitics are the router's extraction, which is about 10%
+  higher in wire capacitance than sign-off's own.
+- The timing views cover the functional mode. Time scan shift on the netlists
+  with ``sdc/*.shift.sdc``.
+
+Making the figures again
+------------------------
+
+.. code-block:: sh
+
+   make handoff
+   make handoff-check-broken
+   make integration-figures HANDOFF_RUN=final-1
+
+``make integration-figures`` reads the top's DEF, both placement logs, both
+sign-off reports and the partition's sign-off timing, and runs
+``scripts/handoff_figures.tcl`` in sta for the clock, flat and SRAM figures,
+which takes a few minutes.
