@@ -118,3 +118,111 @@ Left open
 
 Both survivors stay in the mutant list. Survivor 3 rests on the argument and
 the simulation above, not on a proof of the whole partition.
+
+Top level
+=========
+
+Sign-off's mutant check on ``sdn_top`` (commit 1e73494) passed its bar with
+three survivors. One is now caught by a bench check. The other two change no
+output for any input that the top can give, and both stay listed.
+
+Survivor 90: commit taken one cycle late
+----------------------------------------
+
+The mutant is ``rtl/sdn_top_config.sv:35``, ``commit_take = commit_valid &
+commit_seen``. It takes a commit one cycle after its request reaches the
+``clk`` side and then again in every cycle while the request stands, with the
+same data. The active copy is therefore loaded one cycle later, and again at
+the next tile boundary with the same values. This changes the ports only when
+a tile starts in the cycle between the two loads, which no case times.
+
+The specification makes a commit active at once when the top is not inside a
+tile. The bench now checks this in every case run. When the request rises
+while the top is between tiles (or searching) and no quad is offered, the
+active copy (``active_enable`` and ``active_strength``) must equal the
+committed data after the second ``clk`` edge. The check reads the crossing and
+the framing registers of the top by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run ``+test=commit``
+     - Verilator
+     - the simulator
+   * - RTL
+     - BENCH PASS, 5 commits checked
+     - BENCH PASS, 5 commits checked
+   * - mutant
+     - BENCH FAIL, 5 errors
+     - BENCH FAIL, 5 errors
+
+The first failure reads::
+
+    ERROR [clk 21879, ring 3977, 19888465] commit between tiles not active at once: 10000000000000000, expected 10bb8019006400320
+
+All twelve runs of ``designs/sdn_top.json`` pass on the RTL in Verilator, and
+each checks 1 to 10 commits. Note that the simulator exits 0 after BENCH FAIL,
+so its verdict was read from the log.
+
+Survivor 14: tile start at the north-west partition
+---------------------------------------------------
+
+The mutant is ``rtl/sdn_plane.sv:167``, ``port_tile_start`` of
+``u_plane_nw`` held at 1. The input buffer reads the tile start only where it
+admits a new tile (``start``), with no tile open and a quad at the head of its
+FIFO. The top makes this bit itself (``quad_index == 0`` in the framing) and
+forwards whole tiles of 256 quads only, because a broken tile row is
+completed with zero quads. The lane stations are reset with the top. Every
+quad that heads the FIFO with no tile open is therefore quad 0 of a tile, its
+bit is 1 in the design as in the mutant, and no output can differ. At the
+partition's own level, with free inputs, the mutant would be caught, but the
+top cannot produce the input that does it. This is an argument from the RTL
+and the specification. No proof or simulation was run for it.
+
+Survivor 6: block check at a stripe start in the south-west partition
+---------------------------------------------------------------------
+
+The mutant is ``rtl/sdn_inbuf.sv:115``, the condition of ``block_free`` held at
+0 in ``u_plane_sw``, so a stripe start waits on ``free_after`` instead of
+``free_stripe`` (bank 0, block 0 drained). Because the top completes every
+tile row, the tile before a stripe start always ends a row (column 16), or the
+buffer is in its reset state (column 16, parity 1). ``free_after`` is then
+``~undrained[~row_parity][0]``.
+
+- After a row of parity 1, or from reset, this is bank 0, block 0, the same
+  bit as ``free_stripe``.
+- After a row of parity 0 in a stripe of three rows or more, it is bank 1,
+  block 0, finished by the last row. Bank 0, block 0 was finished by the row
+  before and leaves first, because the output is sent band by band. The
+  mutant can only wait longer than the design, which does not change the
+  output.
+- After a stripe of one row, no block was marked in that stripe, and bank 0,
+  block 0 was clear when it started.
+
+So the mutant admits a stripe start no earlier than the design, and the
+output stream is the same. This too is an argument and not a proof. No
+equivalence was run, because the two modules differ for free inputs and only
+the top's framing makes them equal.
+
+Commands (top level)
+--------------------
+
+The scratch copies stood in a folder outside the repository. The bench was
+built with Verilator (``--binary --timing``, the ``tb/models`` files and the
+top's file list) and run from a folder that links ``tests``. The mutation was
+made with::
+
+    sed 's/assign commit_take = commit_valid & !commit_seen;/assign commit_take = commit_valid \& commit_seen;/' rtl/sdn_top_config.sv
+
+The simulator ran the same file list with ``+test=commit``. The bench and
+coverage checks of sign-off ran on the new bench for both levels::
+
+    signoff run signoff/sdn_top.toml --only lock,design,bench,coverage --out /var/cache/sdn-h6/bench_top -j 4
+    signoff run signoff/sdn_plane.toml --only lock,design,bench,coverage --out /var/cache/sdn-h6/bench_plane -j 4
+
+Left open at the top level
+--------------------------
+
+Survivors 6 and 14 stay in the mutant list. They rest on the arguments above.
+Neither was checked by simulation or proof. The mutant check was not run again
+with the new bench check.
