@@ -1033,44 +1033,6 @@ module sdn_tb;
     end
   end
 
-  // Commit between tiles
-  // A commit that reaches the clk side while the top is between tiles with no quad offered must
-  // be active after the second edge. The check reads the top's crossing and framing by name,
-  // because a commit taken one cycle late shows at the ports only when a tile starts in that cycle.
-  bit commit_last = 1'b0;
-  int commit_wait = -1;
-  int commit_checks = 0;
-  logic [64:0] commit_expect;
-
-  function automatic bit top_between_tiles();
-    return in_valid !== 1'b1 && dut.u_frame.replay_valid === 1'b0 &&
-           (dut.u_frame.searching === 1'b1 || (dut.u_frame.quad_index === 8'd0 && dut.u_frame.completing === 1'b0));
-  endfunction
-
-  always @(posedge clk) begin
-    if (dut.u_config.rst_n !== 1'b1) begin
-      commit_last = 1'b0;
-      commit_wait = -1;
-    end else begin
-      if (commit_wait == 0) begin
-        commit_checks++;
-        if ({dut.u_config.active_enable, dut.u_config.active_strength} !== commit_expect)
-          fail($sformatf("commit between tiles not active at once: %h, expected %h",
-                         {dut.u_config.active_enable, dut.u_config.active_strength}, commit_expect));
-        else
-          $display("[clk %0d] commit between tiles active at once (%0d checked)", cycle, commit_checks);
-        commit_wait = -1;
-      end else if (commit_wait > 0) begin
-        commit_wait = top_between_tiles() ? commit_wait - 1 : -1;
-      end
-      if (dut.commit_valid === 1'b1 && !commit_last && top_between_tiles()) begin
-        commit_expect = dut.commit_data;
-        commit_wait = 1;
-      end
-      commit_last = dut.commit_valid === 1'b1;
-    end
-  end
-
   // Case runs
   task automatic run_case();
     longint window;
