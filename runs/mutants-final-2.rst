@@ -123,8 +123,9 @@ Top level
 =========
 
 Sign-off's mutant check on ``sdn_top`` (commit 1e73494) passed its bar with
-three survivors. One is now caught by a bench check. The other two change no
-output for any input that the top can give, and both stay listed.
+three survivors. None is caught by the bench yet. Two change no output for any
+input that the top can give, and one can be caught only by timing a commit to
+the cycle, which is still open. All three stay listed.
 
 Survivor 90: commit taken one cycle late
 ----------------------------------------
@@ -137,11 +138,10 @@ the next tile boundary with the same values. This changes the ports only when
 a tile starts in the cycle between the two loads, which no case times.
 
 The specification makes a commit active at once when the top is not inside a
-tile. The bench now checks this in every case run. When the request rises
-while the top is between tiles (or searching) and no quad is offered, the
-active copy (``active_enable`` and ``active_strength``) must equal the
-committed data after the second ``clk`` edge. The check reads the crossing and
-the framing registers of the top by name.
+tile. A bench check of this rule was tried. When the request rose while the
+top was between tiles and no quad was offered, the active copy had to equal
+the committed data after the second ``clk`` edge. It read the crossing and
+framing registers of the top by name.
 
 .. list-table::
    :header-rows: 1
@@ -156,13 +156,18 @@ the framing registers of the top by name.
      - BENCH FAIL, 5 errors
      - BENCH FAIL, 5 errors
 
-The first failure reads::
+The first failure read::
 
     ERROR [clk 21879, ring 3977, 19888465] commit between tiles not active at once: 10000000000000000, expected 10bb8019006400320
 
-All twelve runs of ``designs/sdn_top.json`` pass on the RTL in Verilator, and
-each checks 1 to 10 commits. Note that the simulator exits 0 after BENCH FAIL,
-so its verdict was read from the log.
+All twelve runs of ``designs/sdn_top.json`` passed with it on the RTL in
+Verilator. Sign-off's design check refuses a bench that reaches inside the
+design, though (``fail bench/inside: 12 places where the bench reaches inside
+the design``), so the check was taken out again (10bbf8e). A check at the
+ports needs a case that lands a commit's request in the last cycle before a
+tile starts. The model cannot time that from event indices alone, so the case
+rules keep streaming commits within the first 128 quads of a tile. Note that
+the simulator exits 0 after BENCH FAIL, so its verdict was read from the log.
 
 Survivor 14: tile start at the north-west partition
 ---------------------------------------------------
@@ -215,7 +220,8 @@ made with::
     sed 's/assign commit_take = commit_valid & !commit_seen;/assign commit_take = commit_valid \& commit_seen;/' rtl/sdn_top_config.sv
 
 The simulator ran the same file list with ``+test=commit``. The bench and
-coverage checks of sign-off ran on the new bench for both levels::
+coverage checks of sign-off ran with the check in the bench (design failed on
+it, as above) and again after it was taken out, for both levels::
 
     signoff run signoff/sdn_top.toml --only lock,design,bench,coverage --out /var/cache/sdn-h6/bench_top -j 4
     signoff run signoff/sdn_plane.toml --only lock,design,bench,coverage --out /var/cache/sdn-h6/bench_plane -j 4
@@ -224,5 +230,6 @@ Left open at the top level
 --------------------------
 
 Survivors 6 and 14 stay in the mutant list. They rest on the arguments above.
-Neither was checked by simulation or proof. The mutant check was not run again
-with the new bench check.
+Neither was checked by simulation or proof. Survivor 90 is not caught. It
+needs a port-level check with a commit timed to the cycle before a tile
+starts. The mutant check was not run again.
