@@ -88,3 +88,19 @@ area is the design area that the layout tool reports.
      - 0
      - 0 router markers, 0 DRC markers beyond the stock rules (188 of 936 windows)
      - 64,436
+   * - final-2 partition (make signoff from 1e73494, clean checkout)
+     - finish, SIGNOFF PASS
+     - +16.7 (sign-off +21.5)
+     - 0
+     - +12.3 (sign-off +12.0)
+     - 1 edge one track over the adjusted capacity, with free tracks
+     - 0 router markers, 0 DRC markers beyond the stock rules (36 of 169 windows)
+     - 8,325
+   * - final-2 top (same make signoff call)
+     - finish, SIGNOFF PASS
+     - +54.2 (sign-off +60.1)
+     - 0
+     - +7.8 (sign-off +5.9)
+     - 1 track on 1 edge at global route, 0 after detailed routing
+     - 0 router markers, 0 DRC markers beyond the stock rules (188 of 936 windows)
+     - 64,432
