@@ -50,15 +50,15 @@ says otherwise. Wire lengths are in um, and the layer and route shares are
 percentages of a bus's wire. They were made by ``make bus-plan``
 (``scripts/bus_figures.tcl``, ``scripts/bus_wires.py`` and
 ``scripts/bus_plan.py``) from the layouts in ``build/sdn_top`` and
-``build/sdn_plane`` of final-1, which the sign-off runs in ``build/signoff``
+``build/sdn_plane`` of final-2, which the sign-off runs in ``build/signoff``
 judged (verdicts PASS for the top and PASS for the partition). The top's run
-records 43 sources, all equal to those of commit 5fba047.
+records 43 sources, all equal to those of commit b6284ad.
 
 From the input ports to the input pins of all four partitions the samples pass
 5 registers, and from the output pins of all four partitions to ``out_data`` 6
-registers. The worst setup slack of any lane bus is +340.1 ps (output lane
-samples, se), the worst hold slack +28.1 ps (input lane samples, sw) and the
-largest transition 100.1 ps (output lane samples, se).
+registers. The worst setup slack of any lane bus is +331.6 ps (input credit,
+sw), the worst hold slack +24.2 ps (input lane samples, ne) and the largest
+transition 102.1 ps (tile scale, sw).
 
 Lane buses
 ~~~~~~~~~~
@@ -93,35 +93,35 @@ input register at the notch.
    * - route
      - spine 100%
      - spine 100%
-     - spine 40%, west notch channel 60%
+     - spine 37%, west notch channel 63%
      - spine 35%, east notch channel 65%
    * - wire (um)
-     - 2030
-     - 2161
-     - 2063
-     - 1864
+     - 2058
+     - 2172
+     - 1968
+     - 1863
    * - layers (%)
-     - M2 13, M3 19, M4 27, M5 29, M6 6, M7 5
-     - M2 14, M3 27, M4 23, M5 29, M6 6, M7 1
-     - M2 12, M3 30, M4 20, M5 17, M6 6, M7 14
-     - M2 12, M3 32, M4 19, M5 24, M6 5, M7 8
+     - M2 11, M3 22, M4 32, M5 30, M6 3, M7 2
+     - M2 14, M3 25, M4 23, M5 26, M6 7, M7 6
+     - M2 13, M3 33, M4 17, M5 24, M6 8, M7 6
+     - M2 11, M3 26, M4 22, M5 23, M6 4, M7 13
    * - setup slack
-     - +436.4
-     - +454.1
-     - +371.1
-     - +481.2
+     - +421.5
+     - +467.4
+     - +341.7
+     - +438.1
    * - hold slack
-     - +41.0
-     - +32.8
-     - +28.1
-     - +41.8
+     - +28.2
+     - +24.2
+     - +33.4
+     - +31.9
    * - transition
-     - 91.5
-     - 86.6
-     - 87.0
-     - 90.5
+     - 96.3
+     - 93.9
+     - 94.5
+     - 92.5
 
-A further 816 um of wire, from the spine logic to the first stations, is shared
+A further 796 um of wire, from the spine logic to the first stations, is shared
 by the four lanes.
 
 Tile markers: partition pins ``in_tile_start``, ``in_stripe_start``, from the
@@ -154,35 +154,35 @@ input register at the notch.
    * - route
      - spine 100%
      - spine 100%
-     - spine 35%, west notch channel 65%
-     - spine 35%, east notch channel 65%
+     - spine 36%, west notch channel 64%
+     - spine 36%, east notch channel 64%
    * - wire (um)
+     - 211
      - 212
-     - 217
-     - 232
-     - 234
+     - 236
+     - 240
    * - layers (%)
-     - M2 10, M3 32, M4 38, M5 20
-     - M2 12, M3 39, M4 33, M5 13, M6 2
-     - M2 14, M3 42, M4 19, M5 25
-     - M2 18, M3 42, M4 16, M5 25
+     - M2 13, M3 25, M4 35, M5 27
+     - M2 12, M3 17, M4 37, M5 35, M6 1
+     - M2 10, M3 23, M4 24, M5 40, M6 3
+     - M2 21, M3 39, M4 12, M5 24, M6 4
    * - setup slack
-     - +463.4
-     - +386.1
-     - +455.2
-     - +381.2
+     - +466.2
+     - +404.4
+     - +416.1
+     - +405.1
    * - hold slack
+     - +44.4
      - +45.6
-     - +44.6
-     - +45.7
-     - +45.6
+     - +44.1
+     - +45.8
    * - transition
-     - 71.5
+     - 72.4
+     - 67.1
      - 69.9
-     - 67.5
-     - 85.5
+     - 77.6
 
-A further 177 um of wire, from the spine logic to the first stations, is shared
+A further 164 um of wire, from the spine logic to the first stations, is shared
 by the four lanes.
 
 Tile scale: partition pins ``scale_valid``, ``scale_value[15:0]``, from the
@@ -215,35 +215,35 @@ scale unit in the spine.
    * - route
      - spine 100%
      - spine 100%
-     - spine 46%, west notch channel 54%
-     - spine 45%, east notch channel 54%, over ``u_plane_se`` (M7) 11 um
+     - spine 45%, west notch channel 55%
+     - spine 45%, east notch channel 55%
    * - wire (um)
-     - 2076
-     - 1937
-     - 2101
-     - 2128
+     - 2046
+     - 1936
+     - 2199
+     - 2118
    * - layers (%)
-     - M2 12, M3 25, M4 29, M5 23, M6 6, M7 4
-     - M2 15, M3 27, M4 28, M5 23, M6 3, M7 3
-     - M2 12, M3 29, M4 28, M5 28, M6 2, M7 1
-     - M2 15, M3 33, M4 25, M5 25, M6 1, M7 2
+     - M2 14, M3 23, M4 30, M5 23, M6 4, M7 6
+     - M2 15, M3 26, M4 27, M5 24, M6 4, M7 3
+     - M2 12, M3 26, M4 26, M5 31, M6 4
+     - M2 16, M3 38, M4 23, M5 22, M6 1
    * - setup slack
-     - +452.2
-     - +474.7
-     - +443.1
-     - +458.3
+     - +446.0
+     - +485.1
+     - +410.9
+     - +476.5
    * - hold slack
-     - +38.1
-     - +31.3
-     - +40.4
-     - +44.0
+     - +40.9
+     - +38.8
+     - +45.3
+     - +44.6
    * - transition
-     - 87.0
-     - 96.3
-     - 94.2
-     - 95.4
+     - 91.0
+     - 90.3
+     - 102.1
+     - 91.7
 
-A further 1372 um of wire, from the spine logic to the first stations, is
+A further 1462 um of wire, from the spine logic to the first stations, is
 shared by the four lanes.
 
 Output credit: partition pins ``out_credit``, from the reassembly buffer's pop.
@@ -275,35 +275,35 @@ Output credit: partition pins ``out_credit``, from the reassembly buffer's pop.
    * - route
      - spine 100%
      - spine 100%
-     - spine 42%, west notch channel 58%
-     - spine 39%, east notch channel 61%
+     - spine 40%, west notch channel 60%
+     - spine 30%, east notch channel 70%
    * - wire (um)
      - 86
-     - 94
-     - 150
-     - 141
+     - 95
+     - 147
+     - 137
    * - layers (%)
-     - M2 13, M3 34, M4 50, M5 3
-     - M2 14, M3 25, M4 45, M5 16
-     - M2 7, M3 24, M4 7, M5 44, M6 15, M7 3
-     - M2 13, M3 16, M4 9, M5 62
+     - M2 19, M3 11, M4 45, M5 25
+     - M2 23, M3 30, M4 28, M5 19
+     - M2 6, M3 33, M4 30, M5 30
+     - M2 15, M3 47, M4 7, M5 31
    * - setup slack
-     - +487.0
-     - +477.0
-     - +451.4
-     - +456.8
+     - +511.7
+     - +503.7
+     - +474.6
+     - +450.8
    * - hold slack
-     - +28.2
-     - +29.2
-     - +38.3
-     - +40.4
+     - +35.7
+     - +34.4
+     - +39.3
+     - +39.7
    * - transition
-     - 63.3
-     - 55.0
-     - 82.7
-     - 72.0
+     - 70.8
+     - 65.4
+     - 72.8
+     - 67.1
 
-A further 348 um of wire, from the spine logic to the first stations, is shared
+A further 361 um of wire, from the spine logic to the first stations, is shared
 by the four lanes.
 
 Output lane samples: partition pins ``out_valid``, ``out_sample[15:0]``, from
@@ -336,33 +336,33 @@ the partition's output pins.
    * - route
      - spine 100%
      - spine 100%
-     - spine 48%, west notch channel 52%
-     - spine 45%, east notch channel 55%
+     - spine 42%, west notch channel 57%
+     - spine 43%, east notch channel 57%
    * - wire (um)
-     - 2486
-     - 2608
-     - 3359
-     - 3127
+     - 2444
+     - 2567
+     - 3109
+     - 3086
    * - layers (%)
-     - M2 14, M3 28, M4 27, M5 23, M6 2, M7 6
-     - M2 12, M3 33, M4 34, M5 18, M6 2, M7 2
-     - M2 9, M3 26, M4 21, M5 32, M6 3, M7 7
-     - M2 10, M3 26, M4 19, M5 32, M6 2, M7 12
+     - M2 15, M3 31, M4 33, M5 16, M6 2, M7 3
+     - M2 13, M3 30, M4 34, M5 21, M6 2, M7 1
+     - M2 14, M3 29, M4 16, M5 35, M6 2, M7 4
+     - M2 12, M3 27, M4 18, M5 37, M6 1, M7 5
    * - setup slack
-     - +347.8
-     - +346.7
-     - +393.1
-     - +340.1
+     - +387.0
+     - +396.2
+     - +354.6
+     - +384.6
    * - hold slack
-     - +42.6
-     - +39.5
-     - +43.5
-     - +40.5
+     - +40.1
+     - +44.1
+     - +38.0
+     - +38.7
    * - transition
-     - 84.4
-     - 92.3
-     - 96.9
-     - 100.1
+     - 89.3
+     - 90.1
+     - 88.5
+     - 95.4
 
 Input credit: partition pins ``in_credit``, from the partition's output pin.
 
@@ -393,33 +393,33 @@ Input credit: partition pins ``in_credit``, from the partition's output pin.
    * - route
      - spine 100%
      - spine 100%
-     - spine 48%, west notch channel 52%
-     - spine 51%, east notch channel 49%
+     - spine 53%, west notch channel 47%
+     - spine 52%, east notch channel 48%
    * - wire (um)
-     - 115
-     - 138
-     - 137
-     - 147
+     - 119
+     - 129
+     - 143
+     - 152
    * - layers (%)
-     - M2 20, M3 29, M4 28, M5 22
-     - M2 16, M3 23, M4 35, M5 26
-     - M2 21, M3 35, M4 20, M5 24
-     - M2 26, M3 36, M4 17, M5 21
+     - M2 21, M3 48, M4 24, M5 7
+     - M2 9, M3 19, M4 45, M5 27
+     - M2 14, M3 31, M4 24, M5 31
+     - M2 9, M3 29, M4 35, M5 27
    * - setup slack
-     - +373.8
-     - +396.5
-     - +368.2
-     - +393.5
+     - +381.4
+     - +396.4
+     - +331.6
+     - +389.6
    * - hold slack
+     - +32.7
      - +31.9
-     - +31.7
-     - +40.3
-     - +42.8
+     - +44.2
+     - +38.6
    * - transition
-     - 82.3
-     - 79.0
-     - 54.5
-     - 63.4
+     - 86.0
+     - 82.2
+     - 96.4
+     - 56.6
 
 Resets: partition pins ``rst_n`` and ``ring_rst_n``. Registers are counted as
 the synchronizer's flip-flops plus the pipe stages after it.
@@ -451,35 +451,35 @@ the synchronizer's flip-flops plus the pipe stages after it.
    * - route
      - spine 100%
      - spine 100%
-     - spine 65%, west notch channel 35%
+     - spine 54%, west notch channel 46%
      - spine 59%, east notch channel 41%
    * - wire (um)
-     - 120
-     - 125
-     - 197
-     - 170
+     - 109
+     - 129
+     - 153
+     - 166
    * - layers (%)
-     - M2 15, M3 30, M4 32, M5 10, M6 6, M7 7
-     - M2 14, M3 28, M4 38, M5 16, M7 3
-     - M2 5, M3 32, M4 25, M5 30, M6 7
-     - M2 19, M3 44, M4 13, M5 22, M6 1
+     - M2 19, M3 35, M4 33, M5 12
+     - M2 10, M3 30, M4 30, M5 21, M6 9
+     - M2 9, M3 44, M4 27, M5 10, M7 10
+     - M2 7, M3 29, M4 10, M5 25, M6 21, M7 8
    * - setup slack
-     - +299.0
-     - +324.6
-     - +297.5
-     - +329.0
+     - +308.7
+     - +344.0
+     - +256.8
+     - +331.7
    * - hold slack
-     - +154.2
-     - +116.1
+     - +157.8
+     - +104.9
+     - +188.2
      - +162.9
-     - +149.2
    * - transition
-     - 77.4
-     - 88.3
-     - 77.4
-     - 77.4
+     - 74.2
+     - 71.8
+     - 70.3
+     - 71.5
 
-A further 470 um of reset wire is shared by the four partitions.
+A further 476 um of reset wire is shared by the four partitions.
 
 Scan chains: partition pins ``scan_in`` and ``scan_out``, straight from and to
 the ports on the north edge.
@@ -506,43 +506,43 @@ the ports on the north edge.
    * - route
      - spine 100%
      - spine 100%
-     - spine 72%, west notch channel 27%, over ``u_plane_sw`` (M6-M7) 24 um
-     - spine 70%, east notch channel 29%, over ``u_plane_se`` (M6-M7) 39 um
+     - spine 72%, west notch channel 28%
+     - spine 71%, over ``u_plane_se`` (M6-M7) 78 um, east notch channel 27%
    * - wire (um)
-     - 1900
-     - 2065
-     - 4192
-     - 4038
+     - 1924
+     - 2069
+     - 4199
+     - 4040
    * - layers (%)
-     - M3 52, M4 6, M5 33, M6 1, M7 8
-     - M2 1, M3 39, M4 9, M5 38, M6 5, M7 8
-     - M3 19, M4 3, M5 28, M6 4, M7 45
-     - M3 22, M4 3, M5 31, M6 1, M7 43
+     - M2 2, M3 38, M4 6, M5 44, M6 1, M7 9
+     - M2 1, M3 38, M4 9, M5 38, M6 5, M7 8
+     - M2 1, M3 16, M4 3, M5 27, M6 4, M7 48
+     - M2 1, M3 20, M4 2, M5 40, M6 2, M7 35
    * - setup slack
-     - +179.3
-     - +155.4
-     - +65.9
-     - +103.7
+     - +138.8
+     - +147.6
+     - +80.9
+     - +90.7
    * - hold slack
-     - +39.1
-     - +52.8
-     - +102.9
-     - +93.0
+     - +38.8
+     - +42.9
+     - +90.3
+     - +105.0
    * - setup slack, shift
-     - +6611.0
-     - +6570.3
-     - +6480.8
-     - +6486.9
+     - +6530.9
+     - +6541.1
+     - +6357.2
+     - +6391.2
    * - hold slack, shift
-     - +39.1
-     - +56.4
-     - +106.6
-     - +96.7
+     - +38.8
+     - +42.9
+     - +90.3
+     - +106.0
    * - transition
-     - 81.0
+     - 83.2
      - 80.9
-     - 71.7
-     - 77.8
+     - 81.0
+     - 80.0
 
 Station places
 ~~~~~~~~~~~~~~
@@ -560,45 +560,45 @@ next to the partition pins.
      - station 2
      - station 3
    * - ``nw`` down
-     - (166.6, 111.3)
-     - (160.3, 124.6)
-     - (149.3, 134.8)
-     - (138.7, 153.7)
+     - (166.9, 111.9)
+     - (161.1, 126.3)
+     - (151.4, 138.2)
+     - (137.4, 154.4)
    * - ``nw`` up
-     - (139.1, 145.0)
-     - (151.7, 138.8)
-     - (159.4, 130.2)
-     - (168.1, 117.6)
+     - (138.7, 145.0)
+     - (150.2, 138.7)
+     - (159.3, 130.6)
+     - (167.4, 117.7)
    * - ``ne`` down
-     - (191.6, 111.9)
-     - (196.4, 123.8)
-     - (207.9, 135.9)
-     - (221.1, 153.7)
+     - (191.6, 112.1)
+     - (196.3, 124.3)
+     - (207.1, 135.8)
+     - (221.1, 153.9)
    * - ``ne`` up
      - (219.2, 144.9)
-     - (208.1, 135.3)
-     - (199.2, 130.6)
-     - (188.3, 117.7)
+     - (209.0, 138.2)
+     - (199.2, 130.7)
+     - (188.6, 117.9)
    * - ``sw`` down
-     - (155.7, 94.8)
-     - (133.5, 93.6)
-     - (128.5, 84.2)
-     - (127.1, 54.9)
+     - (155.7, 94.5)
+     - (133.4, 93.5)
+     - (129.3, 84.1)
+     - (127.3, 54.5)
    * - ``sw`` up
-     - (131.3, 52.2)
-     - (131.8, 82.0)
-     - (135.2, 100.6)
-     - (153.3, 103.1)
+     - (131.2, 51.8)
+     - (131.8, 78.5)
+     - (135.1, 99.7)
+     - (152.9, 100.8)
    * - ``se`` down
-     - (202.2, 95.0)
-     - (223.9, 94.0)
-     - (228.0, 83.1)
-     - (230.6, 52.7)
+     - (203.2, 94.4)
+     - (224.6, 93.7)
+     - (228.0, 82.9)
+     - (229.0, 53.0)
    * - ``se`` up
-     - (226.6, 52.6)
-     - (226.3, 75.9)
-     - (222.7, 101.1)
-     - (204.8, 102.9)
+     - (228.7, 51.0)
+     - (226.5, 76.1)
+     - (223.2, 98.6)
+     - (204.7, 102.7)
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
@@ -623,47 +623,47 @@ between two partitions passes no register of the top.
      - 9
      - 1
      - spine 100%
-     - 1588
-     - M2 6, M3 28, M4 21, M5 45
-     - +1970.6
-     - +19.5
-     - 79.7
+     - 1584
+     - M2 7, M3 23, M4 23, M5 38, M6 2, M7 6
+     - +1861.5
+     - +25.0
+     - 75.0
    * - ``u_plane_nw`` to ``u_plane_sw``
      - 9
      - 0
-     - spine 51%, west notch channel 49%
-     - 1191
-     - M2 1, M3 42, M4 2, M5 36, M7 18
-     - +4035.9
-     - +152.6
-     - 74.8
+     - spine 52%, west notch channel 48%
+     - 1185
+     - M3 29, M4 2, M5 60, M7 9
+     - +3865.0
+     - +126.4
+     - 102.6
    * - ``u_plane_sw`` to ``u_plane_se``
      - 9
      - 0
-     - over ``u_plane_sw`` (M6-M7) 19 um, west notch channel 27%, spine 46%, east notch channel 26%
-     - 2326
-     - M2 8, M3 22, M4 27, M5 27, M6 9, M7 7
-     - +3898.9
-     - +209.6
-     - 78.6
+     - over ``u_plane_sw`` (M6-M7) 46 um, west notch channel 26%, spine 46%, over ``u_plane_se`` (M6-M7) 53 um, east notch channel 24%
+     - 2303
+     - M2 10, M3 16, M4 24, M5 23, M6 10, M7 17
+     - +3803.5
+     - +179.8
+     - 79.2
    * - ``u_plane_se`` to ``u_plane_ne``
      - 9
      - 0
-     - east notch channel 49%, over ``u_plane_se`` (M7) 39 um, over ``u_plane_ne`` (M7) 23 um, spine 46%
-     - 1259
-     - M2 1, M3 39, M4 2, M5 49, M7 9
-     - +4076.5
-     - +155.4
-     - 79.5
+     - east notch channel 49%, spine 51%
+     - 1260
+     - M2 1, M3 30, M4 3, M5 57, M7 9
+     - +3932.9
+     - +141.1
+     - 72.4
    * - ``u_plane_ne`` to the control hub
      - 9
      - 0
      - spine 100%
-     - 1193
-     - M2 1, M3 29, M4 20, M5 49, M6 1
-     - +2302.7
-     - +106.0
-     - 80.5
+     - 1188
+     - M2 3, M3 43, M4 16, M5 36, M6 2
+     - +2349.7
+     - +92.5
+     - 81.2
 
 Links, scan and resets at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -693,50 +693,50 @@ Links, scan and resets at the ports
      - spine 100%
      - spine 100%
      - spine 100%
-     - spine 87%, west notch channel 6%, east notch channel 6%
+     - spine 87%, west notch channel 6%, east notch channel 7%
      - spine 100%
    * - wire (um)
-     - 1227
-     - 7480
-     - 658
-     - 3923
-     - 143
+     - 1070
+     - 8081
+     - 688
+     - 3890
+     - 144
    * - layers (%)
-     - M2 18, M3 60, M4 14, M5 7
-     - M2 2, M3 51, M4 2, M5 33, M6 1, M7 10
-     - M2 2, M3 66, M4 8, M5 21, M7 3
-     - M2 18, M3 42, M4 20, M5 13, M6 4, M7 3
-     - M3 25, M4 13, M5 54, M6 9
+     - M2 17, M3 61, M4 12, M5 6, M6 1, M7 3
+     - M2 2, M3 21, M4 4, M5 40, M6 2, M7 31
+     - M2 1, M3 37, M4 7, M5 31, M6 4, M7 21
+     - M2 19, M3 43, M4 22, M5 12, M6 3, M7 2
+     - M2 1, M3 6, M4 11, M5 52, M6 13, M7 15
    * - setup slack
-     - +45.6
-     - +51.8
-     - +145.8
+     - +61.6
+     - +90.5
+     - +115.5
      - none
-     - +804.7
+     - +795.3
    * - hold slack
-     - +20.7
-     - +32.2
-     - +19.7
+     - +15.2
+     - +21.5
+     - +5.8
      - none
      - none
    * - setup slack, shift
      -
      -
-     - +6665.4
+     - +6660.8
      -
      -
    * - hold slack, shift
      -
      -
-     - +23.4
+     - +10.2
      -
      -
    * - transition
      - 47.3
-     - 81.3
-     - 81.3
-     - 95.2
-     - 29.1
+     - 81.4
+     - 80.9
+     - 94.5
+     - 31.9
 
 A slack of none means that no path is timed: ``scan_en`` and ``scan_mode`` are
 constant in both modes, and the raw resets reach only the synchronizers'
@@ -796,19 +796,19 @@ Clocks
      - spread at the pins
      - transition
    * - ``clk``
-     - 119
+     - 149
      - spine 85%, east notch channel 7%, west notch channel 8%
-     - 3060
-     - M2 9, M3 19, M4 17, M5 13, M6 22, M7 21
+     - 2988
+     - M2 12, M3 19, M4 12, M5 11, M6 27, M7 19
      - nan
-     - 60.0
+     - 54.2
    * - ``ring_clk``
-     - 34
-     - spine 85%, west notch channel 8%, east notch channel 8%
-     - 894
-     - M2 9, M3 9, M4 6, M5 8, M6 31, M7 37
+     - 29
+     - spine 84%, over ``u_plane_ne`` (M7) 2 um, west notch channel 8%, east notch channel 8%
+     - 878
+     - M2 11, M3 10, M4 5, M5 5, M6 30, M7 40
      - nan
-     - 50.8
+     - 63.0
 
 A tree's wire, buffers and transition run from its port to the partition pins
 and the top's clock gates and registers, without the gated branches behind the
