@@ -121,7 +121,8 @@ endef
 # One layout stage of a level: $(1) is the level, $(2) the stage.
 define stage_rules
 
-$(BUILD)/$(1)/$(2).sha: $(call stage_scripts,$(1),$(2)) $(FLOW_SHARED) constraints/$(1).func.sdc FORCE
+$(BUILD)/$(1)/$(2).sha: $(call stage_scripts,$(1),$(2)) $(FLOW_SHARED) constraints/$(1).func.sdc \
+  $(if $(filter finish,$(2)),$(wildcard flow/$(PREFIX_$(1))_merge.py)) FORCE
 	$$(call stamp,$(THREADS))
 
 $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).sha

@@ -41,6 +41,9 @@ for cell in merged.each_cell():
         print(f"merge: error: no layout for {cell.name}")
         errors += 1
 
-merged.write(gds_file)
+# Write no dates, so that a rebuild gives the same bytes
+write_options = pya.SaveLayoutOptions()
+write_options.gds2_write_timestamps = False
+merged.write(gds_file, write_options)
 print(f"merge: wrote {gds_file} with {errors} errors")
 sys.exit(1 if errors else 0)

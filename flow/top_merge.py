@@ -159,7 +159,10 @@ def main():
     if missing:
         fail(f"masters without a layout: {missing[:20]}")
 
-    layout.write(args.out)
+    # Write no dates, so that a rebuild gives the same bytes
+    write_options = db.SaveLayoutOptions()
+    write_options.gds2_write_timestamps = False
+    layout.write(args.out, write_options)
     print(f"merge: wrote {args.out}, top cell {top.name}, {layout.cells()} cells")
 
 
