@@ -150,6 +150,9 @@ include tests/own.mk
 include flow/handoff.mk
 include scripts/reports.mk
 
+# release 1.1, as an ECO on the routed levels
+include eco/eco.mk
+
 .PHONY: synth $(STAGES) $(foreach level,$(LEVELS),synth-$(level) $(STAGES:%=%-$(level)) equivalence-$(level))
 synth: $(LEVELS:%=synth-%)
 $(foreach stage,$(STAGES),$(eval $(stage): $(LEVELS:%=$(stage)-%)))
