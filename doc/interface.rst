@@ -45,7 +45,8 @@ A reset of one domain alone resets that domain's logic and nothing else:
      - every ``clk`` register: tile framing (the top then discards until a stripe
        start), credits (back to 16), reassembly buffers, partition pipelines,
        overlap-add state, load mode, the pending and active configuration (back
-       to reset values), sticky status bits of the ``clk`` domain
+       to reset values), sticky status bits of the ``clk`` domain, and in
+       release 1.1 ``GAIN_FLOOR`` (back to 0)
      - ring registers, the held copy, the profile SRAM contents
    * - ``ring_rst_n`` low
      - every ``ring_clk`` register but the forwarding registers: the stations'
@@ -53,7 +54,8 @@ A reset of one domain alone resets that domain's logic and nothing else:
        values), the held copy, a handshake in progress (its side in the ring
        domain)
      - the active and pending configuration, load mode, the profile SRAM
-       contents, the bytes on the ring (they move on unchanged)
+       contents, ``GAIN_FLOOR`` (release 1.1), the bytes on the ring (they
+       move on unchanged)
 
 A reset may be as short as one cycle of its clock. While ``rst_n`` is low,
 ``in_ready`` and ``out_valid`` are low. ``ring_out_valid`` is low while
@@ -373,7 +375,8 @@ For a bin ``(re, im)`` of a tile whose noise scale is ``scale`` (16-bit):
    * - noise
      - ``N = (profile[r] * scale) >> (38 - 2*W)``
    * - sum
-     - ``D = P + N``; if ``D = 0`` then ``G = 32768`` and the next steps are skipped
+     - ``D = P + N``; if ``D = 0`` then ``G = 32768`` and the steps up to the
+       gain are skipped
    * - normalize
      - ``e = floor(log2(D))``; for ``e >= 15``: ``Dn = D >> (e-15)``, ``Pn = P >> (e-15)``;
        else ``Dn = D << (15-e)``, ``Pn = P << (15-e)``
@@ -383,11 +386,19 @@ For a bin ``(re, im)`` of a tile whose noise scale is ``scale`` (16-bit):
      - ``d = 2**31 - Dn*T``; ``R = min(T + ((T*d + 2**30) >> 31), 65535)``
    * - gain
      - ``G = min((Pn * R) >> 16, 32768)``, 1.0 = 32768
+   * - floor (release 1.1)
+     - ``G' = max(G, GAIN_FLOOR)``, on every bin, ``D = 0`` included
    * - output
-     - ``re' = (re*G + 16384) >> 15``, ``im' = (im*G + 16384) >> 15``
+     - ``re' = (re*G' + 16384) >> 15``, ``im' = (im*G' + 16384) >> 15``
 
-A profile of zeros gives ``G`` close to 32768 on every bin, so the output is the
-input to within the rounding of the transforms.
+Release 1.0 has no floor step and scales the bin by ``G`` itself, which is what
+release 1.1 does with ``GAIN_FLOOR`` = 0, so a floor of 0 gives release 1.0's
+output exactly for every input. A floor of 32768 makes ``G'`` = 32768 on every
+bin, so every bin passes unscaled.
+
+A profile of zeros gives ``G`` close to 32768 on every bin, and a floor of 32768
+gives exactly 32768. In both cases the output is the input to within the
+rounding of the transforms.
 
 Overlap-add and output order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,18 +474,19 @@ It answers a read by replacing the three data bytes with the register's value,
 captured when the address byte arrives. A read of station 7, or of a station
 that does not exist, passes unchanged.
 
-Writes to ``COMMIT``, ``FETCH``, ``LOAD`` and ``PROFILE`` cross into the ``clk``
-domain through a four-phase request and acknowledge, synchronized by two
-flip-flops each way. While its crossing is busy, a station refuses every write
-addressed to it: the header leaves with ``refused`` set and nothing changes.
-The station decides this from the header alone, because the header has left
-before the address arrives. Reads are never refused. For a broadcast,
-``refused`` says that at least one partition refused; the others executed the
-write, so repeat it only where a repeat does no harm (``LOAD``, ``PROFILE``). A crossing takes about
-40 ns, so leave at least 50 ns after such a write before the next write to the
-same station, or read ``STATUS`` first. A write to an undefined address changes
-nothing. A read of an undefined address, of a write-only register or of an
-unnamed bit returns zero.
+Writes to ``COMMIT``, ``FETCH``, ``LOAD``, ``PROFILE`` and, in release 1.1,
+``GAIN_FLOOR`` cross into the ``clk`` domain through a four-phase request and
+acknowledge, synchronized by two flip-flops each way. While its crossing is
+busy, a station refuses every write addressed to it: the header leaves with
+``refused`` set and nothing changes. The station decides this from the header
+alone, because the header has left before the address arrives. Reads are never
+refused. For a broadcast, ``refused`` says that at least one partition refused;
+the others executed the write, so repeat it only where a repeat does no harm
+(``LOAD``, ``PROFILE``, ``GAIN_FLOOR``). A crossing takes about 40 ns, so leave
+at least 50 ns after such a write before the next write to the same station, or
+read ``STATUS`` first. A write to an undefined address changes nothing. A read
+of an undefined address, of a write-only register or of an unnamed bit returns
+zero.
 
 Ring reset
 ~~~~~~~~~~
@@ -540,8 +552,8 @@ Top registers (station 0)
    * - 0x00
      - ``ID``
      - r
-     - 0x5D4E00
-     - block identifier
+     - 0x5D4E10
+     - block identifier, ``[7:4]`` revision (see Identification)
    * - 0x01 to 0x04
      - ``STRENGTH0`` to ``STRENGTH3``
      - rw
@@ -603,13 +615,19 @@ Partition registers (stations 1 to 4, and 7 for writes)
    * - 0x00
      - ``ID``
      - r
-     - 0x5D5000 + part_id
-     - partition identifier
+     - 0x5D5010 + part_id
+     - partition identifier, ``[7:4]`` revision (see Identification)
    * - 0x03
      - ``LOAD``
      - w
      -
      - ``[0]`` = 1 requests load mode, 0 leaves it
+   * - 0x04
+     - ``GAIN_FLOOR``
+     - w, read through ``FETCH``
+     - 0
+     - ``[15:0]`` lower bound of the plane's Wiener gain, 1.0 = 32768
+       (release 1.1)
    * - 0x09
      - ``STATUS``
      - r
@@ -619,8 +637,9 @@ Partition registers (stations 1 to 4, and 7 for writes)
      - ``FETCH``
      - w
      -
-     - ``[6]`` = 0 captures the ``clk`` domain status, ``[0]`` = 1 then also
-       clears its sticky bits; ``[6]`` = 1 captures profile entry ``[5:0]``
+     - ``[6]`` = 0 captures the ``clk`` domain status, or ``GAIN_FLOOR`` when
+       ``[7]`` = 1 (release 1.1), and ``[0]`` = 1 then also clears the sticky
+       bits; ``[6]`` = 1 captures profile entry ``[5:0]``
    * - 0x0B
      - ``FETCHED``
      - r
@@ -634,18 +653,137 @@ Partition registers (stations 1 to 4, and 7 for writes)
 
 The partition status captured by ``FETCH`` is ``[0]`` load mode active, ``[1]``
 plane busy (from a tile's first sample leaving the input buffer until its last
-bin leaves the gain stage), ``[2]`` sticky profile write refused.
+bin leaves the gain stage), ``[2]`` sticky write refused (a ``PROFILE`` write,
+or in release 1.1 a ``GAIN_FLOOR`` write, that was dropped).
 
-Load mode protects the profile. After ``LOAD`` = 1 the partition stops taking
-samples out of its input buffer at the next tile boundary, waits until no tile
-is left between the input buffer and the end of the gain stage, and then sets
-load mode active. A ``PROFILE`` write is applied only while load mode is
-active; otherwise it is dropped and sets the sticky refused bit. ``LOAD`` = 0
-ends load mode and the partition takes tiles again. While the input buffer is
-held, the partition returns no credits, so the top stops accepting input once
-the buffer is full. Every tile therefore sees one whole profile, and a
-broadcast write to station 7 reaches all four partitions in the same state.
-After a main reset load mode is off.
+.. list-table:: ``FETCH`` data bits of a partition
+   :header-rows: 1
+
+   * - ``[7]``
+     - ``[6]``
+     - ``FETCHED`` receives
+     - ``[0]`` = 1
+   * - 0
+     - 0
+     - the status, in ``[2:0]``
+     - clears the sticky refused bit after the capture
+   * - 1
+     - 0
+     - ``GAIN_FLOOR``, in ``[15:0]`` (release 1.1; release 1.0 ignores
+       ``[7]`` and captures the status)
+     - clears the sticky refused bit after the capture
+   * - 0 or 1
+     - 1
+     - profile entry ``[5:0]``, in ``[20:0]``
+     - no effect
+
+Every bit of ``FETCHED`` above the captured value reads 0.
+
+Load mode protects the profile and the floor. After ``LOAD`` = 1 the partition
+stops taking samples out of its input buffer at the next tile boundary, waits
+until no tile is left between the input buffer and the end of the gain stage,
+and then sets load mode active. A ``PROFILE`` or ``GAIN_FLOOR`` write is
+applied only while load mode is active. Otherwise it is dropped and sets the
+sticky refused bit. ``LOAD`` = 0 ends load mode and the partition takes tiles
+again. While the input buffer is held, the partition returns no credits, so
+the top stops accepting input once the buffer is full. Every tile therefore
+sees one whole profile and one floor. After a main reset load mode is off.
+A broadcast write to station 7 reaches all four partitions in the same state
+only if all four are in load mode, which the procedure under Loading the
+profile and the floor makes sure of.
+
+Gain floor
+~~~~~~~~~~
+
+``GAIN_FLOOR`` is new in release 1.1. It sets the smallest gain that the plane
+applies to any bin (``G' = max(G, GAIN_FLOOR)`` under Wiener gain), so that flat
+regions keep a fixed share of their texture. It is written like ``PROFILE``,
+through the crossing and only in load mode. The write compares all 24 data
+bits with 32768, and a larger value is stored as 32768 (0x010000 and 0xFFFFFF
+both store 32768). Otherwise the register takes data bits ``[15:0]``. A write
+to station 7 sets the floor of all four partitions, and each partition can
+have its own floor by writes to its own station.
+
+To read the floor back, write ``FETCH`` with data 0x000080, wait until
+``STATUS`` ``[1]`` is 1 and read ``FETCHED``, which holds the floor in
+``[15:0]``. A floor write never acts as a ``FETCH``, whatever its data bits
+(a floor of 1, or one with bit 6 set, included). It leaves ``FETCHED`` and its
+fresh bit unchanged and never clears the sticky refused bit.
+
+The gain stage is one cycle longer in release 1.1, 14 cycles instead of 13,
+because the floor has a register stage of its own. Each tile therefore leaves
+the gain stage one cycle later. The plane busy bit falls, and load mode
+starts, one cycle later for the same input. The bus latencies, the credits and
+every port are unchanged.
+
+Identification
+~~~~~~~~~~~~~~
+
+Bits ``[7:4]`` of both ``ID`` registers hold the revision of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.0 (revision 0)
+     - release 1.1 (revision 1)
+   * - top ``ID``, station 0
+     - 0x5D4E00
+     - 0x5D4E10
+   * - partition ``ID``, stations 1 to 4
+     - 0x5D5000 + part_id
+     - 0x5D5010 + part_id
+
+Read the revision before you use ``GAIN_FLOOR``. On release 1.0 partition
+address 0x04 is undefined, so a write there changes nothing and sets no sticky
+bit, and a ``FETCH`` with ``[7]`` = 1 returns the status.
+
+Loading the profile and the floor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Load mode needs a stopped input. The control hub must change the profile or
+the floor of a running block in this order:
+
+1. Write ``CONTROL`` = 0 and then ``COMMIT`` at station 0.
+2. Wait for ``input stopped``: write ``FETCH`` at station 0 and read
+   ``FETCHED`` until ``[1]`` is 1.
+3. Write ``LOAD`` = 1 to station 7.
+4. Wait for load mode in every partition: write ``FETCH`` at stations 1 to 4
+   and read ``FETCHED`` at each until ``[0]`` is 1.
+5. Write the ``PROFILE`` entries and ``GAIN_FLOOR``, to station 7 or to single
+   partitions.
+6. Write ``LOAD`` = 0 to station 7.
+7. Write ``CONTROL`` = 1 and then ``COMMIT`` at station 0.
+
+Each write must find its station's crossing idle, as given above, and a write
+that comes back with ``refused`` set in its header must be sent again. To
+check that every write of step 5 was applied, use ``FETCH`` data 0x000001 in
+step 4, which also clears the sticky refused bit, and read that bit of each
+partition again before step 6.
+
+Step 2 makes sure that the four partitions hold their input buffers at the
+same tile boundary. The top stops only between tiles, so after ``input
+stopped`` each partition finishes the tile that it has started and then enters
+load mode. The procedure applies to release 1.0 as well, with ``PROFILE``
+writes only.
+
+A ``LOAD`` broadcast sent while the input flows has the following outcome, in
+release 1.0 as in release 1.1. The partitions take the write in ring order (nw,
+sw, se, ne), each one ring cycle (5 ns, about 5.5 cycles of ``clk``) after the
+one before, so nw and ne take it up to 15 ns (about 16.5 cycles) apart. If no
+tile boundary of the input falls inside that spread, all four hold before the
+same tile and enter load mode. If a boundary falls inside it, the partitions
+that took the write first hold their input buffers before that tile, while the
+later ones have already started it. The early ones return no more credits, so
+the top stops accepting input once their buffers are full, and the late ones
+wait inside the tile for samples that no longer come. The late ones do not
+enter load mode until ``LOAD`` = 0 is sent. A broadcast ``PROFILE`` or
+``GAIN_FLOOR`` write in that time is applied in the partitions in load mode
+only and refused in the others, which set their sticky refused bit. No sample
+is lost. After ``LOAD`` = 0 the early partitions take the tile, their credits
+return, the top accepts input again and streaming resumes. The planes may then
+filter with different profiles or floors until the hub loads them again by the
+procedure.
 
 Where requests meet
 -------------------
@@ -678,3 +816,88 @@ Where requests meet
        credits stop, and the top stops accepting input
    * - a marker against the top's count
      - marker error, as described under Image geometry
+   * - ``LOAD`` = 1 sent while the input flows, in either release
+     - every partition enters load mode if no tile boundary falls between the
+       partitions' arrivals. Otherwise the late partitions stay out of load
+       mode until ``LOAD`` = 0, as described under Loading the profile and the
+       floor, and nothing is lost
+   * - ``GAIN_FLOOR`` write while load mode is not active, including one sent
+       after ``LOAD`` = 1 before load mode has started (release 1.1)
+     - dropped, sticky refused bit set, floor and output unchanged
+   * - ``GAIN_FLOOR`` write of more than 32768 (release 1.1)
+     - 32768 is stored, also when data bits ``[15:0]`` alone are 32768 or less
+   * - ``GAIN_FLOOR`` write with data 1, or with bit 6 or bit 7 set (release 1.1)
+     - a floor write only. ``FETCHED``, its fresh bit and the sticky bits are
+       unchanged, and no profile read starts
+   * - ``GAIN_FLOOR`` write and a ``PROFILE`` write to one station (release 1.1)
+     - executed one at a time in ring order, each as if alone. The second is
+       refused in its header if its station's crossing is still busy with the
+       first. The floor write does not use the profile table, so it never waits
+       for the gain stage's profile reads
+   * - ``GAIN_FLOOR`` write and ``LOAD`` = 0 to one station (release 1.1)
+     - executed in ring order. A floor write taken before ``LOAD`` = 0 is
+       applied, one taken after it is dropped with the sticky refused bit set,
+       and one sent while the other's crossing is busy is refused in its header
+   * - ``FETCH`` of the floor after a ``GAIN_FLOOR`` write (release 1.1)
+     - returns the stored value, 32768 for a larger write, once the write's
+       crossing has ended. A dropped write leaves the earlier floor to be read
+   * - ``FETCH`` with ``[7]`` = 1 and ``[6]`` = 1 (release 1.1)
+     - a profile read, ``[7]`` has no effect
+   * - broadcast ``GAIN_FLOOR`` write while one partition is not in load mode
+       (release 1.1)
+     - applied in the partitions in load mode. The other one drops it and sets
+       its sticky refused bit, and the header's ``refused`` bit is not set for
+       this, so the planes keep different floors until you repeat the write.
+       A partition whose crossing is busy refuses it in the header instead
+   * - main reset (``rst_n``) and ``GAIN_FLOOR`` (release 1.1)
+     - the floor is 0 after the reset. A floor write whose request is still
+       standing at the reset is executed after it (a second time if it had
+       already been executed), when load mode is off, so it is dropped and sets
+       the sticky refused bit. Write the floor again by the procedure
+   * - ring reset (``ring_rst_n``) during the crossing of a ``GAIN_FLOOR``
+       write (release 1.1)
+     - if the ``clk`` side has taken the request, the write executes as if
+       alone, otherwise it is withdrawn and nothing changes. The floor itself is
+       kept through a ring reset. Read it back to tell the two apart
+   * - the gain stage's extra cycle against load-mode entry (release 1.1)
+     - load mode starts once the last bin of the last tile has left the gain
+       stage, 14 cycles after it entered (13 in release 1.0), so it starts one
+       cycle later for the same input. A floor written in load mode reaches
+       only tiles taken after ``LOAD`` = 0, and every bin of a tile sees the
+       same floor
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 differs from release 1.0 only in the points below, each marked
+"release 1.1" where it is specified above. Every port, every other register
+and every latency is unchanged, and a floor of 0 gives release 1.0's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - partition register 0x04
+     - undefined
+     - ``GAIN_FLOOR``, written in load mode only
+   * - gain applied to each bin
+     - ``G``
+     - ``G' = max(G, GAIN_FLOOR)``
+   * - partition ``FETCH`` ``[7]``, with ``[6]`` = 0
+     - ignored
+     - 1 captures ``GAIN_FLOOR``
+   * - sticky refused bit of a partition
+     - set by a dropped ``PROFILE`` write
+     - set by a dropped ``PROFILE`` or ``GAIN_FLOOR`` write
+   * - ``ID`` revision, ``[7:4]``
+     - 0
+     - 1
+   * - gain stage
+     - 13 cycles
+     - 14 cycles, so busy and load-mode entry end one cycle later
+
+The procedure under Loading the profile and the floor, and the outcome of a
+``LOAD`` sent while the input flows, are an erratum that holds for release 1.0
+as well.
