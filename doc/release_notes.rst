@@ -100,3 +100,25 @@ Not checked, or estimates
   not in, a station's last reset cycle). It is specified as such and checked
   in the model only.
 - The design has not been fabricated, and no figure here comes from silicon.
+
+Release 1.0 erratum
+-------------------
+
+The release 1.0 specification did not say that load mode needs a stopped
+input. The design is unchanged, and the interface specification now gives the
+control hub's procedure and the outcome of the case that it avoids (Orthosie-SDN
+interface, section Loading the profile and the floor).
+
+To load the profile of a running block, write ``CONTROL`` = 0 and ``COMMIT`` at
+the top, wait until the top's ``FETCHED`` shows ``input stopped``, and write
+``LOAD`` = 1. Wait until every partition reports load mode, write the profile,
+write ``LOAD`` = 0, and write ``CONTROL`` = 1 and ``COMMIT``.
+
+A ``LOAD`` broadcast sent while the input flows reaches the partitions one ring
+cycle apart, nw first and ne 15 ns later. If a tile boundary falls inside that
+spread, the early partitions hold their input before the tile while the late
+ones have started it. The top then stops for lack of credits, and the late
+partitions wait inside the tile for samples that no longer come, so they do not
+enter load mode until ``LOAD`` = 0 is sent. A broadcast ``PROFILE`` write in
+that time is applied in some planes and refused in the others, which set their
+sticky refused bit. No sample is lost, and streaming resumes after ``LOAD`` = 0.
