@@ -3,10 +3,12 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and a second time later from the plan and the
-requirements alone. Each row gives the failing case that was shown, its
-severity, the fix that the plan and this specification now carry, and the test
-or run that covers it. Bench runs are the ``+test=NAME`` runs of
-``tb/sdn_tb.sv``.
+requirements alone. The plan of release 1.1 was reviewed from the requirements,
+the plan and release 1.0's specification and RTL. Each row gives the failing
+case that was shown, its severity, the fix that the plan and this
+specification now carry, and the test or run that covers it. Bench runs are
+the ``+test=NAME`` runs of ``tb/sdn_tb.sv``, and the bench cases of release
+1.1 are the folders of ``tests/cases-1.1``.
 
 First review
 ------------
@@ -136,3 +138,79 @@ Second review
        stream
      - bench ``ringmid`` (ring reset ending inside a packet of a back-to-back
        stream), at both levels
+
+Release 1.1 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - A ``LOAD`` broadcast while tiles stream reaches the partitions one ring
+       cycle apart. With a tile boundary between the arrivals, nw and sw hold
+       before tile n while se and ne start it. nw and sw stop returning
+       credits, the top stops, and se and ne wait inside tile n and never
+       enter load mode, so a broadcast floor write lands in nw and sw only.
+       Release 1.0 has the same fault for profile writes
+     - high
+     - The specification gives the control hub's procedure (``CONTROL`` = 0 and
+       a commit, wait for ``input stopped``, ``LOAD`` = 1, wait for load mode in
+       every partition, write, ``LOAD`` = 0, ``CONTROL`` = 1 and a commit) and
+       states the outcome of a ``LOAD`` sent while the input flows. The release
+       1.0 notes carry it as an erratum
+     - bench cases ``floor_procedure`` (a broadcast floor change in mid-stream
+       by the procedure), ``load_straddle`` (a ``LOAD`` broadcast across a tile
+       boundary with the input flowing) and ``floor_refused`` (a floor write
+       outside load mode)
+   * - E-2
+     - The compare and select cannot share stage 12 with the multiply, because
+       the gain's worst setup slack is under 30 ps and a 16-bit compare and
+       select takes several cells. The new bin hop from ``re[11]`` to a new
+       flip-flop is one cell, like a release 1.0 path that holds at +12.7 ps,
+       and the ECO flow had no step to build or balance a new clock branch
+     - medium
+     - The floored gain gets a register stage and a clock gate of its own
+       (``u_floor_gate``), and the gain stage takes 14 cycles. The ECO builds
+       the new branch, balances it to its neighbours, and repairs setup and
+       hold with only new and resized cells free to move
+     - sign-off timing of the ECO'd partition at SS and FF, with the gain
+       stage's worst paths in the run record eco-1, to be run in final-3.
+       Bench cases ``floor_planes`` and ``floor_values`` check the new stage's
+       function
+   * - E-3
+     - Placing a new flip-flop on the nearest scan chain can put a ``clk``
+       flop on the ``ring_clk`` chain, because the floor register's fan-in is
+       the crossing's payload. That hop fails hold in shift at FF by about 55
+       ps, and neither the shift constraints (the two clocks are not timed
+       together) nor the zero-delay shift simulation sees it. The shift check
+       also expects release 1.0's chain lengths
+     - medium
+     - New flip-flops join a chain of their own clock only, and the ECO writes
+       the chain lengths that the shift check expects
+     - scan shift on the ECO'd layouts and the floorplan check's rule that
+       every chain has one clock, to be run in final-3
+   * - E-4
+     - Command kind 3 already acts as a ``FETCH`` in the ``clk`` domain, which
+       decodes ``FETCH`` from the upper kind bit alone. A floor write of 1
+       would clear the sticky bit, and one with bit 6 set would start a profile
+       read
+     - low
+     - The ``clk`` side decodes ``FETCH`` as kind 2 exactly and the floor
+       (kind 3) in a branch of its own
+     - bench cases ``floor_not_fetch`` (floor writes of 1 and of a value with
+       bit 6 set) and ``floor_readback``
+   * - E-5
+     - Release 1.0's bench cases cannot pass unchanged, because the register
+       test, the ring reset probe and the expected ring bytes of ``ringmid``
+       carry the release 1.0 ``ID`` values
+     - low
+     - Every release 1.0 case passes with only its ``ID`` expectations moved to
+       revision 1, and ``ringmid`` is generated again from the model
+     - all release 1.0 cases on the ECO netlists with ``ringmid`` generated
+       again, to be run in final-3, and bench case ``id_values``
