@@ -121,15 +121,15 @@ FFT counts whole columns from its own reset.
      - 22
      - 2 empty rows, after 16 idle cycles at a tile boundary
    * - column FFT, gain and inverse column FFT
-     - 22, 13 cycles, 22
+     - 22, 13 cycles (14 in release 1.1), 22
      - 3 empty columns (44 advances cover both FFTs)
    * - inverse row FFT
      - 22
      - 2 empty rows
 
-A tile's first sample leaves the input buffer 883 cycles before its last
-overlap-add write, and the last sample of a stream reaches the output 715
-cycles after it enters. At most four tiles are in flight. The partition
+In release 1.0 a tile's first sample leaves the input buffer 883 cycles before
+its last overlap-add write, and the last sample of a stream reaches the output
+715 cycles after it enters. At most four tiles are in flight. The partition
 registers every ``clk`` port, and also registers ``rst_n`` and ``ring_rst_n``
 at the pin, because their port budgets leave too little of the cycle for the
 fanout. A partition therefore enters and leaves each reset one edge after its
@@ -628,3 +628,142 @@ Routing layers
 
 Partitions route on M1 to M5. The top routes on M1 to M7 and crosses the
 partitions only on M6 and M7.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds a lower bound on the Wiener gain of each plane, the register
+``GAIN_FLOOR``, specified in the Orthosie-SDN interface (sections Wiener gain,
+Gain floor and Loading the profile and the floor). It is built as an ECO on the
+routed databases of release 1.0 at both levels. The release 1.0 RTL,
+constraints and scripts stay as they are, so make still rebuilds release 1.0
+and its databases. The RTL change is a patch in ``eco/``, which ``make
+eco-sources`` applies to a copy in the build folder. The copy is synthesized
+for the equivalence check and for the logic that the ECO adds, and the ECO
+script edits the routed database with that logic.
+
+Where the floor sits
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the gain is the upper half of the registered product
+``Pn * R`` at stage 11 of ``u_gain``, and stage 12 multiplies the bin by it. In
+release 1.1 the floor has a register stage of its own between the two, with
+its own clock gate ``u_floor_gate``. It registers ``max(gain, gain_floor)`` as
+``floor_gain`` and carries the bin, its real flag and its tag with it
+(``floor_re``, ``floor_im``, ``floor_real``, ``floor_tag``). The multiply and
+rounding stages keep their registers, their names and their clock gates, and
+each gate is enabled one valid later than before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of ``u_gain``
+     - registers
+     - clock gate enable, release 1.0
+     - clock gate enable, release 1.1
+   * - 11, gain
+     - ``gain_product``
+     - ``valid[10]``
+     - ``valid[10]``
+   * - floor (release 1.1)
+     - ``floor_gain``, ``floor_re``, ``floor_im``, ``floor_real``,
+       ``floor_tag``
+     -
+     - ``valid[11]``, at ``u_floor_gate``
+   * - 12, multiply
+     - ``re_product``, ``im_product``, ``real_bin[12]``, ``tag[12]``
+     - ``valid[11]``
+     - ``valid[12]``
+   * - 13, round
+     - ``out_re``, ``out_im``, ``out_real``, ``out_tag``
+     - ``valid[12]``
+     - ``valid[13]``
+   * - output
+     - 
+     - ``valid[13]``
+     - ``valid[14]`` (new)
+
+The gain stage therefore takes 14 cycles instead of 13. The busy count and
+load-mode entry follow the new depth with no change of their own, because the
+tile count is decremented by the last bin at the gain's output. The column
+flush of three empty columns stays as it is, because it counts FFT advances
+and the gain passes each advance on after a fixed number of cycles. Every
+tile reaches the inverse column FFT one cycle later. The bus latencies are
+counted between the top's ports and the partition pins, so they do not
+change.
+
+The floor register ``gain_floor`` (16 bits, reset 0) is in the control block
+``u_control``, beside load mode and the refused bit. The ring station
+``u_ring`` sends a write to address 0x04 across the existing command crossing
+as command kind 3, with its 24 data bits. In the ``clk`` domain the control
+block decodes ``FETCH`` as kind 2 exactly, because release 1.0's decode of the
+upper kind bit alone would take kind 3 as a ``FETCH``, and handles kind 3 in a
+branch of its own that applies the load-mode rule and stores the data clamped
+at 32768, comparing all 24 bits. The ``FETCH`` answer gains the floor for data bit 7. The crossing's
+width is unchanged.
+
+What changes at each level
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - changed
+     - unchanged
+   * - ``sdn_plane``
+     - ``u_gain``: the floor stage and ``u_floor_gate``, the multiply's inputs,
+       the enables of the gates of stages 12 and 13, ``valid[14]``.
+       ``u_control``: ``gain_floor``, the command decode and the ``FETCH``
+       answer. ``u_ring``: the decode of address 0x04 and the ``ID`` value
+     - pins, pin order and outline, the SRAMs, every other unit, and the place
+       of every unchanged cell
+   * - ``sdn_top``
+     - ``u_ring``: the ``ID`` value only
+     - pins, outline, bus stations, the latencies of 5 and 6 cycles, and the
+       place of every unchanged cell. The top is timed with the ECO'd
+       partition's views, and flat at all four placements
+
+Each level's ECO has its own sign-off configuration, a variant of the level's
+name, with the locked limits of release 1.0 and a frozen table that holds the
+pins, pin order, outline and the place of every unchanged cell. The new and
+changed cells are placed near their fan-in and fan-out. The partition's
+abstract keeps its pins and outline, and its timing views are written again for
+the top.
+
+Timing of the new stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The floor stage has a full cycle to itself. Its path runs from the gain
+register through a 16-bit compare with ``gain_floor`` and a 2:1 select into
+``floor_gain``, about 5 to 7 cells. In final-2 the worst setup slack of
+``u_gain`` is under 30 ps (Worst paths of the sign-off runs: its endpoints
+would miss by up to 54.5 ps at a period 83 ps shorter), so the compare and
+select could not be added in front of the multiply in stage 12. The multiply
+now starts from ``floor_re`` and ``floor_gain`` instead of ``re[11]`` and the
+gain, with the same logic behind them. The path from ``gain_floor`` is an
+ordinary full-cycle path, although the register changes only in load mode, and
+has no timing exception.
+
+The bin hop from ``re[11]`` and ``im[11]`` to ``floor_re`` and ``floor_im``,
+and the hop of the real flag and the tag, are one-cell paths. They are launched
+by the gate of stage 11 and captured by ``u_floor_gate``, so their hold slack
+depends on how the new gate's branch compares with its neighbours'. In final-2
+the same kind of hop inside ``u_gain``, bit 5 of the bin from stage 5 to stage
+6 (``re[65]`` to ``re[80]`` in the netlist), holds at +12.7 ps at FF. The ECO
+therefore builds the branch of ``u_floor_gate`` next to the gates of stages 11
+and 12, balances it to them, and then repairs setup and hold with only new and
+resized cells free to move. The hops from the floor stage into stage 12 need
+the same care.
+
+Scan
+~~~~
+
+The new flip-flops are all on ``clk``. The fan-in of ``gain_floor`` is the
+crossing's payload, which is on the ``ring_clk`` chain, so the nearest chain is
+not always a chain of the right clock. A ``clk`` flip-flop on the ``ring_clk``
+chain would fail hold in shift at FF, and neither the shift constraints, which
+do not time the two clocks together, nor the zero-delay shift simulation would
+see it. The ECO therefore stitches every new flip-flop into one of the seven
+``clk`` chains of the partition, and writes the chain lengths that the shift
+check expects.
