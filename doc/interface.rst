@@ -871,7 +871,8 @@ Changes in release 1.1
 
 Release 1.1 differs from release 1.0 only in the points below, each marked
 "release 1.1" where it is specified above. Every port, every other register
-and every latency is unchanged, and a floor of 0 gives release 1.0's output.
+and the bus latencies are unchanged, and a floor of 0 gives release 1.0's
+output.
 
 .. list-table::
    :header-rows: 1
