@@ -220,12 +220,12 @@ GAIN_TABLE = [(1 << 31) // (32768 + 512 * i + 256) for i in range(64)]
 PROFILE_SLOTS = (0, 1, 2, 4, 5, 8, 9, 10, 11)
 
 
-def gain_value(re, im, profile_value, scale, W=W_DEFAULT):
+def gain_value(re, im, profile_value, scale, W=W_DEFAULT, floor=0):
     power = re * re + im * im
     noise = (profile_value * scale) >> (38 - 2 * W)
     total = power + noise
     if total == 0:
-        return 32768
+        return max(32768, floor)
 
     # normalize to 16 bits
     exponent = total.bit_length() - 1
@@ -241,11 +241,11 @@ def gain_value(re, im, profile_value, scale, W=W_DEFAULT):
     error = (1 << 31) - total_n * seed
     reciprocal = min(seed + ((seed * error + (1 << 30)) >> 31), 65535)
 
-    return min((power_n * reciprocal) >> 16, 32768)
+    return max(min((power_n * reciprocal) >> 16, 32768), floor)
 
 
-def gain_bin(re, im, profile_value, scale, W=W_DEFAULT):
-    gain = gain_value(re, im, profile_value, scale, W)
+def gain_bin(re, im, profile_value, scale, W=W_DEFAULT, floor=0):
+    gain = gain_value(re, im, profile_value, scale, W, floor)
     return (re * gain + 16384) >> 15, (im * gain + 16384) >> 15
 
 
@@ -263,7 +263,7 @@ def top_scale(strength, count_sum):
 
 # Tile filter
 
-def filter_tile(samples, profile, scale, W=W_DEFAULT):
+def filter_tile(samples, profile, scale, W=W_DEFAULT, floor=0):
     """Filter one 16x16 tile (samples[y][x]); returns o[y][x] after window and clamp."""
 
     # analysis window and row FFTs
@@ -284,7 +284,7 @@ def filter_tile(samples, profile, scale, W=W_DEFAULT):
         kx = bitrev4(p)
         for q in range(16):
             profile_value = profile[RADIAL[bitrev4(q)][kx]]
-            col_re[q], col_im[q] = gain_bin(col_re[q], col_im[q], profile_value, scale, W)
+            col_re[q], col_im[q] = gain_bin(col_re[q], col_im[q], profile_value, scale, W, floor)
 
         # inverse column FFT, y out in natural order
         col_re, col_im = fft_inv16(col_re, col_im, W)
@@ -333,6 +333,11 @@ RESET_MAIN = 2
 RESET_RING = 3
 FETCH_CHECK = 4
 STOP = 5
+WAIT_STOPPED = 6
+WRITE_OPEN = 7
+LOAD_FLOW = 8
+FETCH_FULL = 9
+READ_CHECK = 10
 
 TOP_STATION = 0
 BROADCAST_STATION = 7
@@ -341,6 +346,7 @@ ADDR_ID = 0x00
 ADDR_STRENGTH0 = 0x01
 ADDR_CONTROL = 0x05
 ADDR_LOAD = 0x03
+ADDR_GAIN_FLOOR = 0x04
 ADDR_COMMIT = 0x08
 ADDR_STATUS = 0x09
 ADDR_FETCH = 0x0A
@@ -349,6 +355,26 @@ ADDR_PROFILE = 0x40
 
 # A commit sent during streaming must be pending well before the tile ends
 FLOW_COMMIT_LAST_QUAD = 128
+
+# Gain floor limit, 1.0 in the gain's scale
+FLOOR_MAX = 32768
+
+# Identification, with the revision in bits [7:4]
+TOP_ID = 0x5D4E00
+PLANE_ID = 0x5D5000
+
+
+def top_id(revision):
+    return TOP_ID | revision << 4
+
+
+def plane_id(part_id, revision):
+    return (PLANE_ID | revision << 4) + part_id
+
+
+# A LOAD sent with the input flowing keeps the ring busy until the stream has
+# run on for up to two tiles, so the next event must come this many quads later
+LOAD_FLOW_QUADS = 768
 
 
 class Event:
@@ -372,6 +398,10 @@ class Event:
     def encode(self):
         if self.kind == FETCH_CHECK:
             low = (self.mask << 32) | (self.header << 24) | ((self.data & 0xFFFF) << 8) | (self.value & 0xFF)
+        elif self.kind == FETCH_FULL:
+            low = (self.header << 32) | ((self.data & 0xFF) << 24) | (self.value & 0xFFFFFF)
+        elif self.kind == READ_CHECK:
+            low = (self.header << 32) | (self.address << 24) | (self.value & 0xFFFFFF)
         else:
             low = (self.header << 32) | (self.address << 24) | (self.data & 0xFFFFFF)
         return (self.index << 48) | (self.kind << 44) | low
@@ -383,6 +413,12 @@ class Event:
         if kind == FETCH_CHECK:
             return cls(index, kind, header=(word >> 24) & 0xFF, address=ADDR_FETCH,
                        data=(word >> 8) & 0xFFFF, mask=(word >> 32) & 0xFF, value=word & 0xFF)
+        if kind == FETCH_FULL:
+            return cls(index, kind, header=(word >> 32) & 0xFF, address=ADDR_FETCH,
+                       data=(word >> 24) & 0xFF, mask=0xFFFFFF, value=word & 0xFFFFFF)
+        if kind == READ_CHECK:
+            return cls(index, kind, header=(word >> 32) & 0xFF, address=(word >> 24) & 0xFF,
+                       mask=0xFFFFFF, value=word & 0xFFFFFF)
         return cls(index, kind, header=(word >> 32) & 0xFF, address=(word >> 24) & 0xFF,
                    data=word & 0xFFFFFF)
 
@@ -398,44 +434,76 @@ class ModelError(Exception):
 # Partition: profile, load mode and overlap-add of one plane
 
 class Plane:
-    def __init__(self, part_id, width):
+    def __init__(self, part_id, width, revision=0):
         self.part_id = part_id
         self.width = width
+        self.revision = revision
         self.profile = [None] * 64
         self.fetched = 0
+        self.fresh = False
         self.reset_main()
 
     def reset_main(self):
         self.load_active = False
         self.refused = False
+        self.floor = 0
         self.blocks = {}
 
     def reset_ring(self):
         self.fetched = 0
+        self.fresh = False
 
     def status(self):
         return int(self.load_active) | int(self.refused) << 2
 
     def write(self, address, data, kind):
+        held = kind in (WRITE_PAUSE, WRITE_OPEN)
         if address == ADDR_LOAD:
-            if kind != WRITE_PAUSE:
+            if not held:
                 raise ModelError("a LOAD write must hold the input")
             self.load_active = bool(data & 1)
+
+            # the bench polls the status with FETCH until load mode is active
+            if self.load_active:
+                self.fetched = self.status()
+                self.fresh = False
         elif ADDR_PROFILE <= address < ADDR_PROFILE + 64:
             if self.load_active:
                 self.profile[address - ADDR_PROFILE] = data & 0x1FFFFF
             else:
                 self.refused = True
+        elif address == ADDR_GAIN_FLOOR and self.revision >= 1:
+            # the whole 24-bit value is limited, not its low 16 bits
+            if self.load_active:
+                self.floor = min(data & 0xFFFFFF, FLOOR_MAX)
+            else:
+                self.refused = True
         elif address == ADDR_FETCH:
-            if kind != WRITE_PAUSE:
+            if not held:
                 raise ModelError("a FETCH must hold the input")
             if data & 0x40:
                 entry = self.profile[data & 63]
                 self.fetched = 0 if entry is None else entry
             else:
-                self.fetched = self.status()
+                if data & 0x80 and self.revision >= 1:
+                    self.fetched = self.floor
+                else:
+                    self.fetched = self.status()
                 if data & 1:
                     self.refused = False
+            self.fresh = True
+
+    def read(self, address):
+        if address == ADDR_ID:
+            return plane_id(self.part_id, self.revision)
+        if address == ADDR_STATUS:
+            return int(self.fresh) << 1
+        if address == ADDR_FETCHED:
+            if self.fetched is None:
+                raise ModelError(f"plane {self.part_id} FETCHED read after a status that depends on timing")
+            self.fresh = False
+            return self.fetched
+        return 0
 
     def new_stripe(self):
         self.blocks = {}
@@ -445,7 +513,7 @@ class Plane:
             raise ModelError(f"plane {self.part_id} takes a tile in load mode")
         if None in self.profile:
             raise ModelError(f"plane {self.part_id} profile never loaded")
-        out = filter_tile(samples, self.profile, scale, self.width)
+        out = filter_tile(samples, self.profile, scale, self.width, self.floor)
         finished = []
 
         # quadrants: (rows, columns, block band, block column)
@@ -475,9 +543,10 @@ class Plane:
 # Whole block, untimed
 
 class SdnBlock:
-    def __init__(self, width=W_DEFAULT):
+    def __init__(self, width=W_DEFAULT, revision=0):
         self.width = width
-        self.planes = [Plane(k, width) for k in range(4)]
+        self.revision = revision
+        self.planes = [Plane(k, width, revision) for k in range(4)]
         self.output = []
         self.fetch_results = []
         self.tile_log = []
@@ -485,6 +554,7 @@ class SdnBlock:
         self.ring_control = 1
         self.held = None
         self.top_fetched = 0
+        self.top_fresh = False
         self.reset_main()
 
     # Resets
@@ -509,6 +579,7 @@ class SdnBlock:
         self.ring_control = 1
         self.held = None
         self.top_fetched = 0
+        self.top_fresh = False
         for plane in self.planes:
             plane.reset_ring()
 
@@ -517,9 +588,11 @@ class SdnBlock:
     def inside_tile(self):
         return not self.searching and self.quad_in_tile != 0
 
+    def input_stopped(self):
+        return self.active_enable == 0 and not self.inside_tile()
+
     def top_status(self):
-        stopped = self.active_enable == 0 and not self.inside_tile()
-        return (int(self.marker_error) | int(stopped) << 1 | self.active_enable << 2
+        return (int(self.marker_error) | int(self.input_stopped()) << 1 | self.active_enable << 2
                 | int(self.searching) << 3)
 
     def activate_pending(self):
@@ -541,7 +614,7 @@ class SdnBlock:
             self.ring_control = None if self.pending is not None else data & 1
         elif address == ADDR_COMMIT:
             if self.pending is not None:
-                if event.kind == WRITE_PAUSE:
+                if event.kind != WRITE_FLOW:
                     raise ModelError("a held commit meets a pending one")
                 return
             if None in self.ring_strength or self.ring_control is None:
@@ -550,16 +623,45 @@ class SdnBlock:
             self.pending = (list(self.held[0]), self.held[1])
             if not self.inside_tile():
                 self.activate_pending()
-            elif event.kind == WRITE_PAUSE:
+            elif event.kind != WRITE_FLOW:
                 raise ModelError("a held commit inside a tile never completes")
             elif self.quad_in_tile > FLOW_COMMIT_LAST_QUAD:
                 raise ModelError("a commit during streaming too late in its tile")
         elif address == ADDR_FETCH:
-            if event.kind != WRITE_PAUSE:
+            if event.kind == WRITE_FLOW:
                 raise ModelError("a FETCH must hold the input")
             self.top_fetched = self.top_status()
             if data & 1:
                 self.marker_error = False
+            self.top_fresh = True
+
+    def read_top(self, address):
+        if address == ADDR_ID:
+            return top_id(self.revision)
+        if ADDR_STRENGTH0 <= address < ADDR_STRENGTH0 + 4:
+            value = self.ring_strength[address - ADDR_STRENGTH0]
+            if value is None:
+                raise ModelError("read of a ring register whose write may have been refused")
+            return value
+        if address == ADDR_CONTROL:
+            if self.ring_control is None:
+                raise ModelError("read of a ring register whose write may have been refused")
+            return self.ring_control
+        if address == ADDR_STATUS:
+            return int(self.top_fresh) << 1
+        if address == ADDR_FETCHED:
+            self.top_fresh = False
+            return self.top_fetched
+        return 0
+
+    def read_ring(self, event):
+        """Value of a ring read, with every crossing idle."""
+        station = event.station
+        if station == TOP_STATION:
+            return self.read_top(event.address)
+        if 1 <= station <= 4:
+            return self.planes[station - 1].read(event.address)
+        return 0
 
     def write_ring(self, event):
         if not event.is_write:
@@ -574,7 +676,7 @@ class SdnBlock:
             targets = [self.planes[station - 1]]
         else:
             return
-        if event.address == ADDR_LOAD and event.kind == WRITE_PAUSE and self.inside_tile():
+        if event.address == ADDR_LOAD and event.kind != WRITE_FLOW and self.inside_tile():
             raise ModelError("a held LOAD inside a tile never completes")
         for plane in targets:
             plane.write(event.address, event.data, event.kind)
@@ -590,7 +692,37 @@ class SdnBlock:
             fetched = plane.fetched
         else:
             raise ModelError("FETCH_CHECK needs one station")
+
+        # the bench reads STATUS and FETCHED after the answer
+        self.read_ring(Event(event.index, READ_CHECK, header(station, 0), ADDR_FETCHED))
         return fetched
+
+    def wait_stopped(self):
+        """The hub waits for input stopped; a pending enable of 0 lands between tiles."""
+        if not self.inside_tile():
+            self.activate_pending()
+        if not self.input_stopped():
+            raise ModelError("input stopped is never seen")
+
+        # the bench polls the top's status with FETCH
+        self.top_fetched = self.top_status()
+        self.top_fresh = False
+
+    def load_flow(self, event):
+        """LOAD = 1 broadcast with the input flowing, then LOAD = 0.
+
+        A partition may or may not enter load mode before LOAD = 0, and no
+        write is made in between, so nothing changes but the timing.
+        """
+        if event.station != BROADCAST_STATION or event.address != ADDR_LOAD or event.data != 1:
+            raise ModelError("LOAD_FLOW is a broadcast LOAD = 1")
+        if any(plane.load_active for plane in self.planes):
+            raise ModelError("LOAD_FLOW in load mode")
+
+        # the bench fetches every status, whose load bit depends on timing
+        for plane in self.planes:
+            plane.fetched = None
+            plane.fresh = False
 
     # Framing
 
@@ -680,17 +812,33 @@ class SdnBlock:
     # Run a case
 
     def run(self, quads, events, honour_main_reset=True):
-        """Returns the outputs after the last main reset and the FETCH_CHECK values."""
+        """Returns the outputs after the last main reset and the values that events check."""
         events = sorted(enumerate(events), key=lambda item: (item[1].index, item[0]))
         position = 0
         fetched = {}
         stopped = False
+        quiet_until = -1
         for index in range(len(quads) + 1):
             while position < len(events) and events[position][1].index == index:
                 number, event = events[position]
                 position += 1
+                if index < quiet_until and event.kind != STOP:
+                    raise ModelError(f"event at quad {index} while a LOAD_FLOW is still running")
                 if event.kind in (WRITE_PAUSE, WRITE_FLOW):
                     self.write_ring(event)
+                elif event.kind == WRITE_OPEN:
+                    if not self.input_stopped():
+                        raise ModelError("a write with the input offered needs input stopped")
+                    self.write_ring(event)
+                elif event.kind == WAIT_STOPPED:
+                    self.wait_stopped()
+                elif event.kind == LOAD_FLOW:
+                    self.load_flow(event)
+                    quiet_until = index + LOAD_FLOW_QUADS
+                elif event.kind == FETCH_FULL:
+                    fetched[number] = self.fetch_check(event)
+                elif event.kind == READ_CHECK:
+                    fetched[number] = self.read_ring(event)
                 elif event.kind == RESET_MAIN:
                     if honour_main_reset:
                         self.reset_main()
@@ -713,14 +861,14 @@ class SdnBlock:
         return self.output, fetched
 
 
-def run_case(quads, events, width=W_DEFAULT):
-    """Model a case; returns (out, out_pre or None, fetched values by event number)."""
+def run_case(quads, events, width=W_DEFAULT, revision=0):
+    """Model a case; returns (out, out_pre or None, checked values by event number)."""
     has_reset = any(event.kind == RESET_MAIN for event in events)
-    block = SdnBlock(width)
+    block = SdnBlock(width, revision)
     out, fetched = block.run(quads, events)
     out_pre = None
     if has_reset:
-        out_pre, _ = SdnBlock(width).run(quads, events, honour_main_reset=False)
+        out_pre, _ = SdnBlock(width, revision).run(quads, events, honour_main_reset=False)
     return out, out_pre, fetched
 
 
@@ -732,8 +880,6 @@ def run_case(quads, events, width=W_DEFAULT):
 
 RING_ORDER = (0, 1, 3, 4, 2)
 PACKET_BYTES = 5
-TOP_ID = 0x5D4E00
-PLANE_ID = 0x5D5000
 CROSSING_CYCLES = 8
 
 ADDR_STRENGTH3 = ADDR_STRENGTH0 + 3
@@ -761,8 +907,9 @@ def ring_out_gated(cycle, pulses):
 class TopRingRegisters:
     number = TOP_STATION
 
-    def __init__(self, clock_state):
+    def __init__(self, clock_state, revision=0):
         self.clock = clock_state
+        self.revision = revision
         self.reset()
 
     def reset(self):
@@ -795,7 +942,7 @@ class TopRingRegisters:
 
     def read(self, address, cycle):
         if address == ADDR_ID:
-            return TOP_ID
+            return top_id(self.revision)
         if ADDR_STRENGTH0 <= address <= ADDR_STRENGTH3:
             return self.strength[address - ADDR_STRENGTH0]
         if address == ADDR_CONTROL:
@@ -820,10 +967,11 @@ class TopRingRegisters:
 
 
 class PlaneRingRegisters:
-    def __init__(self, part_id, clock_state):
+    def __init__(self, part_id, clock_state, revision=0):
         self.part_id = part_id
         self.number = part_id + 1
         self.clock = clock_state
+        self.revision = revision
         self.reset()
 
     def reset(self):
@@ -850,10 +998,18 @@ class PlaneRingRegisters:
                 entry = plane["profile"][data & 63]
                 self.fetched = 0 if entry is None else entry
             else:
-                self.fetched = int(plane["load"]) | int(plane["refused"]) << 2
+                if data & 0x80 and self.revision >= 1:
+                    self.fetched = plane["floor"]
+                else:
+                    self.fetched = int(plane["load"]) | int(plane["refused"]) << 2
                 if data & 1:
                     plane["refused"] = False
             self.fresh = 1
+        elif address == ADDR_GAIN_FLOOR:
+            if plane["load"]:
+                plane["floor"] = min(data & 0xFFFFFF, FLOOR_MAX)
+            else:
+                plane["refused"] = True
         elif plane["load"]:
             plane["profile"][address - ADDR_PROFILE] = data & 0x1FFFFF
         else:
@@ -861,7 +1017,7 @@ class PlaneRingRegisters:
 
     def read(self, address, cycle):
         if address == ADDR_ID:
-            return PLANE_ID + self.part_id
+            return plane_id(self.part_id, self.revision)
         if address == ADDR_STATUS:
             return self.fresh << 1 | int(self.busy(cycle))
         if address == ADDR_FETCHED:
@@ -871,7 +1027,8 @@ class PlaneRingRegisters:
 
     def write(self, address, data, cycle, crossing):
         profile = ADDR_PROFILE <= address < ADDR_PROFILE + 64
-        if address in (ADDR_LOAD, ADDR_FETCH) or profile:
+        floor = address == ADDR_GAIN_FLOOR and self.revision >= 1
+        if address in (ADDR_LOAD, ADDR_FETCH) or profile or floor:
             self.crossing = (cycle, cycle + crossing, address, data)
             if address == ADDR_FETCH:
                 self.fresh = 0
@@ -979,11 +1136,11 @@ def ring_headers(stream, reset_ends, rule="armed"):
 def ring_clock_state(enable=1):
     """clk-domain state that the ring can see: the top's and each partition's."""
     top = {"enable": enable, "marker_error": False, "searching": True}
-    planes = [{"load": False, "refused": False, "profile": [None] * 64} for _ in range(4)]
+    planes = [{"load": False, "refused": False, "floor": 0, "profile": [None] * 64} for _ in range(4)]
     return top, planes
 
 
-def run_ring(stream, pulses, rule="armed", crossing=CROSSING_CYCLES, clock_state=None):
+def run_ring(stream, pulses, rule="armed", crossing=CROSSING_CYCLES, clock_state=None, revision=0):
     """ring_out for every cycle of a stream with ring_rst_n pulses, with the ring's registers.
 
     Returns (out, stations, clock_state): out[c] is the byte on ring_out at cycle
@@ -996,9 +1153,9 @@ def run_ring(stream, pulses, rule="armed", crossing=CROSSING_CYCLES, clock_state
     stations = []
     for position, number in enumerate(RING_ORDER):
         if number == TOP_STATION:
-            registers = TopRingRegisters(top)
+            registers = TopRingRegisters(top, revision)
         else:
-            registers = PlaneRingRegisters(number - 1, planes[number - 1])
+            registers = PlaneRingRegisters(number - 1, planes[number - 1], revision)
         station = RingStation(position, registers, rule, crossing)
         forwarded = []
         for entry, (valid, byte) in enumerate(entries):
