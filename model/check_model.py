@@ -113,6 +113,23 @@ def check_gain(rng):
         error = max(error, abs(m.gain_value(re, im, profile_value, scale) - ideal))
     check(error < 4.0, f"gain against P/(P+N), largest error {error:.2f} of 32768")
 
+    # a floor bounds the gain from below and leaves larger gains alone
+    floor_rng = np.random.default_rng(11)
+    wrong = 0
+    for _ in range(4000):
+        re = int(floor_rng.integers(-65536, 65536))
+        im = int(floor_rng.integers(-65536, 65536))
+        profile_value = int(floor_rng.integers(0, 1 << 21))
+        scale = int(floor_rng.integers(0, 65536))
+        floor = int(floor_rng.integers(0, m.FLOOR_MAX + 1))
+        plain = m.gain_value(re, im, profile_value, scale)
+        if m.gain_value(re, im, profile_value, scale, floor=floor) != max(plain, floor):
+            wrong += 1
+    check(wrong == 0, f"floored gain is max(G, floor), {wrong} of 4000 wrong")
+    check(m.gain_value(0, 0, 0, 0, floor=12345) == 32768, "floored gain of a bin with P + N = 0 is 32768")
+    check(m.gain_bin(12345, -321, (1 << 21) - 1, 65535, floor=m.FLOOR_MAX) == (12345, -321),
+          "a floor of 32768 passes the bin unscaled")
+
 
 def round_trip(width, rng, tiles):
     """Filter random tiles with a zero profile and overlap-add them."""
@@ -235,17 +252,19 @@ def check_ring(rule):
 
 
 def check_cases():
-    """Rebuild every case and compare it with tests/cases."""
+    """Rebuild every case of both releases and compare it with tests/cases and tests/cases-1.1."""
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    committed = os.path.join(root, "tests", "cases")
-    with tempfile.TemporaryDirectory() as folder:
-        subprocess.run([sys.executable, os.path.join(root, "model", "gen_cases.py"), "--out", folder],
-                       check=True, stdout=subprocess.DEVNULL)
-        for name in sorted(os.listdir(folder)):
-            files = sorted(os.listdir(os.path.join(folder, name)))
-            _, mismatch, errors = filecmp.cmpfiles(os.path.join(folder, name),
-                                                   os.path.join(committed, name), files, shallow=False)
-            check(not mismatch and not errors, f"case {name} matches the model ({mismatch + errors or 'all files'})")
+    for revision, release in ((0, "cases"), (1, "cases-1.1")):
+        committed = os.path.join(root, "tests", release)
+        with tempfile.TemporaryDirectory() as folder:
+            subprocess.run([sys.executable, os.path.join(root, "model", "gen_cases.py"), "--revision",
+                            str(revision), "--out", folder], check=True, stdout=subprocess.DEVNULL)
+            for name in sorted(os.listdir(folder)):
+                files = sorted(os.listdir(os.path.join(folder, name)))
+                _, mismatch, errors = filecmp.cmpfiles(os.path.join(folder, name),
+                                                       os.path.join(committed, name), files, shallow=False)
+                check(not mismatch and not errors,
+                      f"{release} {name} matches the model ({mismatch + errors or 'all files'})")
 
 
 def main():
@@ -253,7 +272,7 @@ def main():
     parser.add_argument("--seed", type=int, default=5)
     parser.add_argument("--tiles", type=int, default=24, help="tile rows in the round trip")
     parser.add_argument("--widths", default="17,16,15")
-    parser.add_argument("--cases", action="store_true", help="also rebuild and compare tests/cases")
+    parser.add_argument("--cases", action="store_true", help="also rebuild and compare the bench cases")
     parser.add_argument("--ring-rule", default="armed", choices=("armed", "restart"),
                         help="station rule to check; restart, a count from the reset's end, must fail")
     args = parser.parse_args()

@@ -11,7 +11,11 @@ import sdn_model as m
 from sdn_model import Event, header
 
 CASES = ("workload", "stalls", "reset_main", "reset_ring", "profile", "commit",
-         "markers", "fullscale", "zeroprof", "flush", "ringmid")
+         "markers", "fullscale", "zeroprof", "flush", "ringmid", "floor")
+
+# Cases of each release, by ID revision
+RELEASE_CASES = {0: CASES[:11], 1: CASES}
+RELEASE_FOLDERS = {0: "tests/cases", 1: "tests/cases-1.1"}
 
 ROW_QUADS = m.TILES_PER_ROW * m.QUADS_PER_TILE
 
@@ -106,6 +110,26 @@ def fetch_check(index, station, mask, data=0):
     return Event(index, m.FETCH_CHECK, header(station), m.ADDR_FETCH, data, mask=mask)
 
 
+def fetch_full(index, station, data=0):
+    return Event(index, m.FETCH_FULL, header(station), m.ADDR_FETCH, data, mask=0xFFFFFF)
+
+
+def read_check(index, station, address):
+    return Event(index, m.READ_CHECK, header(station, 0), address, mask=0xFFFFFF)
+
+
+def set_floors(index, floors, kind=m.WRITE_PAUSE, readback=True):
+    """Floor writes to stations 1 to 4 in load mode; None leaves a plane as it is."""
+    events = [Event(index, kind, header(7), m.ADDR_LOAD, 1)]
+    for k, value in enumerate(floors):
+        if value is not None:
+            events.append(Event(index, kind, header(k + 1), m.ADDR_GAIN_FLOOR, value))
+    if readback:
+        events += [fetch_full(index, k + 1, FETCH_FLOOR) for k in range(4)]
+    events.append(Event(index, kind, header(7), m.ADDR_LOAD, 0))
+    return events
+
+
 def plane_profile(level, slope, lowest=0):
     return [min((1 << 21) - 1, level + slope * r * r) if r >= lowest else 0 for r in range(64)]
 
@@ -119,6 +143,11 @@ TOP_SEARCHING = 0x08
 # Partition status bits
 PLANE_LOAD = 0x01
 PLANE_REFUSED = 0x04
+
+# FETCH selectors
+FETCH_CLEAR = 0x01
+FETCH_PROFILE = 0x40
+FETCH_FLOOR = 0x80
 
 
 # Cases
@@ -402,6 +431,88 @@ def case_flush(rng):
     return quads, events, note, None
 
 
+# Offsets from a tile boundary, in quads, at which a LOAD is sent with the
+# input flowing; the broadcast reaches the four partitions about 16 cycles
+# apart, so some of these split them across the boundary
+LOAD_FLOW_OFFSETS = (-64, -48, -40, -32, -16)
+
+
+def case_floor(rng):
+    rows = 3
+    image = natural_image(rng, 8 * (rows + 1), noise=1400.0)
+    counts = frame_counts(rng, 8 * (rows + 1))
+    quads = stripe_quads(image, counts, rows)
+
+    # strong noise profile, so that most gains fall below the floors
+    events = load_profile(0, 7, plane_profile(900, 40, lowest=1))
+    events += set_floors(0, [4096, 12288, 24576, 32768])
+    events += set_strengths(0, [2500, 3000, 2000, 3500])
+    events.append(read_check(0, 0, m.ADDR_ID))
+    events += [read_check(0, station, m.ADDR_ID) for station in range(1, 5)]
+
+    # floor writes outside load mode are dropped and set the sticky bit
+    events.append(Event(300, m.WRITE_FLOW, header(2), m.ADDR_GAIN_FLOOR, 0))
+    events.append(Event(700, m.WRITE_FLOW, header(7), m.ADDR_GAIN_FLOOR, 0x000123))
+    boundary = 5 * 256
+    events += [fetch_check(boundary, station, PLANE_REFUSED | PLANE_LOAD) for station in range(1, 5)]
+    events.append(Event(boundary, m.WRITE_PAUSE, header(3), m.ADDR_GAIN_FLOOR, 5))
+    events += [fetch_full(boundary, station, FETCH_FLOOR) for station in range(1, 5)]
+    events += [fetch_check(boundary, station, PLANE_REFUSED, data=FETCH_CLEAR) for station in range(1, 5)]
+
+    # floor writes of 1 and of a value with bit 6 set are not a FETCH
+    boundary = 8 * 256
+    events.append(fetch_check(boundary, 1, PLANE_REFUSED | PLANE_LOAD))
+    events.append(Event(boundary, m.WRITE_PAUSE, header(1), m.ADDR_GAIN_FLOOR, 1))
+    events.append(fetch_full(boundary, 1, FETCH_FLOOR))
+    events.append(Event(boundary, m.WRITE_PAUSE, header(1), m.ADDR_LOAD, 1))
+    events.append(fetch_full(boundary, 1, FETCH_FLOOR))
+    events.append(Event(boundary, m.WRITE_PAUSE, header(1), m.ADDR_GAIN_FLOOR, 1))
+    events.append(read_check(boundary, 1, m.ADDR_STATUS))
+    events.append(read_check(boundary, 1, m.ADDR_FETCHED))
+    events.append(fetch_full(boundary, 1))
+    events.append(Event(boundary, m.WRITE_PAUSE, header(1), m.ADDR_GAIN_FLOOR, 0x000647))
+    events.append(read_check(boundary, 1, m.ADDR_STATUS))
+    events.append(read_check(boundary, 1, m.ADDR_FETCHED))
+    events.append(fetch_full(boundary, 1, FETCH_FLOOR))
+    events.append(fetch_full(boundary, 1, FETCH_CLEAR))
+    events.append(fetch_full(boundary, 1))
+    events.append(Event(boundary, m.WRITE_PAUSE, header(1), m.ADDR_GAIN_FLOOR, 2000))
+    events.append(Event(boundary, m.WRITE_PAUSE, header(1), m.ADDR_LOAD, 0))
+
+    # floors 1, 32767, a write above 1.0, and 0 for tile row 1
+    row = ROW_QUADS
+    events += set_floors(row, [1, 32767, 0x008001, 0])
+
+    # broadcast floor change by the hub's procedure: stop the input with a
+    # commit, wait for input stopped, then load mode, write and restart
+    stop_tile = row + 6 * 256
+    events.append(Event(stop_tile - 150, m.WRITE_FLOW, header(0), m.ADDR_CONTROL, 0))
+    events.append(Event(stop_tile + 16, m.WRITE_FLOW, header(0), m.ADDR_COMMIT, 0))
+    stopped = stop_tile + 256
+    events.append(Event(stopped, m.WAIT_STOPPED))
+    events.append(Event(stopped, m.WRITE_OPEN, header(7), m.ADDR_LOAD, 1))
+    events.append(Event(stopped, m.WRITE_OPEN, header(7), m.ADDR_GAIN_FLOOR, 20000))
+    events.append(Event(stopped, m.WRITE_OPEN, header(7), m.ADDR_LOAD, 0))
+    events.append(Event(stopped, m.WRITE_OPEN, header(0), m.ADDR_CONTROL, 1))
+    events.append(Event(stopped, m.WRITE_OPEN, header(0), m.ADDR_COMMIT, 0))
+    events += [fetch_full(row + 10 * 256, station, FETCH_FLOOR) for station in range(1, 5)]
+
+    # writes above 1.0 in all 24 bits for tile row 2
+    row = 2 * ROW_QUADS
+    events += set_floors(row, [0x010000, 0xFFFFFF, 0x00FFFF, 0x007FFF])
+
+    # LOAD broadcasts with the input flowing, near tile boundaries
+    for number, offset in enumerate(LOAD_FLOW_OFFSETS):
+        events.append(Event(row + 3 * 256 * (number + 1) + offset, m.LOAD_FLOW, header(7), m.ADDR_LOAD, 1))
+    events.append(Event(len(quads), m.STOP))
+    note = ("gain floors of their own on the four planes under a strong profile, refused floor writes, "
+            "floor writes that must not act as a FETCH, floors 0, 1, 32767, 32768 and writes above "
+            f"32768 with read-back, a broadcast floor change by the hub's procedure at quad {stopped}, "
+            f"and LOAD broadcasts with the input flowing at offsets {', '.join(map(str, LOAD_FLOW_OFFSETS))} "
+            "from tile boundaries in tile row 2")
+    return quads, events, note, None
+
+
 # Ring streams
 
 RING_SETUP = 0
@@ -546,10 +657,10 @@ def ring_stream_case():
     return stream
 
 
-def ring_misframed(stream, out, crossing):
+def ring_misframed(stream, out, crossing, revision):
     """Writes that a station counting from the first byte after each reset executes."""
     found = {}
-    misframed, stations, _ = m.run_ring(stream.entries, stream.pulses, "restart", crossing)
+    misframed, stations, _ = m.run_ring(stream.entries, stream.pulses, "restart", crossing, revision=revision)
     for station, number in zip(stations, m.RING_ORDER):
         for entry, header_byte, address, data in station.executed:
             _, kind, detail = stream.steps[entry]
@@ -565,11 +676,11 @@ def ring_misframed(stream, out, crossing):
     return found, differs
 
 
-def generate_ring(name, folder):
+def generate_ring(name, folder, revision):
     stream = ring_stream_case()
     entries = stream.entries
     print(f"{name}: {len(entries)} ring cycles, {len(stream.pulses)} ring resets, modelling", flush=True)
-    out, stations, _ = m.run_ring(entries, stream.pulses)
+    out, stations, _ = m.run_ring(entries, stream.pulses, revision=revision)
     for station in stations:
         for entry, *_ in station.executed:
             if entry in stream.silent or entry not in stream.headers:
@@ -577,11 +688,11 @@ def generate_ring(name, folder):
 
     # the outcome must not depend on how long a crossing takes
     for crossing in RING_CROSSINGS:
-        if m.run_ring(entries, stream.pulses, crossing=crossing)[0] != out:
+        if m.run_ring(entries, stream.pulses, crossing=crossing, revision=revision)[0] != out:
             raise SystemExit(f"{name}: ring_out depends on the crossing time ({crossing} cycles)")
 
     # a station that counts from the reset's end must be caught at every byte position
-    found, differs = ring_misframed(stream, out, m.CROSSING_CYCLES)
+    found, differs = ring_misframed(stream, out, m.CROSSING_CYCLES, revision)
     misframing = []
     for position in range(m.PACKET_BYTES):
         writes = found.get(position, [])
@@ -606,7 +717,8 @@ def generate_ring(name, folder):
     os.makedirs(folder, exist_ok=True)
     write_lines(os.path.join(folder, "ring.hex"), lines)
     write_lines(os.path.join(folder, "len.hex"), [f"{len(lines):08x}"])
-    summary = ["Generated by model/gen_cases.py; do not edit.",
+    release = f" --revision {revision}" if revision else ""
+    summary = [f"Generated by model/gen_cases.py{release}; do not edit.",
                f"{name}: a ring reset with the ring idle and a packet on the third edge after it, "
                f"then ring resets that end while packets stream back to back, before byte 0 to 4 "
                f"of a packet; after one idle cycle the next packets must execute.",
@@ -628,6 +740,7 @@ BUILDERS = {
     "fullscale": case_fullscale,
     "zeroprof": case_zeroprof,
     "flush": case_flush,
+    "floor": case_floor,
 }
 
 
@@ -650,16 +763,16 @@ def compare_with_input(name, out, image, rows):
     return largest, rms
 
 
-def generate(name, width, folder, seed):
+def generate(name, width, folder, seed, revision):
     if name == "ringmid":
-        generate_ring(name, folder)
+        generate_ring(name, folder, revision)
         return
     rng = np.random.default_rng(seed + CASES.index(name))
     quads, events, note, reference = BUILDERS[name](rng)
     print(f"{name}: {len(quads)} quads, {len(events)} events, modelling", flush=True)
-    out, out_pre, fetched = m.run_case(quads, events, width)
+    out, out_pre, fetched = m.run_case(quads, events, width, revision)
 
-    # fill in the expected FETCHED values
+    # fill in the expected FETCHED and register values
     for number, value in fetched.items():
         events[number].value = value & events[number].mask
 
@@ -674,7 +787,8 @@ def generate(name, width, folder, seed):
         os.remove(os.path.join(folder, "out_pre.hex"))
     write_lines(os.path.join(folder, "len.hex"), [f"{n:08x}" for n in lengths])
 
-    summary = [f"Generated by model/gen_cases.py --width {width} --seed {seed}; do not edit.",
+    release = f" --revision {revision}" if revision else ""
+    summary = [f"Generated by model/gen_cases.py --width {width} --seed {seed}{release}; do not edit.",
                f"{name}: {note}.",
                f"{len(quads)} input quads, {len(out)} output quads, {len(events)} events"
                + (f", {len(out_pre)} output quads without the reset." if out_pre is not None else ".")]
@@ -691,16 +805,20 @@ def generate(name, width, folder, seed):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*")
     parser.add_argument("--width", type=int, default=15)
     parser.add_argument("--seed", type=int, default=2026)
-    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--revision", type=int, default=0, choices=sorted(RELEASE_CASES),
+                        help="ID revision: 0 for release 1.0, 1 for release 1.1 with the gain floor")
+    parser.add_argument("--out", help="case folder, by default the release's own")
     args = parser.parse_args()
-    for name in args.cases:
-        if name not in BUILDERS and name != "ringmid":
-            print(f"unknown case {name}", file=sys.stderr)
+    cases = args.cases or list(RELEASE_CASES[args.revision])
+    out = args.out or RELEASE_FOLDERS[args.revision]
+    for name in cases:
+        if name not in RELEASE_CASES[args.revision]:
+            print(f"no case {name} at revision {args.revision}", file=sys.stderr)
             return 1
-        generate(name, args.width, os.path.join(args.out, name), args.seed)
+        generate(name, args.width, os.path.join(out, name), args.seed, args.revision)
     return 0
 
 
