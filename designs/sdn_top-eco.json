@@ -70,7 +70,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases-1.1"
     ],
     "seconds": 40,
     "plusargs": [
@@ -84,8 +84,8 @@
       "+test=fullscale",
       "+test=zeroprof",
       "+test=flush",
-      "+test=ring",
-      "+test=ringmid"
+      "+test=ring +then=ringmid",
+      "+test=floor"
     ]
   },
   "spec": "doc/interface.rst",
