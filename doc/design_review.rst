@@ -7,8 +7,9 @@ requirements alone. The plan of release 1.1 was reviewed from the requirements,
 the plan and release 1.0's specification and RTL. Each row gives the failing
 case that was shown, its severity, the fix that the plan and this
 specification now carry, and the test or run that covers it. Bench runs are
-the ``+test=NAME`` runs of ``tb/sdn_tb.sv``, and the bench cases of release
-1.1 are the folders of ``tests/cases-1.1``.
+the ``+test=NAME`` runs of ``tb/sdn_tb.sv``. In release 1.1 they are the runs
+of the bench as ``eco/`` patches it, which reads the cases in
+``tests/cases-1.1``.
 
 First review
 ------------
@@ -164,10 +165,12 @@ Release 1.1 review
        every partition, write, ``LOAD`` = 0, ``CONTROL`` = 1 and a commit) and
        states the outcome of a ``LOAD`` sent while the input flows. The release
        1.0 notes carry it as an erratum
-     - bench cases ``floor_procedure`` (a broadcast floor change in mid-stream
-       by the procedure), ``load_straddle`` (a ``LOAD`` broadcast across a tile
-       boundary with the input flowing) and ``floor_refused`` (a floor write
-       outside load mode)
+     - bench run ``floor``: a broadcast floor change in mid-stream by the
+       procedure, a floor write outside load mode, and five ``LOAD``
+       broadcasts with the input flowing, 64 to 16 quads before a tile
+       boundary. The output is compared, so nothing may be lost, but which
+       partitions entered load mode is printed and not compared. On the ECO
+       netlists, to be run in final-3
    * - E-2
      - The compare and select cannot share stage 12 with the multiply, because
        the gain's worst setup slack is under 30 ps and a 16-bit compare and
@@ -181,8 +184,9 @@ Release 1.1 review
        hold with only new and resized cells free to move
      - sign-off timing of the ECO'd partition at SS and FF, with the gain
        stage's worst paths in the run record eco-1, to be run in final-3.
-       Bench cases ``floor_planes`` and ``floor_values`` check the new stage's
-       function
+       Bench run ``floor`` checks the new stage's function with floors of
+       their own on the four planes and floors of 0, 1, 32767, 32768 and
+       above
    * - E-3
      - Placing a new flip-flop on the nearest scan chain can put a ``clk``
        flop on the ``ring_clk`` chain, because the floor register's fan-in is
@@ -203,8 +207,10 @@ Release 1.1 review
      - low
      - The ``clk`` side decodes ``FETCH`` as kind 2 exactly and the floor
        (kind 3) in a branch of its own
-     - bench cases ``floor_not_fetch`` (floor writes of 1 and of a value with
-       bit 6 set) and ``floor_readback``
+     - bench run ``floor`` (floor writes of 1 and of 0x000647 in load mode,
+       after which ``FETCHED``, its fresh bit and the sticky bit are
+       unchanged) and bench run ``ring`` (read back through ``FETCH`` bit 7,
+       and bit 6 taking the profile over the floor)
    * - E-5
      - Release 1.0's bench cases cannot pass unchanged, because the register
        test, the ring reset probe and the expected ring bytes of ``ringmid``
@@ -212,5 +218,6 @@ Release 1.1 review
      - low
      - Every release 1.0 case passes with only its ``ID`` expectations moved to
        revision 1, and ``ringmid`` is generated again from the model
-     - all release 1.0 cases on the ECO netlists with ``ringmid`` generated
-       again, to be run in final-3, and bench case ``id_values``
+     - every release 1.0 case, carried into ``tests/cases-1.1`` with
+       ``ringmid`` generated again, and the ``ID`` reads of every station in
+       bench run ``floor``. On the ECO netlists, to be run in final-3
