@@ -669,8 +669,8 @@ or in release 1.1 a ``GAIN_FLOOR`` write, that was dropped).
      - clears the sticky refused bit after the capture
    * - 1
      - 0
-     - ``GAIN_FLOOR``, in ``[15:0]`` (release 1.1; release 1.0 ignores
-       ``[7]`` and captures the status)
+     - ``GAIN_FLOOR``, in ``[15:0]`` (release 1.1). Release 1.0 ignores
+       ``[7]`` and captures the status
      - clears the sticky refused bit after the capture
    * - 0 or 1
      - 1

@@ -737,13 +737,13 @@ Timing of the new stage
 The floor stage has a full cycle to itself. Its path runs from the gain
 register through a 16-bit compare with ``gain_floor`` and a 2:1 select into
 ``floor_gain``, about 5 to 7 cells. In final-2 the worst setup slack of
-``u_gain`` is under 30 ps (Worst paths of the sign-off runs: its endpoints
-would miss by up to 54.5 ps at a period 83 ps shorter), so the compare and
-select could not be added in front of the multiply in stage 12. The multiply
-now starts from ``floor_re`` and ``floor_gain`` instead of ``re[11]`` and the
-gain, with the same logic behind them. The path from ``gain_floor`` is an
-ordinary full-cycle path, although the register changes only in load mode, and
-has no timing exception.
+``u_gain`` is under 30 ps (the list Worst paths of the sign-off runs gives its
+endpoints a miss of up to 54.5 ps at a period 83 ps shorter). The compare and
+select therefore could not be added in front of the multiply in stage 12. The
+multiply now starts from ``floor_re`` and ``floor_gain`` instead of ``re[11]``
+and the gain, with the same logic behind them. The path from ``gain_floor`` is
+an ordinary full-cycle path, although the register changes only in load mode,
+and has no timing exception.
 
 The bin hop from ``re[11]`` and ``im[11]`` to ``floor_re`` and ``floor_im``,
 and the hop of the real flag and the tag, are one-cell paths. They are launched
