@@ -1,12 +1,119 @@
-# sdn_plane sign-off, release 1.1 ECO
+# sdn_plane sign-off of release 1.1, the gain floor ECO on release 1.0's routed partition
 include = "signoff/sdn_plane.limits.toml"
 design = "designs/sdn_plane-eco.json"
 patience = 3
 
 [files]
-synth = "build/sdn_plane/1_synth.v"
-def = "build/sdn_plane/6_final.def"
-gds = "build/sdn_plane/6_final.gds"
+synth = "build/eco/sdn_plane/1_synth.v"
+def = "build/eco/sdn_plane/6_final.def"
+gds = "build/eco/sdn_plane/6_final.gds"
+
+# The ECO starts from release 1.0's routed partition, rebuilt from the frozen
+# RTL, constraints and scripts, and keeps its pins, outline and every cell
+# that the ECO leaves unchanged where it stood
+[frozen]
+start = "build/sdn_plane/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "Release 1.1 gives the names of the 49 registers that become the floor stage (the gain's stage-11 bin, tag, real flag and gain, and the last valid) to new registers ahead of them, so those names stand elsewhere. Gates that only computed release 1.0's decodes are no longer read and are removed."
+# cells removed or moved by the ECO, written by eco/frozen_except.py from the layouts
+except = [
+  "_35108_",
+  "_35109_",
+  "_35259_",
+  "_35261_",
+  "_35262_",
+  "_35264_",
+  "_35265_",
+  "_35266_",
+  "_35267_",
+  "_35268_",
+  "_35269_",
+  "_35270_",
+  "_35271_",
+  "_35272_",
+  "_35273_",
+  "_35274_",
+  "_35275_",
+  "_35276_",
+  "_35277_",
+  "_35278_",
+  "_59081_",
+  "_59200_",
+  "_59201_",
+  "_59202_",
+  "_59210_",
+  "_59211_",
+  "_59212_",
+  "hold3732",
+  "hold3867",
+  "hold3868",
+  "hold3928",
+  "hold4114",
+  "hold4527",
+  "hold4557",
+  "hold4751",
+  "rebuffer118",
+  "u_gain.gain_product[16]$_DFF_P_",
+  "u_gain.gain_product[17]$_DFF_P_",
+  "u_gain.gain_product[18]$_DFF_P_",
+  "u_gain.gain_product[19]$_DFF_P_",
+  "u_gain.gain_product[20]$_DFF_P_",
+  "u_gain.gain_product[21]$_DFF_P_",
+  "u_gain.gain_product[22]$_DFF_P_",
+  "u_gain.gain_product[23]$_DFF_P_",
+  "u_gain.gain_product[24]$_DFF_P_",
+  "u_gain.gain_product[25]$_DFF_P_",
+  "u_gain.gain_product[26]$_DFF_P_",
+  "u_gain.gain_product[27]$_DFF_P_",
+  "u_gain.gain_product[28]$_DFF_P_",
+  "u_gain.gain_product[29]$_DFF_P_",
+  "u_gain.gain_product[30]$_DFF_P_",
+  "u_gain.gain_product[31]$_DFF_P_",
+  "u_gain.im[150]$_DFF_P_",
+  "u_gain.im[151]$_DFF_P_",
+  "u_gain.im[152]$_DFF_P_",
+  "u_gain.im[153]$_DFF_P_",
+  "u_gain.im[154]$_DFF_P_",
+  "u_gain.im[155]$_DFF_P_",
+  "u_gain.im[156]$_DFF_P_",
+  "u_gain.im[157]$_DFF_P_",
+  "u_gain.im[158]$_DFF_P_",
+  "u_gain.im[159]$_DFF_P_",
+  "u_gain.im[160]$_DFF_P_",
+  "u_gain.im[161]$_DFF_P_",
+  "u_gain.im[162]$_DFF_P_",
+  "u_gain.im[163]$_DFF_P_",
+  "u_gain.im[164]$_DFF_P_",
+  "u_gain.re[150]$_DFF_P_",
+  "u_gain.re[151]$_DFF_P_",
+  "u_gain.re[152]$_DFF_P_",
+  "u_gain.re[153]$_DFF_P_",
+  "u_gain.re[154]$_DFF_P_",
+  "u_gain.re[155]$_DFF_P_",
+  "u_gain.re[156]$_DFF_P_",
+  "u_gain.re[157]$_DFF_P_",
+  "u_gain.re[158]$_DFF_P_",
+  "u_gain.re[159]$_DFF_P_",
+  "u_gain.re[160]$_DFF_P_",
+  "u_gain.re[161]$_DFF_P_",
+  "u_gain.re[162]$_DFF_P_",
+  "u_gain.re[163]$_DFF_P_",
+  "u_gain.re[164]$_DFF_P_",
+  "u_gain.real_bin[11]$_DFF_P_",
+  "u_gain.tag[10]$_DFF_P_",
+  "u_gain.valid[13]$_DFF_P_",
+]
+# end of the cells written by eco/frozen_except.py
+
+# size of the ECO: the floor stage's registers and logic with their repair and
+# clock branch, derived in the plan's section on the ECO
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
 
 [[mode]]
 name = "func"

@@ -1,0 +1,1 @@
+# The top keeps every register's name in release 1.1.
