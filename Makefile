@@ -212,9 +212,12 @@ designs:
 bench-sdn_plane bench-sdn_top: bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage
 
-# Rebuild every level to GDS and sign it off, the partition first, then run
-# the project's own checks. Every step runs, and the count comes last.
-.PHONY: signoff signoff-sdn_plane signoff-sdn_top
+# Rebuild release 1.0's levels to GDS, check that they are the release, build
+# release 1.1 on them as an ECO, sign off both ECO'd levels, the partition
+# first, and run the project's own checks on the ECO'd design. Every step
+# runs, and the count comes last. make signoff-1.0 does the same for release
+# 1.0 alone.
+.PHONY: signoff signoff-1.0 signoff-sdn_plane signoff-sdn_top
 # Record the figures that the run gives into runs/signoff.csv, unless told otherwise
 SIGNOFF_FLAGS ?= --record
 
@@ -224,9 +227,14 @@ signoff-sdn_plane: $(BUILD)/sdn_plane/finish.done
 signoff-sdn_top: $(BUILD)/sdn_top/finish.done
 	signoff run signoff/sdn_top.toml $(SIGNOFF_FLAGS)
 
-SIGNOFF_STEPS := signoff-sdn_plane signoff-sdn_top check-floorplan-final check-targets check-targets-broken \
+SIGNOFF_STEPS_1_0 := signoff-sdn_plane signoff-sdn_top check-floorplan-final check-targets check-targets-broken \
   flat-timing flat-timing-broken clock-check clock-check-broken latency latency-broken \
   reset-check reset-check-broken scan-shift scan-shift-broken
+signoff-1.0:
+	scripts/run_steps.sh $(BUILD)/signoff-steps-1.0 $(SIGNOFF_STEPS_1_0)
+
+SIGNOFF_STEPS = release-1.0-check release-1.0-check-broken signoff-sdn_plane-eco signoff-sdn_top-eco \
+  $(ECO_SIGNOFF_OWN_STEPS)
 signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps $(SIGNOFF_STEPS)
 
@@ -272,7 +280,7 @@ clock-check-broken: $(BUILD)/sdn_top/finish.done $(BUILD)/sdn_plane/finish.done
 	@echo "clock-check-broken: the check failed on the broken top, as it must"
 
 # continuous integration
-CI_STEPS := designs bench-sdn_plane bench-sdn_top place-sdn_plane check-placed@place-sdn_plane \
+CI_STEPS := designs bench-sdn_plane bench-sdn_top bench-eco place-sdn_plane check-placed@place-sdn_plane \
   equivalence-sdn_plane@place-sdn_plane early-sdn_plane@place-sdn_plane synth-sdn_top early-sdn_top@synth-sdn_top \
   check-floorplan@place-sdn_plane check-floorplan-broken@place-sdn_plane
 .PHONY: ci

@@ -135,3 +135,43 @@ $(foreach level,$(LEVELS),$(eval $(call eco_stage_rules,$(level),finish,route)))
 
 .PHONY: eco $(foreach level,$(LEVELS),$(ECO_STAGES:%=eco-%-$(level)))
 eco: $(LEVELS:%=eco-finish-%)
+
+# Release 1.0's routed levels, as make rebuilds them, against the content
+# recorded from the rebuild that release 1.1 started from
+RELEASE_1_0_FILES := sdn_plane/6_final.def sdn_plane/6_final.gds sdn_top/6_final.def sdn_top/6_final.gds
+
+.PHONY: release-1.0-record release-1.0-check release-1.0-check-broken
+release-1.0-record: $(BUILD)/sdn_plane/finish.done $(BUILD)/sdn_top/finish.done
+	cd $(BUILD) && sha256sum $(RELEASE_1_0_FILES) > $(CURDIR)/eco/release-1.0.sha256
+
+release-1.0-check: $(BUILD)/sdn_plane/finish.done $(BUILD)/sdn_top/finish.done
+	cd $(BUILD) && sha256sum -c $(CURDIR)/eco/release-1.0.sha256
+	@echo "release-1.0-check: the rebuilt levels are release 1.0's"
+
+# Change one byte of a copy of the partition's DEF, and expect the check to fail
+release-1.0-check-broken: $(BUILD)/sdn_plane/finish.done $(BUILD)/sdn_top/finish.done
+	rm -rf $(BUILD)/broken/release-1.0
+	mkdir -p $(BUILD)/broken/release-1.0/sdn_plane $(BUILD)/broken/release-1.0/sdn_top
+	for file in $(RELEASE_1_0_FILES); do cp $(BUILD)/$$file $(BUILD)/broken/release-1.0/$$file; done
+	sed -i '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(BUILD)/broken/release-1.0/sdn_plane/6_final.def
+	if cd $(BUILD)/broken/release-1.0 && sha256sum -c $(CURDIR)/eco/release-1.0.sha256; then \
+	  echo "release-1.0-check-broken: the check passed a changed DEF"; exit 1; fi
+	@echo "release-1.0-check-broken: the check failed on the changed DEF, as it must"
+
+# Sign-off of the ECO'd levels
+.PHONY: signoff-sdn_plane-eco signoff-sdn_top-eco
+signoff-sdn_plane-eco: $(ECO)/sdn_plane/finish.done
+	signoff run signoff/sdn_plane-eco.toml $(SIGNOFF_FLAGS)
+
+signoff-sdn_top-eco: $(ECO)/sdn_top/finish.done
+	signoff run signoff/sdn_top-eco.toml $(SIGNOFF_FLAGS)
+
+# The ECO'd design's bench, both levels side by side
+.PHONY: bench-eco
+bench-eco: $(ECO_SRC)/sources.done
+	signoff run signoff/sdn_plane-eco.toml --only lock,design,bench --out $(ECO)/bench/sdn_plane > $(ECO)/bench-sdn_plane.log 2>&1 & \
+	plane=$$!; \
+	signoff run signoff/sdn_top-eco.toml --only lock,design,bench --out $(ECO)/bench/sdn_top > $(ECO)/bench-sdn_top.log 2>&1; \
+	top=$$?; wait $$plane; plane=$$?; \
+	tail -3 $(ECO)/bench-sdn_plane.log $(ECO)/bench-sdn_top.log; \
+	test $$plane -eq 0 && test $$top -eq 0
