@@ -175,3 +175,6 @@ bench-eco: $(ECO_SRC)/sources.done
 	top=$$?; wait $$plane; plane=$$?; \
 	tail -3 $(ECO)/bench-sdn_plane.log $(ECO)/bench-sdn_top.log; \
 	test $$plane -eq 0 && test $$top -eq 0
+
+# own checks of the ECO'd design
+include tests/own-eco.mk
