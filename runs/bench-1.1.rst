@@ -140,3 +140,172 @@ Not checked
 - The hub's procedure is run once, at one tile boundary.
 - The bench expects ``GAIN_FLOOR`` to read 0 after a main reset and to keep
   its value through a ring reset, as the RTL does.
+
+Top-level survivor 93: the last north-west scale station
+--------------------------------------------------------
+
+The top's mutant check on the ECO'd top (``signoff/sdn_top-eco.toml``) passed
+its bar with four survivors. Three are release 1.0's (6, 14 and 90, in the run
+record "Partition mutants after final-1", section "Top level"). Survivor 93 is
+new::
+
+    survivor 93 (control): sdn_top_station.sv:16: the value after 'out_valid <= 1'b0;' inverted,
+    in the logic of u_lane_nw.g_stage[3].u_down_scale.out_valid
+
+The station is the last one of the north-west scale bus and drives the
+partition's ``scale_valid`` pin. In the mutated netlist that sign-off
+simulates, the whole next value of the register is inverted,
+``out_valid <= ~(rst_n & in_valid)``, not only its reset value. The station's
+valid bit is then high through a reset and in every cycle that brings no new
+scale, so the partition queues the station's held word, which is the latest
+scale sent, in almost every cycle.
+
+Why no run catches it
+~~~~~~~~~~~~~~~~~~~~~
+
+The mutant's queue always shows the latest scale. The design's queue shows
+the oldest one that the gain has not taken. The two differ only when a second
+scale arrives before the gain takes the first, at the tile's first bin. The
+top sends the scale of tile n + 1 after the last quad of tile n + 1, which is
+long after tile n has reached the gain while the tiles stream. A copy of the
+design that printed every push onto a non-empty scale queue printed nothing
+in any of the twelve runs, including ``stalls`` with its 6000-cycle output
+hold. The drawn mutant, made by hand in a scratch copy, passed all twelve
+runs, as in sign-off.
+
+The interface lets the partition queue two scales, so a case that gets the
+whole of tile n + 1 accepted before tile n leaves the forward transpose would
+catch the mutant. No such case was found. It would need the pipeline to stop
+between the forward transpose and the gain exactly at a tile boundary while
+the input side still takes a whole tile, and whether any input reaches that
+state was not settled. The survivor stays open.
+
+Reset value of the station
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A narrower fault was tried first, with only the reset value inverted
+(``out_valid <= 1'b1`` in reset), which sends a stray scale as the station
+leaves reset. The partition registers its reset pin (``reset_n <= rst_n |
+scan_mode``), so it leaves reset one edge after the top's stations, and its
+``scale_valid`` pin register is held in reset in every cycle in which that
+stray bit is high. With ``scan_mode`` low, no run can see this fault. Yosys
+(``sat -tempinduct -set-init-zero``) proved it on a wrapper of the top's two
+reset distribution stages, the original and the faulty station and the
+partition's pin registers, with the synchronizer's output as a free input:
+the pin registers are equal with ``scan_mode`` held at 0 (induction length 2),
+and differ after three cycles with ``scan_mode`` free.
+
+``scan_mode`` holds both synchronized resets inactive, so raised after
+``rst_n`` rises it can release the partitions' pin registers early. The run
+``flush`` now makes one more main reset of 20 cycles before its case.
+``scan_mode`` rises on the third falling edge after ``rst_n`` rises, between
+the top's two distribution stages, and falls four cycles later. The
+partitions' pin registers then leave reset on the same edge as the top's
+stations, one edge earlier than after a plain reset. The case is unchanged,
+and every output is compared with the model as before. ``flush`` commits a
+strength of 0x2BC on all four planes at quad 0 and has no restart, so a stray
+scale stays in the queue until tile 0 reaches the gain.
+
+Raised together with ``rst_n``, ``scan_mode`` lets the partitions out two
+edges early. The faulty station then pushes two stray words, which wrap the
+two-entry scale queue and are overwritten before they are read.
+``scan_mode`` was raised on the falling edge of the release and on the first,
+second and third after it, and only the third caught the fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run ``+test=flush``
+     - design
+     - reset value inverted
+     - drawn mutant 93
+   * - before, no ``scan_mode`` step
+     - BENCH PASS, 37254 cycles
+     - not run
+     - passed every run (survivor)
+   * - ``scan_mode`` raised with ``rst_n``
+     - BENCH PASS
+     - BENCH PASS
+     - not run
+   * - ``scan_mode`` raised on the third falling edge
+     - BENCH PASS, 37276 cycles
+     - BENCH FAIL at output 0
+     - BENCH PASS
+
+The first errors of the reset-value fault are in lane 0 only::
+
+    ERROR [clk 27505, ring 5000, 25001590] output 0: expected 519e770d801e6545, got 519e770d801e658a
+    ERROR [clk 27506, ring 5000, 25002499] output 1: expected 504175837d8b64f0, got 504175837d8b6a50
+
+The step adds 22 cycles to ``flush`` and no run, so each level keeps twelve
+runs. The partition's configuration runs the same bench, so the step runs
+there too. Note that it catches the reset-value fault only, not the drawn
+mutant, and that it uses ``scan_mode`` outside scan test. The interface states
+what ``scan_mode`` does but not whether it may rise in functional operation.
+
+Survivors 6 and 14
+~~~~~~~~~~~~~~~~~~
+
+Neither can be caught through the ports, and both stay listed.
+
+- Survivor 14 holds the north-west ``port_tile_start`` at 1. It shows only if
+  a quad other than quad 0 of a tile heads the partition's input buffer with
+  no tile open. The top forwards whole tiles only, and after a main reset it
+  forwards nothing before a stripe start, which reaches the partitions five
+  edges after the top accepts it. They are out of reset by then, whether the
+  reset ended by ``rst_n`` or by ``scan_mode``. When a reset begins, the
+  stations stop sending no later than the partitions are reset, so a
+  partition never keeps part of a tile across its own reset.
+- Survivor 6 makes a stripe start in the south-west input buffer wait on
+  ``free_after`` (block 0 of the bank of the other row parity) instead of
+  ``free_stripe`` (bank 0, block 0). It never admits a stripe start earlier
+  than the design, and the output data are the same. A difference shows only
+  in when the input is accepted while the output is held at a stripe start,
+  and the interface gives no cycle rule for that, so a bench check would test
+  a figure that the specification does not state.
+
+Runs
+~~~~
+
+The scratch copies stood in a folder outside the repository: the frozen RTL
+with ``eco/gain_floor.patch``, a copy in which the north-west lane used a
+renamed station with the fault only at stage 3 of the scale bus (once with
+the reset value inverted, once with the drawn mutant's next value), and a
+copy that printed pushes onto a non-empty scale queue. The bench was built
+with the top's file list of ``designs/sdn_top-eco.json`` and the ``tb/models``
+files, with the options that the sign-off check uses, and run from the
+project root, for example::
+
+    obj/bench +verilator+seed+1 +test=flush +period_ns=0.909
+
+All twelve runs of the ECO design file passed on the unchanged copy with the
+new bench. The drawn mutant was run in all twelve with all-ones start values
+(``+verilator+rand+reset+1``), as sign-off's mutant runs are. Both levels were
+then run by sign-off on commit 47ee514::
+
+    make eco-sources
+    signoff run signoff/sdn_top-eco.toml --only lock,design,bench,mutants,coverage --out /var/cache/mut93-top -j 4
+    signoff run signoff/sdn_plane-eco.toml --only lock,design,bench --out /var/cache/mut93-plane -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result
+   * - top: lock, design, bench, coverage
+     - PASS, bench 12 runs, ``bench_cycles=63379``
+   * - top: mutants
+     - PASS, 718 s, 43 caught, 3 hung, 2 equivalent, 1 set aside,
+       survivors 6, 14, 90 and 93 as before
+   * - partition: lock, design, bench
+     - PASS, 12 runs through the top
+
+Left open
+---------
+
+- Survivor 93 is not caught. A case that queues two scales in the north-west
+  partition would catch it, if any input can do that.
+- Survivors 6, 14 and 90 stay as release 1.0 left them.
+- Gate-level simulation and the four-state simulator were not run with the
+  new ``flush`` step. The top's ``[[inserted]]`` table holds ``scan_mode`` at 0
+  for the netlists, in which case the step is a plain reset there.
