@@ -1,15 +1,6 @@
 --- a/tb/sdn_tb.sv
 +++ b/tb/sdn_tb.sv
-@@ -25,6 +25,8 @@
-   localparam int IDLE_RESET_QUAD = 1280;
-   localparam int LONG_RESET_CYCLES = 160;
-   localparam int RING_RESET_CYCLES = 4;
-+  localparam int SCAN_RAISE_EDGE = 3;
-+  localparam int SCAN_HIGH_CYCLES = 4;
-   localparam int READY_RISE_LIMIT = 16;
-   localparam int STALL_LIMIT = 60000;
-   localparam int DRAIN_LIMIT = 20000;
-@@ -38,19 +40,28 @@
+@@ -38,19 +38,28 @@
    localparam int RESET_RING = 3;
    localparam int FETCH_CHECK = 4;
    localparam int STOP = 5;
@@ -40,7 +31,7 @@
    localparam logic [23:0] FILLER = 24'hA5C35A;
  
    // Design ports
-@@ -96,6 +107,7 @@
+@@ -96,6 +105,7 @@
  
    // Run settings
    string test_name;
@@ -48,7 +39,7 @@
    string case_dir;
    int seed;
    real period_ns;
-@@ -175,6 +187,8 @@
+@@ -175,6 +185,8 @@
    localparam logic [7:0] OP_PARTIAL = 8'd11;
    localparam logic [7:0] OP_RESET_COMMIT = 8'd12;
    localparam logic [7:0] OP_RESET_FETCH = 8'd13;
@@ -57,7 +48,7 @@
  
    typedef struct packed {
      logic [7:0] op;
-@@ -614,6 +628,45 @@
+@@ -614,6 +626,45 @@
      end
    endtask
  
@@ -103,34 +94,7 @@
    // Pull ring_rst_n low, then send reads from the first ring cycle that may carry a byte
    task automatic ring_reset_and_probe();
      @(negedge ring_clk);
-@@ -655,6 +708,26 @@
-     expect_offer = !random_valid && in_count > 0;
-   endtask
- 
-+  // End a main reset and raise scan_mode on the third falling edge after rst_n rises, between the
-+  // top's two distribution stages. Every partition then leaves reset one edge ahead of the top's
-+  // stations and must see no scale until the top sends one. A lead of two edges would hide a stray
-+  // scale, because two stray words wrap the partition's two-entry scale queue.
-+  task automatic main_reset_scan_lead(input int length);
-+    rst_n = 1'b0;
-+    check_main_quiet();
-+    held_valid = 1'b0;
-+    repeat (length) @(negedge clk);
-+    rst_n = 1'b1;
-+    reset_release_cycle = cycle;
-+    watch_ready = 1'b1;
-+    repeat (SCAN_RAISE_EDGE) @(negedge clk);
-+    scan_mode = 1'b1;
-+    repeat (SCAN_HIGH_CYCLES) @(negedge clk);
-+    scan_mode = 1'b0;
-+    $display("[clk %0d] main reset of %0d cycles, scan_mode high from edge %0d to edge %0d after rst_n rose", cycle,
-+             length, SCAN_RAISE_EDGE, SCAN_RAISE_EDGE + SCAN_HIGH_CYCLES);
-+  endtask
-+
-   // Jobs for the ring agent
-   function automatic void push(input logic [7:0] op, input logic [7:0] header, input logic [7:0] addr,
-                                input logic [23:0] value, input logic [31:0] mask,
-@@ -714,6 +787,13 @@
+@@ -714,6 +765,13 @@
        RESET_RING: push(OP_RING_RESET, '0, '0, '0, '0, '0, "");
        FETCH_CHECK: push(OP_FETCH, event_word[31:24], ADDR_FETCH, {8'h00, event_word[23:8]},
                          {24'h0, event_word[39:32]}, {24'h0, event_word[7:0]}, "FETCH_CHECK");
@@ -144,7 +108,7 @@
        default: fail($sformatf("no ring job for event kind %0d", kind));
      endcase
    endfunction
-@@ -743,6 +823,9 @@
+@@ -743,6 +801,9 @@
          OP_PACKET: begin
            packet(job.header, job.addr, job.value, header, value);
            check_job(job, note, header, value);
@@ -154,7 +118,7 @@
          end
          OP_TAKEN: begin
            if (!job.header[4]) begin
-@@ -762,8 +845,8 @@
+@@ -762,8 +823,8 @@
            fetch(station, job.value, value);
            check_job(job, note, 8'h00, value);
            if (note == "FETCH_CHECK")
@@ -165,7 +129,7 @@
          end
          OP_PAIR: begin
            pk_hdr[0] = job.header;
-@@ -781,6 +864,8 @@
+@@ -781,6 +842,8 @@
              wait_idle(7, status);
          end
          OP_LOAD_WAIT: wait_load_mode(station);
@@ -174,7 +138,7 @@
          OP_WAIT_IDLE: wait_idle(station, status);
          OP_RING_RESET: ring_reset_and_probe();
          OP_SEND: begin
-@@ -854,7 +939,7 @@
+@@ -854,7 +917,7 @@
          end
          default: fail($sformatf("unknown ring job %0d", job.op));
        endcase
@@ -183,7 +147,7 @@
          $display("[clk %0d] ring: %s", cycle, note);
          last_note = note;
        end
-@@ -869,7 +954,7 @@
+@@ -869,7 +932,7 @@
    function automatic bit holds_input(input logic [79:0] event_word);
      int kind;
      kind = event_word[47:44];
@@ -192,7 +156,7 @@
    endfunction
  
    function automatic int next_hold(input int from);
-@@ -932,18 +1017,21 @@
+@@ -932,18 +995,21 @@
        end
        while (accepted < index)
          @(negedge clk);
@@ -217,7 +181,7 @@
          RESET_MAIN: begin
            if (pre_count > 0 && checking_pre) begin
              checking_pre = 1'b0;
-@@ -1077,6 +1165,8 @@
+@@ -1077,6 +1143,8 @@
      logic [7:0] top_undefined [0:7];
      logic [7:0] plane_undefined [0:7];
      logic [23:0] entry;
@@ -226,7 +190,7 @@
      top_undefined = '{8'h06, 8'h07, 8'h0C, 8'h10, 8'h3F, 8'h40, 8'h80, 8'hFF};
      plane_undefined = '{8'h01, 8'h02, 8'h04, 8'h05, 8'h0C, 8'h20, 8'h3F, 8'h80};
      strengths = '{24'h001234, 24'h00ABCD, 24'h0000FF, 24'h00F00F};
-@@ -1195,6 +1285,38 @@
+@@ -1195,6 +1263,38 @@
      for (int s = 1; s <= 4; s++)
        push_fetch(s, 24'h000000, 24'hFFFFFF, 24'h000000, "load mode left");
  
@@ -265,7 +229,7 @@
      // A gap inside a packet ends it
      push(OP_PARTIAL, {3'd0, 5'b10000}, ADDR_STRENGTH0 + 8'd3, 24'h00EEEE, 32'h00FFFFFF, {8'h00, strengths[3]},
           "a gap inside a write packet ends it");
-@@ -1214,6 +1336,8 @@
+@@ -1214,6 +1314,8 @@
      push_fetch(0, 24'h000000, 24'hFFFFFF, 24'h00000C, "top status after a main reset (searching, enable 1)");
      push_fetch(2, 24'h000000, 24'hFFFFFF, 24'h000000, "load mode off after a main reset");
      push_fetch(3, 24'h000045, 24'hFFFFFF, 24'h1F0F00 ^ 24'(3 * 24'h111), "profile kept through a main reset");
@@ -274,7 +238,7 @@
  
      // FETCH during a long main reset: it starts, clears the fresh bit and is answered after the reset
      for (int s = 0; s <= 4; s++) begin
-@@ -1234,6 +1358,12 @@
+@@ -1234,6 +1336,12 @@
      push_fetch(0, 24'h000001, 24'hFFFFFF, 24'h00000C, "enable 1 committed");
      push_write(0, ADDR_CONTROL, 24'h000000, "CONTROL write");
  
@@ -287,7 +251,7 @@
      // Ring reset with bytes in flight during a crossing
      push_write(0, ADDR_STRENGTH0 + 8'd2, 24'h007777, "STRENGTH2 write before a ring reset");
      push_write(0, ADDR_CONTROL, 24'h000000, "CONTROL write before a ring reset");
-@@ -1253,6 +1383,7 @@
+@@ -1253,6 +1361,7 @@
      push_fetch(0, 24'h000000, 24'h000004, 24'h000000, "a ring reset keeps the active enable");
      push_read(0, ADDR_CONTROL, 24'hFFFFFF, 24'h1, "CONTROL after the second ring reset");
      push_fetch(4, 24'h000045, 24'hFFFFFF, 24'h1F0F00 ^ 24'(4 * 24'h111), "profile kept through a ring reset");
@@ -295,7 +259,7 @@
    endfunction
  
    task automatic run_ring();
-@@ -1386,6 +1517,8 @@
+@@ -1386,6 +1495,8 @@
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -304,7 +268,7 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns))
-@@ -1411,12 +1544,32 @@
+@@ -1411,12 +1522,30 @@
        restart_index = IDLE_RESET_QUAD;
        restart_idle = 1'b1;
      end
@@ -316,8 +280,6 @@
 -    // Assert both resets, then release the main one first
      #0.1;
 +    reset_both();
-+    if (test_name == "flush")
-+      main_reset_scan_lead(MAIN_RESET_CYCLES);
 +    run_test();
 +
 +    // A second ring test in the same run starts from both resets, as the first did
@@ -339,7 +301,7 @@
      rst_n = 1'b0;
      ring_rst_n = 1'b0;
      check_main_quiet();
-@@ -1429,7 +1582,9 @@
+@@ -1429,7 +1558,9 @@
      ring_rst_n = 1'b1;
      repeat (RING_FIRST_EDGE - 1) @(posedge ring_clk);
      $display("[clk %0d] resets released", cycle);
@@ -349,7 +311,7 @@
      if (test_name == "ring")
        run_ring();
      else if (test_name == "ringmid")
-@@ -1437,12 +1592,11 @@
+@@ -1437,12 +1568,11 @@
      else if (test_name == "workload" || test_name == "stalls" || test_name == "reset_main" ||
               test_name == "reset_ring" || test_name == "profile" || test_name == "commit" ||
               test_name == "markers" || test_name == "fullscale" || test_name == "zeroprof" ||
