@@ -3,10 +3,25 @@
 # The Makefile gives BUILD, LAYOUT, PLATFORM_DIR, FLOW_HOME, THREADS and the
 # partition's views. Every view is made from the final databases that the
 # finish stamps record, and nothing here starts a layout stage.
+# The views of release 1.1 come from the ECO'd levels. HANDOFF_RELEASE=1.0
+# builds release 1.0's into a folder of their own.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_LEVELS := $(BUILD)
+HANDOFF := $(BUILD)/handoff-1.0
+HANDOFF_FLAT_LOG := $(BUILD)/flat_timing.log
+HANDOFF_ENV :=
+else
+HANDOFF_LEVELS := $(BUILD)/eco
 HANDOFF := $(BUILD)/handoff
+HANDOFF_FLAT_LOG := $(BUILD)/eco/own/flat_timing.log
+HANDOFF_ENV := PLANE_LEF=$(HANDOFF_LEVELS)/sdn_plane/sdn_plane.lef \
+  PLANE_LIB_SLOW=$(HANDOFF_LEVELS)/sdn_plane/sdn_plane_slow.lib PLANE_LIB_FAST=$(HANDOFF_LEVELS)/sdn_plane/sdn_plane_fast.lib \
+  PLANE_LIB_TYPICAL=$(HANDOFF_LEVELS)/sdn_plane/sdn_plane_typical.lib
+endif
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_FINAL_PLANE := $(BUILD)/sdn_plane/finish.done
-HANDOFF_FINAL_TOP := $(BUILD)/sdn_top/finish.done
+HANDOFF_FINAL_PLANE := $(HANDOFF_LEVELS)/sdn_plane/finish.done
+HANDOFF_FINAL_TOP := $(HANDOFF_LEVELS)/sdn_top/finish.done
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
@@ -29,28 +44,28 @@ handoff: $(HANDOFF)/MANIFEST.txt
 	$(MAKE) --no-print-directory handoff-check
 
 # layouts and netlists, as the finish stages wrote them
-$(HANDOFF)/gds/%.gds: $(BUILD)/%/finish.done
+$(HANDOFF)/gds/%.gds: $(HANDOFF_LEVELS)/%/finish.done
 	@mkdir -p $(@D)
-	cp $(BUILD)/$*/6_final.gds $@
+	cp $(HANDOFF_LEVELS)/$*/6_final.gds $@
 
-$(HANDOFF)/verilog/%.v: $(BUILD)/%/finish.done
+$(HANDOFF)/verilog/%.v: $(HANDOFF_LEVELS)/%/finish.done
 	@mkdir -p $(@D)
-	cp $(BUILD)/$*/6_final.v $@
+	cp $(HANDOFF_LEVELS)/$*/6_final.v $@
 
 # partition abstract and timing views, which its finish stage writes
 $(HANDOFF)/lef/sdn_plane.lef: $(HANDOFF_FINAL_PLANE)
 	@mkdir -p $(@D)
-	cp $(PLANE_LEF) $@
+	cp $(HANDOFF_LEVELS)/sdn_plane/sdn_plane.lef $@
 
 $(HANDOFF)/lib/sdn_plane_%.lib: $(HANDOFF_FINAL_PLANE)
 	@mkdir -p $(@D)
-	cp $(PLANE_VIEWS)/sdn_plane_$*.lib $@
+	cp $(HANDOFF_LEVELS)/sdn_plane/sdn_plane_$*.lib $@
 
 # parasitics of each final database, one extraction for every corner
-$(HANDOFF)/spef/%.spef: $(BUILD)/%/finish.done scripts/handoff_spef.tcl
+$(HANDOFF)/spef/%.spef: $(HANDOFF_LEVELS)/%/finish.done scripts/handoff_spef.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	@echo "handoff: extracting $*"
-	HANDOFF_ODB=$(BUILD)/$*/6_final.odb HANDOFF_SPEF=$@ \
+	$(HANDOFF_ENV) HANDOFF_ODB=$(HANDOFF_LEVELS)/$*/6_final.odb HANDOFF_SPEF=$@ \
 	  $(LAYOUT) scripts/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/spef_$*.log; exit 1; }
 
@@ -60,8 +75,8 @@ $(HANDOFF_TOP_VIEWS) &: $(HANDOFF_FINAL_TOP) $(HANDOFF_FINAL_PLANE) $(HANDOFF)/s
   scripts/handoff_top_views.tcl constraints/sdn_top.func.sdc
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "handoff: top views"
-	FLOW_DIR=flow RESULTS_DIR=$(BUILD)/sdn_top HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
-	HANDOFF_ODB=$(BUILD)/sdn_top/6_final.odb HANDOFF_SPEF=$(HANDOFF)/spef/sdn_top.spef \
+	$(HANDOFF_ENV) FLOW_DIR=flow RESULTS_DIR=$(HANDOFF_LEVELS)/sdn_top HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
+	HANDOFF_ODB=$(HANDOFF_LEVELS)/sdn_top/6_final.odb HANDOFF_SPEF=$(HANDOFF)/spef/sdn_top.spef \
 	SDC=constraints/sdn_top.func.sdc \
 	  $(LAYOUT) scripts/handoff_top_views.tcl > $(HANDOFF_WORK)/top_views.log 2>&1 \
 	  || { tail -30 $(HANDOFF_WORK)/top_views.log; exit 1; }
@@ -75,16 +90,16 @@ $(HANDOFF_TOP_VIEWS) &: $(HANDOFF_FINAL_TOP) $(HANDOFF_FINAL_PLANE) $(HANDOFF)/s
 # unclocked in both readings.
 HANDOFF_PLANE_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF)/lib/sdn_plane_%.lib)
 define handoff_sdc_rule
-$(HANDOFF)/sdc/$(1).$(2).sdc: $(BUILD)/$(1)/finish.done $(HANDOFF)/spef/$(1).spef constraints/$(1).$(2).sdc \
+$(HANDOFF)/sdc/$(1).$(2).sdc: $(HANDOFF_LEVELS)/$(1)/finish.done $(HANDOFF)/spef/$(1).spef constraints/$(1).$(2).sdc \
   scripts/handoff_sdc.tcl scripts/handoff_sdc_check.tcl scripts/handoff_libs.tcl $(HANDOFF_PLANE_LIBS)
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
 	@echo "handoff: constraints of $(1), $(2) mode"
-	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_SDC=$$@ HANDOFF_NETLIST=$(BUILD)/$(1)/6_final.v \
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_SDC=$$@ HANDOFF_NETLIST=$(HANDOFF_LEVELS)/$(1)/6_final.v \
 	HANDOFF_SPEF=$(HANDOFF)/spef/$(1).spef HANDOFF_SDC_ORIGINAL=constraints/$(1).$(2).sdc \
 	HANDOFF_PLANE_LIB=$(HANDOFF)/lib/sdn_plane_CORNER.lib \
 	  sta -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 \
 	  || { tail -30 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }
-	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_NETLIST=$(BUILD)/$(1)/6_final.v \
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_NETLIST=$(HANDOFF_LEVELS)/$(1)/6_final.v \
 	HANDOFF_SDC_ORIGINAL=constraints/$(1).$(2).sdc HANDOFF_SDC=$$@ \
 	HANDOFF_PLANE_LIB=$(HANDOFF)/lib/sdn_plane_slow.lib HANDOFF_REQUIRE_ZERO=$(if $(filter func,$(2)),1,0) \
 	  sta -no_splash -exit scripts/handoff_sdc_check.tcl | tee $(HANDOFF_WORK)/sdc_check_$(1)_$(2).log
@@ -98,7 +113,7 @@ $(HANDOFF)/sdc/sdn_plane.budgets.%.sdc: signoff/sdn_plane.toml $(HANDOFF)/lef/sd
   $(HANDOFF)/sdc/sdn_plane.%.sdc scripts/handoff_budgets.py scripts/handoff_sdc_check.tcl
 	python3 scripts/handoff_budgets.py --config signoff/sdn_plane.toml --lef $(HANDOFF)/lef/sdn_plane.lef \
 	  --sdc $(HANDOFF)/sdc/sdn_plane.$*.sdc --mode $* --out $@
-	HANDOFF_LEVEL=sdn_plane HANDOFF_MODE=$* HANDOFF_NETLIST=$(BUILD)/sdn_plane/6_final.v \
+	HANDOFF_LEVEL=sdn_plane HANDOFF_MODE=$* HANDOFF_NETLIST=$(HANDOFF_LEVELS)/sdn_plane/6_final.v \
 	HANDOFF_SDC_ORIGINAL=constraints/sdn_plane.$*.sdc HANDOFF_SDC=$(HANDOFF)/sdc/sdn_plane.$*.sdc \
 	HANDOFF_SDC_EXTRA=$@ HANDOFF_REQUIRE_ZERO=$(if $(filter func,$*),1,0) \
 	  sta -no_splash -exit scripts/handoff_sdc_check.tcl | tee $(HANDOFF_WORK)/budgets_check_$*.log
@@ -111,10 +126,10 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES:%=$(HANDOFF)/%) scripts/handoff_manifes
 # and hold both to the flat timing log. Every input must be there already.
 HANDOFF_CHECK_ENV = HANDOFF_WORK=$(HANDOFF_WORK)/check \
   HANDOFF_TOP_SDC=$(HANDOFF)/sdc/sdn_top.func.sdc HANDOFF_TOP_SDC_ORIGINAL=constraints/sdn_top.func.sdc \
-  HANDOFF_TOP_NETLIST=$(HANDOFF)/verilog/sdn_top.v FLAT_LOG=$(BUILD)/flat_timing.log \
+  HANDOFF_TOP_NETLIST=$(HANDOFF)/verilog/sdn_top.v FLAT_LOG=$(HANDOFF_FLAT_LOG) \
   HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) HANDOFF_PESSIMISM=$(HANDOFF_PESSIMISM) \
-  FLAT_TOP_NETLIST=$(BUILD)/sdn_top/6_final.v FLAT_TOP_SPEF=$(BUILD)/sdn_top/6_final.spef \
-  FLAT_PLANE_NETLIST=$(BUILD)/sdn_plane/6_final.v FLAT_PLANE_SPEF=$(BUILD)/sdn_plane/6_final.spef
+  FLAT_TOP_NETLIST=$(HANDOFF_LEVELS)/sdn_top/6_final.v FLAT_TOP_SPEF=$(HANDOFF_LEVELS)/sdn_top/6_final.spef \
+  FLAT_PLANE_NETLIST=$(HANDOFF_LEVELS)/sdn_plane/6_final.v FLAT_PLANE_SPEF=$(HANDOFF_LEVELS)/sdn_plane/6_final.spef
 
 handoff-check:
 	python3 scripts/handoff_manifest.py verify --root $(HANDOFF) --manifest $(HANDOFF)/MANIFEST.txt $(HANDOFF_FILES)
@@ -140,7 +155,7 @@ handoff-check-broken:
 	  || { echo "handoff-check-broken: the check did not name $(HANDOFF_BROKEN_PIN)"; exit 1; }
 	@echo "handoff-check-broken: the check failed on the broken view, as it must"
 	sed '/create_clock -name ring_clk/d' $(HANDOFF)/sdc/sdn_top.func.sdc > $(HANDOFF_WORK)/broken/sdn_top.func.sdc
-	if HANDOFF_LEVEL=sdn_top HANDOFF_MODE=func HANDOFF_NETLIST=$(BUILD)/sdn_top/6_final.v \
+	if HANDOFF_LEVEL=sdn_top HANDOFF_MODE=func HANDOFF_NETLIST=$(HANDOFF_LEVELS)/sdn_top/6_final.v \
 	  HANDOFF_SDC_ORIGINAL=constraints/sdn_top.func.sdc HANDOFF_SDC=$(HANDOFF_WORK)/broken/sdn_top.func.sdc \
 	  HANDOFF_PLANE_LIB=$(HANDOFF)/lib/sdn_plane_slow.lib HANDOFF_REQUIRE_ZERO=1 \
 	  sta -no_splash -exit scripts/handoff_sdc_check.tcl; then \
