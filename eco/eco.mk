@@ -176,5 +176,32 @@ bench-eco: $(ECO_SRC)/sources.done
 	tail -3 $(ECO)/bench-sdn_plane.log $(ECO)/bench-sdn_top.log; \
 	test $$plane -eq 0 && test $$top -eq 0
 
+# The gain stage's worst paths in release 1.0 and in the ECO'd partition
+.PHONY: eco-gain-paths
+eco-gain-paths: $(BUILD)/sdn_plane/finish.done $(ECO)/sdn_plane/finish.done
+	for release in 1.0 1.1; do \
+	  db=$(BUILD)/sdn_plane/6_final.odb; test $$release = 1.0 || db=$(ECO)/sdn_plane/6_final.odb; \
+	  DESIGN=sdn_plane RESULTS_DIR=$(ECO)/gain_paths SDC=constraints/sdn_plane.func.sdc GAIN_DB=$$db \
+	  GAIN_REPORT=$(ECO)/gain_paths_$$release.txt $(LAYOUT) eco/gain_paths.tcl > $(ECO)/gain_paths_$$release.log 2>&1 \
+	    || { tail -20 $(ECO)/gain_paths_$$release.log; exit 1; }; \
+	done
+	head -20 $(ECO)/gain_paths_1.0.txt $(ECO)/gain_paths_1.1.txt
+
+# Equivalence of the ECO'd netlists with the patched RTL: the netlist that the
+# routed layout takes on, and the final one
+define eco_equivalence_rules
+
+eco-equivalence-target-$(1): $(ECO)/$(1)/netlist.done
+	EQ_FILES="$(ECO_RTL_$(1))" EQ_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" EQ_BLACKBOX="$(SYN_BLACKBOX_$(1))" \
+	EQ_STAGES=$(ECO)/$(1)/patched/stages $(EQUIVALENCE) $(1) $(ECO)/$(1)/target.v $(ECO)/$(1)/equivalence-target
+
+eco-equivalence-$(1): $(ECO)/$(1)/finish.done
+	EQ_FILES="$(ECO_RTL_$(1))" EQ_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" EQ_BLACKBOX="$(SYN_BLACKBOX_$(1))" \
+	EQ_STAGES=$(ECO)/$(1)/patched/stages $(EQUIVALENCE) $(1) $(ECO)/$(1)/6_final.v $(ECO)/$(1)/equivalence
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco_equivalence_rules,$(level))))
+
 # own checks of the ECO'd design
 include tests/own-eco.mk

@@ -133,7 +133,8 @@ def read_functions(paths, masters):
 class Simulator:
     """Random patterns through the logic between registers, blocks and ports."""
 
-    WIDTH = 65536
+    WIDTH = 98304
+    DENSITIES = (("and", 1), ("and", 3), ("or", 3), ("and", 5), ("or", 5), ("and", 1))
 
     def __init__(self, netlist, rename, functions, seeds):
         self.netlist = netlist
@@ -144,9 +145,18 @@ class Simulator:
         self.mask = (1 << self.WIDTH) - 1
 
     def seed(self, key):
+        """Random patterns of several densities, so that wide ANDs and ORs are exercised."""
         if key not in self.seeds:
             import random
-            self.seeds[key] = random.Random(str(key)).getrandbits(self.WIDTH)
+            draw = random.Random(str(key)).getrandbits
+            part = self.WIDTH // len(self.DENSITIES)
+            value = 0
+            for index, (kind, count) in enumerate(self.DENSITIES):
+                bits = draw(part)
+                for _ in range(count - 1):
+                    bits = bits & draw(part) if kind == "and" else bits | draw(part)
+                value |= bits << (index * part)
+            self.seeds[key] = value
         return self.seeds[key]
 
     def value(self, net):
@@ -309,41 +319,35 @@ def main():
     masters = {cell["master"] for netlist in (base, new, routed) for cell in netlist.cells.values()}
     functions = read_functions(args.liberty, masters)
     seeds = {}
-    base_keys = Simulator(base, renames, functions, seeds)
+    routed_keys = Simulator(routed, {}, functions, seeds)
     new_keys = Simulator(new, {}, functions, seeds)
 
-    # Find the inputs of registers, blocks and ports whose logic changed
+    # Find the inputs of registers, blocks and ports whose logic in the routed
+    # netlist differs from the new one's
     changed = []
     for name, cell in new.cells.items():
         if not is_sequential(cell["master"]):
             continue
-        old = twins.get(name, name)
-        if name in renames:
-            old = None
         for pin, bit, net in input_pins(cell):
             if pin in CLOCK_PINS:
                 continue
-            if old is not None and old in base.cells:
-                old_net = base.pin_net(old, pin, bit)
-                if base_keys.value(old_net) == new_keys.value(net):
+            if name in routed.cells and pin in routed.cells[name]["pins"]:
+                if routed_keys.value(routed.pin_net(name, pin, bit)) == new_keys.value(net):
                     continue
             changed.append((name, pin, bit))
     for port in sorted(new.outputs):
         if port.startswith("scan_out"):
             continue
-        driver = new.drivers.get(port)
-        old_driver = base.drivers.get(port)
-        if driver and old_driver and base_keys.value(port) == new_keys.value(port):
+        if port in routed.drivers and routed_keys.value(port) == new_keys.value(port):
             continue
         changed.append((None, port, None))
 
-    # Index release 1.0's gates by their keys, to reuse those that the layout kept
+    # Index the routed netlist's gates by their values, to reuse what the layout holds
     reusable = {}
-    for net in base.drivers:
-        name, pin, bit = base.drivers[net]
-        if not is_sequential(base.cells[name]["master"]):
-            value = base_keys.value(net)
-            if value not in (0, base_keys.mask):
+    for net, (name, pin, bit) in routed.drivers.items():
+        if not is_sequential(routed.cells[name]["master"]):
+            value = routed_keys.value(net)
+            if value not in (0, routed_keys.mask):
                 reusable.setdefault(value, (name, pin))
 
     added = {}
@@ -372,7 +376,7 @@ def main():
                 net_map[net] = fresh_net()
             return net_map[net]
         reuse = reusable.get(new_keys.value(net))
-        if reuse and reuse[0] in routed.cells and reuse[1] in routed.cells[reuse[0]]["pins"]:
+        if reuse:
             net_map[net] = routed.pin_net(*reuse)
             return net_map[net]
         output = fresh_net()
