@@ -136,11 +136,12 @@ class Simulator:
     WIDTH = 98304
     DENSITIES = (("and", 1), ("and", 3), ("or", 3), ("and", 5), ("or", 5), ("and", 1))
 
-    def __init__(self, netlist, rename, functions, seeds):
+    def __init__(self, netlist, rename, functions, seeds, round_number=0):
         self.netlist = netlist
         self.rename = rename
         self.functions = functions
         self.seeds = seeds
+        self.round_number = round_number
         self.values = {}
         self.mask = (1 << self.WIDTH) - 1
 
@@ -148,7 +149,7 @@ class Simulator:
         """Random patterns of several densities, so that wide ANDs and ORs are exercised."""
         if key not in self.seeds:
             import random
-            draw = random.Random(str(key)).getrandbits
+            draw = random.Random(str((self.round_number, key))).getrandbits
             part = self.WIDTH // len(self.DENSITIES)
             value = 0
             for index, (kind, count) in enumerate(self.DENSITIES):
@@ -158,6 +159,18 @@ class Simulator:
                 value |= bits << (index * part)
             self.seeds[key] = value
         return self.seeds[key]
+
+    def signatures(self, digests, constants):
+        """Add a digest of every net's value in this round, and note the constant nets."""
+        import hashlib
+        nets = set(self.netlist.drivers) | set(self.netlist.loads)
+        for net in nets:
+            value = self.value(net)
+            digests.setdefault(net, []).append(hashlib.blake2b(value.to_bytes(self.WIDTH // 8, "little"),
+                                                               digest_size=16).digest())
+            if value in (0, self.mask):
+                constants.add(net)
+        self.values = {}
 
     def value(self, net):
         stack = [net]
@@ -296,6 +309,7 @@ def main():
     parser.add_argument("--anchor", action="append", default=[], help="PREFIX=FLOP: new flops under PREFIX follow FLOP")
     parser.add_argument("--clock-like", action="append", default=[], help="NEW=OLD: a new clock gate takes OLD's clock")
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--rounds", type=int, default=4)
     parser.add_argument("--block", action="append", default=[], help="MASTER=PIN,PIN: a hardened block's outputs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--chains", required=True)
@@ -318,9 +332,19 @@ def main():
     routed = Netlist(args.routed)
     masters = {cell["master"] for netlist in (base, new, routed) for cell in netlist.cells.values()}
     functions = read_functions(args.liberty, masters)
-    seeds = {}
-    routed_keys = Simulator(routed, {}, functions, seeds)
-    new_keys = Simulator(new, {}, functions, seeds)
+    # Digest every net's value over several rounds of random patterns. A
+    # difference can hide in a few patterns of a hundred thousand, so a net
+    # counts as unchanged only if it matches in every round.
+    routed_digests, new_digests = {}, {}
+    constants = set()
+    for round_number in range(args.rounds):
+        seeds = {}
+        Simulator(routed, {}, functions, seeds, round_number).signatures(routed_digests, constants)
+        Simulator(new, {}, functions, seeds, round_number).signatures(new_digests, set())
+        print(f"patch: round {round_number + 1} of {args.rounds} simulated")
+
+    def same(routed_net, new_net):
+        return routed_digests[routed_net] == new_digests[new_net]
 
     # Find the inputs of registers, blocks and ports whose logic in the routed
     # netlist differs from the new one's
@@ -332,23 +356,21 @@ def main():
             if pin in CLOCK_PINS:
                 continue
             if name in routed.cells and pin in routed.cells[name]["pins"]:
-                if routed_keys.value(routed.pin_net(name, pin, bit)) == new_keys.value(net):
+                if same(routed.pin_net(name, pin, bit), net):
                     continue
             changed.append((name, pin, bit))
     for port in sorted(new.outputs):
         if port.startswith("scan_out"):
             continue
-        if port in routed.drivers and routed_keys.value(port) == new_keys.value(port):
+        if port in routed.drivers and same(port, port):
             continue
         changed.append((None, port, None))
 
     # Index the routed netlist's gates by their values, to reuse what the layout holds
     reusable = {}
     for net, (name, pin, bit) in routed.drivers.items():
-        if not is_sequential(routed.cells[name]["master"]):
-            value = routed_keys.value(net)
-            if value not in (0, routed_keys.mask):
-                reusable.setdefault(value, (name, pin))
+        if not is_sequential(routed.cells[name]["master"]) and net not in constants:
+            reusable.setdefault(tuple(routed_digests[net]), (name, pin))
 
     added = {}
     added_nets = []
@@ -375,7 +397,7 @@ def main():
             else:
                 net_map[net] = fresh_net()
             return net_map[net]
-        reuse = reusable.get(new_keys.value(net))
+        reuse = reusable.get(tuple(new_digests[net]))
         if reuse:
             net_map[net] = routed.pin_net(*reuse)
             return net_map[net]

@@ -141,6 +141,7 @@ name = "sdn_plane"
 lef = "build/eco/sdn_plane/sdn_plane.lef"
 gds = "build/eco/sdn_plane/6_final.gds"
 lib = { slow = "build/eco/sdn_plane/sdn_plane_slow.lib", typical = "build/eco/sdn_plane/sdn_plane_typical.lib", fast = "build/eco/sdn_plane/sdn_plane_fast.lib" }
+report = "build/signoff/sdn_plane-eco/report.json"
 
 # SRAMs inside the partitions
 [[macro]]
