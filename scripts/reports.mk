@@ -4,10 +4,30 @@
 RUN_NAME ?=
 RUN_COMMIT ?= HEAD
 
+# The reports read the levels of the release that HANDOFF_RELEASE chooses, as
+# the hand-off views do. Release 1.1's sign-off runs carry the variant -eco,
+# and its partition's chain lengths come from the ECO's chain list, because
+# the ECO does not place the partition again.
+ifeq ($(HANDOFF_RELEASE),1.0)
+REPORT_VARIANT :=
+REPORT_WORK := $(BUILD)
+REPORT_PLANE_LEF := $(PLANE_LEF)
+REPORT_PLANE_CHAINS := $(BUILD)/sdn_plane/place.log
+else
+REPORT_VARIANT := -eco
+REPORT_WORK := $(BUILD)/eco
+REPORT_PLANE_LEF := $(HANDOFF_LEVELS)/sdn_plane/sdn_plane.lef
+REPORT_PLANE_CHAINS := $(HANDOFF_LEVELS)/sdn_plane/chains.txt
+endif
+REPORT_LEVELS := $(HANDOFF_LEVELS)
+REPORT_TOP_CHAINS := $(BUILD)/sdn_top/place.log
+REPORT_PLANE_RUN := $(BUILD)/signoff/sdn_plane$(REPORT_VARIANT)
+REPORT_TOP_RUN := $(BUILD)/signoff/sdn_top$(REPORT_VARIANT)
+
 # worst paths of both levels' sign-off runs
-SIGNOFF_RUNS = $(BUILD)/signoff/sdn_plane $(BUILD)/signoff/sdn_top
+SIGNOFF_RUNS = $(REPORT_PLANE_RUN) $(REPORT_TOP_RUN)
 WORST_PATHS ?= runs/worst-paths.txt
-WORST_BROKEN ?= $(BUILD)/broken/worst-paths
+WORST_BROKEN ?= $(REPORT_WORK)/broken/worst-paths
 
 .PHONY: worst-paths worst-paths-broken
 worst-paths:
@@ -18,16 +38,16 @@ worst-paths:
 # worst path without its slack row, then the worst path taken out.
 worst-paths-broken:
 	rm -rf $(WORST_BROKEN)
-	for level in sdn_plane sdn_top; do \
-	  mkdir -p $(WORST_BROKEN)/$$level; \
-	  ( cd $(BUILD)/signoff/$$level && cp --parents report.json layout/final.v timing/*/*/setup.rpt \
-	    timing/*/*/hold.rpt timing/*/*/sta.tsv $(abspath $(WORST_BROKEN))/$$level ); \
+	for run in $(notdir $(SIGNOFF_RUNS)); do \
+	  mkdir -p $(WORST_BROKEN)/$$run; \
+	  ( cd $(BUILD)/signoff/$$run && cp --parents report.json layout/final.v timing/*/*/setup.rpt \
+	    timing/*/*/hold.rpt timing/*/*/sta.tsv $(abspath $(WORST_BROKEN))/$$run ); \
 	done
-	cp $(WORST_BROKEN)/sdn_plane/timing/func/SS/setup.rpt $(WORST_BROKEN)/setup.rpt
+	cp $(WORST_BROKEN)/$(notdir $(REPORT_PLANE_RUN))/timing/func/SS/setup.rpt $(WORST_BROKEN)/setup.rpt
 	for damage in row worst; do \
 	  python3 scripts/break_reports.py $(WORST_BROKEN)/setup.rpt $$damage \
-	    $(WORST_BROKEN)/sdn_plane/timing/func/SS/setup.rpt; \
-	  if python3 scripts/worst_paths.py $(addprefix --run $(WORST_BROKEN)/,sdn_plane sdn_top) \
+	    $(WORST_BROKEN)/$(notdir $(REPORT_PLANE_RUN))/timing/func/SS/setup.rpt; \
+	  if python3 scripts/worst_paths.py $(addprefix --run $(WORST_BROKEN)/,$(notdir $(SIGNOFF_RUNS))) \
 	    --out $(WORST_BROKEN)/worst-paths.txt > $(WORST_BROKEN)/$$damage.log; then \
 	    cat $(WORST_BROKEN)/$$damage.log; echo "worst-paths-broken: the script passed a damaged report"; exit 1; fi; \
 	  tail -2 $(WORST_BROKEN)/$$damage.log; \

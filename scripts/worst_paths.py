@@ -436,8 +436,9 @@ def main():
             period = figures["period_clk_ns"] * 1000
         except (ValueError, KeyError) as error:
             fail("cannot read %s (%s)" % (report_path, error))
+        design = run.get("top", level)
         gds = next((digest for name, digest in run.get("inputs", {}).items()
-                    if name.endswith("/6_final.gds") and "/%s/" % level in name), "")
+                    if name.endswith("/%s/6_final.gds" % design)), "")
         out.append("")
         out.append("%s" % level)
         out.append("=" * len(level))
