@@ -139,20 +139,25 @@ def wrap(text, width=79):
     return lines + ([line] if line else [])
 
 
-def origin(build, name, commit):
+def origin(build, levels, runs, name, commit):
     """Name the layouts, and tie them to the sign-off runs and a commit where the runs' records allow."""
     words = ("They were made by ``make bus-plan`` (``scripts/bus_figures.tcl``, ``scripts/bus_wires.py`` and "
              "``scripts/bus_plan.py``) from the layouts in ``%s/sdn_top`` and ``%s/sdn_plane``%s") % (
-        build, build, " of %s" % name if name else "")
+        levels, levels, " of %s" % name if name else "")
     records = {}
-    for level in ("sdn_top", "sdn_plane"):
-        path = os.path.join(build, "signoff", level, "report.json")
+    for level, run in zip(("sdn_top", "sdn_plane"), runs):
+        path = os.path.join(run, "report.json")
         if os.path.isfile(path):
             records[level] = json.load(open(path))
+
+    # Match the run's record of the DEF by its real path, because an ECO's run
+    # also records the DEF of the release that it started from
     judged = len(records) == 2
     for level, record in records.items():
-        digest = hashlib.sha256(open(os.path.join(build, level, "6_final.def"), "rb").read()).hexdigest()
-        recorded = [value for key, value in record.get("inputs", {}).items() if key.endswith("/%s/6_final.def" % level)]
+        layout = os.path.join(levels, level, "6_final.def")
+        digest = hashlib.sha256(open(layout, "rb").read()).hexdigest()
+        recorded = [value for key, value in record.get("inputs", {}).items()
+                    if key.endswith("/%s/6_final.def" % level) and os.path.realpath(key) == os.path.realpath(layout)]
         judged = judged and recorded == [digest]
     if not judged:
         return "%s, built from the checkout at commit %s. No sign-off run in ``%s/signoff`` has judged these " \
@@ -174,9 +179,14 @@ def main():
     parser.add_argument("--timing", nargs="+", required=True)
     parser.add_argument("--doc", required=True)
     parser.add_argument("--build", required=True)
+    parser.add_argument("--levels", help="folder of the level folders, by default the build folder")
+    parser.add_argument("--runs", nargs=2, metavar=("TOP", "PLANE"),
+                        help="sign-off run folders of the top and the partition, by default those of release 1.0")
     parser.add_argument("--name", default="")
     parser.add_argument("--commit", default="HEAD")
     args = parser.parse_args()
+    levels = args.levels or args.build
+    runs = args.runs or [os.path.join(args.build, "signoff", level) for level in ("sdn_top", "sdn_plane")]
 
     if not os.path.isfile(args.wires):
         fail("missing %s" % args.wires)
@@ -187,8 +197,8 @@ def main():
         fail("cannot resolve the commit %s" % args.commit)
     commit = resolved.stdout.strip()
     for level in ("sdn_top", "sdn_plane"):
-        if not os.path.isfile(os.path.join(args.build, level, "6_final.def")):
-            fail("missing %s/%s/6_final.def" % (args.build, level))
+        if not os.path.isfile(os.path.join(levels, level, "6_final.def")):
+            fail("missing %s/%s/6_final.def" % (levels, level))
     text = open(args.doc).read()
     if text.count(BEGIN) != 1 or text.count(END) != 1 or text.index(BEGIN) > text.index(END):
         fail("%s has no single pair of figure markers" % args.doc)
@@ -198,7 +208,7 @@ def main():
                 "extracted wires. Setup slack and transition are at the slow corner, hold slack at the fast "
                 "corner, all in ps and in the functional mode unless a row says otherwise. Wire lengths are in "
                 "um, and the layer and route shares are percentages of a bus's wire. %s"
-                % origin(args.build, args.name, commit))
+                % origin(args.build, levels, runs, args.name, commit))
     out.append("")
 
     # Summary of the lane buses

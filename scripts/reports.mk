@@ -60,11 +60,11 @@ worst-paths-broken:
 # session a mode and corner side by side. BUS_TIMER="$(LAYOUT)" runs the same
 # script in the layout tool, far faster but a few ps apart on some paths.
 BUS_TIMER ?= sta -no_splash -exit
-BUS_PLAN_WORK ?= $(BUILD)/bus_plan
+BUS_PLAN_WORK ?= $(REPORT_WORK)/bus_plan
 BUS_PLAN_DOC ?= doc/bus_plan.rst
 BUS_CASES := func_slow func_fast shift_slow shift_fast
-BUS_INPUTS = FLAT_TOP_NETLIST=$(BUILD)/sdn_top/6_final.v FLAT_TOP_SPEF=$(BUILD)/sdn_top/6_final.spef \
-  FLAT_PLANE_NETLIST=$(BUILD)/sdn_plane/6_final.v FLAT_PLANE_SPEF=$(BUILD)/sdn_plane/6_final.spef
+BUS_INPUTS = FLAT_TOP_NETLIST=$(REPORT_LEVELS)/sdn_top/6_final.v FLAT_TOP_SPEF=$(REPORT_LEVELS)/sdn_top/6_final.spef \
+  FLAT_PLANE_NETLIST=$(REPORT_LEVELS)/sdn_plane/6_final.v FLAT_PLANE_SPEF=$(REPORT_LEVELS)/sdn_plane/6_final.spef
 
 .PHONY: bus-plan bus-plan-broken
 bus-plan:
@@ -81,12 +81,12 @@ bus-plan:
 	  grep "^BUS DONE" $(BUS_PLAN_WORK)/timing_$$case.log || { tail -20 $(BUS_PLAN_WORK)/timing_$$case.log; failed=1; }; \
 	done; \
 	test $$failed = 0
-	python3 scripts/bus_wires.py --top-def $(BUILD)/sdn_top/6_final.def --plane-lef $(PLANE_LEF) \
+	python3 scripts/bus_wires.py --top-def $(REPORT_LEVELS)/sdn_top/6_final.def --plane-lef $(REPORT_PLANE_LEF) \
 	  --json $(BUS_PLAN_WORK)/wires.json > $(BUS_PLAN_WORK)/wires.log || { tail -20 $(BUS_PLAN_WORK)/wires.log; exit 1; }
 	tail -1 $(BUS_PLAN_WORK)/wires.log
 	python3 scripts/bus_plan.py --wires $(BUS_PLAN_WORK)/wires.json \
 	  --timing $(BUS_CASES:%=$(BUS_PLAN_WORK)/timing_%.log) --doc $(BUS_PLAN_DOC) --build $(BUILD) \
-	  --name "$(RUN_NAME)" --commit $(RUN_COMMIT)
+	  --levels $(REPORT_LEVELS) --runs $(REPORT_TOP_RUN) $(REPORT_PLANE_RUN) --name "$(RUN_NAME)" --commit $(RUN_COMMIT)
 
 # Drop one bus from a copy of a timer run, and expect the table writer to fail.
 bus-plan-broken:
@@ -98,7 +98,8 @@ bus-plan-broken:
 	! cmp -s $(BUS_PLAN_WORK)/timing_func_slow.log $(BUS_PLAN_WORK)/broken/timing_func_slow.log
 	if python3 scripts/bus_plan.py --wires $(BUS_PLAN_WORK)/wires.json \
 	  --timing $(BUS_CASES:%=$(BUS_PLAN_WORK)/broken/timing_%.log) --doc $(BUS_PLAN_WORK)/broken/bus_plan.rst \
-	  --build $(BUILD) | tee $(BUS_PLAN_WORK)/broken/plan.log; then \
+	  --build $(BUILD) --levels $(REPORT_LEVELS) --runs $(REPORT_TOP_RUN) $(REPORT_PLANE_RUN) \
+	  | tee $(BUS_PLAN_WORK)/broken/plan.log; then \
 	  echo "bus-plan-broken: the table writer passed a timer run without a bus"; exit 1; fi
 	grep -q '^BUS PLAN FAIL' $(BUS_PLAN_WORK)/broken/plan.log
 	@echo "bus-plan-broken: the table writer failed, as it must"
