@@ -104,19 +104,22 @@ bus-plan-broken:
 	grep -q '^BUS PLAN FAIL' $(BUS_PLAN_WORK)/broken/plan.log
 	@echo "bus-plan-broken: the table writer failed, as it must"
 
-# Pictures of the routed levels for the README and the plan
+# Pictures of the routed levels for the README and the plan. Set PICTURE_DIR
+# to keep another release's pictures beside those in doc.
 .PHONY: pictures
 PICTURE_RESOLUTION_sdn_top := 0.33
 PICTURE_RESOLUTION_sdn_plane := 0.23
+PICTURE_DIR ?= doc
 
-pictures: $(BUILD)/sdn_plane/finish.done $(BUILD)/sdn_top/finish.done
+pictures: $(REPORT_LEVELS)/sdn_plane/finish.done $(REPORT_LEVELS)/sdn_top/finish.done
+	mkdir -p $(PICTURE_DIR)
 	for level in sdn_plane sdn_top; do \
 	  echo "pictures: $$level"; \
 	  resolution=$(PICTURE_RESOLUTION_sdn_top); \
 	  if [ $$level = sdn_plane ]; then resolution=$(PICTURE_RESOLUTION_sdn_plane); fi; \
-	  QT_QPA_PLATFORM=offscreen DESIGN=$$level DEF=$(BUILD)/$$level/6_final.def \
-	    IMAGE=doc/$${level}_routed.png IMAGE_RESOLUTION=$$resolution \
-	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture_$$level.log 2>&1 \
-	    || { tail -20 $(BUILD)/picture_$$level.log; exit 1; }; \
-	  test -s doc/$${level}_routed.png || { echo "pictures: no picture of $$level"; exit 1; }; \
+	  QT_QPA_PLATFORM=offscreen DESIGN=$$level DEF=$(REPORT_LEVELS)/$$level/6_final.def PLANE_LEF=$(REPORT_PLANE_LEF) \
+	    IMAGE=$(PICTURE_DIR)/$${level}_routed.png IMAGE_RESOLUTION=$$resolution \
+	    openroad -no_splash -exit flow/picture.tcl > $(REPORT_WORK)/picture_$$level.log 2>&1 \
+	    || { tail -20 $(REPORT_WORK)/picture_$$level.log; exit 1; }; \
+	  test -s $(PICTURE_DIR)/$${level}_routed.png || { echo "pictures: no picture of $$level"; exit 1; }; \
 	done
