@@ -167,7 +167,13 @@ handoff-check-broken:
 	@echo "handoff-check-broken: the read-back and the manifest check failed too, as they must"
 
 # Renew the generated tables of the integration notes from the final reports,
-# naming the run that made them
+# naming the run that made them. The release's levels, sign-off runs and chain
+# lists are those that scripts/reports.mk chooses.
 HANDOFF_RUN ?= final-1
+INTEGRATION_DOC ?= doc/integration.rst
 integration-figures:
-	python3 scripts/handoff_figures.py --build $(BUILD) --doc doc/integration.rst --run $(HANDOFF_RUN)
+	python3 scripts/handoff_figures.py --build $(BUILD) --levels $(REPORT_LEVELS) \
+	  --plane-run $(REPORT_PLANE_RUN) --top-run $(REPORT_TOP_RUN) \
+	  --plane-chains $(REPORT_PLANE_CHAINS) --top-chains $(REPORT_TOP_CHAINS) \
+	  --config signoff/sdn_plane$(REPORT_VARIANT).toml --work $(HANDOFF_WORK) \
+	  --doc $(INTEGRATION_DOC) --run $(HANDOFF_RUN)

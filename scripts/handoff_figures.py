@@ -138,11 +138,12 @@ def pin_table(layout):
     return table(["port", "side", "layer", "x, west to east (um)"], rows, [34, 22, 10, 34])
 
 
-# Scan chains from the stitch lines of both placement logs
-def scan_table(build):
+# Scan chains from the stitch lines of each level, as its placement log or
+# its ECO's chain list gives them
+def scan_table(chains):
     lengths = {}
-    for level in ("sdn_plane", "sdn_top"):
-        for chain, count in re.findall(r"^scan: chain (\d+) of (\d+) flops", read(f"{build}/{level}/place.log"), re.M):
+    for level, path in chains.items():
+        for chain, count in re.findall(r"^scan: chain (\d+) of (\d+) flops", read(path), re.M):
             lengths[(level, int(chain))] = int(count)
     rows = []
     for index, partition in enumerate(["nw", "ne", "sw", "se"]):
@@ -163,11 +164,14 @@ def scan_table(build):
 
 
 # Power and drop of each level from its sign-off report
-def power_table(build):
+def power_table(runs):
     rows = []
     for level in ("sdn_plane", "sdn_top"):
-        report = json.loads(read(f"{build}/signoff/{level}/report.json"))
+        report = json.loads(read(f"{runs[level]}/report.json"))
         figures = report["figures"]
+        missing = [name for name in ("power_mw", "ir_drop_pct", "ir_drop_mv") if name not in figures]
+        if missing:
+            fail(f"{runs[level]}/report.json has no {', '.join(missing)}")
         limit = "1.0" if level == "sdn_plane" else "1.5"
         rows.append([f"``{level}``", report.get("verdict", "?"), f"{figures['power_mw']:.2f}",
                      f"{figures['ir_drop_pct']:.2f} ({figures['ir_drop_mv']:.2f} mV)", limit])
@@ -176,8 +180,8 @@ def power_table(build):
 
 
 # Timing figures of an own sta query
-def run_queries(build, groups_file):
-    environment = dict(os.environ, FIGURE_BUILD=build, FIGURE_GROUPS=groups_file,
+def run_queries(levels, plane_run, groups_file):
+    environment = dict(os.environ, FIGURE_LEVELS=levels, FIGURE_PLANE_RUN=plane_run, FIGURE_GROUPS=groups_file,
                        FIGURE_WORK=os.path.dirname(groups_file))
     result = subprocess.run(["sta", "-no_splash", "-exit", "scripts/handoff_figures.tcl"], capture_output=True,
                             text=True, env=environment)
@@ -208,7 +212,7 @@ def clock_table(figures):
                   "partition tree, pin to registers (ps)"], rows)
 
 
-def sram_tables(figures, build):
+def sram_tables(figures, plane_run):
     functions = [
         ("u_forward_transpose", "forward transposes"),
         ("u_inverse_transpose", "inverse transposes"),
@@ -234,7 +238,7 @@ def sram_tables(figures, build):
 
     # Take sign-off's own slack at the SRAM inputs from its endpoint list
     signed = {}
-    for line in read(f"{build}/signoff/sdn_plane/timing/func/SS/sta.tsv").splitlines():
+    for line in read(f"{plane_run}/timing/func/SS/sta.tsv").splitlines():
         words = line.split("\t")
         if words[:3] != ["slack", "max", "setup"] or "u_macro/" not in words[5]:
             continue
@@ -256,9 +260,9 @@ def sram_tables(figures, build):
 
 
 # Budgets of the partition against the flat slack that the top gives them
-def budget_groups(build, config_path):
+def budget_groups(levels, config_path):
     config = tomllib.loads(read(config_path))
-    ports = handoff_budgets.lef_ports(f"{build}/sdn_plane/sdn_plane.lef", "sdn_plane")
+    ports = handoff_budgets.lef_ports(f"{levels}/sdn_plane/sdn_plane.lef", "sdn_plane")
     entries = [entry for entry in config["timing"]["port"] if "func" in entry.get("modes", ["func"])]
     groups = {}
     for name in sorted(ports):
@@ -270,7 +274,7 @@ def budget_groups(build, config_path):
     return entries, groups
 
 
-def budget_table(entries, groups, figures, build):
+def budget_table(entries, groups, figures, plane_run):
     flat = {}
     for words in figures:
         if words[0] == "flat":
@@ -278,7 +282,7 @@ def budget_table(entries, groups, figures, build):
             if slack != "none":
                 key = (group, check)
                 flat[key] = min(float(slack), flat.get(key, float(slack)))
-    plane = json.loads(read(f"{build}/signoff/sdn_plane/report.json"))["figures"]
+    plane = json.loads(read(f"{plane_run}/report.json"))["figures"]
     rows = []
     for entry in entries:
         name = entry["name"]
@@ -317,31 +321,47 @@ def main():
     parser.add_argument("--doc", required=True)
     parser.add_argument("--run", required=True, help="name of the run whose reports are read, such as final-1")
     parser.add_argument("--config", default="signoff/sdn_plane.toml")
+    parser.add_argument("--levels", help="folder of the level folders, by default the build folder")
+    parser.add_argument("--plane-run", help="the partition's sign-off run, by default release 1.0's")
+    parser.add_argument("--top-run", help="the top's sign-off run, by default release 1.0's")
+    parser.add_argument("--plane-chains", help="stitch lines of the partition, by default its placement log")
+    parser.add_argument("--top-chains", help="stitch lines of the top, by default its placement log")
+    parser.add_argument("--work", help="folder for the timing queries, by default the hand-off's")
     arguments = parser.parse_args()
     build = arguments.build
+    levels = arguments.levels or build
+    runs = {"sdn_plane": arguments.plane_run or f"{build}/signoff/sdn_plane",
+            "sdn_top": arguments.top_run or f"{build}/signoff/sdn_top"}
+    chains = {"sdn_plane": arguments.plane_chains or f"{levels}/sdn_plane/place.log",
+              "sdn_top": arguments.top_chains or f"{levels}/sdn_top/place.log"}
+    work = arguments.work or f"{build}/handoff/work"
 
-    layout = top_layout(f"{build}/sdn_top/6_final.def")
-    scans, scan_total = scan_table(build)
-    entries, groups = budget_groups(build, arguments.config)
-    groups_file = f"{build}/handoff/work/figure_groups.txt"
+    layout = top_layout(f"{levels}/sdn_top/6_final.def")
+    scans, scan_total = scan_table(chains)
+    power = power_table(runs)
+    entries, groups = budget_groups(levels, arguments.config)
+    groups_file = f"{work}/figure_groups.txt"
     os.makedirs(os.path.dirname(groups_file), exist_ok=True)
     with open(groups_file, "w") as file:
         for name, pins in groups.items():
             file.write(f"{name} {' '.join(pins)}\n")
     print("figures: timing queries, a few minutes")
-    figures = run_queries(build, groups_file)
-    launch, capture, worst = sram_tables(figures, build)
-    signed = json.loads(read(f"{build}/signoff/sdn_plane/report.json"))["figures"]["setup_slack_func_SS_ns"] * 1000
+    figures = run_queries(levels, runs["sdn_plane"], groups_file)
+    launch, capture, worst = sram_tables(figures, runs["sdn_plane"])
+    signed = json.loads(read(f"{runs['sdn_plane']}/report.json"))["figures"]["setup_slack_func_SS_ns"] * 1000
 
     note = f"Generated by ``make integration-figures`` from run {arguments.run}."
+    chain_source = "Stitch lines of both placement logs"
+    if os.path.basename(chains["sdn_plane"]) != "place.log":
+        chain_source = "Stitch lines of the partition's ECO and of the top's placement log"
     blocks = {
         "outline": (outline_table(layout), f"{note} Top DEF."),
-        "placements": (placement_table(layout, f"{build}/sdn_plane/sdn_plane.lef"), f"{note} Top DEF."),
+        "placements": (placement_table(layout, f"{levels}/sdn_plane/sdn_plane.lef"), f"{note} Top DEF."),
         "pins": (pin_table(layout), f"{note} Top DEF, pin centres."),
-        "power": (power_table(build), f"{note} Sign-off reports of both levels."),
+        "power": (power, f"{note} Sign-off reports of both levels."),
         "clocks": (clock_table(figures), f"{note} Own sta query, functional mode, top with the partition's views."),
-        "scan": (scans, f"{note} Stitch lines of both placement logs, {scan_total} scan flip-flops in all."),
-        "budgets": (budget_table(entries, groups, figures, build),
+        "scan": (scans, f"{note} {chain_source}, {scan_total} scan flip-flops in all."),
+        "budgets": (budget_table(entries, groups, figures, runs["sdn_plane"]),
                     f"{note} Flat sta run, functional mode; insertion from the partition's sign-off report."),
         "sram-launch": (launch, f"{note} Own sta query on sign-off's netlist and parasitics of the partition, "
                                 f"functional mode, SS; its worst slack is {worst:.1f} ps against sign-off's "

@@ -9,7 +9,8 @@
 set script [file normalize [info script]]
 source [file join [file dirname $script] handoff_libs.tcl]
 set platform_dir $::env(PLATFORM_DIR)
-set build $::env(FIGURE_BUILD)
+set levels $::env(FIGURE_LEVELS)
+set plane_run $::env(FIGURE_PLANE_RUN)
 set partitions {u_plane_nw u_plane_ne u_plane_sw u_plane_se}
 set work_dir $::env(FIGURE_WORK)
 
@@ -104,15 +105,15 @@ proc worst_path {text} {
 if {[string match flat_* $case]} {
   set corner [string range $case 5 end]
   set check [dict get {slow max fast min} $corner]
-  require_files $::env(FIGURE_GROUPS) $build/sdn_top/6_final.v $build/sdn_top/6_final.spef \
-    $build/sdn_plane/6_final.v $build/sdn_plane/6_final.spef
+  require_files $::env(FIGURE_GROUPS) $levels/sdn_top/6_final.v $levels/sdn_top/6_final.spef \
+    $levels/sdn_plane/6_final.v $levels/sdn_plane/6_final.spef
   read_corner_libs $platform_dir $corner
-  read_verilog $build/sdn_plane/6_final.v
-  read_verilog $build/sdn_top/6_final.v
+  read_verilog $levels/sdn_plane/6_final.v
+  read_verilog $levels/sdn_top/6_final.v
   link_design sdn_top
-  read_spef $build/sdn_top/6_final.spef
+  read_spef $levels/sdn_top/6_final.spef
   foreach partition $partitions {
-    read_spef -path $partition $build/sdn_plane/6_final.spef
+    read_spef -path $partition $levels/sdn_plane/6_final.spef
   }
   set ::env(SIGNOFF_MODE) func
   set ::env(SIGNOFF_CORNER) $corner
@@ -138,13 +139,13 @@ if {[string match flat_* $case]} {
   close $file
 } elseif {[string match clock_* $case]} {
   set corner [string range $case 6 end]
-  set plane_lib $build/sdn_plane/sdn_plane_$corner.lib
-  require_files $plane_lib $build/sdn_top/6_final.v $build/sdn_top/6_final.spef
+  set plane_lib $levels/sdn_plane/sdn_plane_$corner.lib
+  require_files $plane_lib $levels/sdn_top/6_final.v $levels/sdn_top/6_final.spef
   read_corner_libs $platform_dir $corner
   read_liberty $plane_lib
-  read_verilog $build/sdn_top/6_final.v
+  read_verilog $levels/sdn_top/6_final.v
   link_design sdn_top
-  read_spef $build/sdn_top/6_final.spef
+  read_spef $levels/sdn_top/6_final.spef
   set ::env(SIGNOFF_MODE) func
   set ::env(SIGNOFF_CORNER) $corner
   set ::clock_tree_built 1
@@ -164,8 +165,8 @@ if {[string match flat_* $case]} {
       [mean_clock_arrival $clock] $low $high $skew $inside_low $inside_high $pins]
   }
 } else {
-  set netlist $build/signoff/sdn_plane/layout/final.v
-  set spef $build/signoff/sdn_plane/parasitics/SS.spef
+  set netlist $plane_run/layout/final.v
+  set spef $plane_run/parasitics/SS.spef
   require_files $netlist $spef
   read_corner_libs $platform_dir slow
   read_verilog $netlist
