@@ -3,8 +3,11 @@ include = "signoff/sdn_plane.limits.toml"
 design = "designs/sdn_plane-eco.json"
 patience = 3
 
+# The ECO's new netlist is release 1.0's routed netlist with the patched
+# logic written in, so equivalence is proved against it, and rtl proves the
+# layout against the patched RTL
 [files]
-synth = "build/eco/sdn_plane/1_synth.v"
+synth = "build/eco/sdn_plane/target.v"
 def = "build/eco/sdn_plane/6_final.def"
 gds = "build/eco/sdn_plane/6_final.gds"
 

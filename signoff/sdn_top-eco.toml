@@ -3,8 +3,11 @@ include = "signoff/sdn_top.limits.toml"
 design = "designs/sdn_top-eco.json"
 patience = 4
 
+# The ECO's new netlist is release 1.0's routed netlist with the patched
+# logic written in, so equivalence is proved against it, and rtl proves the
+# layout against the patched RTL
 [files]
-synth = "build/eco/sdn_top/1_synth.v"
+synth = "build/eco/sdn_top/target.v"
 def = "build/eco/sdn_top/6_final.def"
 gds = "build/eco/sdn_top/6_final.gds"
 
@@ -187,7 +190,8 @@ scheme = "qualified"
 from = ["u_ring.u_crossing.payload", "u_ring.u_crossing.reply"]
 reason = "the held copy and the fetched status stay still while the request is up and are read only behind the synchronized request or acknowledge"
 
-# Each partition draws what its own sign-off run measured on the workload
-# (power_mw in runs/signoff.csv), so that the top's drop counts their current.
+# Each partition draws what the ECO'd partition's sign-off run measured on the
+# workload (power_mw of sdn_plane-eco in runs/signoff.csv), so that the top's
+# drop counts their current.
 [power]
-macro_mw.sdn_plane = 39.86
+macro_mw.sdn_plane = 40.01
