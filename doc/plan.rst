@@ -759,11 +759,80 @@ the same care.
 Scan
 ~~~~
 
-The new flip-flops are all on ``clk``. The fan-in of ``gain_floor`` is the
-crossing's payload, which is on the ``ring_clk`` chain, so the nearest chain is
-not always a chain of the right clock. A ``clk`` flip-flop on the ``ring_clk``
-chain would fail hold in shift at FF, and neither the shift constraints, which
-do not time the two clocks together, nor the zero-delay shift simulation would
-see it. The ECO therefore stitches every new flip-flop into one of the seven
-``clk`` chains of the partition, and writes the chain lengths that the shift
-check expects.
+Of the 71 new flip-flops, 65 are on ``clk``: the floor stage, ``valid[14]``
+and ``gain_floor``. The other six are on ``ring_clk``: three bits of the
+crossing's payload and three of the ring station's upper data, which release
+1.0's synthesis had dropped because nothing read them and which the 24-bit
+compare of the floor write now reads. The fan-in of ``gain_floor`` is the
+crossing's payload, which is on the ``ring_clk`` chain, so the nearest chain
+is not always a chain of the right clock. A ``clk`` flip-flop on the
+``ring_clk`` chain would fail hold in shift at FF, and neither the shift
+constraints, which do not time the two clocks together, nor the zero-delay
+shift simulation would see it. The ECO therefore places every new flip-flop
+in a chain of its own clock, right behind a flip-flop of that clock that it
+sits beside, and refuses one whose clock differs. The 49 registers that take
+the floor stage's place keep their own places in the chains. The ECO writes
+the chain lengths that the shift check expects, and the floorplan check's
+chain-clock rule fails a chain that holds a flip-flop of another clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - release 1.0
+     - release 1.1
+     - new flip-flops behind
+   * - 2, 3, 4
+     - ``clk``
+     - 829 each
+     - 845, 861, 830
+     - the 49 new registers of stage 11 (``gain_product``, the bin, its tag
+       and real flag) and ``valid[13]``, each behind the floor-stage register
+       that took its old name
+   * - 5
+     - ``clk``
+     - 829
+     - 845
+     - ``u_control.load_active`` (``gain_floor``)
+   * - 7
+     - ``ring_clk``
+     - 115
+     - 121
+     - ``u_ring.u_crossing.payload[20]`` and
+       ``u_ring.u_station.data_upper[12]``
+
+How the ECO is built
+~~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``make eco`` builds one from the
+synthesis of the patched RTL. That synthesis follows the operator choices of
+a synthesis of the frozen RTL, which must equal release 1.0's netlist byte for
+byte. The 49 registers whose loads move to the floor stage (the stage-11 bin,
+tag, real flag and gain, and the last valid) are renamed in the routed
+database to their floor-stage names, so the multiply keeps its logic and its
+wires, and synthesis's new registers of the old names come in ahead of them.
+``eco/patch_netlist.py`` then compares every register, clock gate and SRAM
+input of the routed netlist with the patched synthesis by four rounds of
+random patterns, writes the new logic of those that differ into the routed
+netlist, reusing every routed net whose values match, and removes what no
+longer serves. The router takes that netlist on with release 1.0's cells held
+in place and out of repair. The new clock gate takes its clock where the gate
+of stage 11 takes it, and its branch is built below it, which leaves the floor
+registers within 12 ps of the stage-11 registers at placement. Setup and hold
+are repaired on the new cells alone, the edit is routed incrementally and
+repaired on extracted wires with release 1.0's margins (3 ps setup, 8 ps
+hold), and release 1.0's finish and view scripts write the fill, GDS and views.
+Sign-off proves the layout against that netlist (equiv) and against the
+patched RTL (rtl). ``runs/eco-1.rst`` follows the rounds that led here.
+
+Size targets
+~~~~~~~~~~~~
+
+The patch itself is 72 registers and clock gates and about 220 gates. Its
+repair and the new branch add about 200 buffers and delay cells (the floor
+stage's fan-out into the multiply, the hold of the one-cell hops and the
+branch), and the router changes the nets of every moved pin and of some
+neighbours it pushes. The ECO's targets leave a third or more above that:
+600 cells added and 1,500 nets rerouted at the partition (1.6% and 3.9% of
+its cells and nets), and 50 and 200 at the top, whose ECO is three gates.

@@ -132,10 +132,12 @@ that nothing stores. The bench's checks that a floor write of 1 or of
 Not checked
 -----------
 
-- The top's ECO configuration did not exist yet, so the bench, coverage and
-  mutants were not run on the top level. The top runs the same bench and
-  cases.
-- Gate-level simulation of the ECO'd netlists was not run.
+- At the time of these runs the top's ECO configuration did not exist. Its
+  lock, design, bench, coverage and mutants passed later on the same bench
+  (out folder ``/var/cache/bench-eco-top``), with survivors 6, 14, 90 and 93,
+  as the next section describes.
+- Gate-level simulation of the ECO'd netlists is sign-off's gatesim check,
+  run in the closure run final-3, not here.
 - Which partitions enter load mode after a flowing ``LOAD`` is only printed.
 - The hub's procedure is run once, at one tile boundary.
 - The bench expects ``GAIN_FLOOR`` to read 0 after a main reset and to keep
@@ -243,6 +245,11 @@ there too. Note that it catches the reset-value fault only, not the drawn
 mutant, and that it uses ``scan_mode`` outside scan test. The interface states
 what ``scan_mode`` does but not whether it may rise in functional operation.
 
+The step was taken out of the bench again (commit 68d66b8), because it
+raised ``scan_mode`` outside scan test and did not catch the drawn mutant.
+The bench of release 1.1 has no such step, and the figures of the table
+above are from the bench that had it.
+
 Survivors 6 and 14
 ~~~~~~~~~~~~~~~~~~
 
@@ -306,6 +313,5 @@ Left open
 - Survivor 93 is not caught. A case that queues two scales in the north-west
   partition would catch it, if any input can do that.
 - Survivors 6, 14 and 90 stay as release 1.0 left them.
-- Gate-level simulation and the four-state simulator were not run with the
-  new ``flush`` step. The top's ``[[inserted]]`` table holds ``scan_mode`` at 0
-  for the netlists, in which case the step is a plain reset there.
+- The ``flush`` step with ``scan_mode`` was taken out, so nothing catches a
+  fault of the stations' reset value that only ``scan_mode`` can show.
