@@ -98,13 +98,15 @@ ECO_ENV_sdn_plane :=
 ECO_ENV_sdn_top := PLANE_LEF=$(ECO_PLANE)/sdn_plane.lef PLANE_LIB_SLOW=$(ECO_PLANE)/sdn_plane_slow.lib \
   PLANE_LIB_FAST=$(ECO_PLANE)/sdn_plane_fast.lib PLANE_LIB_TYPICAL=$(ECO_PLANE)/sdn_plane_typical.lib \
   PLANE_GDS=$(ECO_PLANE)/6_final.gds
-ECO_AFTER_place_sdn_top := $(ECO_PLANE)/finish.done
+# Every stage of the top's ECO reads the ECO'd partition's views or GDS, so
+# each follows the partition's finish by content
+$(foreach stage,$(ECO_STAGES),$(eval ECO_AFTER_$(stage)_sdn_top := $(ECO_PLANE)/finish.done))
 
 # One stage of a level's ECO: $(1) level, $(2) stage, $(3) the stage before
 define eco_stage_rules
 
 $(ECO)/$(1)/$(2).sha: $(ECO_PARTS_$(2)_$(1)) $(ECO_MORE_$(2)) $(ECO_MORE_$(2)_$(1)) $(FLOW_SHARED) tools/eco_hooks.tcl \
-  $(wildcard eco/*_renames.txt) constraints/$(1).func.sdc FORCE
+  $(wildcard eco/*_renames.txt) constraints/$(1).func.sdc $(ECO_AFTER_$(2)_$(1)) FORCE
 	$$(call stamp,$(THREADS) $(ECO_PATCH_$(1)))
 
 $(ECO)/$(1)/$(2).done: $(ECO)/$(1)/$(2).sha $(if $(3),$(ECO)/$(1)/$(3).done,$(BUILD)/$(1)/finish.done $(ECO)/$(1)/1_synth.v) \
