@@ -36,6 +36,7 @@ class Netlist:
         self.order = []
         self.inputs = set()
         self.outputs = set()
+        self.assigns = []
         for index, chunk in enumerate(self.chunks):
             body = re.sub(r"/\*.*?\*/", "", chunk, flags=re.S)
             body = re.sub(r"//[^\n]*", "", body).strip()
@@ -45,7 +46,12 @@ class Netlist:
             if word in ("input", "output"):
                 self.declare(word, body)
                 continue
-            if word in ("module", "wire", "endmodule", "inout", "assign") or body.startswith("//"):
+            if word == "assign":
+                match = re.match(r"assign\s+(\S+)\s*=\s*(\S+)$", body)
+                if match:
+                    self.assigns.append((match.group(1), match.group(2), index))
+                continue
+            if word in ("module", "wire", "endmodule", "inout") or body.startswith("//"):
                 continue
             match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", body, re.S)
             if not match:
@@ -543,7 +549,7 @@ def main():
         cells[name] = {"master": cell["master"], "pins": cell["pins"]}
     removed = []
     while True:
-        loaded = set(routed.outputs)
+        loaded = set(routed.outputs) | {net for port, net, _ in routed.assigns if port in routed.outputs}
         for cell in cells.values():
             for _, _, net in input_pins(cell):
                 loaded.add(net)

@@ -17,21 +17,11 @@ gds = "build/eco/sdn_top/6_final.gds"
 [frozen]
 start = "build/sdn_top/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "Gates that only computed release 1.0's ID value are no longer read and are removed, with the buffers on their nets."
+reason = "Gates that only computed release 1.0's ID value are no longer read and are removed."
 # cells removed or moved by the ECO, written by eco/frozen_except.py from the layouts
 except = [
   "_09687_",
   "_09688_",
-  "load_slew1544",
-  "load_slew1645",
-  "load_slew1646",
-  "load_slew1910",
-  "load_slew2183",
-  "load_slew661",
-  "load_slew662",
-  "load_slew663",
-  "rebuffer704",
-  "rebuffer707",
 ]
 # end of the cells written by eco/frozen_except.py
 
