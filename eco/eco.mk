@@ -175,7 +175,7 @@ bench-eco: $(ECO_SRC)/sources.done
 	plane=$$!; \
 	signoff run signoff/sdn_top-eco.toml --only lock,design,bench --out $(ECO)/bench/sdn_top > $(ECO)/bench-sdn_top.log 2>&1; \
 	top=$$?; wait $$plane; plane=$$?; \
-	tail -3 $(ECO)/bench-sdn_plane.log $(ECO)/bench-sdn_top.log; \
+	tail -n 3 $(ECO)/bench-sdn_plane.log $(ECO)/bench-sdn_top.log; \
 	test $$plane -eq 0 && test $$top -eq 0
 
 # The gain stage's worst paths in release 1.0 and in the ECO'd partition
