@@ -170,7 +170,8 @@ Release 1.1 review
        broadcasts with the input flowing, 64 to 16 quads before a tile
        boundary. The output is compared, so nothing may be lost, but which
        partitions entered load mode is printed and not compared. On the ECO
-       netlists, to be run in final-3
+       netlists: sign-off's gatesim check of both ECO'd levels in final-3,
+       24 of 24 items
    * - E-2
      - The compare and select cannot share stage 12 with the multiply, because
        the gain's worst setup slack is under 30 ps and a 16-bit compare and
@@ -182,8 +183,10 @@ Release 1.1 review
        (``u_floor_gate``), and the gain stage takes 14 cycles. The ECO builds
        the new branch, balances it to its neighbours, and repairs setup and
        hold with only new and resized cells free to move
-     - sign-off timing of the ECO'd partition at SS and FF, with the gain
-       stage's worst paths in the run record eco-1, to be run in final-3.
+     - sign-off timing of the ECO'd partition at SS and FF in final-3 (setup
+       +28.3 ps on the multiply from ``floor_gain``, hold +9.9 ps), with the
+       gain stage's worst paths before and after in the run record eco-1
+       (floor stage +91.9 ps setup, +30.4 ps hold).
        Bench run ``floor`` checks the new stage's function with floors of
        their own on the four planes and floors of 0, 1, 32767, 32768 and
        above
@@ -197,8 +200,10 @@ Release 1.1 review
      - medium
      - New flip-flops join a chain of their own clock only, and the ECO writes
        the chain lengths that the shift check expects
-     - scan shift on the ECO'd layouts and the floorplan check's rule that
-       every chain has one clock, to be run in final-3
+     - scan shift on the ECO'd layouts (``eco-scan-shift``) and the floorplan
+       check's rule that every chain has one clock (``eco-check-floorplan-final``,
+       with ``eco-check-floorplan-broken-chains`` failing on a ``clk`` flop in
+       chain 7), both in final-3
    * - E-4
      - Command kind 3 already acts as a ``FETCH`` in the ``clk`` domain, which
        decodes ``FETCH`` from the upper kind bit alone. A floor write of 1
@@ -220,4 +225,5 @@ Release 1.1 review
        revision 1, and ``ringmid`` is generated again from the model
      - every release 1.0 case, carried into ``tests/cases-1.1`` with
        ``ringmid`` generated again, and the ``ID`` reads of every station in
-       bench run ``floor``. On the ECO netlists, to be run in final-3
+       bench run ``floor``. On the ECO netlists: sign-off's gatesim check of
+       both ECO'd levels in final-3, 24 of 24 items

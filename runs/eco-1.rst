@@ -134,8 +134,8 @@ What each round fixed
 Size of the ECO
 ---------------
 
-From sign-off's frozen check on the partition, which compares the final DEF
-with release 1.0's:
+From sign-off's frozen check on the partition in final-3, which compares the
+final DEF with release 1.0's (the round-9 build gave 452 and 970):
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,7 @@ with release 1.0's:
      - partition
      - target
    * - cells added
-     - 452
+     - 454
      - 600
    * - cells removed
      - 36
@@ -156,10 +156,18 @@ with release 1.0's:
      - 49, the old names of the renamed registers
      -
    * - nets rerouted
-     - 970
+     - 989
      - 1,500
 
-The top's ECO changes the ``ID`` value's three gates and sweeps 12 cells.
+The top's ECO adds 4 cells, removes 2 and reroutes 21 nets (final-3). A
+first trial of its sign-off found four scan output pins gone: the patch's
+sweep had not counted the nets that the top assigns to its scan outputs as
+loads, and removed ten buffers on them. It counts them now.
+
+The ECO's repair holds release 1.0's cells in place and unsized, but it may
+add buffers on their nets. Its setup repair at placement aims 15 ps above zero
+with the router's estimates, so it also buffered a few release 1.0 paths
+below that, such as stage 2 of the inverse row FFT (``runs/final-3.rst``).
 
 Gain stage before and after
 ---------------------------

@@ -104,3 +104,27 @@ area is the design area that the layout tool reports.
      - 1 track on 1 edge at global route, 0 after detailed routing
      - 0 router markers, 0 DRC markers beyond the stock rules (188 of 936 windows)
      - 64,432
+   * - eco-1 partition (the gain floor ECO on the rebuilt final-2 partition, ae84763)
+     - ECO finish; sign-off equiv undecided, then passed against the ECO's netlist
+     - +9.1 (sign-off +28.3)
+     - 0
+     - +10.5 (sign-off +9.9)
+     - incremental route of 834 nets, 10 tracks over, rerouted clean
+     - 0 router markers after detailed routing
+     - 8,381
+   * - final-3 partition (make signoff from 3ec705d, clean checkout, release 1.1)
+     - ECO finish, SIGNOFF PASS
+     - +9.1 (sign-off +28.3)
+     - 0
+     - +10.5 (sign-off +9.9)
+     - incremental route of 834 nets, 10 tracks over, rerouted clean
+     - 0 router markers, 0 DRC markers beyond the stock rules (36 of 169 windows)
+     - 8,381
+   * - final-3 top (same make signoff call)
+     - ECO finish, SIGNOFF PASS
+     - +54.2 (sign-off +60.1)
+     - 0
+     - +7.8 (sign-off +5.9)
+     - 0
+     - 0 router markers, 0 DRC markers beyond the stock rules (188 of 936 windows)
+     - 64,432
