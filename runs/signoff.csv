@@ -14,6 +14,21 @@ sdn_plane,setup_slack_ns,0.021503
 sdn_plane,synth_cells,31271
 sdn_plane,timed_endpoints,24466
 sdn_plane,wire_length_um,146688
+sdn_plane-eco,bench_cycles,63379
+sdn_plane-eco,bench_quads_per_kcycle,1000
+sdn_plane-eco,cell_area_um2,5341.97
+sdn_plane-eco,core_area_um2,15105.3
+sdn_plane-eco,die_area_um2,15641
+sdn_plane-eco,excepted_endpoints,376
+sdn_plane-eco,exceptions,12
+sdn_plane-eco,hold_slack_ns,0.009886
+sdn_plane-eco,max_delays_ns,0.909
+sdn_plane-eco,period_ns,0.909
+sdn_plane-eco,power_mw,40.0114
+sdn_plane-eco,setup_slack_ns,0.028266
+sdn_plane-eco,synth_cells,34853
+sdn_plane-eco,timed_endpoints,24752
+sdn_plane-eco,wire_length_um,151052
 sdn_top,bench_cycles,63378
 sdn_top,bench_quads_per_kcycle,1000
 sdn_top,cell_area_um2,1755.1
@@ -29,3 +44,18 @@ sdn_top,setup_slack_ns,0.060128
 sdn_top,synth_cells,7973
 sdn_top,timed_endpoints,11869
 sdn_top,wire_length_um,90022.3
+sdn_top-eco,bench_cycles,63379
+sdn_top-eco,bench_quads_per_kcycle,1000
+sdn_top-eco,cell_area_um2,1755.26
+sdn_top-eco,core_area_um2,91059.4
+sdn_top-eco,die_area_um2,92386.3
+sdn_top-eco,excepted_endpoints,340
+sdn_top-eco,exceptions,16
+sdn_top-eco,hold_slack_ns,0.005884
+sdn_top-eco,max_delays_ns,0.909
+sdn_top-eco,period_ns,0.909
+sdn_top-eco,power_mw,163.639
+sdn_top-eco,setup_slack_ns,0.060128
+sdn_top-eco,synth_cells,10533
+sdn_top-eco,timed_endpoints,11869
+sdn_top-eco,wire_length_um,90044.3
