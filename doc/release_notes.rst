@@ -1,6 +1,106 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of Orthosie-SDN is tagged ``v1.1``. It adds a programmable gain
+floor to each plane: the partition register ``GAIN_FLOOR`` (address 0x04),
+applied as ``G' = max(G, GAIN_FLOOR)`` on every bin, written in load mode only
+and read back through ``FETCH`` bit 7, and a revision field in both ``ID``
+registers (top 0x5D4E10, partition 0x5D5010 + ``part_id``). The Orthosie-SDN
+interface specification gives the register, its readback, the load-mode
+procedure and every case in which a floor write meets another request. A
+floor of 0 gives release 1.0's output for every input. The gain stage is one
+cycle longer, and the pins, outlines, bus stations and the 5- and 6-cycle bus
+latencies are those of release 1.0.
+
+Release 1.1 is built as an ECO on release 1.0's routed databases, not by a new
+synthesis and layout. ``make signoff`` rebuilds release 1.0 from its frozen
+RTL, constraints and scripts, checks that the rebuilt routed DEF and GDS of
+both levels equal the recorded content, applies the RTL and bench patches in
+``eco/`` to a copy, and edits both routed databases (``runs/eco-1.rst``). The
+partition's ECO adds 454 cells, removes 36, resizes 10 and reroutes 989 nets
+(targets 600 cells and 1,500 nets). The top's adds 4 cells, removes 2 and
+reroutes 21 nets (targets 50 and 200). Every cell that the ECO leaves
+unchanged keeps its place, which sign-off's frozen check holds at both
+levels.
+
+The design is signed off. One ``make signoff`` call from a clean checkout of
+3ec705d (the closure run final-3, ``runs/final-3.rst``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole sign-off run
+     - release run
+   * - ``sdn_plane-eco``
+     - SIGNOFF PASS, 29 checks passed; not applicable: antenna, rebuilt,
+       levels, faults, record
+     - SIGNOFF PASS with the release bars, 30 checks passed; not applicable:
+       antenna, rebuilt, levels, faults
+   * - ``sdn_top-eco``
+     - SIGNOFF PASS, 30 checks passed; not applicable: antenna, rebuilt,
+       faults, record
+     - SIGNOFF PASS with the release bars, 31 checks passed; not applicable:
+       antenna, rebuilt, faults
+
+The release runs (``signoff run signoff/NAME.toml --release``) were made on
+the closure run's build, in the same checkout, with ``runs/signoff.csv`` as
+the closure run recorded it. They ran side by side with the closure run's
+last own checks and took about 29 and 39 minutes. Their lines are in
+``runs/release-1.1-signoff.txt``. Every own check passed on the ECO'd design
+in the closure run, and each failed on its broken input:
+``eco-check-floorplan-final`` (with the chain-clock rule), ``eco-check-targets``,
+``eco-flat-timing``, ``eco-clock-check``, ``eco-latency`` (5 and 6 cycles at all
+four partitions), ``eco-reset-check`` and ``eco-scan-shift`` (36 chains at the
+lengths that the ECO wrote). ``release-1.0-check`` found the rebuilt release
+1.0 equal to the recorded content.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``sdn_plane``, 1.0 and 1.1
+     - ``sdn_top``, 1.0 and 1.1
+   * - setup slack at SS, hold slack at FF (sign-off)
+     - +21.5 / +12.0 ps, +28.3 / +9.9 ps
+     - +60.1 / +5.9 ps, +60.1 / +5.9 ps
+   * - flat timing of the whole design, setup and hold
+     - (flat timing covers both levels)
+     - +16.8 / +5.8 ps, +19.8 / +5.3 ps
+   * - power on the workload at TT, static drop
+     - 39.88 mW, 0.19%; 40.01 mW, 0.19%
+     - 163.0 mW, 0.31%; 163.6 mW, 0.31%
+
+Release 1.0's configurations and ``make signoff-1.0`` stay, and make still
+builds release 1.0's databases, which ``make release-1.0-check`` holds to the
+recorded content. ``make handoff`` builds the views of release 1.1, and ``make
+HANDOFF_RELEASE=1.0 handoff`` those of release 1.0.
+
+Not checked in release 1.1, beyond what release 1.0 lists:
+
+- The ECO finds its changed logic by random simulation of the routed netlist
+  against the patched synthesis. That is not a proof; sign-off's equiv check
+  proves the layout against the ECO's new netlist and its rtl check against
+  the patched RTL. The project's own equivalence check of the ECO's netlist
+  against the patched RTL ran out of its time budget and is not part of the
+  flow.
+- The ECO's repair added buffers on a few release 1.0 paths, which it may do,
+  since it holds only release 1.0's cells (``runs/final-3.rst``).
+- Which partitions enter load mode after a ``LOAD`` sent with the input
+  flowing is printed by the bench, not compared. The outcome that the
+  specification states, that nothing is lost, is checked.
+- Four mutants survive at the top (6, 14 and 90 of release 1.0, and 93, a
+  scale station's next valid inverted, which changes the output only when two
+  scale words wait in the north-west partition, which no run reached), and two
+  in the partition (release 1.0's 3 and 6). ``runs/bench-1.1.rst`` gives the
+  analysis.
+- The bench's ring test still names address 0x04 among the partition's
+  undefined addresses. It only reads there, and the write-only ``GAIN_FLOOR``
+  reads 0, so the check holds, but the label is out of date.
+
 Release 1.0
 -----------
 
