@@ -836,3 +836,5 @@ branch), and the router changes the nets of every moved pin and of some
 neighbours it pushes. The ECO's targets leave a third or more above that:
 600 cells added and 1,500 nets rerouted at the partition (1.6% and 3.9% of
 its cells and nets), and 50 and 200 at the top, whose ECO is three gates.
+The closure run final-3 gave 454 cells and 989 nets at the partition, and 4
+cells and 21 nets at the top (``runs/final-3.rst``).
