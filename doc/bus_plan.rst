@@ -13,6 +13,11 @@ for all four lanes as the specification requires. The bus latency testbench
 (``make latency``) checks these counts in simulation, and the register counts
 below are read from the routed netlist.
 
+Release 1.1 changes no bus. The stations, widths, routes and register counts
+are those of release 1.0. The top's ECO rerouted 21 nets, and one segment of
+the configuration ring came out 5 um longer. The timing figures below,
+regenerated from final-3, moved by at most 2.1 ps.
+
 How the buses run
 -----------------
 
@@ -49,10 +54,11 @@ slack at the fast corner, all in ps and in the functional mode unless a row
 says otherwise. Wire lengths are in um, and the layer and route shares are
 percentages of a bus's wire. They were made by ``make bus-plan``
 (``scripts/bus_figures.tcl``, ``scripts/bus_wires.py`` and
-``scripts/bus_plan.py``) from the layouts in ``build/sdn_top`` and
-``build/sdn_plane`` of final-2, which the sign-off runs in ``build/signoff``
-judged (verdicts PASS for the top and PASS for the partition). The top's run
-records 43 sources, all equal to those of commit b6284ad.
+``scripts/bus_plan.py``) from the layouts in ``build/eco/sdn_top`` and
+``build/eco/sdn_plane`` of final-3, which the sign-off runs in
+``build/signoff`` judged (verdicts PASS for the top and PASS for the
+partition). The top's run records 6 sources, all equal to those of commit
+3ec705d.
 
 From the input ports to the input pins of all four partitions the samples pass
 5 registers, and from the output pins of all four partitions to ``out_data`` 6
@@ -107,7 +113,7 @@ input register at the notch.
      - M2 11, M3 26, M4 22, M5 23, M6 4, M7 13
    * - setup slack
      - +421.5
-     - +467.4
+     - +467.5
      - +341.7
      - +438.1
    * - hold slack
@@ -229,9 +235,9 @@ scale unit in the spine.
      - M2 16, M3 38, M4 23, M5 22, M6 1
    * - setup slack
      - +446.0
-     - +485.1
+     - +485.2
      - +410.9
-     - +476.5
+     - +476.6
    * - hold slack
      - +40.9
      - +38.8
@@ -288,10 +294,10 @@ Output credit: partition pins ``out_credit``, from the reassembly buffer's pop.
      - M2 6, M3 33, M4 30, M5 30
      - M2 15, M3 47, M4 7, M5 31
    * - setup slack
-     - +511.7
-     - +503.7
-     - +474.6
-     - +450.8
+     - +511.8
+     - +503.8
+     - +474.7
+     - +450.9
    * - hold slack
      - +35.7
      - +34.4
@@ -350,7 +356,7 @@ the partition's output pins.
      - M2 12, M3 27, M4 18, M5 37, M6 1, M7 5
    * - setup slack
      - +387.0
-     - +396.2
+     - +396.1
      - +354.6
      - +384.6
    * - hold slack
@@ -406,7 +412,7 @@ Input credit: partition pins ``in_credit``, from the partition's output pin.
      - M2 14, M3 31, M4 24, M5 31
      - M2 9, M3 29, M4 35, M5 27
    * - setup slack
-     - +381.4
+     - +381.3
      - +396.4
      - +331.6
      - +389.6
@@ -464,13 +470,13 @@ the synchronizer's flip-flops plus the pipe stages after it.
      - M2 9, M3 44, M4 27, M5 10, M7 10
      - M2 7, M3 29, M4 10, M5 25, M6 21, M7 8
    * - setup slack
-     - +308.7
-     - +344.0
-     - +256.8
-     - +331.7
+     - +308.8
+     - +344.1
+     - +256.9
+     - +331.8
    * - hold slack
-     - +157.8
-     - +104.9
+     - +157.7
+     - +104.8
      - +188.2
      - +162.9
    * - transition
@@ -519,25 +525,25 @@ the ports on the north edge.
      - M2 1, M3 16, M4 3, M5 27, M6 4, M7 48
      - M2 1, M3 20, M4 2, M5 40, M6 2, M7 35
    * - setup slack
-     - +138.8
-     - +147.6
-     - +80.9
-     - +90.7
+     - +136.7
+     - +145.5
+     - +83.0
+     - +92.8
    * - hold slack
-     - +38.8
-     - +42.9
-     - +90.3
-     - +105.0
+     - +38.7
+     - +42.8
+     - +90.2
+     - +104.5
    * - setup slack, shift
-     - +6530.9
-     - +6541.1
-     - +6357.2
-     - +6391.2
+     - +6530.3
+     - +6540.4
+     - +6356.5
+     - +6390.6
    * - hold slack, shift
-     - +38.8
-     - +42.9
-     - +90.3
-     - +106.0
+     - +38.7
+     - +42.8
+     - +90.2
+     - +105.9
    * - transition
      - 83.2
      - 80.9
@@ -623,19 +629,19 @@ between two partitions passes no register of the top.
      - 9
      - 1
      - spine 100%
-     - 1584
-     - M2 7, M3 23, M4 23, M5 38, M6 2, M7 6
-     - +1861.5
+     - 1589
+     - M2 7, M3 25, M4 23, M5 36, M6 2, M7 6
+     - +1861.1
      - +25.0
-     - 75.0
+     - 75.3
    * - ``u_plane_nw`` to ``u_plane_sw``
      - 9
      - 0
      - spine 52%, west notch channel 48%
      - 1185
      - M3 29, M4 2, M5 60, M7 9
-     - +3865.0
-     - +126.4
+     - +3865.9
+     - +127.0
      - 102.6
    * - ``u_plane_sw`` to ``u_plane_se``
      - 9
@@ -643,8 +649,8 @@ between two partitions passes no register of the top.
      - over ``u_plane_sw`` (M6-M7) 46 um, west notch channel 26%, spine 46%, over ``u_plane_se`` (M6-M7) 53 um, east notch channel 24%
      - 2303
      - M2 10, M3 16, M4 24, M5 23, M6 10, M7 17
-     - +3803.5
-     - +179.8
+     - +3805.3
+     - +180.4
      - 79.2
    * - ``u_plane_se`` to ``u_plane_ne``
      - 9
@@ -652,8 +658,8 @@ between two partitions passes no register of the top.
      - east notch channel 49%, spine 51%
      - 1260
      - M2 1, M3 30, M4 3, M5 57, M7 9
-     - +3932.9
-     - +141.1
+     - +3934.9
+     - +141.6
      - 72.4
    * - ``u_plane_ne`` to the control hub
      - 9
@@ -661,8 +667,8 @@ between two partitions passes no register of the top.
      - spine 100%
      - 1188
      - M2 3, M3 43, M4 16, M5 36, M6 2
-     - +2349.7
-     - +92.5
+     - +2347.6
+     - +92.4
      - 81.2
 
 Links, scan and resets at the ports
@@ -708,27 +714,27 @@ Links, scan and resets at the ports
      - M2 19, M3 43, M4 22, M5 12, M6 3, M7 2
      - M2 1, M3 6, M4 11, M5 52, M6 13, M7 15
    * - setup slack
-     - +61.6
-     - +90.5
-     - +115.5
+     - +63.6
+     - +92.4
+     - +113.6
      - none
      - +795.3
    * - hold slack
-     - +15.2
-     - +21.5
-     - +5.8
+     - +14.7
+     - +21.1
+     - +5.3
      - none
      - none
    * - setup slack, shift
      -
      -
-     - +6660.8
+     - +6660.6
      -
      -
    * - hold slack, shift
      -
      -
-     - +10.2
+     - +9.6
      -
      -
    * - transition
