@@ -76,8 +76,13 @@ lengths that the ECO wrote). ``release-1.0-check`` found the rebuilt release
 
 Release 1.0's configurations and ``make signoff-1.0`` stay, and make still
 builds release 1.0's databases, which ``make release-1.0-check`` holds to the
-recorded content. ``make handoff`` builds the views of release 1.1, and ``make
-HANDOFF_RELEASE=1.0 handoff`` those of release 1.0.
+recorded content. ``make handoff`` builds the views of release 1.1 from the
+ECO'd databases, with the same files as release 1.0's, and ``make
+HANDOFF_RELEASE=1.0 handoff`` those of release 1.0. On final-3's build the
+hand-off check passed (456 port slacks of the top's slow view within +5 and
+-15 ps of flat timing) and failed on its broken inputs. The pins, outlines and
+buses are unchanged, and ``doc/integration.rst`` and ``doc/bus_plan.rst`` give
+the figures of final-3.
 
 Not checked in release 1.1, beyond what release 1.0 lists:
 
