@@ -10,7 +10,9 @@ failed``. Both ECO'd levels gave
 SIGNOFF PASS, and the run wrote their figures into ``runs/signoff.csv``. The
 lines of the run are in ``runs/final-3-signoff.txt``.
 
-The rebuilt release 1.0 routed DEF and GDS of both levels equal the content
+The ECO'd partition's abstract (``sdn_plane.lef``) is byte for byte release
+1.0's, so the top sees the same pins and outline, and its timing views were
+written again. The rebuilt release 1.0 routed DEF and GDS of both levels equal the content
 recorded in ``eco/release-1.0.sha256`` (``release-1.0-check``), and a changed
 DEF fails that check (``release-1.0-check-broken``). The ECO's synthesis of
 the frozen RTL gave release 1.0's netlist byte for byte at both levels.
