@@ -130,6 +130,20 @@ as it must:
      - SCAN PASS: 36 chains shift at the lengths that the ECO wrote, 26,724
        scan cells (284 more than release 1.0, 71 a partition)
 
+Release 1.0's configurations on the same build
+-----------------------------------------------
+
+After the closure run, release 1.0's own configurations ran on the release 1.0
+levels that final-3 rebuilt, without ``--record``, so their record check held
+them to final-2's figures. ``signoff run signoff/sdn_plane.toml`` gave SIGNOFF
+PASS, 29 passed (record 17 of 17, setup +21.5 ps, hold +12.0 ps, 39.88 mW, as
+in final-2). ``signoff run signoff/sdn_top.toml`` passed 29 checks, record 17
+of 17 among them (setup +60.1 ps, hold +5.9 ps, 163.0 mW), and failed levels:
+"no run of its own has judged this GDS". It was started 90 s after the
+partition's run, before that run had written its report, which is the likely
+cause. It was not run again, so release 1.0's top configuration is not shown
+to pass on this build.
+
 Not checked
 -----------
 
