@@ -153,6 +153,9 @@ include scripts/reports.mk
 # release 1.1, as an ECO on the routed levels
 include eco/eco.mk
 
+# release 1.2, as an ECO on release 1.1
+include eco/power.mk
+
 .PHONY: synth $(STAGES) $(foreach level,$(LEVELS),synth-$(level) $(STAGES:%=%-$(level)) equivalence-$(level))
 synth: $(LEVELS:%=synth-%)
 $(foreach stage,$(STAGES),$(eval $(stage): $(LEVELS:%=$(stage)-%)))

@@ -4,7 +4,7 @@ include tools/eco.mk
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/bench.patch eco/gain_floor.patch
 
 # sources of the ECO'd design, as the ECO design files list them
 ECO_RTL_sdn_plane := $(call design_files,sdn_plane-eco)

@@ -16,8 +16,9 @@
 #                                       ECO's chain lengths, then through the ECO'd RTL
 #
 # Included from eco/eco.mk, which gives ECO and ECO_SRC. The level folders,
-# their done files and the chain lengths can be pointed elsewhere, for
-# example at release 1.0's levels as a trial of these rules:
+# their done files, sources and chain lengths can be pointed elsewhere, as
+# release 1.2's checks in eco/power.mk do, or at release 1.0's levels as a
+# trial of these rules:
 #   make ECO_PLANE_DIR=build/sdn_plane ECO_TOP_DIR=build/sdn_top ECO_PLANE_DONE= ECO_TOP_DONE= \
 #     ECO_PLANE_CHAINS=chains.txt ECO_OWN=folder eco-own-checks
 # where chains.txt holds the stitch lines of build/sdn_plane/place.log.
@@ -29,13 +30,15 @@ ECO_PLANE_DONE ?= eco-finish-sdn_plane
 ECO_TOP_DONE ?= eco-finish-sdn_top
 ECO_LEVELS_DONE = $(ECO_PLANE_DONE) $(ECO_TOP_DONE)
 
-# results
+# the ECO'd RTL and bench, and the results
+ECO_OWN_SRC ?= $(ECO_SRC)
+ECO_OWN_RTL ?= $(ECO_RTL_sdn_top)
 ECO_OWN ?= $(ECO)/own
 ECO_BROKEN = $(ECO_OWN)/broken
 
 # ECO'd RTL and the bench models
-ECO_OWN_MODELS = $(sort $(wildcard $(ECO_SRC)/tb/models/*.sv))
-ECO_OWN_SOURCES = $(ECO_RTL_sdn_top) $(ECO_OWN_MODELS)
+ECO_OWN_MODELS = $(sort $(wildcard $(ECO_OWN_SRC)/tb/models/*.sv))
+ECO_OWN_SOURCES = $(ECO_OWN_RTL) $(ECO_OWN_MODELS)
 ECO_OWN_CASE ?= $(firstword $(wildcard tests/cases-1.1/flush) tests/cases/flush)
 
 ECO_SIGNOFF_OWN_STEPS := eco-check-floorplan-final eco-check-floorplan-broken-chains \
@@ -131,32 +134,32 @@ eco-clock-check-broken: $(ECO_LEVELS_DONE)
 # bus latency of the ECO'd RTL
 ECO_LATENCY_ARGS = +case=$(ECO_OWN_CASE) +input_limit=5 +output_limit=6
 
-eco-latency: $(ECO_SRC)/sources.done
+eco-latency: $(ECO_OWN_SRC)/sources.done
 	$(call own_run,latency_tb,$(ECO_OWN)/latency/latency.log,LATENCY,\
 	  tests/latency/latency_tb.sv $(ECO_OWN_SOURCES) $(ECO_LATENCY_ARGS))
 
 # Give the south-west lane one station more than the others
-eco-latency-broken: $(ECO_SRC)/sources.done
+eco-latency-broken: $(ECO_OWN_SRC)/sources.done
 	@mkdir -p $(ECO_BROKEN)/latency
-	sed 's/^  sdn_top_lane u_lane_sw (/  sdn_top_lane #(.STAGES (5)) u_lane_sw (/' $(ECO_SRC)/rtl/sdn_top.sv \
+	sed 's/^  sdn_top_lane u_lane_sw (/  sdn_top_lane #(.STAGES (5)) u_lane_sw (/' $(ECO_OWN_SRC)/rtl/sdn_top.sv \
 	  > $(ECO_BROKEN)/latency/sdn_top.sv
-	! cmp -s $(ECO_SRC)/rtl/sdn_top.sv $(ECO_BROKEN)/latency/sdn_top.sv
+	! cmp -s $(ECO_OWN_SRC)/rtl/sdn_top.sv $(ECO_BROKEN)/latency/sdn_top.sv
 	$(call own_run_broken,latency_tb,$(ECO_BROKEN)/latency/latency.log,LATENCY,\
-	  tests/latency/latency_tb.sv $(filter-out $(ECO_SRC)/rtl/sdn_top.sv,$(ECO_OWN_SOURCES)) \
+	  tests/latency/latency_tb.sv $(filter-out $(ECO_OWN_SRC)/rtl/sdn_top.sv,$(ECO_OWN_SOURCES)) \
 	  $(ECO_BROKEN)/latency/sdn_top.sv $(ECO_LATENCY_ARGS))
 
 # four-state reset of the ECO'd RTL
-eco-reset-check: $(ECO_SRC)/sources.done
+eco-reset-check: $(ECO_OWN_SRC)/sources.done
 	$(call own_run,reset_tb,$(ECO_OWN)/reset/reset.log,RESET,\
 	  tests/reset/reset_tb.sv $(ECO_OWN_SOURCES) +case=$(ECO_OWN_CASE))
 
 # Take the reset off the partitions' output credit counters
-eco-reset-check-broken: $(ECO_SRC)/sources.done
+eco-reset-check-broken: $(ECO_OWN_SRC)/sources.done
 	@mkdir -p $(ECO_BROKEN)/reset
-	sed "s/credits   <= 5'd16;/credits   <= credits;/" $(ECO_SRC)/rtl/sdn_drain.sv > $(ECO_BROKEN)/reset/sdn_drain.sv
-	! cmp -s $(ECO_SRC)/rtl/sdn_drain.sv $(ECO_BROKEN)/reset/sdn_drain.sv
+	sed "s/credits   <= 5'd16;/credits   <= credits;/" $(ECO_OWN_SRC)/rtl/sdn_drain.sv > $(ECO_BROKEN)/reset/sdn_drain.sv
+	! cmp -s $(ECO_OWN_SRC)/rtl/sdn_drain.sv $(ECO_BROKEN)/reset/sdn_drain.sv
 	$(call own_run_broken,reset_tb,$(ECO_BROKEN)/reset/reset.log,RESET,\
-	  tests/reset/reset_tb.sv $(filter-out $(ECO_SRC)/rtl/sdn_drain.sv,$(ECO_OWN_SOURCES)) \
+	  tests/reset/reset_tb.sv $(filter-out $(ECO_OWN_SRC)/rtl/sdn_drain.sv,$(ECO_OWN_SOURCES)) \
 	  $(ECO_BROKEN)/reset/sdn_drain.sv +case=$(ECO_OWN_CASE))
 
 # Scan shift through the ECO'd netlists. The ECO writes the partition's chain
@@ -167,7 +170,7 @@ ECO_SCAN_NETLISTS = $(ECO_TOP_DIR)/6_final.v $(ECO_PLANE_DIR)/6_final.v
 ECO_SCAN_LENGTHS = $(ECO_OWN)/scan/lengths.txt
 ECO_SCAN_SRAM_MODELS = $(filter-out %/ICGx1_ASAP7_75t_R.sv,$(ECO_OWN_MODELS))
 
-eco-scan-shift: $(ECO_LEVELS_DONE) $(ECO_SRC)/sources.done $(SCAN_BUILD)/cells/.done
+eco-scan-shift: $(ECO_LEVELS_DONE) $(ECO_OWN_SRC)/sources.done $(SCAN_BUILD)/cells/.done
 	@mkdir -p $(ECO_OWN)/scan
 	@for file in $(ECO_PLANE_CHAINS) $(ECO_TOP_PLACE_LOG) $(ECO_SCAN_NETLISTS); do \
 	  test -f $$file || { echo "eco-scan-shift: missing $$file"; exit 1; }; \
@@ -187,6 +190,6 @@ eco-scan-shift: $(ECO_LEVELS_DONE) $(ECO_SRC)/sources.done $(SCAN_BUILD)/cells/.
 	  $(SCAN_SHIFT_ARGS) +lengths=$(ECO_SCAN_LENGTHS))
 
 # The RTL leaves its chains to the layout, so not one of them shifts there
-eco-scan-shift-broken: $(ECO_SRC)/sources.done
+eco-scan-shift-broken: $(ECO_OWN_SRC)/sources.done
 	$(call own_run_broken,scan_tb,$(ECO_BROKEN)/scan/scan.log,SCAN,\
 	  tests/scan/scan_tb.sv $(ECO_OWN_SOURCES) $(SCAN_SHIFT_ARGS))
