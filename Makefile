@@ -215,12 +215,13 @@ designs:
 bench-sdn_plane bench-sdn_top: bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage
 
-# Rebuild release 1.0's levels to GDS, check that they are the release, build
-# release 1.1 on them as an ECO, sign off both ECO'd levels, the partition
-# first, and run the project's own checks on the ECO'd design. Every step
-# runs, and the count comes last. make signoff-1.0 does the same for release
-# 1.0 alone.
-.PHONY: signoff signoff-1.0 signoff-sdn_plane signoff-sdn_top
+# Rebuild release 1.0's levels to GDS and release 1.1 on them, check both
+# against their recorded content, run the benches of 1.0 and 1.1, build
+# release 1.2 on 1.1, sign off both 1.2 levels, the partition first, and run
+# the project's own checks on the 1.2 design. Every step runs, and the count
+# comes last. make signoff-1.0 and make signoff-1.1 run the sign-off and own
+# checks of those releases on the same build.
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-sdn_plane signoff-sdn_top
 # Record the figures that the run gives into runs/signoff.csv, unless told otherwise
 SIGNOFF_FLAGS ?= --record
 
@@ -236,8 +237,13 @@ SIGNOFF_STEPS_1_0 := signoff-sdn_plane signoff-sdn_top check-floorplan-final che
 signoff-1.0:
 	scripts/run_steps.sh $(BUILD)/signoff-steps-1.0 $(SIGNOFF_STEPS_1_0)
 
-SIGNOFF_STEPS = release-1.0-check release-1.0-check-broken signoff-sdn_plane-eco signoff-sdn_top-eco \
-  $(ECO_SIGNOFF_OWN_STEPS)
+SIGNOFF_STEPS_1_1 := signoff-sdn_plane-eco signoff-sdn_top-eco $(ECO_SIGNOFF_OWN_STEPS)
+signoff-1.1:
+	scripts/run_steps.sh $(BUILD)/signoff-steps-1.1 $(SIGNOFF_STEPS_1_1)
+
+SIGNOFF_STEPS = release-1.0-check release-1.0-check-broken release-1.1-check release-1.1-check-broken \
+  bench-sdn_plane bench-sdn_top bench-eco signoff-sdn_plane-power signoff-sdn_top-power \
+  power-arrivals power-arrivals-broken $(POWER_OWN_STEPS)
 signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps $(SIGNOFF_STEPS)
 
@@ -283,7 +289,7 @@ clock-check-broken: $(BUILD)/sdn_top/finish.done $(BUILD)/sdn_plane/finish.done
 	@echo "clock-check-broken: the check failed on the broken top, as it must"
 
 # continuous integration
-CI_STEPS := designs bench-sdn_plane bench-sdn_top bench-eco place-sdn_plane check-placed@place-sdn_plane \
+CI_STEPS := designs bench-power place-sdn_plane check-placed@place-sdn_plane \
   equivalence-sdn_plane@place-sdn_plane early-sdn_plane@place-sdn_plane synth-sdn_top early-sdn_top@synth-sdn_top \
   check-floorplan@place-sdn_plane check-floorplan-broken@place-sdn_plane
 .PHONY: ci

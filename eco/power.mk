@@ -3,6 +3,7 @@
 POWER := $(BUILD)/power
 
 include tests/power/power.mk
+
 POWER_SRC := $(POWER)/src
 POWER_PATCHES := $(ECO_PATCHES) eco/sram_clock_gates.patch
 
@@ -89,7 +90,7 @@ $(eval $(call power_stage_rules,sdn_top,finish,take))
 power: power-finish-sdn_plane power-finish-sdn_top
 
 # Clock arrival at the seven SRAM clock pins, release 1.1 against 1.2, at both corners
-.PHONY: power-arrivals
+.PHONY: power-arrivals power-arrivals-broken
 power-arrivals: $(ECO)/sdn_plane/finish.done $(POWER)/sdn_plane/finish.done
 	@rm -f $(POWER)/arrivals.txt
 	for release in 1.1 1.2; do \
@@ -102,7 +103,20 @@ power-arrivals: $(ECO)/sdn_plane/finish.done $(POWER)/sdn_plane/finish.done
 	    grep '^arrival \|^register ' $(POWER)/arrivals_$${release}_$$corner.log >> $(POWER)/arrivals.txt; \
 	  done; \
 	done
-	python3 eco/power_arrivals.py $(POWER)/arrivals.txt
+	python3 eco/power_arrivals.py $(POWER)/arrivals.txt | tee $(POWER)/arrivals_table.txt
+
+# Move one SRAM's 1.2 arrival 6 ps later in a copy, and expect that SRAM to
+# be marked over the limit
+power-arrivals-broken: $(ECO)/sdn_plane/finish.done $(POWER)/sdn_plane/finish.done
+	@test -s $(POWER)/arrivals.txt || { echo "power-arrivals-broken: run make power-arrivals first"; exit 1; }
+	@mkdir -p $(BUILD)/broken/power
+	awk '$$1 == "arrival" && $$2 == "1.2" && $$3 == "slow" && $$4 == "u_ola.g_bank[0].u_sram.u_macro" { $$5 += 6 } { print }' \
+	  $(POWER)/arrivals.txt > $(BUILD)/broken/power/arrivals.txt
+	if python3 eco/power_arrivals.py $(BUILD)/broken/power/arrivals.txt > $(BUILD)/broken/power/arrivals_table.txt; then \
+	  echo "power-arrivals-broken: the check passed a late SRAM clock"; exit 1; fi
+	grep -q '^u_ola.g_bank\[0\].u_sram.u_macro  *slow .* over$$' $(BUILD)/broken/power/arrivals_table.txt \
+	  || { echo "power-arrivals-broken: the late SRAM clock was not marked"; exit 1; }
+	@echo "power-arrivals-broken: the check marked the late SRAM clock, as it must"
 
 # Release 1.1's routed levels, as make rebuilds them, against the content
 # recorded from the rebuild that release 1.2 started from
@@ -134,13 +148,13 @@ signoff-sdn_plane-power: $(POWER)/sdn_plane/finish.done
 signoff-sdn_top-power: $(POWER)/sdn_top/finish.done
 	signoff run signoff/sdn_top-power.toml $(SIGNOFF_FLAGS)
 
-# The 1.2 design's bench, both levels side by side
+# The 1.2 design's bench, mutants and coverage, both levels side by side
 .PHONY: bench-power
 bench-power: $(POWER_SRC)/sources.done
-	signoff run signoff/sdn_plane-power.toml --only lock,design,bench --out $(POWER)/bench/sdn_plane \
+	signoff run signoff/sdn_plane-power.toml --only lock,design,bench,mutants,coverage --out $(POWER)/bench/sdn_plane \
 	  > $(POWER)/bench-sdn_plane.log 2>&1 & \
 	plane=$$!; \
-	signoff run signoff/sdn_top-power.toml --only lock,design,bench --out $(POWER)/bench/sdn_top \
+	signoff run signoff/sdn_top-power.toml --only lock,design,bench,mutants,coverage --out $(POWER)/bench/sdn_top \
 	  > $(POWER)/bench-sdn_top.log 2>&1; \
 	top=$$?; wait $$plane; plane=$$?; \
 	tail -n 3 $(POWER)/bench-sdn_plane.log $(POWER)/bench-sdn_top.log; \

@@ -39,15 +39,19 @@ def main():
             except KeyError:
                 sys.exit(f"ARRIVALS FAIL: no arrival for {pin} at {corner} in both releases")
             changes = [after[0] - before[0], after[1] - before[1]]
-            worst = max(worst, *(abs(change) for change in changes))
+            largest = max(abs(change) for change in changes)
+            worst = max(worst, largest)
+            mark = " over" if largest > args.limit else ""
             print(f"{pin:48s} {corner:6s} {before[0]:9.1f} {after[0]:9.1f} {changes[0]:+7.1f} "
-                  f"{before[1]:9.1f} {after[1]:9.1f} {changes[1]:+7.1f}")
+                  f"{before[1]:9.1f} {after[1]:9.1f} {changes[1]:+7.1f}{mark}")
 
     # Show how far the registers' clocks moved, which the tree's new loads cause
+    srams = {pin.split("/")[0] for pin in pins}
     for corner in corners:
-        pins = sorted({pin for release, at, pin in registers if at == corner and release == "1.2"})
+        register_pins = sorted({pin for release, at, pin in registers if at == corner and release == "1.2"
+                       and pin.split("/")[0] not in srams})
         changes = []
-        for pin in pins:
+        for pin in register_pins:
             before = registers.get(("1.1", corner, pin))
             if before is None:
                 continue
