@@ -838,3 +838,135 @@ neighbours it pushes. The ECO's targets leave a third or more above that:
 its cells and nets), and 50 and 200 at the top, whose ECO is three gates.
 The closure run final-3 gave 454 cells and 989 nets at the partition, and 4
 cells and 21 nets at the top (``runs/final-3.rst``).
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 lowers the block's power on the sustained workload and changes
+nothing that software or the top can see: function, pins, outline, latency,
+registers and every target of release 1.1 stay. It is built as an ECO on the
+routed databases of release 1.1 at both levels, which make rebuilds from
+release 1.0's frozen sources and 1.1's patches. The RTL change is the patch
+``eco/sram_clock_gates.patch``, which ``make power-sources`` applies after
+release 1.1's patches to a copy of its own, so that release 1.1 still builds
+from its own patches alone. The ``ID`` registers keep revision 1.
+
+Where the power is
+~~~~~~~~~~~~~~~~~~
+
+In final-3 the partition draws 40.01 mW on the workload. The seven SRAMs take
+29.15 mW of it: 7.5 mW of analysis power and 21.65 mW from their views, of
+which 20.7 mW is clock-pin energy. The views charge 1.345 pJ on every clock
+edge whether the macro is enabled or not, and every SRAM clock pin takes the
+ungated ``clk``. The standard cells draw 10.86 mW, of which leakage is 0.07
+mW at the typical corner where power is measured. ``runs/power-1.rst`` gives
+the breakdown by class, SRAM and module, and the enable counts of the
+workload (63,379 cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - enabled in
+     - expected saving, each
+   * - ``u_forward_transpose`` and ``u_inverse_transpose`` buffers (4)
+     - 41.2% of the cycles
+     - 1.74 mW
+   * - ``u_ola`` banks (2)
+     - 9.7% and 7.7%
+     - 2.67 and 2.73 mW
+   * - ``u_control.u_profile``
+     - 23.3%
+     - 2.27 mW
+
+The workload spends about half its cycles loading configuration, when the
+transposes are idle. While tiles stream, the transposes are enabled in 92% of
+the cycles, so most of their saving belongs to this workload. Every power
+figure rests on typical-only SRAM views and is an estimate.
+
+The gates
+~~~~~~~~~
+
+Each SRAM wrapper clocks its macro through ``sdn_clock_gate``, enabled by the
+macro's ``ce`` and with ``scan_en`` as test enable, like the other gates of
+the partition. The SRAM models hold their read data while disabled, so no
+output changes in any cycle, and in shift the gates are open. The wrappers
+gain a ``test_enable`` input, and ``u_control`` gains ``scan_en`` to feed the
+profile table's gate.
+
+In release 1.1 each SRAM clock pin is driven by a buffer of its own
+(``clkbuf_sram_*``), hung on a leaf net of the register tree 21 to 114 um
+from the leaf buffer. The gate takes that buffer's place on the same leaf net,
+so the register tree keeps its loads. A gate is slower than the buffer it
+replaces, and its delay grows more from the fast to the slow corner, so the
+ECO uses the fastest gate, ICGx5 in SLVT, and places each one part of the way
+from the leaf buffer to the old site, where the SRAM's clock arrival comes
+nearest release 1.1's at both corners (``eco/power_gates.txt``). Tapping
+higher in the tree met the arrival within 3.5 ps but delayed two subtrees of
+registers by up to 29.6 ps and took hold under the margin below
+(``runs/eco-2.rst``).
+
+The plan asks for each SRAM clock arrival to stay within 5 ps of release
+1.1's at both corners, so that the SRAM read paths, the read into the
+overlap-add sum and the hold at the SRAM inputs keep their margins. Five SRAMs
+meet it. The two forward transpose buffers, 114 and 97 um from their leaf
+buffer, arrive 5.6 and 5.0 ps later at the slow corner and 8.4 and 7.7 ps
+later at the fast one. Their paths keep positive slack (hold into them +22.3
+and +27.3 ps with the router's extraction, against +30.6 and +35.0 ps in
+1.1), and the miss stands in ``signoff/pending``.
+
+Recovery
+~~~~~~~~
+
+After the gates, the router's power recovery may downsize cells off the clock
+network, without threshold swaps, which at the typical corner would save
+under 0.1 mW. The cells it may touch draw about 0.56 mW above their smallest
+drive. In eco-2 the recovery at a 5 ps margin was taken back by the router,
+since it cost slack, and at a 0 ps margin it resized 157 cells for 8 ps of
+the partition's worst setup slack. The stage stays in the flow
+(``POWER_RECOVER=1``) and is left out of release 1.2.
+
+Margins
+~~~~~~~
+
+Flat timing reads paths inside a partition up to 8.5 ps worse than the
+partition's own sign-off, and hold inside a block 4 to 6 ps worse. The
+partition therefore keeps at least 10 ps of setup and 8 ps of hold slack at
+its own sign-off. Setup and hold are repaired on the touched nets only, on
+extracted wires after detailed routing, with margins of 10 and 8 ps, and
+flat timing at all four placements is run before a round is kept.
+
+What changes at each level
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - changed
+     - unchanged
+   * - ``sdn_plane``
+     - seven clock gates, in the places of the seven SRAM clock buffers, and
+       the wires of the nets they touch (taps, ``ce``, ``scan_en``, SRAM
+       clocks)
+     - pins, pin order and outline, registers and scan order, the register
+       clock tree's cells, and the place of every other cell
+   * - ``sdn_top``
+     - its GDS, merged with the 1.2 partition, and the partition's timing
+       views and power that it is judged with
+     - every cell and wire, pins and outline
+
+The partition's abstract equals release 1.1's byte for byte. Its timing views
+are written again, each corner in a session of its own. The top's power takes
+each partition's power from the 1.2 partition's own sign-off run.
+
+Size and power targets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The power targets are the ECO's own: the partition at most 37.0 mW on the
+workload, 7.5% below release 1.1, and the whole block at most 151.7 mW, the
+top's own 3.60 mW and four partitions of 37.0 mW with 0.1 mW for rounding.
+The size goals allow for the seven gates and seven removed buffers, with room
+for hold and setup repair on the touched nets: at most 40 cells added, 10
+removed, 20 resized and 150 nets rerouted at the partition, and no cell
+change at the top.

@@ -36,7 +36,7 @@ POWER_PARTS_place_sdn_plane := eco/power_place.tcl
 POWER_PARTS_route_sdn_plane := eco/power_route.tcl
 POWER_PARTS_recover_sdn_plane := eco/power_recover.tcl
 POWER_PARTS_finish_sdn_plane := flow/plane_finish.tcl flow/plane_views.tcl
-POWER_MORE_sdn_plane := eco/power_gates.tcl eco/power_gates.txt eco/power_arrivals.tcl flow/plane_merge.py
+POWER_MORE_sdn_plane := eco/power_gates.tcl eco/power_gates.txt flow/plane_merge.py
 
 # Top: no cell changes, finished again with the 1.2 partition
 POWER_STAGES_sdn_top := take finish
@@ -117,6 +117,23 @@ power-arrivals-broken: $(ECO)/sdn_plane/finish.done $(POWER)/sdn_plane/finish.do
 	grep -q '^u_ola.g_bank\[0\].u_sram.u_macro  *slow .* over$$' $(BUILD)/broken/power/arrivals_table.txt \
 	  || { echo "power-arrivals-broken: the late SRAM clock was not marked"; exit 1; }
 	@echo "power-arrivals-broken: the check marked the late SRAM clock, as it must"
+
+# Worst setup and hold into and out of each SRAM, release 1.1 against 1.2, on
+# the router's extraction
+.PHONY: power-sram-paths
+power-sram-paths: $(ECO)/sdn_plane/finish.done $(POWER)/sdn_plane/finish.done
+	@rm -f $(POWER)/sram_paths.txt
+	for release in 1.1 1.2; do \
+	  dir=$(ECO)/sdn_plane; test $$release = 1.1 || dir=$(POWER)/sdn_plane; \
+	  for corner in slow fast; do \
+	    DESIGN=sdn_plane RESULTS_DIR=$(POWER)/arrivals SDC=constraints/sdn_plane.func.sdc FLOW_CORNERS=$$corner \
+	    ARRIVAL_DB=$$dir/6_final.odb ARRIVAL_SPEF=$$dir/6_final.spef ARRIVAL_TAG="$$release $$corner" \
+	    $(LAYOUT) eco/power_sram_paths.tcl > $(POWER)/sram_paths_$${release}_$$corner.log 2>&1 \
+	      || { tail -20 $(POWER)/sram_paths_$${release}_$$corner.log; exit 1; }; \
+	    grep '^paths ' $(POWER)/sram_paths_$${release}_$$corner.log >> $(POWER)/sram_paths.txt; \
+	  done; \
+	done
+	cat $(POWER)/sram_paths.txt
 
 # Release 1.1's routed levels, as make rebuilds them, against the content
 # recorded from the rebuild that release 1.2 started from

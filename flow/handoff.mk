@@ -3,18 +3,26 @@
 # The Makefile gives BUILD, LAYOUT, PLATFORM_DIR, FLOW_HOME, THREADS and the
 # partition's views. Every view is made from the final databases that the
 # finish stamps record, and nothing here starts a layout stage.
-# The views of release 1.1 come from the ECO'd levels. HANDOFF_RELEASE=1.0
-# builds release 1.0's into a folder of their own.
-HANDOFF_RELEASE ?= 1.1
+# The views of release 1.2 come from its ECO'd levels. HANDOFF_RELEASE=1.1
+# and HANDOFF_RELEASE=1.0 build the earlier releases' views into folders of
+# their own.
+HANDOFF_RELEASE ?= 1.2
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_LEVELS := $(BUILD)
 HANDOFF := $(BUILD)/handoff-1.0
 HANDOFF_FLAT_LOG := $(BUILD)/flat_timing.log
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_LEVELS := $(BUILD)/eco
+HANDOFF := $(BUILD)/handoff-1.1
+HANDOFF_FLAT_LOG := $(BUILD)/eco/own/flat_timing.log
+else
+HANDOFF_LEVELS := $(BUILD)/power
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FLAT_LOG := $(BUILD)/power/own/flat_timing.log
+endif
+ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_ENV :=
 else
-HANDOFF_LEVELS := $(BUILD)/eco
-HANDOFF := $(BUILD)/handoff
-HANDOFF_FLAT_LOG := $(BUILD)/eco/own/flat_timing.log
 HANDOFF_ENV := PLANE_LEF=$(HANDOFF_LEVELS)/sdn_plane/sdn_plane.lef \
   PLANE_LIB_SLOW=$(HANDOFF_LEVELS)/sdn_plane/sdn_plane_slow.lib PLANE_LIB_FAST=$(HANDOFF_LEVELS)/sdn_plane/sdn_plane_fast.lib \
   PLANE_LIB_TYPICAL=$(HANDOFF_LEVELS)/sdn_plane/sdn_plane_typical.lib

@@ -5,19 +5,20 @@ RUN_NAME ?=
 RUN_COMMIT ?= HEAD
 
 # The reports read the levels of the release that HANDOFF_RELEASE chooses, as
-# the hand-off views do. Release 1.1's sign-off runs carry the variant -eco,
-# and its partition's chain lengths come from the ECO's chain list, because
-# the ECO does not place the partition again.
+# the hand-off views do. The sign-off runs of releases 1.1 and 1.2 carry the
+# variants -eco and -power. Their partition's chain lengths come from release
+# 1.1's chain list, because neither ECO places the partition again and 1.2
+# adds no flop.
 ifeq ($(HANDOFF_RELEASE),1.0)
 REPORT_VARIANT :=
 REPORT_WORK := $(BUILD)
 REPORT_PLANE_LEF := $(PLANE_LEF)
 REPORT_PLANE_CHAINS := $(BUILD)/sdn_plane/place.log
 else
-REPORT_VARIANT := -eco
-REPORT_WORK := $(BUILD)/eco
+REPORT_VARIANT := $(if $(filter 1.1,$(HANDOFF_RELEASE)),-eco,-power)
+REPORT_WORK := $(HANDOFF_LEVELS)
 REPORT_PLANE_LEF := $(HANDOFF_LEVELS)/sdn_plane/sdn_plane.lef
-REPORT_PLANE_CHAINS := $(HANDOFF_LEVELS)/sdn_plane/chains.txt
+REPORT_PLANE_CHAINS := $(BUILD)/eco/sdn_plane/chains.txt
 endif
 REPORT_LEVELS := $(HANDOFF_LEVELS)
 REPORT_TOP_CHAINS := $(BUILD)/sdn_top/place.log
