@@ -734,6 +734,9 @@ Bits ``[7:4]`` of both ``ID`` registers hold the revision of the design.
      - 0x5D5000 + part_id
      - 0x5D5010 + part_id
 
+Release 1.2 keeps revision 1, because nothing that software can see changes
+(see Changes in release 1.2).
+
 Read the revision before you use ``GAIN_FLOOR``. On release 1.0 partition
 address 0x04 is undefined, so a write there changes nothing and sets no sticky
 bit, and a ``FETCH`` with ``[7]`` = 1 returns the status.
@@ -902,3 +905,12 @@ output.
 The procedure under Loading the profile and the floor, and the outcome of a
 ``LOAD`` sent while the input flows, are an erratum that holds for release 1.0
 as well.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes nothing at the ports and registers of either level. It
+lowers the power of the partitions by clocking each SRAM only in the cycles
+that access it. Every port, register, reset value, latency and output is
+release 1.1's, and the ``ID`` registers still read revision 1, so software
+cannot tell release 1.2 from release 1.1.
