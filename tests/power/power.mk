@@ -42,12 +42,15 @@ POWER_BREAKDOWN = $(POWER_BUILD)/breakdown
 
 .PHONY: power-breakdown power-breakdown-broken
 
+# The variant names the release: eco for 1.1, power for 1.2
+POWER_VARIANT ?= eco
+
 power-breakdown:
 	@mkdir -p $(POWER_BREAKDOWN)
-	python3 scripts/power_breakdown.py $(POWER_SIGNOFF)/sdn_plane-eco --limits signoff/sdn_plane.limits.toml \
-	  | tee $(POWER_BREAKDOWN)/sdn_plane-eco.txt
-	python3 scripts/power_breakdown.py $(POWER_SIGNOFF)/sdn_top-eco --limits signoff/sdn_top-eco.toml \
-	  | tee $(POWER_BREAKDOWN)/sdn_top-eco.txt
+	python3 scripts/power_breakdown.py $(POWER_SIGNOFF)/sdn_plane-$(POWER_VARIANT) --limits signoff/sdn_plane.limits.toml \
+	  | tee $(POWER_BREAKDOWN)/sdn_plane-$(POWER_VARIANT).txt
+	python3 scripts/power_breakdown.py $(POWER_SIGNOFF)/sdn_top-$(POWER_VARIANT) --limits signoff/sdn_top-$(POWER_VARIANT).toml \
+	  | tee $(POWER_BREAKDOWN)/sdn_top-$(POWER_VARIANT).txt
 
 # Cut the last field off one line of a copy of the partition's table
 power-breakdown-broken:
