@@ -159,10 +159,10 @@ release-1.1-check-broken: $(ECO)/sdn_plane/finish.done $(ECO)/sdn_top/finish.don
 
 # Sign-off of the 1.2 levels
 .PHONY: signoff-sdn_plane-power signoff-sdn_top-power
-signoff-sdn_plane-power: $(POWER)/sdn_plane/finish.done
+signoff-sdn_plane-power: $(POWER)/sdn_plane/finish.done $(POWER_SRC)/sources.done
 	signoff run signoff/sdn_plane-power.toml $(SIGNOFF_FLAGS)
 
-signoff-sdn_top-power: $(POWER)/sdn_top/finish.done
+signoff-sdn_top-power: $(POWER)/sdn_top/finish.done $(POWER_SRC)/sources.done
 	signoff run signoff/sdn_top-power.toml $(SIGNOFF_FLAGS)
 
 # The 1.2 design's bench, mutants and coverage, both levels side by side
