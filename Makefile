@@ -213,7 +213,7 @@ designs:
 # the RTL, its bench and the mutants it must catch
 .PHONY: bench-sdn_plane bench-sdn_top
 bench-sdn_plane bench-sdn_top: bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/bench/$*
 
 # Rebuild release 1.0's levels to GDS and release 1.1 on them, check both
 # against their recorded content, run the benches of 1.0 and 1.1, build
