@@ -12,7 +12,7 @@ gds = "build/power/sdn_top/6_final.gds"
 
 # The top keeps every cell and wire of release 1.1's routed top
 [frozen]
-start = "build/eco/sdn_top/6_final.def"
+start = "build/eco/sdn_top/5_2_route.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = "No cell of the top changes in release 1.2."
 except = []
