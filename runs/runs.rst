@@ -128,3 +128,27 @@ area is the design area that the layout tool reports.
      - 0
      - 0 router markers, 0 DRC markers beyond the stock rules (188 of 936 windows)
      - 64,432
+   * - eco-2 partition (the SRAM clock gates on release 1.1's partition, round 3)
+     - ECO finish, SIGNOFF PASS; recovery tried and left out
+     - +9.0 (sign-off +29.0)
+     - 0
+     - +10.5 (sign-off +9.8)
+     - incremental route of 27 nets
+     - 0 router markers after detailed routing
+     - 8,382
+   * - final-4 partition (make signoff from f40565b, clean checkout, release 1.2)
+     - ECO finish, SIGNOFF PASS
+     - +9.0 (sign-off +29.0)
+     - 0
+     - +10.5 (sign-off +9.8)
+     - incremental route of 27 nets
+     - 0 router markers, 0 DRC markers beyond the stock rules (36 of 169 windows)
+     - 8,382
+   * - final-4 top (same make signoff call; release 1.1's top with the 1.2 partition's views)
+     - finish, SIGNOFF PASS
+     - +54.2 (sign-off +60.1)
+     - 0
+     - +7.8 (sign-off +5.9)
+     - 0 (no net rerouted)
+     - 0 router markers, 0 DRC markers beyond the stock rules (188 of 936 windows)
+     - 64,432

@@ -29,6 +29,21 @@ sdn_plane-eco,setup_slack_ns,0.028266
 sdn_plane-eco,synth_cells,34853
 sdn_plane-eco,timed_endpoints,24752
 sdn_plane-eco,wire_length_um,151052
+sdn_plane-power,bench_cycles,63379
+sdn_plane-power,bench_quads_per_kcycle,1000
+sdn_plane-power,cell_area_um2,5343.19
+sdn_plane-power,core_area_um2,15105.3
+sdn_plane-power,die_area_um2,15641
+sdn_plane-power,excepted_endpoints,380
+sdn_plane-power,exceptions,12
+sdn_plane-power,hold_slack_ns,0.009845
+sdn_plane-power,max_delays_ns,0.909
+sdn_plane-power,period_ns,0.909
+sdn_plane-power,power_mw,25.3032
+sdn_plane-power,setup_slack_ns,0.029006
+sdn_plane-power,synth_cells,35057
+sdn_plane-power,timed_endpoints,24766
+sdn_plane-power,wire_length_um,151171
 sdn_top,bench_cycles,63378
 sdn_top,bench_quads_per_kcycle,1000
 sdn_top,cell_area_um2,1755.1
@@ -59,3 +74,18 @@ sdn_top-eco,setup_slack_ns,0.060128
 sdn_top-eco,synth_cells,10533
 sdn_top-eco,timed_endpoints,11869
 sdn_top-eco,wire_length_um,90044.3
+sdn_top-power,bench_cycles,63379
+sdn_top-power,bench_quads_per_kcycle,1000
+sdn_top-power,cell_area_um2,1755.26
+sdn_top-power,core_area_um2,91059.4
+sdn_top-power,die_area_um2,92386.3
+sdn_top-power,excepted_endpoints,340
+sdn_top-power,exceptions,16
+sdn_top-power,hold_slack_ns,0.005884
+sdn_top-power,max_delays_ns,0.909
+sdn_top-power,period_ns,0.909
+sdn_top-power,power_mw,104.812
+sdn_top-power,setup_slack_ns,0.060128
+sdn_top-power,synth_cells,10533
+sdn_top-power,timed_endpoints,11869
+sdn_top-power,wire_length_um,90044.3
