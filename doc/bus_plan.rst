@@ -13,10 +13,12 @@ for all four lanes as the specification requires. The bus latency testbench
 (``make latency``) checks these counts in simulation, and the register counts
 below are read from the routed netlist.
 
-Release 1.1 changes no bus. The stations, widths, routes and register counts
-are those of release 1.0. The top's ECO rerouted 21 nets, and one segment of
-the configuration ring came out 5 um longer. The timing figures below,
-regenerated from final-3, moved by at most 2.1 ps.
+Releases 1.1 and 1.2 change no bus. The stations, widths, routes and register
+counts are those of release 1.0. Release 1.1's top ECO rerouted 21 nets, and
+one segment of the configuration ring came out 5 um longer. Release 1.2
+changes no cell or wire of the top, only the partitions' SRAM clocks. The
+timing figures below, regenerated from final-4, moved by at most 1.4 ps from
+final-3's, since the partitions' clock trees moved a little.
 
 How the buses run
 -----------------
@@ -54,11 +56,11 @@ slack at the fast corner, all in ps and in the functional mode unless a row
 says otherwise. Wire lengths are in um, and the layer and route shares are
 percentages of a bus's wire. They were made by ``make bus-plan``
 (``scripts/bus_figures.tcl``, ``scripts/bus_wires.py`` and
-``scripts/bus_plan.py``) from the layouts in ``build/eco/sdn_top`` and
-``build/eco/sdn_plane`` of final-3, which the sign-off runs in
+``scripts/bus_plan.py``) from the layouts in ``build/power/sdn_top`` and
+``build/power/sdn_plane`` of final-4, which the sign-off runs in
 ``build/signoff`` judged (verdicts PASS for the top and PASS for the
 partition). The top's run records 6 sources, all equal to those of commit
-3ec705d.
+f40565b.
 
 From the input ports to the input pins of all four partitions the samples pass
 5 registers, and from the output pins of all four partitions to ``out_data`` 6
@@ -475,7 +477,7 @@ the synchronizer's flip-flops plus the pipe stages after it.
      - +256.9
      - +331.8
    * - hold slack
-     - +157.7
+     - +157.6
      - +104.8
      - +188.2
      - +162.9
@@ -525,15 +527,15 @@ the ports on the north edge.
      - M2 1, M3 16, M4 3, M5 27, M6 4, M7 48
      - M2 1, M3 20, M4 2, M5 40, M6 2, M7 35
    * - setup slack
-     - +136.7
-     - +145.5
-     - +83.0
-     - +92.8
+     - +138.1
+     - +146.9
+     - +81.6
+     - +91.4
    * - hold slack
      - +38.7
      - +42.8
      - +90.2
-     - +104.5
+     - +104.2
    * - setup slack, shift
      - +6530.3
      - +6540.4
@@ -640,8 +642,8 @@ between two partitions passes no register of the top.
      - spine 52%, west notch channel 48%
      - 1185
      - M3 29, M4 2, M5 60, M7 9
-     - +3865.9
-     - +127.0
+     - +3865.7
+     - +126.6
      - 102.6
    * - ``u_plane_sw`` to ``u_plane_se``
      - 9
@@ -649,8 +651,8 @@ between two partitions passes no register of the top.
      - over ``u_plane_sw`` (M6-M7) 46 um, west notch channel 26%, spine 46%, over ``u_plane_se`` (M6-M7) 53 um, east notch channel 24%
      - 2303
      - M2 10, M3 16, M4 24, M5 23, M6 10, M7 17
-     - +3805.3
-     - +180.4
+     - +3805.2
+     - +180.1
      - 79.2
    * - ``u_plane_se`` to ``u_plane_ne``
      - 9
@@ -658,8 +660,8 @@ between two partitions passes no register of the top.
      - east notch channel 49%, spine 51%
      - 1260
      - M2 1, M3 30, M4 3, M5 57, M7 9
-     - +3934.9
-     - +141.6
+     - +3934.7
+     - +141.4
      - 72.4
    * - ``u_plane_ne`` to the control hub
      - 9
@@ -714,27 +716,27 @@ Links, scan and resets at the ports
      - M2 19, M3 43, M4 22, M5 12, M6 3, M7 2
      - M2 1, M3 6, M4 11, M5 52, M6 13, M7 15
    * - setup slack
-     - +63.6
-     - +92.4
-     - +113.6
+     - +62.2
+     - +91.0
+     - +114.9
      - none
      - +795.3
    * - hold slack
-     - +14.7
-     - +21.1
-     - +5.3
+     - +14.5
+     - +20.8
+     - +5.1
      - none
      - none
    * - setup slack, shift
      -
      -
-     - +6660.6
+     - +6661.8
      -
      -
    * - hold slack, shift
      -
      -
-     - +9.6
+     - +10.3
      -
      -
    * - transition
