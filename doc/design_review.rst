@@ -227,3 +227,66 @@ Release 1.1 review
        ``ringmid`` generated again, and the ``ID`` reads of every station in
        bench run ``floor``. On the ECO netlists: sign-off's gatesim check of
        both ECO'd levels in final-3, 24 of 24 items
+
+Release 1.2 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1
+     - Flat timing reads paths inside a partition up to 8.5 ps worse than the
+       partition's own sign-off, and hold inside a block 4 to 6 ps worse, so a
+       recovery that leaves a path at +3 ps fails flat, and hold was checked
+       only before routing
+     - high
+     - The partition keeps at least 10 ps of setup and 8 ps of hold slack at
+       its own sign-off. Setup and hold are repaired after detailed routing,
+       on extracted wires, and flat timing runs before a round is kept. The
+       recovery cost 8 ps of setup for 157 downsized cells and is left out
+     - partition sign-off in final-4 (setup +29.0 ps, hold +9.8 ps), flat
+       timing at all four placements in final-4 (whole design +20.7 ps setup and +5.1 ps hold), and the
+       rounds in eco-2, where round 2 was rejected for hold +5.7 ps
+   * - P-2
+     - The cells draw about 11 mW, so sizing alone could not reach the target.
+       The SRAM views charge their clock energy on every edge, 20.7 mW for the
+       seven
+     - high
+     - A clock gate on each SRAM's clock, enabled by its ``ce``; the breakdown
+       read first from final-3 (power-1)
+     - partition power check in final-4: 25.30 mW against 37.0 mW
+       (40.01 mW in final-3), with the breakdown before and after in
+       ``runs/final-4.rst``
+   * - P-3
+     - Threshold swaps save almost nothing at the typical corner, where power
+       is measured, and cost setup at the slow one
+     - medium
+     - No threshold swaps; the recovery stage runs with them barred, and is
+       left out
+     - leakage in final-3 and final-4 (0.973 and 0.973 mW, of which the
+       standard cells 0.07 mW), in ``runs/final-4.rst``
+   * - P-4
+     - A top that is only timed again would ship release 1.1's partitions
+       under 1.2's figures, or fail the levels check
+     - medium
+     - The top is finished again from release 1.1's routed top, with the 1.2
+       partition's GDS, LEF and timing views, and its configuration names the
+       1.2 partition's run
+     - sign-off of ``sdn_top-power`` in final-4 (levels, drc and lvs passed),
+       and the hand-off check on the 1.2 views
+   * - P-5
+     - The block target did not follow from the partition target, and a
+       copied configuration line would hold the top at 1.1's partition power
+     - low
+     - The block target is 151.7 mW for partitions of 37.0 mW, and the top's
+       configuration types no partition power, so it takes the partition
+       run's own
+     - power check of ``sdn_top-power`` in final-4 (104.8 mW against
+       151.7 mW; its macro class, 101.21 mW, is four times the 25.30 mW of
+       the partition's run)

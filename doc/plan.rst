@@ -970,3 +970,7 @@ The size goals allow for the seven gates and seven removed buffers, with room
 for hold and setup repair on the touched nets: at most 40 cells added, 10
 removed, 20 resized and 150 nets rerouted at the partition, and no cell
 change at the top.
+
+The closure run final-4 gave 25.30 mW at the partition and 104.8 mW for the
+block, 7 cells added, 7 removed, none resized and 27 nets rerouted at the
+partition, and no change at the top (``runs/final-4.rst``).

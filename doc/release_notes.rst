@@ -1,6 +1,180 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Orthosie-SDN is tagged ``v1.2``. It lowers the power of the
+block on the sustained workload and changes nothing else: function, ports,
+registers, outlines, pins, latencies and every target are release 1.1's, and
+the ``ID`` registers still read revision 1. Each of the seven SRAMs of a
+partition is now clocked through a clock gate of its own, enabled by the
+SRAM's ``ce`` and opened by ``scan_en`` in scan shift, so an SRAM draws clock
+energy only in the cycles that access it.
+
+Release 1.2 is built as an ECO on release 1.1's routed databases
+(``runs/eco-2.rst``). ``make signoff`` rebuilds release 1.0 and release 1.1,
+checks both against their recorded content, applies the patch
+``eco/sram_clock_gates.patch`` after release 1.1's patches to a copy of its
+own, and edits the partition: each gate takes the place of its SRAM's clock
+buffer on the same leaf net of the register tree. The partition's ECO adds 7
+cells, removes 7, resizes none and reroutes 27 nets. The top's cells and wires
+are release 1.1's; the top is finished again with the 1.2 partition's GDS,
+abstract and timing views. The partition's abstract equals release 1.1's byte
+for byte.
+
+Power on the workload at the typical corner, in mW (sign-off's power check,
+final-3 and final-4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``sdn_plane``, 1.1
+     - ``sdn_plane``, 1.2
+     - ``sdn_top``, 1.1
+     - ``sdn_top``, 1.2
+   * - total (``power_mw``)
+     - 40.01
+     - 25.30
+     - 163.64
+     - 104.81
+   * - internal
+     - 27.60
+     - 12.96
+     - 2.648
+     - 2.648
+   * - switching
+     - 3.94
+     - 3.87
+     - 0.942
+     - 0.942
+   * - leakage
+     - 0.973
+     - 0.973
+     - 0.009
+     - 0.009
+   * - clock
+     - 2.32
+     - 2.25
+     - 1.272
+     - 1.272
+   * - sequential
+     - 4.94
+     - 4.94
+     - 1.905
+     - 1.905
+   * - combinational
+     - 3.61
+     - 3.61
+     - 0.422
+     - 0.422
+   * - macro (SRAMs or partitions)
+     - 29.15
+     - 14.51
+     - 160.04
+     - 101.21
+
+Every power figure rests on the SRAM views, which are typical-only models that
+charge a fixed energy on every clock edge that reaches the macro, so each is
+an estimate. Most of the saving comes from those views' clock energy.
+
+The design is signed off. One ``make signoff`` call from a clean checkout of
+commit f40565b (the closure run final-4, ``runs/final-4.rst``) gave the whole
+sign-off runs below; the release runs, ``signoff run ... --release`` with
+folders of their own, ran on final-4's build afterwards
+(``runs/release-1.2-signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole sign-off run
+     - release run
+   * - ``sdn_plane-power``
+     - SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels,
+       faults, record
+     - SIGNOFF PASS, 30 passed (record 17 of 17); not applicable: antenna,
+       rebuilt, levels, faults
+   * - ``sdn_top-power``
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, faults,
+       record
+     - SIGNOFF PASS, 31 passed (record 17 of 17); not applicable: antenna,
+       rebuilt, faults
+
+Every own check passed on the 1.2 design in the closure run, and each failed
+on its broken input: floorplan with the chain-clock rule, targets, flat timing
+at all four placements, clock trees, latency (5 and 6 cycles at all four
+partitions), four-state reset and scan shift (36 chains).
+``release-1.0-check`` and ``release-1.1-check`` found both rebuilt releases
+equal to their recorded content. The SRAM clock arrival report
+(``power-arrivals``) failed, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (final-3)
+     - release 1.2 (final-4)
+   * - partition setup and hold slack
+     - +28.3 ps, +9.9 ps
+     - +29.0 ps, +9.8 ps
+   * - top setup and hold slack
+     - +60.1 ps, +5.9 ps
+     - +60.1 ps, +5.9 ps
+   * - flat timing, whole design, setup and hold
+     - +19.8 ps, +5.3 ps
+     - +20.7 ps, +5.1 ps
+   * - whole-design ``clk`` skew, slow and fast
+     - 28.8 ps, 24.3 ps
+     - 34.0 ps, 27.5 ps
+   * - static drop (partition, top)
+     - 0.19%, 0.31%
+     - 0.068%, 0.20%
+   * - SLVT share (partition, top)
+     - 13.9%, 3.5%
+     - 13.9%, 3.5%
+   * - cells final, without taps, fill and decap (partition, top)
+     - 35,057, 10,535
+     - 35,057, 10,535
+   * - partition utilization, final
+     - 55.5%
+     - 55.5%
+
+Releases 1.0 and 1.1 keep their configurations. ``make signoff-1.0`` and
+``make signoff-1.1`` run their sign-off and own checks, and on final-4's build
+all four configurations of releases 1.0 and 1.1 gave SIGNOFF PASS, each
+partition's run finished before its top's started. ``make handoff`` builds the
+views of release 1.2, with the same files as before; ``make
+HANDOFF_RELEASE=1.1 handoff`` and ``HANDOFF_RELEASE=1.0`` build the earlier
+releases'. On final-4's build the hand-off check passed on the 1.2 views (456
+slacks within +5 and -15 ps of flat timing, 16 flat log figures reproduced),
+and its broken run failed as it must. The partition's abstract in the hand-off
+is release 1.1's byte for byte; its timing views are new. The integration
+notes and the bus plan were regenerated from final-4 and say what moved.
+
+Not checked or not met in release 1.2, beyond what releases 1.0 and 1.1 list:
+
+- The clocks of the two forward transpose SRAMs arrive 8.4 and 7.7 ps later
+  than in release 1.1 at the fast corner (5.6 and 5.0 ps at the slow one),
+  over the plan's 5 ps. Their paths keep positive slack: hold into them is
+  +22.3 and +27.3 ps with the router's extraction, 8.3 and 7.7 ps less than in
+  release 1.1 (eco-2, ``make power-sram-paths``, on the layout that final-4
+  rebuilt byte for byte). The item stands in ``signoff/pending``.
+- 159 register clock pins on the leaf nets that carry the gates moved by 2 to
+  5.6 ps (final-4, ``make power-arrivals``), and sign-off's clock skew at
+  the partition rose from 24.1 to 28.6 ps, while its mean register clock
+  arrival moved by 0.1 ps (the ``sdn_plane-eco`` and ``sdn_plane-power`` runs
+  on final-4's build).
+- The gates are written into the routed netlist by script, not taken from a
+  synthesis of the patched RTL. Sign-off's rtl check proves the layout against
+  the patched RTL, and its equiv check against the ECO's netlist.
+- The router's power recovery was tried and left out: it gave up 8 ps of
+  setup slack for 157 smaller cells.
+- The saving depends on the workload: about half its cycles load
+  configuration, when the transposes are idle. While tiles stream, the
+  transposes are enabled in 92% of the cycles (``runs/power-1.rst``).
+
 Release 1.1
 -----------
 
