@@ -47,8 +47,13 @@ if {[llength $gates]} {
 # functional constraints, with the scan controls free
 read_sdc -read_dir /opt/signoff $::env(SYN_SDC)
 
-# Write the stages that guide the equivalence check.
-synthesize -stages $out/stages
+# Write the stages that guide the equivalence check. A level may ask for a
+# longer search (SYN_EFFORT); release 1.0's levels use the default.
+set synth_options [list -stages $out/stages]
+if {[info exists ::env(SYN_EFFORT)]} {
+    lappend synth_options -effort $::env(SYN_EFFORT)
+}
+synthesize {*}$synth_options
 
 report_results
 report_cell_usage > $out/synth_cells.txt
