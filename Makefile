@@ -156,6 +156,9 @@ include eco/eco.mk
 # release 1.2, as an ECO on release 1.1
 include eco/power.mk
 
+# release 1.3, the 1200 MHz speed grade of release 1.2
+include flow/grade.mk
+
 .PHONY: synth $(STAGES) $(foreach level,$(LEVELS),synth-$(level) $(STAGES:%=%-$(level)) equivalence-$(level))
 synth: $(LEVELS:%=synth-%)
 $(foreach stage,$(STAGES),$(eval $(stage): $(LEVELS:%=$(stage)-%)))
@@ -215,13 +218,14 @@ designs:
 bench-sdn_plane bench-sdn_top: bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/bench/$*
 
-# Rebuild release 1.0's levels to GDS and release 1.1 on them, check both
-# against their recorded content, run the benches of 1.0 and 1.1, build
-# release 1.2 on 1.1, sign off both 1.2 levels, the partition first, and run
-# the project's own checks on the 1.2 design. Every step runs, and the count
-# comes last. make signoff-1.0 and make signoff-1.1 run the sign-off and own
+# Rebuild release 1.0's levels to GDS, release 1.1 on them and release 1.2 on
+# release 1.1, check all three against their recorded content, run the
+# benches of 1.0, 1.1 and 1.2, build the 1200 MHz grade (release 1.3) from
+# synthesis, sign off both of its levels, the partition first, and run the
+# project's own checks on the grade. Every step runs, and the count comes
+# last. make signoff-1.0, signoff-1.1 and signoff-1.2 run the sign-off and own
 # checks of those releases on the same build.
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-sdn_plane signoff-sdn_top
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-sdn_plane signoff-sdn_top
 # Record the figures that the run gives into runs/signoff.csv, unless told otherwise
 SIGNOFF_FLAGS ?= --record
 
@@ -241,9 +245,14 @@ SIGNOFF_STEPS_1_1 := signoff-sdn_plane-eco signoff-sdn_top-eco $(ECO_SIGNOFF_OWN
 signoff-1.1:
 	scripts/run_steps.sh $(BUILD)/signoff-steps-1.1 $(SIGNOFF_STEPS_1_1)
 
+SIGNOFF_STEPS_1_2 := signoff-sdn_plane-power signoff-sdn_top-power power-arrivals power-arrivals-broken \
+  $(POWER_OWN_STEPS)
+signoff-1.2:
+	scripts/run_steps.sh $(BUILD)/signoff-steps-1.2 $(SIGNOFF_STEPS_1_2)
+
 SIGNOFF_STEPS = release-1.0-check release-1.0-check-broken release-1.1-check release-1.1-check-broken \
-  bench-sdn_plane bench-sdn_top bench-eco signoff-sdn_plane-power signoff-sdn_top-power \
-  power-arrivals power-arrivals-broken $(POWER_OWN_STEPS)
+  release-1.2-check release-1.2-check-broken bench-sdn_plane bench-sdn_top bench-eco bench-power \
+  signoff-sdn_plane-$(GRADE_NAME) signoff-sdn_top-$(GRADE_NAME) grade-classes $(GRADE_OWN_STEPS)
 signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps $(SIGNOFF_STEPS)
 
@@ -289,9 +298,13 @@ clock-check-broken: $(BUILD)/sdn_top/finish.done $(BUILD)/sdn_plane/finish.done
 	@echo "clock-check-broken: the check failed on the broken top, as it must"
 
 # continuous integration
-CI_STEPS := designs bench-power place-sdn_plane check-placed@place-sdn_plane \
-  equivalence-sdn_plane@place-sdn_plane early-sdn_plane@place-sdn_plane synth-sdn_top early-sdn_top@synth-sdn_top \
-  check-floorplan@place-sdn_plane check-floorplan-broken@place-sdn_plane
+# The 1200 MHz grade (release 1.3): lock, design and bench of its configurations,
+# its partition through global placement with its checks, equivalence of that
+# netlist, early sign-off of both levels and the floorplan check
+CI_STEPS := designs bench-grade grade-place-sdn_plane grade-check-placed@grade-place-sdn_plane \
+  grade-equivalence-sdn_plane@grade-place-sdn_plane early-sdn_plane-$(GRADE_NAME)@grade-place-sdn_plane \
+  grade-synth-sdn_top early-sdn_top-$(GRADE_NAME)@grade-synth-sdn_top \
+  grade-check-floorplan@grade-place-sdn_plane grade-check-floorplan-broken@grade-place-sdn_plane
 .PHONY: ci
 ci:
 	scripts/run_steps.sh $(BUILD)/ci $(CI_STEPS)

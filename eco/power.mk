@@ -157,6 +157,25 @@ release-1.1-check-broken: $(ECO)/sdn_plane/finish.done $(ECO)/sdn_top/finish.don
 	  echo "release-1.1-check-broken: the check passed a changed DEF"; exit 1; fi
 	@echo "release-1.1-check-broken: the check failed on the changed DEF, as it must"
 
+# Release 1.2's routed levels, as make rebuilds them, against the content
+# recorded from closure run final-4's build
+RELEASE_1_2_FILES := sdn_plane/6_final.def sdn_plane/6_final.gds sdn_top/6_final.def sdn_top/6_final.gds
+
+.PHONY: release-1.2-check release-1.2-check-broken
+release-1.2-check: $(POWER)/sdn_plane/finish.done $(POWER)/sdn_top/finish.done
+	cd $(POWER) && sha256sum -c $(CURDIR)/eco/release-1.2.sha256
+	@echo "release-1.2-check: the rebuilt levels are release 1.2's"
+
+# Change one byte of a copy of the partition's DEF, and expect the check to fail
+release-1.2-check-broken: $(POWER)/sdn_plane/finish.done $(POWER)/sdn_top/finish.done
+	rm -rf $(BUILD)/broken/release-1.2
+	mkdir -p $(BUILD)/broken/release-1.2/sdn_plane $(BUILD)/broken/release-1.2/sdn_top
+	for file in $(RELEASE_1_2_FILES); do cp $(POWER)/$$file $(BUILD)/broken/release-1.2/$$file; done
+	sed -i '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(BUILD)/broken/release-1.2/sdn_plane/6_final.def
+	if cd $(BUILD)/broken/release-1.2 && sha256sum -c $(CURDIR)/eco/release-1.2.sha256; then \
+	  echo "release-1.2-check-broken: the check passed a changed DEF"; exit 1; fi
+	@echo "release-1.2-check-broken: the check failed on the changed DEF, as it must"
+
 # Sign-off of the 1.2 levels
 .PHONY: signoff-sdn_plane-power signoff-sdn_top-power
 signoff-sdn_plane-power: $(POWER)/sdn_plane/finish.done $(POWER_SRC)/sources.done

@@ -16,14 +16,33 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Take the SRAM clock pins off the clock net, so that the tree builder puts
-# them on no tree of their own. They go back on the register tree below.
+# them on no tree of their own. They go back on the register tree below. An
+# SRAM behind a clock gate of its own, as in release 1.2's RTL, is taken off
+# by its gate's clock pin, and the gate stays between its buffer and the SRAM.
 set block [ord::get_db_block]
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set pin [[$driver getInst] findITerm CLK]
+  }
   lappend sram_clock_pins [list $pin [[$pin getNet] getName]]
   $pin disconnect
+}
+
+# Return the SRAM clock pin, for timing, behind the pin that was taken off
+proc sram_clock_pin {iterm} {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set inst [$load getInst]
+      }
+    }
+  }
+  return [get_pins [$inst getName]/clk]
 }
 puts "took [llength $sram_clock_pins] SRAM clock pins off the tree"
 
@@ -104,7 +123,7 @@ for {set index 0} {$index < $count} {incr index} {
   set input [$buffer findITerm A]
   foreach load [[[$buffer findITerm Y] getNet] getITerms] {
     if {[$load getInst] ne $buffer} {
-      set sram_pin [get_pins [[$load getInst] getName]/clk]
+      set sram_pin [sram_clock_pin $load]
     }
   }
   for {set level 0} {$level < 4} {incr level} {
@@ -128,7 +147,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 foreach entry $sram_clock_pins {
-  set pin [get_pins [[[lindex $entry 0] getInst] getName]/clk]
+  set pin [sram_clock_pin [lindex $entry 0]]
   puts "[get_full_name $pin] clock at [format %.1f [get_property $pin arrival_max_rise]] ps"
 }
 

@@ -93,8 +93,9 @@ eco-check-targets-broken: $(ECO_LEVELS_DONE)
 	@echo "eco-check-targets-broken: the check failed every fault, as it must"
 
 # flat timing and clock trees, with both ECO'd levels in place of release 1.0's
+ECO_FLAT_SDC ?= constraints/sdn_top
 ECO_FLAT_INPUTS = FLAT_TOP_NETLIST=$(ECO_TOP_DIR)/6_final.v FLAT_PLANE_NETLIST=$(ECO_PLANE_DIR)/6_final.v \
-  FLAT_PLANE_SPEF=$(ECO_PLANE_DIR)/6_final.spef
+  FLAT_PLANE_SPEF=$(ECO_PLANE_DIR)/6_final.spef FLAT_SDC_PREFIX=$(ECO_FLAT_SDC)
 
 eco-flat-timing: $(ECO_LEVELS_DONE)
 	@mkdir -p $(ECO_OWN)

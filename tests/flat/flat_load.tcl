@@ -1,7 +1,8 @@
 # Flat design loader
 
 # Sourced by the flat checks, from the project's root. BUILD and the FLAT_*
-# variables name other inputs than the final layouts in build/.
+# variables name other inputs than the final layouts in build/ and the top's
+# release 1.0 constraints.
 
 set flat_partitions {u_plane_nw u_plane_ne u_plane_sw u_plane_se}
 
@@ -18,6 +19,8 @@ set top_netlist [input FLAT_TOP_NETLIST $build/sdn_top/6_final.v]
 set top_spef [input FLAT_TOP_SPEF $build/sdn_top/6_final.spef]
 set plane_netlist [input FLAT_PLANE_NETLIST $build/sdn_plane/6_final.v]
 set plane_spef [input FLAT_PLANE_SPEF $build/sdn_plane/6_final.spef]
+# the top's constraints, one file a mode: PREFIX.func.sdc and PREFIX.shift.sdc
+set top_sdc_prefix [input FLAT_SDC_PREFIX constraints/sdn_top]
 set platform_dir [input PLATFORM_DIR [input FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set lib_dir $platform_dir/lib/NLDM
 
@@ -67,6 +70,6 @@ proc load_flat {mode corner} {
   set ::env(SIGNOFF_MODE) $mode
   set ::env(SIGNOFF_CORNER) $corner
   set ::clock_tree_built 1
-  read_sdc constraints/sdn_top.$mode.sdc
+  read_sdc $::top_sdc_prefix.$mode.sdc
   set_propagated_clock [all_clocks]
 }
