@@ -75,9 +75,10 @@ $(GRADE)/$(1)/floorplan.sha: $(GRADE)/$(1)/1_synth.v $(GRADE_AFTER_$(1))
 $(GRADE)/$(1)/place.sha: $(GRADE)/$(1)/floorplan.done $(GRADE_AFTER_$(1))
 $(GRADE)/$(1)/cts.sha: $(GRADE)/$(1)/place.done $(GRADE_AFTER_$(1))
 $(GRADE)/$(1)/route.sha: $(GRADE)/$(1)/cts.done $(GRADE_AFTER_$(1))
-$(GRADE)/$(1)/finish.sha: $(GRADE)/$(1)/route.done $(GRADE_AFTER_$(1))
+$(GRADE)/$(1)/eco.sha: $(GRADE)/$(1)/route.done $(GRADE_AFTER_$(1))
+$(GRADE)/$(1)/finish.sha: $(GRADE)/$(1)/eco.done $(GRADE_AFTER_$(1))
 
-$(foreach stage,$(STAGES),$(call grade_stage_rules,$(1),$(stage)))
+$(foreach stage,$(GRADE_STAGES),$(call grade_stage_rules,$(1),$(stage)))
 
 $(GRADE)/$(1)/placed.v: $(GRADE)/$(1)/place.done
 	PLACED_DB=$$$$(python3 scripts/placed_files.py $$< odb) NETLIST_OUT=$$@ \
@@ -90,20 +91,35 @@ grade-equivalence-$(1): $(GRADE)/$(1)/placed.v
 
 endef
 
+# The grade's stages: release 1.0's, and after routing an ECO stage that
+# mends the last setup misses without moving a wire (eco/grade_eco.tcl), from
+# which the finish stage continues
+GRADE_STAGES := $(STAGES) eco
+grade_stage_scripts = $(if $(filter eco,$(2)),eco/grade_eco.tcl,$(call stage_scripts,$(1),$(2)))
+GRADE_ROUTED_sdn_plane := 5_3_route
+GRADE_ROUTED_sdn_top := 5_2_route
+# Setup slack that the ECO stage aims at (ps), and the hold slack below which
+# it takes no swap (ps): the partition's are its sign-off margins
+GRADE_ECO_SETUP_sdn_plane := 10
+GRADE_ECO_HOLD_sdn_plane := 8
+GRADE_ECO_SETUP_sdn_top := 10
+GRADE_ECO_HOLD_sdn_top := 5
+
 # One layout stage of a level of the grade: $(1) is the level, $(2) the stage
 define grade_stage_rules
 
-$(GRADE)/$(1)/$(2).sha: $(call stage_scripts,$(1),$(2)) $(FLOW_SHARED) $(GRADE_SDC_$(1)) \
+$(GRADE)/$(1)/$(2).sha: $(call grade_stage_scripts,$(1),$(2)) $(FLOW_SHARED) $(GRADE_SDC_$(1)) \
   $(if $(filter finish,$(2)),$(wildcard flow/$(PREFIX_$(1))_merge.py)) FORCE
-	$$(call stamp,$(THREADS))
+	$$(call stamp,$(THREADS) $(GRADE_ECO_SETUP_$(1)) $(GRADE_ECO_HOLD_$(1)))
 
 $(GRADE)/$(1)/$(2).done: $(GRADE)/$(1)/$(2).sha
 	@touch $(GRADE)/$(1)/.$(2).start
 	@rm -f $(GRADE)/$(1)/$(2).log
-	for script in $(call stage_scripts,$(1),$(2)); do \
+	for script in $(call grade_stage_scripts,$(1),$(2)); do \
 	  echo "grade layout: $(1) $$$$script"; \
 	  DESIGN=$(1) RESULTS_DIR=$(GRADE)/$(1) NETLIST=$(GRADE)/$(1)/1_synth.v SDC=$(GRADE_SDC_$(1)) \
-	    $(GRADE_ENV_$(1)) $(LAYOUT) $$$$script >> $(GRADE)/$(1)/$(2).log 2>&1 \
+	    ECO_FROM=$(GRADE_ROUTED_$(1)) FINISH_FROM=5_4_eco ECO_SETUP_MARGIN=$(GRADE_ECO_SETUP_$(1)) \
+	    ECO_HOLD_FLOOR=$(GRADE_ECO_HOLD_$(1)) $(GRADE_ENV_$(1)) $(LAYOUT) $$$$script >> $(GRADE)/$(1)/$(2).log 2>&1 \
 	    || { tail -40 $(GRADE)/$(1)/$(2).log; exit 1; }; \
 	done
 	$$(call record_outputs,$(2))
@@ -114,7 +130,7 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call grade_level_rules,$(level))))
 
-.PHONY: grade $(foreach level,$(LEVELS),grade-synth-$(level) $(STAGES:%=grade-%-$(level)) grade-equivalence-$(level))
+.PHONY: grade $(foreach level,$(LEVELS),grade-synth-$(level) $(GRADE_STAGES:%=grade-%-$(level)) grade-equivalence-$(level))
 grade: grade-finish-sdn_plane grade-finish-sdn_top
 
 # Sign-off of the grade's levels, the partition first
@@ -175,7 +191,9 @@ $(GRADE_OWN_STEPS): grade-%: $(GRADE_SRC)/sources.done
 	$(MAKE) --no-print-directory $(GRADE_OWN_SETTINGS) eco-$*
 
 # Worst setup and hold of each class of paths that the trial of the grade
-# reports (runs/grade-1.rst), on the placed levels and on the final ones
+# reports (runs/grade-1.rst): on the placed levels with estimated wires
+# (GRADE_CLASS_STAGE=placed), or on the final ones with the wires that their
+# sign-off runs extracted
 GRADE_CLASS_STAGE ?= final
 .PHONY: grade-classes
 grade-classes:
@@ -184,9 +202,10 @@ grade-classes:
 	for level in $(LEVELS); do \
 	  if test $(GRADE_CLASS_STAGE) = placed; then \
 	    db=$$(python3 scripts/placed_files.py $(GRADE)/$$level/place.done odb); spef=; ideal=1; \
-	  else db=$(GRADE)/$$level/6_final.odb; spef=$(GRADE)/$$level/6_final.spef; ideal=0; fi; \
+	  else db=$(GRADE)/$$level/6_final.odb; spef=$(BUILD)/signoff/$$level-$(GRADE_NAME)/parasitics; ideal=0; \
+	    test -f $$spef/SS.spef -a -f $$spef/FF.spef || { echo "grade-classes: no sign-off extraction in $$spef"; exit 1; }; fi; \
 	  DESIGN=$$level RESULTS_DIR=$(GRADE)/classes SDC=constraints/$$level-$(GRADE_NAME).func.sdc SIGNOFF_MODE=1 \
-	  CLASS_DB=$$db CLASS_SPEF=$$spef CLASS_IDEAL=$$ideal CLASS_TAG=$(GRADE_CLASS_STAGE) $(GRADE_ENV_sdn_top) \
+	  CLASS_DB=$$db CLASS_SPEF_DIR=$$spef CLASS_IDEAL=$$ideal CLASS_TAG=$(GRADE_CLASS_STAGE) $(GRADE_ENV_sdn_top) \
 	  $(LAYOUT) scripts/grade_classes.tcl > $(GRADE)/classes/$$level.log 2>&1 \
 	    || { tail -20 $(GRADE)/classes/$$level.log; exit 1; }; \
 	  grep '^class ' $(GRADE)/classes/$$level.log | sed "s/^class /$$level /" >> $(GRADE)/classes.txt; \

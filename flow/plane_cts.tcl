@@ -26,7 +26,15 @@ foreach inst [$block getInsts] {
   set pin [$inst findITerm clk]
   set driver [[$pin getNet] getFirstOutput]
   if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    set pin [[$driver getInst] findITerm CLK]
+    # Give the gate the strength that release 1.2's ECO gave it, since the
+    # RTL's smallest gate drives the SRAM's clock pin over the slew limit, and
+    # move it to the pin, so that it drives a short wire
+    set gate [$driver getInst]
+    $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $gate setPlacementStatus PLACED
+    set pin [$gate findITerm CLK]
   }
   lappend sram_clock_pins [list $pin [[$pin getNet] getName]]
   $pin disconnect
@@ -109,7 +117,8 @@ detailed_placement
 global_connect
 
 # Feed an SRAM buffer from further up the tree, a level at a time, while the
-# SRAM still comes more than 20 ps after the mean register of its clock
+# SRAM still comes more than 20 ps after the mean register of its clock, up
+# to six levels
 estimate_parasitics -placement
 set total 0.0
 set registers [all_registers -clock clk -edge_triggered -clock_pins]
@@ -126,7 +135,7 @@ for {set index 0} {$index < $count} {incr index} {
       set sram_pin [sram_clock_pin $load]
     }
   }
-  for {set level 0} {$level < 4} {incr level} {
+  for {set level 0} {$level < 6} {incr level} {
     set arrival [get_property $sram_pin arrival_max_rise]
     set driver [[$input getNet] getFirstOutput]
     if {$arrival - $register_mean <= 20.0 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break

@@ -2,7 +2,13 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $results_dir/5_3_route.odb
+# Start from the routed stage, or from the stage that a speed grade's ECO
+# saved after it (FINISH_FROM)
+set finish_from 5_3_route
+if {[info exists ::env(FINISH_FROM)]} {
+  set finish_from $::env(FINISH_FROM)
+}
+read_db $results_dir/$finish_from.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl

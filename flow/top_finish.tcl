@@ -3,7 +3,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] top_common.tcl]
 
-load_clocked_stage 5_2_route
+# Start from the routed stage, or from the stage that a speed grade's ECO
+# saved after it (FINISH_FROM)
+set finish_from 5_2_route
+if {[info exists ::env(FINISH_FROM)]} {
+  set finish_from $::env(FINISH_FROM)
+}
+load_clocked_stage $finish_from
 
 # Fill every gap in the rows, with each threshold voltage's own cells beside its neighbours
 set fillers {}

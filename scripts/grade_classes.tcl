@@ -2,9 +2,11 @@
 # on release 1.3 names, on one level's database at one stage.
 #
 # Settings in the environment: DESIGN, RESULTS_DIR (scratch), SDC,
-# CLASS_DB (a saved stage), CLASS_SPEF (optional: the routed extraction; a
-# placed stage is timed with wires estimated from placement), CLASS_TAG (a
-# word put at the head of each line), CLASS_IDEAL (1 before the clock tree).
+# CLASS_DB (a saved stage), CLASS_SPEF_DIR (a sign-off run's parasitics
+# folder, with SS.spef and FF.spef) or CLASS_SPEF (the flow's routed
+# extraction; without either, a placed stage is timed with wires estimated
+# from placement), CLASS_TAG (a word put at the head of each line),
+# CLASS_IDEAL (1 before the clock tree).
 # Setup is read at the slow corner and hold at the fast one.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
@@ -19,7 +21,11 @@ source $platform_dir/setRC.tcl
 if {!$ideal} {
   set_propagated_clock [all_clocks]
 }
-if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
+if {[info exists ::env(CLASS_SPEF_DIR)] && $::env(CLASS_SPEF_DIR) ne ""} {
+  # the sign-off run's own extraction, one file a corner
+  read_spef -corner slow $::env(CLASS_SPEF_DIR)/SS.spef
+  read_spef -corner fast $::env(CLASS_SPEF_DIR)/FF.spef
+} elseif {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
   read_spef $::env(CLASS_SPEF)
 } else {
   estimate_parasitics -placement
