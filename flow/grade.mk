@@ -104,13 +104,19 @@ GRADE_ECO_SETUP_sdn_plane := 10
 GRADE_ECO_HOLD_sdn_plane := 8
 GRADE_ECO_SETUP_sdn_top := 10
 GRADE_ECO_HOLD_sdn_top := 5
+# Hold margin of the top's repairs (ps), 12 after the tree and 10 on global
+# routes in release 1.0: flat timing counts the input budgets from the mean
+# clock arrival of all registers, the partitions' included, and read hold at
+# the input link 13 ps worse than the top's own timing (runs/grade-1.rst)
+GRADE_SETTINGS_sdn_plane :=
+GRADE_SETTINGS_sdn_top := TOP_HOLD_MARGIN=20
 
 # One layout stage of a level of the grade: $(1) is the level, $(2) the stage
 define grade_stage_rules
 
 $(GRADE)/$(1)/$(2).sha: $(call grade_stage_scripts,$(1),$(2)) $(FLOW_SHARED) $(GRADE_SDC_$(1)) \
   $(if $(filter finish,$(2)),$(wildcard flow/$(PREFIX_$(1))_merge.py)) FORCE
-	$$(call stamp,$(THREADS) $(GRADE_ECO_SETUP_$(1)) $(GRADE_ECO_HOLD_$(1)))
+	$$(call stamp,$(THREADS) $(GRADE_ECO_SETUP_$(1)) $(GRADE_ECO_HOLD_$(1)) $(GRADE_SETTINGS_$(1)))
 
 $(GRADE)/$(1)/$(2).done: $(GRADE)/$(1)/$(2).sha
 	@touch $(GRADE)/$(1)/.$(2).start
@@ -119,7 +125,7 @@ $(GRADE)/$(1)/$(2).done: $(GRADE)/$(1)/$(2).sha
 	  echo "grade layout: $(1) $$$$script"; \
 	  DESIGN=$(1) RESULTS_DIR=$(GRADE)/$(1) NETLIST=$(GRADE)/$(1)/1_synth.v SDC=$(GRADE_SDC_$(1)) \
 	    ECO_FROM=$(GRADE_ROUTED_$(1)) FINISH_FROM=5_4_eco ECO_SETUP_MARGIN=$(GRADE_ECO_SETUP_$(1)) \
-	    ECO_HOLD_FLOOR=$(GRADE_ECO_HOLD_$(1)) $(GRADE_ENV_$(1)) $(LAYOUT) $$$$script >> $(GRADE)/$(1)/$(2).log 2>&1 \
+	    ECO_HOLD_FLOOR=$(GRADE_ECO_HOLD_$(1)) $(GRADE_SETTINGS_$(1)) $(GRADE_ENV_$(1)) $(LAYOUT) $$$$script >> $(GRADE)/$(1)/$(2).log 2>&1 \
 	    || { tail -40 $(GRADE)/$(1)/$(2).log; exit 1; }; \
 	done
 	$$(call record_outputs,$(2))

@@ -17,41 +17,34 @@ estimate_parasitics -placement
 
 # Take the SRAM clock pins off the clock net, so that the tree builder puts
 # them on no tree of their own. They go back on the register tree below. An
-# SRAM behind a clock gate of its own, as in release 1.2's RTL, is taken off
-# by its gate's clock pin, and the gate stays between its buffer and the SRAM.
+# SRAM behind a clock gate of its own, as in release 1.2's RTL, stays behind
+# its gate, which the tree builder balances as a gated branch: the gate gets
+# the strength that release 1.2's ECO gave it, since the RTL's smallest gate
+# drives the SRAM's clock pin over the slew limit, and moves to the SRAM's
+# clock pin, so that it drives a short wire.
 set block [ord::get_db_block]
 set sram_clock_pins {}
+set sram_gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
   set driver [[$pin getNet] getFirstOutput]
   if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    # Give the gate the strength that release 1.2's ECO gave it, since the
-    # RTL's smallest gate drives the SRAM's clock pin over the slew limit, and
-    # move it to the pin, so that it drives a short wire
     set gate [$driver getInst]
     $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
     lassign [$pin getAvgXY] found pin_x pin_y
     $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $gate setPlacementStatus PLACED
-    set pin [$gate findITerm CLK]
+    incr sram_gates
+    continue
   }
   lappend sram_clock_pins [list $pin [[$pin getNet] getName]]
   $pin disconnect
 }
-
-# Return the SRAM clock pin, for timing, behind the pin that was taken off
-proc sram_clock_pin {iterm} {
-  set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[[[$load getInst] getMaster] isBlock]} {
-        set inst [$load getInst]
-      }
-    }
-  }
-  return [get_pins [$inst getName]/clk]
+if {$sram_gates} {
+  detailed_placement
 }
+
 puts "took [llength $sram_clock_pins] SRAM clock pins off the tree"
 
 # Build both trees
@@ -117,8 +110,7 @@ detailed_placement
 global_connect
 
 # Feed an SRAM buffer from further up the tree, a level at a time, while the
-# SRAM still comes more than 20 ps after the mean register of its clock, up
-# to six levels
+# SRAM still comes more than 20 ps after the mean register of its clock
 estimate_parasitics -placement
 set total 0.0
 set registers [all_registers -clock clk -edge_triggered -clock_pins]
@@ -132,10 +124,10 @@ for {set index 0} {$index < $count} {incr index} {
   set input [$buffer findITerm A]
   foreach load [[[$buffer findITerm Y] getNet] getITerms] {
     if {[$load getInst] ne $buffer} {
-      set sram_pin [sram_clock_pin $load]
+      set sram_pin [get_pins [[$load getInst] getName]/clk]
     }
   }
-  for {set level 0} {$level < 6} {incr level} {
+  for {set level 0} {$level < 4} {incr level} {
     set arrival [get_property $sram_pin arrival_max_rise]
     set driver [[$input getNet] getFirstOutput]
     if {$arrival - $register_mean <= 20.0 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
@@ -156,7 +148,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 foreach entry $sram_clock_pins {
-  set pin [sram_clock_pin [lindex $entry 0]]
+  set pin [get_pins [[[lindex $entry 0] getInst] getName]/clk]
   puts "[get_full_name $pin] clock at [format %.1f [get_property $pin arrival_max_rise]] ps"
 }
 

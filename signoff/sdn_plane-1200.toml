@@ -15,6 +15,11 @@ gds = "build/grade/sdn_plane/6_final.gds"
 figure = "power_mw"
 max = 28.0
 
+# The bench runs the workload at the design files' period, release 1.2's
+# 0.909 ns; the grade's power is measured with clk at its own 0.833 ns
+[power]
+workload = "test=workload +period_ns=0.833"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sdn_plane-1200.func.sdc"]

@@ -17,6 +17,11 @@ gds = "build/grade/sdn_top/6_final.gds"
 figure = "power_mw"
 max = 116.3
 
+# The bench runs the workload at the design files' period, release 1.2's
+# 0.909 ns; the grade's power is measured with clk at its own 0.833 ns
+[power]
+workload = "test=workload +period_ns=0.833"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sdn_top-1200.func.sdc"]
