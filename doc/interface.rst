@@ -16,7 +16,8 @@ Clocks, resets and modes
    * - signal
      - meaning
    * - ``clk``
-     - main clock, 0.909 ns (1.1 GHz)
+     - main clock, 0.909 ns (1.1 GHz); 0.833 ns (1.2 GHz) in the 1200 MHz grade,
+       release 1.3
    * - ``ring_clk``
      - configuration ring clock, 5.0 ns, asynchronous to ``clk``
    * - ``rst_n``
@@ -914,3 +915,20 @@ lowers the power of the partitions by clocking each SRAM only in the cycles
 that access it. Every port, register, reset value, latency and output is
 release 1.1's, and the ``ID`` registers still read revision 1, so software
 cannot tell release 1.2 from release 1.1.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a second speed grade of release 1.2, for ``clk`` at 0.833 ns
+(1.2 GHz). It is release 1.2's RTL built again from synthesis, and it changes
+nothing at the ports and registers of either level: every port, register,
+reset value, latency in cycles, output and ``ID`` value is release 1.2's, so
+software cannot tell the grades apart. The block's outline and pins, the
+partition's outline and pins, its four placements and the power grid are
+release 1.2's, so the grade drops into the same place in the SoC.
+
+At the block's ports the budgets in ps are release 1.2's: 320 ps for the
+input link, 455 ps for the output link and 2.25 ns each way for the ring,
+counted from the mean clock arrival at the block's registers, with the shorter
+period for ``clk``. The other clocks do not change: ``ring_clk`` stays at 5.0
+ns and scan shift at 10 ns.

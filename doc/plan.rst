@@ -974,3 +974,130 @@ change at the top.
 The closure run final-4 gave 25.30 mW at the partition and 104.8 mW for the
 block, 7 cells added, 7 removed, none resized and 27 nets rerouted at the
 partition, and no change at the top (``runs/final-4.rst``).
+
+Release 1.3: the 1200 MHz grade
+-------------------------------
+
+Release 1.3 is a second speed grade of release 1.2: the same RTL, bench,
+registers, pins, latency and workload, built again from synthesis at both
+levels with ``clk`` at 833 ps (1200 MHz), with release 1.2's outlines, pins,
+partition placements and orientations and power grid, so that it drops into
+the SoC in place of release 1.2. Release 1.2 stays the 1100 MHz part, and
+releases 1.0, 1.1 and 1.2 keep their configurations and are rebuilt and
+checked against their recorded content by ``make signoff``. The grade is
+built by ``flow/grade.mk`` into ``build/grade`` and signed off with
+``signoff/sdn_plane-1200.toml`` and ``signoff/sdn_top-1200.toml``, which take
+the locked limits of the grade's name.
+
+What stays
+~~~~~~~~~~
+
+The ring clock (5.0 ns, asynchronous), scan shift (10 ns), uncertainty (27 ps
+setup, 8 ps hold), 5% OCV, setup at the slow corner and hold at the fast one,
+the block's port budgets in ps (input 320 ps, output 455 ps, ring 2.25 ns each
+way), the SLVT cap of 28% at each level, the static drop split (1.0% in a
+partition, 1.5% in the top), the latency of 5 and 6 cycles at all four
+partitions, full scan, the routing layers, the clock check's limits and every
+own check are release 1.2's. The flow scripts are release 1.0's: the
+partition's clock tree script takes each SRAM's clock gate, which release
+1.2's RTL adds, off the tree in the SRAM's place (below), and the finish
+scripts may start from the ECO stage's database. Neither changes release
+1.0's layouts (``make release-1.0-check``).
+
+Constraints
+~~~~~~~~~~~
+
+The grade has its own SDC files for both levels and both modes,
+``constraints/sdn_plane-1200.*.sdc`` and ``constraints/sdn_top-1200.*.sdc``,
+beside release 1.0's, which are frozen. They differ from release 1.0's only
+in the period of ``clk``, the bound of the crossings and resets (one ``clk``
+period, 833 ps) and the partition's port budgets below. Every exception keeps
+its reason.
+
+The partition's budgets follow review finding S-3. Its pin registers sit one
+register behind each pin and gain nothing from synthesis, placement or
+repair, so the partition keeps the time behind each pin that release 1.0 gave
+it, and the top's share shrinks by the whole 76 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - behind the pin, inside the partition
+     - the top's share (input and output delay of the partition's SDC)
+   * - link, credit, reset and ``clk`` scan pins
+     - 909 - 600 - 27 = 282 ps
+     - 833 - 282 - 27 = 524 ps
+   * - ``scan_en``
+     - 909 - 400 - 27 = 482 ps
+     - 833 - 482 - 27 = 324 ps
+   * - ring pins and ``scan_in[7]``, ``scan_out[7]``
+     - on ``ring_clk``, unchanged
+     - 3.95 ns, unchanged
+
+``scan_en`` reaches some 6,000 scan flops of both clocks behind its pin. At
+the 400 ps of release 1.0 its tree missed the ``ring_clk`` registers by up to
+63 ps in the grade's first trial, and the flow's repairs spent themselves on
+it (``runs/grade-1.rst``). Sign-off holds ``scan_en`` at a constant in the
+functional mode, so this budget binds the flow alone; the shift mode times
+the scan paths at 10 ns. In final-4 the top used at most about 315 ps of the
+link budgets, within the 524 ps it now has; flat timing at all four
+placements times every path across a partition edge whole.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's trial (``runs/grade-1.rst``) synthesized and placed the partition
+at 833 ps and reported the worst slack of each class of paths before the first
+layout of record. The levers, in the order the plan gives them:
+
+- Synthesis at the grade's period with the longer search
+  (``GRADE_SYN_EFFORT=high``) and a leakage price of 0.1 in place of 0.4, so
+  that SLVT serves the late paths. The synthesized partition has 30,107 cells,
+  9.4% of them SLVT, and 45 um2 less cell area than release 1.0's at 909 ps.
+- Placement and repair as in release 1.0. More setup margin in the repairs
+  made the worst class worse and was not kept.
+- An ECO stage on the routed database of each level (``eco/grade_eco.tcl``):
+  every cell on a path with less setup slack than the stage's aim (10 ps at
+  both levels) takes its SLVT twin, which has the same footprint and pins, so
+  that no wire moves, and a swap is kept only where hold stays at or above its
+  floor (8 ps in the partition, 5 ps in the top). At the top it mends the
+  paths from ``in_data`` into the frame unit and the configuration's clock
+  gate, whose input buffers the repair does not resize.
+
+No class needed a pipeline register, so the grade has no RTL patch and no
+count of cycles changes.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Release 1.2's RTL clocks each SRAM through a clock gate of its own. Release
+1.0's tree script takes the SRAM clock pins off the clock net before the tree
+is built and hangs each on the register tree by a buffer of its own
+(``clkbuf_sram_*``), fed from further up the tree while the SRAM comes more
+than 20 ps after the registers' mean arrival. For the grade it takes the
+gate's clock pin off in the SRAM's place, moves the gate to the SRAM's clock
+pin and gives it the ICGx5 SLVT cell that release 1.2's ECO chose; the RTL's
+ICGx1 left the gate's output slew at 412 ps against the 320 ps limit. The
+feed may now climb six levels of the tree instead of four, which release
+1.0's SRAMs never needed (at most one level each).
+
+Area
+~~~~
+
+The outline is release 1.2's, and the project's utilization check allows at
+most 56% of the frozen core, about 75 um2 of cell area above release 1.2's
+55.5% (review finding S-2). The grade's synthesized partition is smaller than
+release 1.0's, and its final layout ends below release 1.2 (``runs/final-5.rst``).
+
+Power
+~~~~~
+
+The goals of review finding S-4: the partition at most 28.0 mW on the
+workload at the typical corner, 16.83 mW of dynamic power scaled by 12/11, the
+0.97 mW of leakage and the requirements' 7.5 mW of analysis SRAM power, with
+an allowance for SLVT and upsizing; and the block at most 116.3 mW, four
+partitions at 28.0 mW, the top's own 3.93 mW and 0.37 mW for its new
+synthesis. The top takes each partition's power from the partition's own
+sign-off run. Every power figure rests on typical-only SRAM views and is an
+estimate.
