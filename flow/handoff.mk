@@ -2,24 +2,47 @@
 
 # The Makefile gives BUILD, LAYOUT, PLATFORM_DIR, FLOW_HOME, THREADS and the
 # partition's views. Every view is made from the final databases that the
-# finish stamps record, and nothing here starts a layout stage.
-# The views of release 1.2 come from its ECO'd levels. HANDOFF_RELEASE=1.1
-# and HANDOFF_RELEASE=1.0 build the earlier releases' views into folders of
-# their own.
-HANDOFF_RELEASE ?= 1.2
+# finish stamps record, and nothing here starts a layout stage. The stage
+# stamps hold THREADS, though, so run the hand-off with the THREADS that built
+# the levels, or make lays them out again before it starts.
+# The views of release 1.3, the 1200 MHz grade, come from its levels in
+# $(BUILD)/grade, built from synthesis with constraints of their own.
+# HANDOFF_RELEASE=1.2, 1.1 and 1.0 build the earlier releases' views into
+# folders of their own, with release 1.0's constraints, which both ECOs keep.
+# flow/grade.mk is read after this file, so the grade's folder and name are
+# written out here.
+HANDOFF_RELEASE ?= 1.3
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_LEVELS := $(BUILD)
 HANDOFF := $(BUILD)/handoff-1.0
 HANDOFF_FLAT_LOG := $(BUILD)/flat_timing.log
+HANDOFF_VARIANT :=
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_LEVELS := $(BUILD)/eco
 HANDOFF := $(BUILD)/handoff-1.1
 HANDOFF_FLAT_LOG := $(BUILD)/eco/own/flat_timing.log
-else
+HANDOFF_VARIANT := -eco
+else ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_LEVELS := $(BUILD)/power
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff-1.2
 HANDOFF_FLAT_LOG := $(BUILD)/power/own/flat_timing.log
+HANDOFF_VARIANT := -power
+else ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF_LEVELS := $(BUILD)/grade
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FLAT_LOG := $(BUILD)/grade/own/flat_timing.log
+HANDOFF_VARIANT := -1200
+else
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2 or 1.3, not $(HANDOFF_RELEASE))
 endif
+
+# constraints of a level and mode, and the partition's sign-off configuration,
+# whose port entries are its budgets
+HANDOFF_SDC_VARIANT := $(filter -1200,$(HANDOFF_VARIANT))
+handoff_sdc = constraints/$(1)$(HANDOFF_SDC_VARIANT).$(2).sdc
+HANDOFF_TOP_SDC_FUNC := $(call handoff_sdc,sdn_top,func)
+HANDOFF_PLANE_CONFIG := signoff/sdn_plane$(HANDOFF_VARIANT).toml
+
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_ENV :=
 else
@@ -80,12 +103,12 @@ $(HANDOFF)/spef/%.spef: $(HANDOFF_LEVELS)/%/finish.done scripts/handoff_spef.tcl
 # top abstract and timing views, a session a corner
 HANDOFF_TOP_VIEWS := $(HANDOFF)/lef/sdn_top.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/lib/sdn_top_%.lib)
 $(HANDOFF_TOP_VIEWS) &: $(HANDOFF_FINAL_TOP) $(HANDOFF_FINAL_PLANE) $(HANDOFF)/spef/sdn_top.spef \
-  scripts/handoff_top_views.tcl constraints/sdn_top.func.sdc
+  scripts/handoff_top_views.tcl $(HANDOFF_TOP_SDC_FUNC)
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "handoff: top views"
 	$(HANDOFF_ENV) FLOW_DIR=flow RESULTS_DIR=$(HANDOFF_LEVELS)/sdn_top HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
 	HANDOFF_ODB=$(HANDOFF_LEVELS)/sdn_top/6_final.odb HANDOFF_SPEF=$(HANDOFF)/spef/sdn_top.spef \
-	SDC=constraints/sdn_top.func.sdc \
+	SDC=$(HANDOFF_TOP_SDC_FUNC) \
 	  $(LAYOUT) scripts/handoff_top_views.tcl > $(HANDOFF_WORK)/top_views.log 2>&1 \
 	  || { tail -30 $(HANDOFF_WORK)/top_views.log; exit 1; }
 	@for view in $(HANDOFF_TOP_VIEWS); do test -s $$view || { echo "handoff: no $$view"; exit 1; }; done
@@ -98,31 +121,31 @@ $(HANDOFF_TOP_VIEWS) &: $(HANDOFF_FINAL_TOP) $(HANDOFF_FINAL_PLANE) $(HANDOFF)/s
 # unclocked in both readings.
 HANDOFF_PLANE_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF)/lib/sdn_plane_%.lib)
 define handoff_sdc_rule
-$(HANDOFF)/sdc/$(1).$(2).sdc: $(HANDOFF_LEVELS)/$(1)/finish.done $(HANDOFF)/spef/$(1).spef constraints/$(1).$(2).sdc \
+$(HANDOFF)/sdc/$(1).$(2).sdc: $(HANDOFF_LEVELS)/$(1)/finish.done $(HANDOFF)/spef/$(1).spef $(call handoff_sdc,$(1),$(2)) \
   scripts/handoff_sdc.tcl scripts/handoff_sdc_check.tcl scripts/handoff_libs.tcl $(HANDOFF_PLANE_LIBS)
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
 	@echo "handoff: constraints of $(1), $(2) mode"
 	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_SDC=$$@ HANDOFF_NETLIST=$(HANDOFF_LEVELS)/$(1)/6_final.v \
-	HANDOFF_SPEF=$(HANDOFF)/spef/$(1).spef HANDOFF_SDC_ORIGINAL=constraints/$(1).$(2).sdc \
+	HANDOFF_SPEF=$(HANDOFF)/spef/$(1).spef HANDOFF_SDC_ORIGINAL=$(call handoff_sdc,$(1),$(2)) \
 	HANDOFF_PLANE_LIB=$(HANDOFF)/lib/sdn_plane_CORNER.lib \
 	  sta -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 \
 	  || { tail -30 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }
 	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_NETLIST=$(HANDOFF_LEVELS)/$(1)/6_final.v \
-	HANDOFF_SDC_ORIGINAL=constraints/$(1).$(2).sdc HANDOFF_SDC=$$@ \
+	HANDOFF_SDC_ORIGINAL=$(call handoff_sdc,$(1),$(2)) HANDOFF_SDC=$$@ \
 	HANDOFF_PLANE_LIB=$(HANDOFF)/lib/sdn_plane_slow.lib HANDOFF_REQUIRE_ZERO=$(if $(filter func,$(2)),1,0) \
 	  sta -no_splash -exit scripts/handoff_sdc_check.tcl | tee $(HANDOFF_WORK)/sdc_check_$(1)_$(2).log
 	grep -q '^SDC PASS' $(HANDOFF_WORK)/sdc_check_$(1)_$(2).log
 endef
 $(foreach level,sdn_plane sdn_top,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
 
-# partition port budgets of each mode, from its sign-off configuration, read
-# back after the partition's constraints
-$(HANDOFF)/sdc/sdn_plane.budgets.%.sdc: signoff/sdn_plane.toml $(HANDOFF)/lef/sdn_plane.lef \
-  $(HANDOFF)/sdc/sdn_plane.%.sdc scripts/handoff_budgets.py scripts/handoff_sdc_check.tcl
-	python3 scripts/handoff_budgets.py --config signoff/sdn_plane.toml --lef $(HANDOFF)/lef/sdn_plane.lef \
+# partition port budgets of each mode, from the release's sign-off
+# configuration, read back after the partition's constraints
+$(HANDOFF)/sdc/sdn_plane.budgets.%.sdc: $(HANDOFF_PLANE_CONFIG) $(HANDOFF)/lef/sdn_plane.lef \
+  $(HANDOFF)/sdc/sdn_plane.%.sdc $(call handoff_sdc,sdn_plane,%) scripts/handoff_budgets.py scripts/handoff_sdc_check.tcl
+	python3 scripts/handoff_budgets.py --config $(HANDOFF_PLANE_CONFIG) --lef $(HANDOFF)/lef/sdn_plane.lef \
 	  --sdc $(HANDOFF)/sdc/sdn_plane.$*.sdc --mode $* --out $@
 	HANDOFF_LEVEL=sdn_plane HANDOFF_MODE=$* HANDOFF_NETLIST=$(HANDOFF_LEVELS)/sdn_plane/6_final.v \
-	HANDOFF_SDC_ORIGINAL=constraints/sdn_plane.$*.sdc HANDOFF_SDC=$(HANDOFF)/sdc/sdn_plane.$*.sdc \
+	HANDOFF_SDC_ORIGINAL=$(call handoff_sdc,sdn_plane,$*) HANDOFF_SDC=$(HANDOFF)/sdc/sdn_plane.$*.sdc \
 	HANDOFF_SDC_EXTRA=$@ HANDOFF_REQUIRE_ZERO=$(if $(filter func,$*),1,0) \
 	  sta -no_splash -exit scripts/handoff_sdc_check.tcl | tee $(HANDOFF_WORK)/budgets_check_$*.log
 	grep -q '^SDC PASS' $(HANDOFF_WORK)/budgets_check_$*.log
@@ -133,7 +156,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES:%=$(HANDOFF)/%) scripts/handoff_manifes
 # Time the top's ports against its slow view and against the flat design,
 # and hold both to the flat timing log. Every input must be there already.
 HANDOFF_CHECK_ENV = HANDOFF_WORK=$(HANDOFF_WORK)/check \
-  HANDOFF_TOP_SDC=$(HANDOFF)/sdc/sdn_top.func.sdc HANDOFF_TOP_SDC_ORIGINAL=constraints/sdn_top.func.sdc \
+  HANDOFF_TOP_SDC=$(HANDOFF)/sdc/sdn_top.func.sdc HANDOFF_TOP_SDC_ORIGINAL=$(HANDOFF_TOP_SDC_FUNC) \
   HANDOFF_TOP_NETLIST=$(HANDOFF)/verilog/sdn_top.v FLAT_LOG=$(HANDOFF_FLAT_LOG) \
   HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) HANDOFF_PESSIMISM=$(HANDOFF_PESSIMISM) \
   FLAT_TOP_NETLIST=$(HANDOFF_LEVELS)/sdn_top/6_final.v FLAT_TOP_SPEF=$(HANDOFF_LEVELS)/sdn_top/6_final.spef \
@@ -164,7 +187,7 @@ handoff-check-broken:
 	@echo "handoff-check-broken: the check failed on the broken view, as it must"
 	sed '/create_clock -name ring_clk/d' $(HANDOFF)/sdc/sdn_top.func.sdc > $(HANDOFF_WORK)/broken/sdn_top.func.sdc
 	if HANDOFF_LEVEL=sdn_top HANDOFF_MODE=func HANDOFF_NETLIST=$(HANDOFF_LEVELS)/sdn_top/6_final.v \
-	  HANDOFF_SDC_ORIGINAL=constraints/sdn_top.func.sdc HANDOFF_SDC=$(HANDOFF_WORK)/broken/sdn_top.func.sdc \
+	  HANDOFF_SDC_ORIGINAL=$(HANDOFF_TOP_SDC_FUNC) HANDOFF_SDC=$(HANDOFF_WORK)/broken/sdn_top.func.sdc \
 	  HANDOFF_PLANE_LIB=$(HANDOFF)/lib/sdn_plane_slow.lib HANDOFF_REQUIRE_ZERO=1 \
 	  sta -no_splash -exit scripts/handoff_sdc_check.tcl; then \
 	  echo "handoff-check-broken: the read-back passed constraints without ring_clk"; exit 1; fi
@@ -183,5 +206,5 @@ integration-figures:
 	python3 scripts/handoff_figures.py --build $(BUILD) --levels $(REPORT_LEVELS) \
 	  --plane-run $(REPORT_PLANE_RUN) --top-run $(REPORT_TOP_RUN) \
 	  --plane-chains $(REPORT_PLANE_CHAINS) --top-chains $(REPORT_TOP_CHAINS) \
-	  --config signoff/sdn_plane$(REPORT_VARIANT).toml --work $(HANDOFF_WORK) \
-	  --doc $(INTEGRATION_DOC) --run $(HANDOFF_RUN)
+	  --config $(HANDOFF_PLANE_CONFIG) --top-sdc $(HANDOFF_TOP_SDC_FUNC) --plane-sdc $(call handoff_sdc,sdn_plane,func) \
+	  --work $(HANDOFF_WORK) --doc $(INTEGRATION_DOC) --run $(HANDOFF_RUN)

@@ -11,13 +11,14 @@ set top_netlist [input FLAT_TOP_NETLIST build/sdn_top/6_final.v]
 set top_spef [input FLAT_TOP_SPEF build/sdn_top/6_final.spef]
 set plane_netlist [input FLAT_PLANE_NETLIST build/sdn_plane/6_final.v]
 set plane_spef [input FLAT_PLANE_SPEF build/sdn_plane/6_final.spef]
+set top_sdc_prefix [input FLAT_SDC_PREFIX constraints/sdn_top]
 set mode [input BUS_MODE func]
 set corner [input BUS_CORNER slow]
 set platform_dir [input PLATFORM_DIR [input FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set lib_dir $platform_dir/lib/NLDM
 set lanes {nw ne sw se}
 
-foreach file [list $top_netlist $top_spef $plane_netlist $plane_spef constraints/sdn_top.$mode.sdc] {
+foreach file [list $top_netlist $top_spef $plane_netlist $plane_spef $top_sdc_prefix.$mode.sdc] {
   if {![file isfile $file]} {
     puts "bus: missing $file"
     puts "BUS FAIL (missing files)"
@@ -51,7 +52,7 @@ foreach lane $lanes {
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
-read_sdc constraints/sdn_top.$mode.sdc
+read_sdc $top_sdc_prefix.$mode.sdc
 set_propagated_clock [all_clocks]
 puts "bus: $mode mode at the $corner corner read"
 

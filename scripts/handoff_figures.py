@@ -180,9 +180,9 @@ def power_table(runs):
 
 
 # Timing figures of an own sta query
-def run_queries(levels, plane_run, groups_file):
+def run_queries(levels, plane_run, groups_file, top_sdc, plane_sdc):
     environment = dict(os.environ, FIGURE_LEVELS=levels, FIGURE_PLANE_RUN=plane_run, FIGURE_GROUPS=groups_file,
-                       FIGURE_WORK=os.path.dirname(groups_file))
+                       FIGURE_WORK=os.path.dirname(groups_file), FIGURE_TOP_SDC=top_sdc, FIGURE_PLANE_SDC=plane_sdc)
     result = subprocess.run(["sta", "-no_splash", "-exit", "scripts/handoff_figures.tcl"], capture_output=True,
                             text=True, env=environment)
     if result.returncode != 0:
@@ -321,6 +321,10 @@ def main():
     parser.add_argument("--doc", required=True)
     parser.add_argument("--run", required=True, help="name of the run whose reports are read, such as final-1")
     parser.add_argument("--config", default="signoff/sdn_plane.toml")
+    parser.add_argument("--top-sdc", default="constraints/sdn_top.func.sdc",
+                        help="the top's functional constraints, by default release 1.0's")
+    parser.add_argument("--plane-sdc", default="constraints/sdn_plane.func.sdc",
+                        help="the partition's functional constraints, by default release 1.0's")
     parser.add_argument("--levels", help="folder of the level folders, by default the build folder")
     parser.add_argument("--plane-run", help="the partition's sign-off run, by default release 1.0's")
     parser.add_argument("--top-run", help="the top's sign-off run, by default release 1.0's")
@@ -346,7 +350,7 @@ def main():
         for name, pins in groups.items():
             file.write(f"{name} {' '.join(pins)}\n")
     print("figures: timing queries, a few minutes")
-    figures = run_queries(levels, runs["sdn_plane"], groups_file)
+    figures = run_queries(levels, runs["sdn_plane"], groups_file, arguments.top_sdc, arguments.plane_sdc)
     launch, capture, worst = sram_tables(figures, runs["sdn_plane"])
     signed = json.loads(read(f"{runs['sdn_plane']}/report.json"))["figures"]["setup_slack_func_SS_ns"] * 1000
 

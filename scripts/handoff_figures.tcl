@@ -13,6 +13,8 @@ set levels $::env(FIGURE_LEVELS)
 set plane_run $::env(FIGURE_PLANE_RUN)
 set partitions {u_plane_nw u_plane_ne u_plane_sw u_plane_se}
 set work_dir $::env(FIGURE_WORK)
+set top_sdc $::env(FIGURE_TOP_SDC)
+set plane_sdc $::env(FIGURE_PLANE_SDC)
 
 # Run the cases three at a time, one thread each
 if {![info exists ::env(FIGURE_CASE)]} {
@@ -106,7 +108,7 @@ if {[string match flat_* $case]} {
   set corner [string range $case 5 end]
   set check [dict get {slow max fast min} $corner]
   require_files $::env(FIGURE_GROUPS) $levels/sdn_top/6_final.v $levels/sdn_top/6_final.spef \
-    $levels/sdn_plane/6_final.v $levels/sdn_plane/6_final.spef
+    $levels/sdn_plane/6_final.v $levels/sdn_plane/6_final.spef $top_sdc
   read_corner_libs $platform_dir $corner
   read_verilog $levels/sdn_plane/6_final.v
   read_verilog $levels/sdn_top/6_final.v
@@ -118,7 +120,7 @@ if {[string match flat_* $case]} {
   set ::env(SIGNOFF_MODE) func
   set ::env(SIGNOFF_CORNER) $corner
   set ::clock_tree_built 1
-  read_sdc constraints/sdn_top.func.sdc
+  read_sdc $top_sdc
   set_propagated_clock [all_clocks]
 
   # Print the worst path through each group of partition pins in each place
@@ -140,7 +142,7 @@ if {[string match flat_* $case]} {
 } elseif {[string match clock_* $case]} {
   set corner [string range $case 6 end]
   set plane_lib $levels/sdn_plane/sdn_plane_$corner.lib
-  require_files $plane_lib $levels/sdn_top/6_final.v $levels/sdn_top/6_final.spef
+  require_files $plane_lib $levels/sdn_top/6_final.v $levels/sdn_top/6_final.spef $top_sdc
   read_corner_libs $platform_dir $corner
   read_liberty $plane_lib
   read_verilog $levels/sdn_top/6_final.v
@@ -149,7 +151,7 @@ if {[string match flat_* $case]} {
   set ::env(SIGNOFF_MODE) func
   set ::env(SIGNOFF_CORNER) $corner
   set ::clock_tree_built 1
-  read_sdc constraints/sdn_top.func.sdc
+  read_sdc $top_sdc
   set_propagated_clock [all_clocks]
 
   # Print each clock's latency to the top's registers, the partition pins and
@@ -167,7 +169,7 @@ if {[string match flat_* $case]} {
 } else {
   set netlist $plane_run/layout/final.v
   set spef $plane_run/parasitics/SS.spef
-  require_files $netlist $spef
+  require_files $netlist $spef $plane_sdc
   read_corner_libs $platform_dir slow
   read_verilog $netlist
   link_design sdn_plane
@@ -175,7 +177,7 @@ if {[string match flat_* $case]} {
   set ::env(SIGNOFF_MODE) func
   set ::env(SIGNOFF_CORNER) slow
   set ::clock_tree_built 1
-  read_sdc constraints/sdn_plane.func.sdc
+  read_sdc $plane_sdc
   set_propagated_clock [all_clocks]
   puts [format "FIGURE sram worst %.2f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 

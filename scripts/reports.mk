@@ -5,35 +5,45 @@ RUN_NAME ?=
 RUN_COMMIT ?= HEAD
 
 # The reports read the levels of the release that HANDOFF_RELEASE chooses, as
-# the hand-off views do. The sign-off runs of releases 1.1 and 1.2 carry the
-# variants -eco and -power. Their partition's chain lengths come from release
-# 1.1's chain list, because neither ECO places the partition again and 1.2
-# adds no flop.
+# the hand-off views do, and its sign-off runs, which carry the release's
+# variant (-eco, -power or -1200). The partition's chain lengths of releases
+# 1.1 and 1.2 come from release 1.1's chain list, because neither ECO places
+# the partition again and 1.2 adds no flop. The grade places both levels anew.
+REPORT_VARIANT := $(HANDOFF_VARIANT)
+REPORT_LEVELS := $(HANDOFF_LEVELS)
 ifeq ($(HANDOFF_RELEASE),1.0)
-REPORT_VARIANT :=
 REPORT_WORK := $(BUILD)
 REPORT_PLANE_LEF := $(PLANE_LEF)
 REPORT_PLANE_CHAINS := $(BUILD)/sdn_plane/place.log
+REPORT_TOP_CHAINS := $(BUILD)/sdn_top/place.log
+else ifeq ($(HANDOFF_RELEASE),1.3)
+REPORT_WORK := $(HANDOFF_LEVELS)
+REPORT_PLANE_LEF := $(HANDOFF_LEVELS)/sdn_plane/sdn_plane.lef
+REPORT_PLANE_CHAINS := $(HANDOFF_LEVELS)/sdn_plane/place.log
+REPORT_TOP_CHAINS := $(HANDOFF_LEVELS)/sdn_top/place.log
 else
-REPORT_VARIANT := $(if $(filter 1.1,$(HANDOFF_RELEASE)),-eco,-power)
 REPORT_WORK := $(HANDOFF_LEVELS)
 REPORT_PLANE_LEF := $(HANDOFF_LEVELS)/sdn_plane/sdn_plane.lef
 REPORT_PLANE_CHAINS := $(BUILD)/eco/sdn_plane/chains.txt
-endif
-REPORT_LEVELS := $(HANDOFF_LEVELS)
 REPORT_TOP_CHAINS := $(BUILD)/sdn_top/place.log
+endif
 REPORT_PLANE_RUN := $(BUILD)/signoff/sdn_plane$(REPORT_VARIANT)
 REPORT_TOP_RUN := $(BUILD)/signoff/sdn_top$(REPORT_VARIANT)
 
+# the top's constraints, one file a mode: PREFIX.func.sdc and PREFIX.shift.sdc
+REPORT_TOP_SDC_PREFIX := constraints/sdn_top$(HANDOFF_SDC_VARIANT)
+
 # worst paths of both levels' sign-off runs
+# The last section weighs a period a tenth shorter than the release's own.
 SIGNOFF_RUNS = $(REPORT_PLANE_RUN) $(REPORT_TOP_RUN)
 WORST_PATHS ?= runs/worst-paths.txt
 WORST_BROKEN ?= $(REPORT_WORK)/broken/worst-paths
+WORST_PERIOD ?= $(if $(filter 1.3,$(HANDOFF_RELEASE)),757,826)
 
 .PHONY: worst-paths worst-paths-broken
 worst-paths:
 	python3 scripts/worst_paths.py $(SIGNOFF_RUNS:%=--run %) --out $(WORST_PATHS) \
-	  --name "$(RUN_NAME)" --commit $(RUN_COMMIT)
+	  --name "$(RUN_NAME)" --commit $(RUN_COMMIT) --period $(WORST_PERIOD)
 
 # Damage copies of the reports, and expect the script to fail on each: the
 # worst path without its slack row, then the worst path taken out.
@@ -65,7 +75,8 @@ BUS_PLAN_WORK ?= $(REPORT_WORK)/bus_plan
 BUS_PLAN_DOC ?= doc/bus_plan.rst
 BUS_CASES := func_slow func_fast shift_slow shift_fast
 BUS_INPUTS = FLAT_TOP_NETLIST=$(REPORT_LEVELS)/sdn_top/6_final.v FLAT_TOP_SPEF=$(REPORT_LEVELS)/sdn_top/6_final.spef \
-  FLAT_PLANE_NETLIST=$(REPORT_LEVELS)/sdn_plane/6_final.v FLAT_PLANE_SPEF=$(REPORT_LEVELS)/sdn_plane/6_final.spef
+  FLAT_PLANE_NETLIST=$(REPORT_LEVELS)/sdn_plane/6_final.v FLAT_PLANE_SPEF=$(REPORT_LEVELS)/sdn_plane/6_final.spef \
+  FLAT_SDC_PREFIX=$(REPORT_TOP_SDC_PREFIX)
 
 .PHONY: bus-plan bus-plan-broken
 bus-plan:
