@@ -199,24 +199,34 @@ $(GRADE_OWN_STEPS): grade-%: $(GRADE_SRC)/sources.done
 # Worst setup and hold of each class of paths that the trial of the grade
 # reports (runs/grade-1.rst): on the placed levels with estimated wires
 # (GRADE_CLASS_STAGE=placed), or on the final ones with the wires that their
-# sign-off runs extracted
+# sign-off runs extracted. make power-classes reports release 1.2's final
+# levels the same way, at 909 ps with release 1.0's constraints.
 GRADE_CLASS_STAGE ?= final
-.PHONY: grade-classes
-grade-classes:
-	@mkdir -p $(GRADE)/classes
-	@rm -f $(GRADE)/classes.txt
+# $(1) levels folder, $(2) suffix of the constraints, $(3) suffix of the
+# sign-off runs, $(4) stage, $(5) environment of the top
+define class_report
+	@mkdir -p $(1)/classes
+	@rm -f $(1)/classes.txt
 	for level in $(LEVELS); do \
-	  if test $(GRADE_CLASS_STAGE) = placed; then \
-	    db=$$(python3 scripts/placed_files.py $(GRADE)/$$level/place.done odb); spef=; ideal=1; \
-	  else db=$(GRADE)/$$level/6_final.odb; spef=$(BUILD)/signoff/$$level-$(GRADE_NAME)/parasitics; ideal=0; \
-	    test -f $$spef/SS.spef -a -f $$spef/FF.spef || { echo "grade-classes: no sign-off extraction in $$spef"; exit 1; }; fi; \
-	  DESIGN=$$level RESULTS_DIR=$(GRADE)/classes SDC=constraints/$$level-$(GRADE_NAME).func.sdc SIGNOFF_MODE=1 \
-	  CLASS_DB=$$db CLASS_SPEF_DIR=$$spef CLASS_IDEAL=$$ideal CLASS_TAG=$(GRADE_CLASS_STAGE) $(GRADE_ENV_sdn_top) \
-	  $(LAYOUT) scripts/grade_classes.tcl > $(GRADE)/classes/$$level.log 2>&1 \
-	    || { tail -20 $(GRADE)/classes/$$level.log; exit 1; }; \
-	  grep '^class ' $(GRADE)/classes/$$level.log | sed "s/^class /$$level /" >> $(GRADE)/classes.txt; \
+	  if test $(4) = placed; then \
+	    db=$$(python3 scripts/placed_files.py $(1)/$$level/place.done odb); spef=; ideal=1; \
+	  else db=$(1)/$$level/6_final.odb; spef=$(BUILD)/signoff/$$level$(3)/parasitics; ideal=0; \
+	    test -f $$spef/SS.spef -a -f $$spef/FF.spef || { echo "classes: no sign-off extraction in $$spef"; exit 1; }; fi; \
+	  DESIGN=$$level RESULTS_DIR=$(1)/classes SDC=constraints/$$level$(2).func.sdc SIGNOFF_MODE=1 \
+	  CLASS_DB=$$db CLASS_SPEF_DIR=$$spef CLASS_IDEAL=$$ideal CLASS_TAG=$(4) $(5) \
+	  $(LAYOUT) scripts/grade_classes.tcl > $(1)/classes/$$level.log 2>&1 \
+	    || { tail -20 $(1)/classes/$$level.log; exit 1; }; \
+	  grep '^class ' $(1)/classes/$$level.log | sed "s/^class /$$level /" >> $(1)/classes.txt; \
 	done
-	cat $(GRADE)/classes.txt
+	cat $(1)/classes.txt
+endef
+
+.PHONY: grade-classes power-classes
+grade-classes:
+	$(call class_report,$(GRADE),-$(GRADE_NAME),-$(GRADE_NAME),$(GRADE_CLASS_STAGE),$(GRADE_ENV_sdn_top))
+
+power-classes:
+	$(call class_report,$(POWER),,-power,final,$(POWER_ENV_sdn_top))
 
 # The placed partition of the grade: constraints, endpoints and loops
 .PHONY: grade-check-placed
