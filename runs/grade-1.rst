@@ -286,21 +286,39 @@ floor (``eco/grade_eco.tcl``, the ``eco`` stage of ``flow/grade.mk``). On the
 top it swapped 4 cells, the port buffers of ``in_data[68]`` and
 ``in_data[69]`` among them, and the top's worst setup slack went from -2.2 to
 +14.9 ps in the flow; ``signoff run --only slack,electrical,clocks`` then
-passed with +15.3 ps setup and +9.9 ps hold.
+passed with +15.3 ps setup and +9.9 ps hold. In the closure run, with the hold
+margin below, it swapped 48 cells and the partition none.
 
 Further trouble found on the way
 --------------------------------
 
-- Release 1.2's RTL puts a clock gate of its own in front of each SRAM. The
-  partition's tree script took SRAM clock pins off the tree and hung them on
-  the register tree through a buffer of their own; with the gate between, it
-  found no leaf and stopped. It now takes the gate's clock pin off instead,
-  moves the gate to the SRAM's pin and gives it the ICGx5 SLVT cell that
-  release 1.2's ECO used: with the RTL's ICGx1 the gate's output slew was 412
-  ps against the 320 ps limit (sign-off's electrical check failed on all
-  seven) and the SRAMs were clocked 100 ps after the registers' mean. Release
-  1.0's partition has no such gates and is rebuilt as before
-  (``release-1.0-check`` passed after the change).
+- Release 1.2's RTL puts a clock gate of its own in front of each SRAM.
+  Release 1.0's tree script takes the SRAM clock pins off the tree and hangs
+  each on the register tree through a buffer of its own; with the gate
+  between, it found no leaf and stopped. A first fix took the gate's clock
+  pin off in the SRAM's place, behind such a buffer. With the RTL's ICGx1 the
+  gate's output slew was 412 ps against the 320 ps limit (sign-off's
+  electrical check failed on all seven) and the SRAMs were clocked about 100
+  ps after the registers' mean. Moved to its SRAM as the ICGx5 SLVT cell that
+  release 1.2's ECO chose, the gate met the slew limit, but the buffers that
+  fed the gates from high in the tree slowed the subtrees they hung on: the
+  partition's tree, as the clock check measures it, spread 47.9 ps at the slow
+  corner, over its limit of 33 ps (``make grade-clock-check`` failed on all
+  four partitions). Feeding the late gated branches of the gain from higher
+  up, tried next, made the spread worse (53 ps). The script now leaves each
+  SRAM's gate on the tree as a gated branch, which the tree builder balances,
+  with the ICGx5 SLVT cell at the SRAM's clock pin; the spread fell to 18.2
+  ps slow and 13.9 ps fast, and the worst setup slack in the flow rose from
+  +8.1 to +10.8 ps. Release 1.0's partition has no such gates and is rebuilt
+  as before (``release-1.0-check`` passed in final-5).
+- Flat timing counts the top's input budgets from the mean clock arrival of
+  all registers, the partitions' included, and read hold at the input link
+  (``out_ready`` into ``u_reassembly``) at -5.2 ps over the whole design at
+  the fast corner, 13 ps below the top's own timing, while every path across
+  a partition edge passed. The grade's top repairs hold with a margin of 20
+  ps instead of 10 and 12 (``TOP_HOLD_MARGIN``); flat timing then read
+  +11.9 ps, and the ECO stage took back the setup that the hold buffers cost
+  (48 cells to SLVT, worst setup -16.5 to +11.6 ps in the flow).
 
 Decision
 --------

@@ -152,3 +152,59 @@ area is the design area that the layout tool reports.
      - 0 (no net rerouted)
      - 0 router markers, 0 DRC markers beyond the stock rules (188 of 936 windows)
      - 64,432
+   * - grade-1 T1 partition (the 1200 MHz grade's trial: release 1.0's synthesis settings, ``scan_en`` at 400 ps)
+     - finish, GDS
+     - -63.0 (classes: inverse column twiddle -8.4)
+     - -6,872
+     - +9.7
+     - not recorded
+     - 0 router markers
+     - 8,598
+   * - grade-1 A partition (longer search in synthesis, leakage price 0.4)
+     - finish, GDS
+     - +2.1 (inverse column twiddle)
+     - 0
+     - +11.0
+     - not recorded
+     - 0 router markers
+     - 8,363
+   * - grade-1 B partition (longer search, leakage price 0.1; kept)
+     - finish, GDS
+     - +7.8 (sign-off, slack only: +21.9)
+     - 0
+     - +10.9 (sign-off +10.4)
+     - not recorded
+     - 0 router markers
+     - 8,328
+   * - grade-1 C and D partitions (B with larger repair margins; D also price 0.05)
+     - finish, GDS
+     - -7.3 and -1.3
+     - not recorded
+     - +9.2 and +5.3
+     - not recorded
+     - 0 router markers
+     - 8,299 and 8,389
+   * - grade-1 top (on B's partition views)
+     - finish, GDS
+     - -8.2 (sign-off, slack only: -9.0, three ``in_data`` endpoints)
+     - -15.0
+     - +7.3
+     - not recorded
+     - 0 router markers
+     - 64,459
+   * - final-5 partition (make signoff from e72c128, clean checkout, release 1.3 at 833 ps)
+     - finish, SIGNOFF PASS
+     - +10.8 (sign-off +12.8)
+     - 0
+     - +11.9 (sign-off +11.8)
+     - not reported by the partition's global route
+     - 0 router markers, 0 DRC markers beyond the stock rules (36 of 169 windows)
+     - 8,317
+   * - final-5 top (same make signoff call; ECO stage swapped 48 cells to SLVT)
+     - finish, SIGNOFF PASS
+     - +11.6 (sign-off +20.2)
+     - 0
+     - +15.1 (sign-off +13.7)
+     - 16 tracks on 15 gcell edges, 1 on 1 after the repair's reroute
+     - 0 router markers, 0 DRC markers beyond the stock rules (188 of 936 windows)
+     - 64,522

@@ -14,6 +14,21 @@ sdn_plane,setup_slack_ns,0.021503
 sdn_plane,synth_cells,31271
 sdn_plane,timed_endpoints,24466
 sdn_plane,wire_length_um,146688
+sdn_plane-1200,bench_cycles,63379
+sdn_plane-1200,bench_quads_per_kcycle,1000
+sdn_plane-1200,cell_area_um2,5278.82
+sdn_plane-1200,core_area_um2,15105.3
+sdn_plane-1200,die_area_um2,15641
+sdn_plane-1200,excepted_endpoints,380
+sdn_plane-1200,exceptions,12
+sdn_plane-1200,hold_slack_ns,0.011843
+sdn_plane-1200,max_delays_ns,0.833
+sdn_plane-1200,period_ns,0.833
+sdn_plane-1200,power_mw,26.1881
+sdn_plane-1200,setup_slack_ns,0.012817
+sdn_plane-1200,synth_cells,30100
+sdn_plane-1200,timed_endpoints,24766
+sdn_plane-1200,wire_length_um,144589
 sdn_plane-eco,bench_cycles,63379
 sdn_plane-eco,bench_quads_per_kcycle,1000
 sdn_plane-eco,cell_area_um2,5341.97
@@ -59,6 +74,21 @@ sdn_top,setup_slack_ns,0.060128
 sdn_top,synth_cells,7973
 sdn_top,timed_endpoints,11869
 sdn_top,wire_length_um,90022.3
+sdn_top-1200,bench_cycles,63379
+sdn_top-1200,bench_quads_per_kcycle,1000
+sdn_top-1200,cell_area_um2,1845.62
+sdn_top-1200,core_area_um2,91059.4
+sdn_top-1200,die_area_um2,92386.3
+sdn_top-1200,excepted_endpoints,340
+sdn_top-1200,exceptions,16
+sdn_top-1200,hold_slack_ns,0.013744
+sdn_top-1200,max_delays_ns,0.833
+sdn_top-1200,period_ns,0.833
+sdn_top-1200,power_mw,108.635
+sdn_top-1200,setup_slack_ns,0.020247
+sdn_top-1200,synth_cells,7918
+sdn_top-1200,timed_endpoints,11869
+sdn_top-1200,wire_length_um,92849.2
 sdn_top-eco,bench_cycles,63379
 sdn_top-eco,bench_quads_per_kcycle,1000
 sdn_top-eco,cell_area_um2,1755.26
