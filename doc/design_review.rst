@@ -290,3 +290,59 @@ Release 1.2 review
      - power check of ``sdn_top-power`` in final-4 (104.8 mW against
        151.7 mW; its macro class, 101.21 mW, is four times the 25.30 mW of
        the partition's run)
+
+Release 1.3 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - The plan counted the partition's clock loss as skew that the tree
+       could give back, but almost all of it is on-chip variation on the part
+       of the tree that launch and capture do not share; at 833 ps the worst
+       gain path had to lose about 57 ps of logic and repeaters
+     - high
+     - The plan states where the loss is, and a synthesis and placement trial
+       at 833 ps reported every class of paths before the first layout of
+       record. Synthesis with the longer search and SLVT within the cap,
+       release 1.0's placement and repair, and an ECO stage of SLVT swaps
+       after routing close every class; no pipeline register is added
+     - the trial ``runs/grade-1.rst``; the grade's sign-off timing in final-5
+       (partition setup +12.8 ps, hold +11.8 ps; top +20.2 ps and +13.7 ps), flat
+       timing at all four placements in final-5 (whole design +10.8 ps setup and +11.9 ps hold; FLAT PASS), and the class
+       report of final-5 (``runs/final-5.rst``)
+   * - S-2
+     - The fixed outline leaves about 75 um2 for the grade to grow
+     - medium
+     - Threshold swaps first, synthesized area checked before placement; a
+       miss would go to the pending list. The grade's synthesized partition
+       has 45 um2 less cell area than release 1.0's at 909 ps
+     - the grade's floorplan and targets checks in final-5: partition
+       utilization 55.1% (at most 56%), sign-off cell area 5,278.8 um2
+       against release 1.2's 5,343.2 um2
+   * - S-3
+     - Keeping 600 ps for the top would leave the partition's pin registers
+       206 ps and fail them by about 26 ps
+     - medium
+     - The partition keeps 282 ps behind each link, credit, reset and scan
+       pin, and the top's share is 524 ps; ``scan_en`` keeps 482 ps and the
+       top's share is 324 ps (the plan's section "Release 1.3: the 1200 MHz
+       grade")
+     - the partition's sign-off timing of its pin registers in final-5 and
+       the class report (pin inputs +13.0 ps, pin outputs +94.6 ps), and flat
+       timing across each partition edge in final-5 (worst setup across an edge +62.6 ps, FLAT PASS)
+   * - S-4
+     - The power goals scaled figures that do not depend on the clock
+     - low
+     - Goals of 28.0 mW a partition and 116.3 mW for the block; the top's
+       configuration types no partition power and takes the partition run's
+     - the grade's power and goals checks in final-5: partition 26.19 mW,
+       block 108.6 mW against 116.3 mW (its macro class, 104.75 mW, is four times the partition run's 26.19 mW), estimates on typical-only SRAM views
+
