@@ -16,9 +16,15 @@ below are read from the routed netlist.
 Releases 1.1 and 1.2 change no bus. The stations, widths, routes and register
 counts are those of release 1.0. Release 1.1's top ECO rerouted 21 nets, and
 one segment of the configuration ring came out 5 um longer. Release 1.2
-changes no cell or wire of the top, only the partitions' SRAM clocks. The
-timing figures below, regenerated from final-4, moved by at most 1.4 ps from
-final-3's, since the partitions' clock trees moved a little.
+changes no cell or wire of the top, only the partitions' SRAM clocks.
+
+Release 1.3, the 1200 MHz grade, keeps every bus, station, width, register
+count and pin, but its top is placed and routed anew from synthesis at 833
+ps, so every route and every figure below differs from release 1.2's. The
+figures below are regenerated from final-5, the grade's closure run; those of
+release 1.2, from final-4, stand in the history of this file at tag ``v1.2``.
+At the shorter period the lane buses keep well over 100 ps of setup slack,
+so the 5 and 6 cycle counts hold with the same stations.
 
 How the buses run
 -----------------
@@ -56,17 +62,17 @@ slack at the fast corner, all in ps and in the functional mode unless a row
 says otherwise. Wire lengths are in um, and the layer and route shares are
 percentages of a bus's wire. They were made by ``make bus-plan``
 (``scripts/bus_figures.tcl``, ``scripts/bus_wires.py`` and
-``scripts/bus_plan.py``) from the layouts in ``build/power/sdn_top`` and
-``build/power/sdn_plane`` of final-4, which the sign-off runs in
+``scripts/bus_plan.py``) from the layouts in ``build/grade/sdn_top`` and
+``build/grade/sdn_plane`` of final-5, which the sign-off runs in
 ``build/signoff`` judged (verdicts PASS for the top and PASS for the
 partition). The top's run records 6 sources, all equal to those of commit
-f40565b.
+e72c128.
 
 From the input ports to the input pins of all four partitions the samples pass
 5 registers, and from the output pins of all four partitions to ``out_data`` 6
-registers. The worst setup slack of any lane bus is +331.6 ps (input credit,
-sw), the worst hold slack +24.2 ps (input lane samples, ne) and the largest
-transition 102.1 ps (tile scale, sw).
+registers. The worst setup slack of any lane bus is +134.9 ps (input credit,
+nw), the worst hold slack +24.5 ps (input credit, ne) and the largest
+transition 106.4 ps (tile scale, sw).
 
 Lane buses
 ~~~~~~~~~~
@@ -101,35 +107,35 @@ input register at the notch.
    * - route
      - spine 100%
      - spine 100%
-     - spine 37%, west notch channel 63%
+     - spine 38%, west notch channel 62%
      - spine 35%, east notch channel 65%
    * - wire (um)
-     - 2058
-     - 2172
-     - 1968
-     - 1863
+     - 2056
+     - 2041
+     - 1959
+     - 1843
    * - layers (%)
-     - M2 11, M3 22, M4 32, M5 30, M6 3, M7 2
-     - M2 14, M3 25, M4 23, M5 26, M6 7, M7 6
-     - M2 13, M3 33, M4 17, M5 24, M6 8, M7 6
-     - M2 11, M3 26, M4 22, M5 23, M6 4, M7 13
+     - M2 14, M3 25, M4 28, M5 27, M6 4, M7 2
+     - M2 15, M3 30, M4 27, M5 24, M6 3, M7 1
+     - M2 11, M3 33, M4 19, M5 26, M6 5, M7 6
+     - M2 12, M3 31, M4 19, M5 22, M6 6, M7 10
    * - setup slack
-     - +421.5
-     - +467.5
-     - +341.7
-     - +438.1
+     - +350.5
+     - +359.2
+     - +356.9
+     - +369.7
    * - hold slack
-     - +28.2
-     - +24.2
-     - +33.4
-     - +31.9
+     - +32.9
+     - +30.8
+     - +32.2
+     - +33.9
    * - transition
-     - 96.3
-     - 93.9
-     - 94.5
-     - 92.5
+     - 96.0
+     - 93.0
+     - 94.2
+     - 89.8
 
-A further 796 um of wire, from the spine logic to the first stations, is shared
+A further 901 um of wire, from the spine logic to the first stations, is shared
 by the four lanes.
 
 Tile markers: partition pins ``in_tile_start``, ``in_stripe_start``, from the
@@ -162,35 +168,35 @@ input register at the notch.
    * - route
      - spine 100%
      - spine 100%
-     - spine 36%, west notch channel 64%
-     - spine 36%, east notch channel 64%
+     - spine 43%, west notch channel 57%
+     - spine 35%, east notch channel 65%
    * - wire (um)
-     - 211
-     - 212
-     - 236
-     - 240
+     - 220
+     - 210
+     - 279
+     - 246
    * - layers (%)
-     - M2 13, M3 25, M4 35, M5 27
-     - M2 12, M3 17, M4 37, M5 35, M6 1
-     - M2 10, M3 23, M4 24, M5 40, M6 3
-     - M2 21, M3 39, M4 12, M5 24, M6 4
+     - M2 10, M3 28, M4 37, M5 23, M6 2
+     - M2 8, M3 16, M4 29, M5 34, M6 11, M7 1
+     - M2 13, M3 18, M4 25, M5 28, M6 3, M7 13
+     - M2 13, M3 30, M4 22, M5 33, M6 3
    * - setup slack
-     - +466.2
-     - +404.4
-     - +416.1
-     - +405.1
+     - +386.6
+     - +405.3
+     - +363.3
+     - +372.0
    * - hold slack
-     - +44.4
-     - +45.6
-     - +44.1
-     - +45.8
+     - +42.9
+     - +31.1
+     - +45.9
+     - +43.3
    * - transition
-     - 72.4
-     - 67.1
-     - 69.9
-     - 77.6
+     - 66.8
+     - 70.4
+     - 76.1
+     - 66.5
 
-A further 164 um of wire, from the spine logic to the first stations, is shared
+A further 178 um of wire, from the spine logic to the first stations, is shared
 by the four lanes.
 
 Tile scale: partition pins ``scale_valid``, ``scale_value[15:0]``, from the
@@ -223,35 +229,35 @@ scale unit in the spine.
    * - route
      - spine 100%
      - spine 100%
-     - spine 45%, west notch channel 55%
-     - spine 45%, east notch channel 55%
+     - spine 44%, west notch channel 56%
+     - spine 44%, east notch channel 55%, over ``u_plane_se`` (M6-M7) 13 um
    * - wire (um)
-     - 2046
-     - 1936
+     - 2004
+     - 2179
      - 2199
-     - 2118
+     - 2176
    * - layers (%)
-     - M2 14, M3 23, M4 30, M5 23, M6 4, M7 6
-     - M2 15, M3 26, M4 27, M5 24, M6 4, M7 3
-     - M2 12, M3 26, M4 26, M5 31, M6 4
-     - M2 16, M3 38, M4 23, M5 22, M6 1
+     - M2 13, M3 23, M4 28, M5 28, M6 6, M7 1
+     - M2 14, M3 25, M4 27, M5 25, M6 4, M7 4
+     - M2 11, M3 32, M4 25, M5 25, M6 6, M7 1
+     - M2 15, M3 31, M4 24, M5 27, M6 1, M7 2
    * - setup slack
-     - +446.0
-     - +485.2
-     - +410.9
-     - +476.6
+     - +350.6
+     - +359.4
+     - +359.2
+     - +371.2
    * - hold slack
-     - +40.9
-     - +38.8
-     - +45.3
-     - +44.6
+     - +31.3
+     - +31.0
+     - +39.8
+     - +42.1
    * - transition
-     - 91.0
-     - 90.3
-     - 102.1
-     - 91.7
+     - 92.2
+     - 92.5
+     - 106.4
+     - 88.7
 
-A further 1462 um of wire, from the spine logic to the first stations, is
+A further 1449 um of wire, from the spine logic to the first stations, is
 shared by the four lanes.
 
 Output credit: partition pins ``out_credit``, from the reassembly buffer's pop.
@@ -283,35 +289,35 @@ Output credit: partition pins ``out_credit``, from the reassembly buffer's pop.
    * - route
      - spine 100%
      - spine 100%
-     - spine 40%, west notch channel 60%
-     - spine 30%, east notch channel 70%
+     - spine 39%, west notch channel 61%
+     - spine 32%, east notch channel 68%
    * - wire (um)
-     - 86
      - 95
-     - 147
-     - 137
+     - 85
+     - 146
+     - 126
    * - layers (%)
-     - M2 19, M3 11, M4 45, M5 25
-     - M2 23, M3 30, M4 28, M5 19
-     - M2 6, M3 33, M4 30, M5 30
-     - M2 15, M3 47, M4 7, M5 31
+     - M2 9, M3 25, M4 47, M5 19
+     - M2 18, M3 22, M4 42, M5 17
+     - M2 6, M3 28, M4 23, M5 41, M6 1
+     - M2 18, M3 38, M4 6, M5 39
    * - setup slack
-     - +511.8
-     - +503.8
-     - +474.7
-     - +450.9
+     - +433.1
+     - +435.9
+     - +395.8
+     - +382.6
    * - hold slack
-     - +35.7
+     - +30.8
+     - +34.6
      - +34.4
-     - +39.3
-     - +39.7
+     - +36.8
    * - transition
-     - 70.8
-     - 65.4
-     - 72.8
-     - 67.1
+     - 67.9
+     - 66.7
+     - 77.6
+     - 61.1
 
-A further 361 um of wire, from the spine logic to the first stations, is shared
+A further 379 um of wire, from the spine logic to the first stations, is shared
 by the four lanes.
 
 Output lane samples: partition pins ``out_valid``, ``out_sample[15:0]``, from
@@ -344,33 +350,33 @@ the partition's output pins.
    * - route
      - spine 100%
      - spine 100%
-     - spine 42%, west notch channel 57%
+     - spine 43%, west notch channel 57%
      - spine 43%, east notch channel 57%
    * - wire (um)
-     - 2444
-     - 2567
-     - 3109
-     - 3086
+     - 2701
+     - 2675
+     - 3206
+     - 3222
    * - layers (%)
-     - M2 15, M3 31, M4 33, M5 16, M6 2, M7 3
-     - M2 13, M3 30, M4 34, M5 21, M6 2, M7 1
-     - M2 14, M3 29, M4 16, M5 35, M6 2, M7 4
-     - M2 12, M3 27, M4 18, M5 37, M6 1, M7 5
+     - M2 15, M3 28, M4 30, M5 20, M6 3, M7 5
+     - M2 13, M3 34, M4 31, M5 18, M6 4
+     - M2 12, M3 24, M4 18, M5 41, M6 3, M7 2
+     - M2 11, M3 29, M4 19, M5 35, M6 3, M7 3
    * - setup slack
-     - +387.0
-     - +396.1
-     - +354.6
-     - +384.6
+     - +205.6
+     - +216.3
+     - +218.5
+     - +255.9
    * - hold slack
+     - +36.2
+     - +37.2
+     - +33.1
      - +40.1
-     - +44.1
-     - +38.0
-     - +38.7
    * - transition
-     - 89.3
-     - 90.1
-     - 88.5
-     - 95.4
+     - 87.7
+     - 85.7
+     - 91.1
+     - 88.1
 
 Input credit: partition pins ``in_credit``, from the partition's output pin.
 
@@ -402,32 +408,32 @@ Input credit: partition pins ``in_credit``, from the partition's output pin.
      - spine 100%
      - spine 100%
      - spine 53%, west notch channel 47%
-     - spine 52%, east notch channel 48%
+     - spine 50%, east notch channel 50%
    * - wire (um)
-     - 119
-     - 129
-     - 143
-     - 152
+     - 113
+     - 120
+     - 154
+     - 154
    * - layers (%)
-     - M2 21, M3 48, M4 24, M5 7
-     - M2 9, M3 19, M4 45, M5 27
-     - M2 14, M3 31, M4 24, M5 31
-     - M2 9, M3 29, M4 35, M5 27
+     - M2 14, M3 29, M4 37, M5 20
+     - M2 17, M3 28, M4 36, M5 19
+     - M2 10, M3 48, M4 30, M5 11
+     - M2 27, M3 27, M4 18, M5 28, M7 1
    * - setup slack
-     - +381.3
-     - +396.4
-     - +331.6
-     - +389.6
+     - +134.9
+     - +160.3
+     - +202.6
+     - +191.1
    * - hold slack
-     - +32.7
-     - +31.9
-     - +44.2
-     - +38.6
+     - +32.4
+     - +24.5
+     - +36.3
+     - +40.8
    * - transition
-     - 86.0
-     - 82.2
-     - 96.4
-     - 56.6
+     - 85.1
+     - 52.0
+     - 54.6
+     - 67.6
 
 Resets: partition pins ``rst_n`` and ``ring_rst_n``. Registers are counted as
 the synchronizer's flip-flops plus the pipe stages after it.
@@ -459,35 +465,35 @@ the synchronizer's flip-flops plus the pipe stages after it.
    * - route
      - spine 100%
      - spine 100%
-     - spine 54%, west notch channel 46%
-     - spine 59%, east notch channel 41%
+     - spine 64%, west notch channel 36%
+     - spine 57%, east notch channel 43%
    * - wire (um)
-     - 109
-     - 129
-     - 153
-     - 166
+     - 110
+     - 116
+     - 189
+     - 168
    * - layers (%)
-     - M2 19, M3 35, M4 33, M5 12
-     - M2 10, M3 30, M4 30, M5 21, M6 9
-     - M2 9, M3 44, M4 27, M5 10, M7 10
-     - M2 7, M3 29, M4 10, M5 25, M6 21, M7 8
+     - M2 10, M3 25, M4 34, M5 21, M6 10
+     - M2 7, M3 37, M4 39, M5 9, M6 8
+     - M2 16, M3 39, M4 26, M5 19
+     - M2 14, M3 40, M4 25, M5 21, M6 1
    * - setup slack
-     - +308.8
-     - +344.1
-     - +256.9
-     - +331.8
+     - +177.4
+     - +190.7
+     - +193.7
+     - +194.0
    * - hold slack
-     - +157.6
-     - +104.8
-     - +188.2
-     - +162.9
+     - +170.1
+     - +112.5
+     - +175.8
+     - +176.1
    * - transition
-     - 74.2
-     - 71.8
-     - 70.3
-     - 71.5
+     - 69.6
+     - 69.1
+     - 70.5
+     - 73.4
 
-A further 476 um of reset wire is shared by the four partitions.
+A further 474 um of reset wire is shared by the four partitions.
 
 Scan chains: partition pins ``scan_in`` and ``scan_out``, straight from and to
 the ports on the north edge.
@@ -513,44 +519,44 @@ the ports on the north edge.
      - 0
    * - route
      - spine 100%
-     - spine 100%
-     - spine 72%, west notch channel 28%
-     - spine 71%, over ``u_plane_se`` (M6-M7) 78 um, east notch channel 27%
+     - spine 98%, over ``u_plane_ne`` (M7) 38 um
+     - spine 72%, west notch channel 27%, over ``u_plane_sw`` (M6-M7) 74 um
+     - spine 70%, east notch channel 29%, over ``u_plane_se`` (M6-M7) 39 um
    * - wire (um)
-     - 1924
-     - 2069
-     - 4199
-     - 4040
+     - 1914
+     - 2070
+     - 4196
+     - 4043
    * - layers (%)
-     - M2 2, M3 38, M4 6, M5 44, M6 1, M7 9
-     - M2 1, M3 38, M4 9, M5 38, M6 5, M7 8
-     - M2 1, M3 16, M4 3, M5 27, M6 4, M7 48
-     - M2 1, M3 20, M4 2, M5 40, M6 2, M7 35
+     - M2 1, M3 21, M4 3, M5 35, M6 4, M7 35
+     - M3 20, M4 8, M5 37, M6 6, M7 28
+     - M3 7, M4 2, M5 30, M6 5, M7 56
+     - M3 8, M4 1, M5 20, M6 3, M7 67
    * - setup slack
-     - +138.1
-     - +146.9
-     - +81.6
-     - +91.4
+     - +65.0
+     - +66.9
+     - +77.8
+     - +62.6
    * - hold slack
-     - +38.7
-     - +42.8
-     - +90.2
-     - +104.2
+     - +41.0
+     - +55.0
+     - +90.5
+     - +84.2
    * - setup slack, shift
-     - +6530.3
-     - +6540.4
-     - +6356.5
-     - +6390.6
+     - +6591.6
+     - +6593.3
+     - +6419.2
+     - +6449.9
    * - hold slack, shift
-     - +38.7
-     - +42.8
-     - +90.2
-     - +105.9
+     - +41.0
+     - +56.3
+     - +91.8
+     - +85.5
    * - transition
-     - 83.2
-     - 80.9
      - 81.0
-     - 80.0
+     - 88.4
+     - 81.0
+     - 75.9
 
 Station places
 ~~~~~~~~~~~~~~
@@ -568,45 +574,45 @@ next to the partition pins.
      - station 2
      - station 3
    * - ``nw`` down
-     - (166.9, 111.9)
-     - (161.1, 126.3)
-     - (151.4, 138.2)
-     - (137.4, 154.4)
+     - (167.6, 112.3)
+     - (161.4, 126.4)
+     - (150.6, 137.0)
+     - (137.7, 154.6)
    * - ``nw`` up
-     - (138.7, 145.0)
-     - (150.2, 138.7)
-     - (159.3, 130.6)
-     - (167.4, 117.7)
+     - (138.8, 145.1)
+     - (151.5, 136.2)
+     - (157.7, 130.3)
+     - (167.1, 117.4)
    * - ``ne`` down
-     - (191.6, 112.1)
-     - (196.3, 124.3)
-     - (207.1, 135.8)
-     - (221.1, 153.9)
+     - (191.6, 112.3)
+     - (196.5, 124.3)
+     - (207.8, 134.8)
+     - (220.7, 154.7)
    * - ``ne`` up
-     - (219.2, 144.9)
-     - (209.0, 138.2)
-     - (199.2, 130.7)
-     - (188.6, 117.9)
+     - (219.1, 145.0)
+     - (208.9, 136.8)
+     - (198.7, 130.5)
+     - (188.2, 117.9)
    * - ``sw`` down
-     - (155.7, 94.5)
-     - (133.4, 93.5)
-     - (129.3, 84.1)
-     - (127.3, 54.5)
+     - (155.6, 94.5)
+     - (133.3, 93.6)
+     - (128.6, 84.2)
+     - (126.9, 54.6)
    * - ``sw`` up
-     - (131.2, 51.8)
-     - (131.8, 78.5)
-     - (135.1, 99.7)
-     - (152.9, 100.8)
+     - (130.8, 51.3)
+     - (131.8, 81.1)
+     - (135.2, 99.7)
+     - (152.9, 102.5)
    * - ``se`` down
-     - (203.2, 94.4)
-     - (224.6, 93.7)
-     - (228.0, 82.9)
-     - (229.0, 53.0)
+     - (202.9, 94.7)
+     - (223.9, 94.0)
+     - (228.0, 82.8)
+     - (230.2, 54.1)
    * - ``se`` up
-     - (228.7, 51.0)
-     - (226.5, 76.1)
-     - (223.2, 98.6)
-     - (204.7, 102.7)
+     - (227.5, 50.8)
+     - (226.6, 75.6)
+     - (223.2, 99.7)
+     - (204.4, 102.8)
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
@@ -631,47 +637,47 @@ between two partitions passes no register of the top.
      - 9
      - 1
      - spine 100%
-     - 1589
-     - M2 7, M3 25, M4 23, M5 36, M6 2, M7 6
-     - +1861.1
-     - +25.0
-     - 75.3
+     - 1570
+     - M2 10, M3 23, M4 20, M5 37, M6 4, M7 5
+     - +1964.0
+     - +27.8
+     - 93.8
    * - ``u_plane_nw`` to ``u_plane_sw``
      - 9
      - 0
-     - spine 52%, west notch channel 48%
-     - 1185
-     - M3 29, M4 2, M5 60, M7 9
-     - +3865.7
-     - +126.6
-     - 102.6
+     - spine 51%, west notch channel 49%
+     - 1192
+     - M2 1, M3 41, M4 2, M5 41, M7 15
+     - +3963.4
+     - +127.0
+     - 65.8
    * - ``u_plane_sw`` to ``u_plane_se``
      - 9
      - 0
-     - over ``u_plane_sw`` (M6-M7) 46 um, west notch channel 26%, spine 46%, over ``u_plane_se`` (M6-M7) 53 um, east notch channel 24%
-     - 2303
-     - M2 10, M3 16, M4 24, M5 23, M6 10, M7 17
-     - +3805.2
-     - +180.1
-     - 79.2
+     - west notch channel 28%, over ``u_plane_se`` (M6-M7) 21 um, spine 46%, east notch channel 25%
+     - 2308
+     - M2 8, M3 20, M4 28, M5 26, M6 7, M7 11
+     - +3881.4
+     - +183.8
+     - 78.6
    * - ``u_plane_se`` to ``u_plane_ne``
      - 9
      - 0
-     - east notch channel 49%, spine 51%
-     - 1260
-     - M2 1, M3 30, M4 3, M5 57, M7 9
-     - +3934.7
-     - +141.4
-     - 72.4
+     - over ``u_plane_se`` (M6-M7) 73 um, east notch channel 42%, spine 52%
+     - 1254
+     - M2 1, M3 42, M4 2, M5 49, M7 6
+     - +3986.7
+     - +131.9
+     - 66.3
    * - ``u_plane_ne`` to the control hub
      - 9
      - 0
      - spine 100%
-     - 1188
-     - M2 3, M3 43, M4 16, M5 36, M6 2
-     - +2347.6
-     - +92.4
-     - 81.2
+     - 1186
+     - M2 2, M3 43, M4 19, M5 36
+     - +2342.6
+     - +94.6
+     - 81.0
 
 Links, scan and resets at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -704,47 +710,47 @@ Links, scan and resets at the ports
      - spine 87%, west notch channel 6%, east notch channel 7%
      - spine 100%
    * - wire (um)
-     - 1070
-     - 8081
-     - 688
-     - 3890
-     - 144
+     - 1122
+     - 8206
+     - 667
+     - 4353
+     - 150
    * - layers (%)
-     - M2 17, M3 61, M4 12, M5 6, M6 1, M7 3
-     - M2 2, M3 21, M4 4, M5 40, M6 2, M7 31
-     - M2 1, M3 37, M4 7, M5 31, M6 4, M7 21
-     - M2 19, M3 43, M4 22, M5 12, M6 3, M7 2
-     - M2 1, M3 6, M4 11, M5 52, M6 13, M7 15
+     - M2 18, M3 55, M4 14, M5 13
+     - M2 2, M3 45, M4 2, M5 30, M6 2, M7 18
+     - M2 1, M3 51, M4 6, M5 38, M6 4
+     - M2 16, M3 36, M4 21, M5 21, M6 5, M7 1
+     - M2 1, M3 32, M4 12, M5 28, M6 12, M7 15
    * - setup slack
-     - +62.2
-     - +91.0
-     - +114.9
+     - +17.6
+     - +52.4
+     - +116.0
      - none
-     - +795.3
+     - +718.4
    * - hold slack
-     - +14.5
-     - +20.8
-     - +5.1
+     - +28.8
+     - +27.1
+     - +19.1
      - none
      - none
    * - setup slack, shift
      -
      -
-     - +6661.8
+     - +6676.1
      -
      -
    * - hold slack, shift
      -
      -
-     - +10.3
+     - +24.9
      -
      -
    * - transition
      - 47.3
-     - 81.4
-     - 80.9
-     - 94.5
-     - 31.9
+     - 91.7
+     - 84.0
+     - 98.9
+     - 28.6
 
 A slack of none means that no path is timed: ``scan_en`` and ``scan_mode`` are
 constant in both modes, and the raw resets reach only the synchronizers'
@@ -804,19 +810,19 @@ Clocks
      - spread at the pins
      - transition
    * - ``clk``
-     - 149
-     - spine 85%, east notch channel 7%, west notch channel 8%
-     - 2988
-     - M2 12, M3 19, M4 12, M5 11, M6 27, M7 19
+     - 109
+     - spine 80%, east notch channel 7%, west notch channel 13%
+     - 3055
+     - M2 9, M3 17, M4 19, M5 16, M6 19, M7 19
      - nan
-     - 54.2
+     - 54.9
    * - ``ring_clk``
-     - 29
-     - spine 84%, over ``u_plane_ne`` (M7) 2 um, west notch channel 8%, east notch channel 8%
-     - 878
-     - M2 11, M3 10, M4 5, M5 5, M6 30, M7 40
+     - 28
+     - spine 85%, west notch channel 8%, east notch channel 7%
+     - 920
+     - M2 8, M3 9, M4 10, M5 6, M6 28, M7 39
      - nan
-     - 63.0
+     - 54.6
 
 A tree's wire, buffers and transition run from its port to the partition pins
 and the top's clock gates and registers, without the gated branches behind the
