@@ -4,38 +4,51 @@ Orthosie-SDN integration notes
 Orthosie-SDN is one hard block, ``sdn_top``, that you place once in the camera
 SoC between the merge engine and the demosaic stage. It holds its own top
 level and four copies of the hardened partition ``sdn_plane``, one for each
-color plane, and it is built in ASAP7 for ``clk`` at 1.1 GHz. The ports,
+color plane, and it is built in ASAP7 for ``clk`` at 1.2 GHz (release 1.3) or
+1.1 GHz (release 1.2). The ports,
 registers and number formats are specified in the Orthosie-SDN interface
 document, and the bus latencies and routes in the Orthosie-SDN bus plan. These
 notes give what you need to place, supply, clock, time and test the block.
 
-The block is release 1.2, which clocks each SRAM of a plane through a clock
-gate of its own, as an ECO on release 1.1's routed layouts; release 1.1 added
-a gain floor to each plane as an ECO on release 1.0's. The figures are those of
-run final-4, the closure run in which one ``make signoff`` call rebuilt
-releases 1.0 and 1.1 from a clean checkout of commit f40565b, applied the
-release 1.2 ECO, and both 1.2 levels gave SIGNOFF PASS (run record "Closure
-run of release 1.2"). The tables marked as generated are written by ``make
+The block comes in two speed grades. These notes describe release 1.3, the
+1200 MHz grade (``clk`` at 833 ps): release 1.2's RTL, built again from
+synthesis at both levels with the grade's own constraints. Release 1.2, the
+1100 MHz grade, clocks each SRAM of a plane through a clock gate of its own,
+as an ECO on release 1.1's routed layouts; release 1.1 added a gain floor to
+each plane as an ECO on release 1.0's. The figures are those of run final-5,
+the closure run in which one ``make signoff`` call rebuilt releases 1.0, 1.1
+and 1.2 from a clean checkout of commit e72c128, built the grade, and both
+grade levels gave SIGNOFF PASS (run record "Closure run of release 1.3, the
+1200 MHz grade"). The tables marked as generated are written by ``make
 integration-figures`` from the reports of the build folder, and every other
-figure names its source. When a later run replaces final-4, renew the
+figure names its source. When a later run replaces final-5, renew the
 generated tables with ``make integration-figures HANDOFF_RUN=NAME`` and read
 the hand-written figures again.
 
-Release 1.2 changes nothing that you place against. The outline, the notch,
+The grade changes nothing that you place against. The outline, the notch,
 every pin with its layer and place, the supply grid, the clock and scan pins,
-the ring order, the keep-outs and the port budgets are those of release 1.0,
-and the partition's abstract is release 1.1's byte for byte. Only figures
-moved from final-3 to final-4. Each partition draws 25.30 mW instead of 40.01
-mW on the workload, and the block 104.81 mW instead of 163.64 mW. The worst
-static drop fell from 0.19% to 0.07% in a partition and from 0.31% to 0.20%
-in the top. Inside a partition the clock now reaches its latest sinks, the
-SRAMs behind their gates, 5.2 ps later at the slow corner and 4.3 ps later at
-the fast one, so the ``clk`` skew over all registers rose from 63.8 to 66.3 ps
-and from 42.4 to 46.8 ps. The mean insertion at the partition pins moved by
-0.2 ps, the bus and scan port figures by at most 1.4 ps, and the SRAM-facing
-figures by up to 6.1 ps. The scan chains are release 1.1's (26,724 flip-flops).
-``make HANDOFF_RELEASE=1.1 handoff`` and ``make HANDOFF_RELEASE=1.0 handoff``
-still build the earlier releases' views.
+the ring order, the keep-outs and the block's port budgets in ps are those of
+release 1.2, so either grade drops into the same place. What differs from
+release 1.2 (final-4):
+
+- ``clk`` runs at 833 ps. The block's input and output budgets stay 320 and
+  455 ps, counted from the mean clock arrival at the block's registers, so the
+  time left inside the block is 76 ps shorter on every ``clk`` path.
+- Both levels are placed and routed anew, so every cell, wire and scan chain
+  inside them differs from release 1.2's, and so do the partition's abstract
+  and timing views. The partition's pins keep their places on its inner edge.
+- Power on the workload, at the shorter period: 26.19 mW a partition
+  (25.30 mW in release 1.2) and 108.6 mW for the block (104.8 mW), estimates
+  on typical-only SRAM views. The worst static drop is 0.064% in a partition
+  and 0.20% in the top (0.068% and 0.20%).
+- The trees are built anew: the whole-design ``clk`` skew is 22.9 ps slow and
+  21.1 ps fast (34.0 and 27.5 ps in release 1.2).
+- The scan chains are stitched anew: seven ``clk`` chains of 838 to 839 flops
+  and one ``ring_clk`` chain of 121 in each partition, 26,724 scan flip-flops
+  in all, as before.
+
+``make HANDOFF_RELEASE=1.2 handoff``, ``1.1`` and ``1.0`` still build the
+earlier releases' views.
 
 Hand-off views
 --------------
@@ -44,7 +57,8 @@ Hand-off views
 databases of both levels. It depends only on the finish stamps of the two
 layouts, so it never starts a layout stage once they are up to date. It ends
 with ``make handoff-check``, which also reads the flat timing log, so run
-``make eco-flat-timing`` first.
+``make grade-flat-timing`` first, with the ``THREADS`` that built the
+layouts.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +156,7 @@ shapes in it, and the input link's pins face it from its north edge.
      - (134.784, 0) to (224.640, 86.400)
      - 89.856 x 86.400
 
-Generated by ``make integration-figures`` from run final-4. Top DEF.
+Generated by ``make integration-figures`` from run final-5. Top DEF.
 
 .. end generated outline
 
@@ -181,7 +195,7 @@ edge.
      - (359.424, 125.280)
      - MY
 
-Generated by ``make integration-figures`` from run final-4. Top DEF.
+Generated by ``make integration-figures`` from run final-5. Top DEF.
 
 .. end generated placements
 
@@ -334,7 +348,7 @@ pin centres.
      - M5
      - 203.820 to 220.620
 
-Generated by ``make integration-figures`` from run final-4. Top DEF, pin centres.
+Generated by ``make integration-figures`` from run final-5. Top DEF, pin centres.
 
 .. end generated pins
 
@@ -375,7 +389,7 @@ whole block, outside the notch.
 The specification's static drop limit of 2.5% a rail is divided into 1.0%
 inside a partition and 1.5% in the top, because the two drops add. Sign-off
 fed the top over every M7 strap along its whole length, with each partition
-drawing the 25.30 mW that its own sign-off run measured on the workload.
+drawing the 26.19 mW that its own sign-off run measured on the workload.
 
 .. generated power
 
@@ -389,16 +403,16 @@ drawing the 25.30 mW that its own sign-off run measured on the workload.
      - share of the 2.5% limit (%)
    * - ``sdn_plane``
      - PASS
-     - 25.30
-     - 0.07 (0.47 mV)
+     - 26.19
+     - 0.06 (0.45 mV)
      - 1.0
    * - ``sdn_top``
      - PASS
-     - 104.81
-     - 0.20 (1.37 mV)
+     - 108.64
+     - 0.20 (1.42 mV)
      - 1.5
 
-Generated by ``make integration-figures`` from run final-4. Sign-off reports of both levels.
+Generated by ``make integration-figures`` from run final-5. Sign-off reports of both levels.
 
 .. end generated power
 
@@ -437,38 +451,38 @@ and the top's own parasitics.
      - partition tree, pin to registers (ps)
    * - ``clk``
      - slow
-     - 324.7 to 391.0
-     - 66.3
-     - 355.4
-     - 106.9 / 103.6 / 104.1 / 108.0
-     - 4.4
-     - 223.4 to 270.3
+     - 337.1 to 401.8
+     - 64.8
+     - 367.9
+     - 81.5 / 81.4 / 81.3 / 79.2
+     - 2.3
+     - 265.6 to 298.6
    * - ``ring_clk``
      - slow
-     - 223.2 to 262.9
-     - 39.7
-     - 242.0
-     - 131.5 / 133.4 / 136.6 / 138.2
-     - 6.7
-     - 97.7 to 106.1
+     - 244.7 to 287.0
+     - 42.3
+     - 263.8
+     - 153.7 / 151.8 / 155.5 / 153.9
+     - 3.7
+     - 101.1 to 108.3
    * - ``clk``
      - fast
-     - 190.6 to 237.4
-     - 46.8
-     - 210.3
-     - 66.4 / 62.0 / 60.4 / 62.1
-     - 6.0
-     - 133.9 to 164.8
+     - 197.7 to 242.3
+     - 44.6
+     - 217.2
+     - 49.3 / 49.2 / 49.1 / 46.6
+     - 2.7
+     - 162.6 to 185.3
    * - ``ring_clk``
      - fast
-     - 136.7 to 167.9
-     - 31.2
-     - 146.8
-     - 84.2 / 85.8 / 88.4 / 89.9
-     - 5.7
-     - 61.7 to 68.2
+     - 148.1 to 175.0
+     - 26.9
+     - 159.5
+     - 96.1 / 95.3 / 96.2 / 97.5
+     - 2.2
+     - 64.2 to 69.0
 
-Generated by ``make integration-figures`` from run final-4. Own sta query, functional mode, top with the partition's views.
+Generated by ``make integration-figures`` from run final-5. Own sta query, functional mode, top with the partition's views.
 
 .. end generated clocks
 
@@ -502,7 +516,8 @@ Resets and scan
        normal operation.
 
 Each reset of one domain alone resets that domain's logic, as the interface
-document specifies. Both resets are bounded by 909 ps from the port to their
+document specifies. Both resets are bounded by one ``clk`` period, 833 ps in
+the grade (909 ps in release 1.2), from the port to their
 synchronizers and have no hold or removal check, because the synchronizers
 make the release safe.
 
@@ -523,7 +538,7 @@ every chain inverts. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
    * - ``scan_in[6:0]``
      - ``u_plane_nw`` chains 0 to 6
      - ``clk``
-     - 829 829 845 861 830 845 830
+     - 838 838 839 838 839 838 839
    * - ``scan_in[7]``
      - ``u_plane_nw`` chain 7
      - ``ring_clk``
@@ -531,7 +546,7 @@ every chain inverts. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
    * - ``scan_in[14:8]``
      - ``u_plane_ne`` chains 0 to 6
      - ``clk``
-     - 829 829 845 861 830 845 830
+     - 838 838 839 838 839 838 839
    * - ``scan_in[15]``
      - ``u_plane_ne`` chain 7
      - ``ring_clk``
@@ -539,7 +554,7 @@ every chain inverts. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
    * - ``scan_in[22:16]``
      - ``u_plane_sw`` chains 0 to 6
      - ``clk``
-     - 829 829 845 861 830 845 830
+     - 838 838 839 838 839 838 839
    * - ``scan_in[23]``
      - ``u_plane_sw`` chain 7
      - ``ring_clk``
@@ -547,7 +562,7 @@ every chain inverts. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
    * - ``scan_in[30:24]``
      - ``u_plane_se`` chains 0 to 6
      - ``clk``
-     - 829 829 845 861 830 845 830
+     - 838 838 839 838 839 838 839
    * - ``scan_in[31]``
      - ``u_plane_se`` chain 7
      - ``ring_clk``
@@ -561,7 +576,7 @@ every chain inverts. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
      - ``ring_clk``
      - 202
 
-Generated by ``make integration-figures`` from run final-4. Stitch lines of the partition's ECO and of the top's placement log, 26724 scan flip-flops in all.
+Generated by ``make integration-figures`` from run final-5. Stitch lines of both placement logs, 26724 scan flip-flops in all.
 
 .. end generated scan
 
@@ -588,9 +603,10 @@ Every partition port has a budget that counts from the mean clock arrival at
 the partition's registers. An input window gives the earliest and latest
 arrival of the data at the pin after that edge, and an output window the
 earliest and latest time that the top needs after the pin. Every ``clk`` port
-is registered inside the partition, so a budget of 600 ps gives the top 600 ps
-of the 909 ps cycle and leaves the partition the rest, less uncertainty and
-setup, between its pin and its register. Ring ports get 3.95 ns of the 5 ns
+is registered inside the partition, so a budget of 524 ps gives the top 524 ps
+of the 833 ps cycle and leaves the partition the rest, 282 ps less
+uncertainty and setup, between its pin and its register, as in release 1.2,
+where the top had 600 of 909 ps (review finding S-3). Ring ports get 3.95 ns of the 5 ns
 ring cycle, and scan pins the budget of their clock's buses. The files
 ``sdc/sdn_plane.budgets.func.sdc`` and ``.shift.sdc`` hold the same budgets in
 SDC, with the partition's drivers and loads.
@@ -613,84 +629,84 @@ that the budget assumes.
      - insertion assumed, SS / FF (ps)
    * - ``in_*``
      - ``clk``
-     - in 0 to 600, out 0 to 600
-     - 467.5
-     - 64.5
-     - 262.4 / 154.3
+     - in 0 to 524, out 0 to 524
+     - 356.9
+     - 71.8
+     - 299.6 / 180.0
    * - ``scale_*``
      - ``clk``
-     - in 0 to 600
-     - 470.1
-     - 76.6
-     - 262.4 / 154.3
+     - in 0 to 524
+     - 359.2
+     - 72.3
+     - 299.6 / 180.0
    * - ``out_*``
      - ``clk``
-     - in 0 to 600, out 0 to 600
-     - 396.1
-     - 66.6
-     - 262.4 / 154.3
+     - in 0 to 524, out 0 to 524
+     - 205.6
+     - 70.2
+     - 299.6 / 180.0
    * - ``rst_n``
      - ``clk``
-     - in 0 to 600
-     - 256.9
-     - 151.3
-     - 262.4 / 154.3
+     - in 0 to 524
+     - 177.4
+     - 164.3
+     - 299.6 / 180.0
    * - ``ring_in_*``
      - ``ring_clk``
      - in 0 to 3950
-     - 3805.2
-     - 70.4
-     - 119.0 / 73.3
+     - 3881.4
+     - 68.3
+     - 123.0 / 75.1
    * - ``ring_out_*``
      - ``ring_clk``
      - out 0 to 3950
-     - 2347.6
-     - 108.7
-     - 119.0 / 73.3
+     - 2342.6
+     - 115.4
+     - 123.0 / 75.1
    * - ``ring_rst_n``
      - ``ring_clk``
      - in 0 to 3950
-     - 4346.8
-     - 104.8
-     - 119.0 / 73.3
+     - 4283.4
+     - 112.5
+     - 123.0 / 75.1
    * - ``part_id*``
      - ``ring_clk``
      - in 0 to 3950
      - untimed
      - untimed
-     - 119.0 / 73.3
+     - 123.0 / 75.1
    * - ``scan_in[7]``
      - ``ring_clk``
      - in 0 to 3950
-     - 4257.7
-     - 38.7
-     - 119.0 / 73.3
+     - 4212.3
+     - 41.0
+     - 123.0 / 75.1
    * - ``scan_out[7]``
      - ``ring_clk``
      - out 0 to 3950
-     - 3901.5
-     - 173.1
-     - 119.0 / 73.3
+     - 3964.2
+     - 145.8
+     - 123.0 / 75.1
    * - ``scan_in*``
      - ``clk``
-     - in 0 to 600
-     - 81.6
-     - 60.1
-     - 262.4 / 154.3
+     - in 0 to 524
+     - 81.7
+     - 55.0
+     - 299.6 / 180.0
    * - ``scan_out*``
      - ``clk``
-     - out 0 to 600
-     - 107.8
-     - 91.0
-     - 262.4 / 154.3
+     - out 0 to 524
+     - 62.6
+     - 102.9
+     - 299.6 / 180.0
    * - ``scan_en``
      - ``clk``
-     - in 0 to 400
+     - in 0 to 324
      - untimed
      - untimed
-     - 262.4 / 154.3
+     - 299.6 / 180.0
 
-Generated by ``make integration-figures`` from run final-4. Flat sta run, functional mode; insertion from the partition's sign-off report.
+Generated by ``make integration-figures`` from run final-5. Flat sta run, functional mode; insertion from the partition's sign-off report.
 
 .. end generated budgets
 
@@ -724,10 +740,12 @@ netlist inside the top's view, which is worth about as much again. A view
 slack may lie at most 15 ps below the flat figure. Only a grossly wrong view
 breaks that bound, and it is wide because a pessimistic view hides no miss.
 
-In final-4 the check compared 456 slacks, all within the bounds. Of the
-largest difference of each bus and check, the most optimistic was 2.4 ps above
-the flat figure (setup of ``out_ready``) and the most pessimistic 8.9 ps below
-it (hold of ``out_ready``), as in final-3 and final-2. In final-1 the hold arcs of ``out_ready`` and
+In final-5 the check compared 456 slacks, all within the bounds. Of the
+largest difference of each bus and check, the most optimistic was 1.2 ps above
+the flat figure (hold of ``scan_in[23]``) and the most pessimistic 8.1 ps below
+it (setup of ``ring_in_data[0]``). In final-4, final-3 and final-2 the extremes
+were 2.4 ps above (setup of ``out_ready``) and 8.9 ps below (hold of
+``out_ready``). In final-1 the hold arcs of ``out_ready`` and
 ``in_data[34]`` were also the most pessimistic, 10.9 and 9.1 ps below the flat
 figure. The cause was not found.
 
@@ -754,26 +772,26 @@ Paths launched by an SRAM read, worst of each group, setup at SS:
      - read time that fails (ps)
    * - forward transposes
      - ``fakeram7_256x34``
-     - 533.8
+     - 472.3
      - 239.8
-     - 774
+     - 712
    * - inverse transposes
      - ``fakeram7_256x34``
-     - 534.2
+     - 455.3
      - 239.8
-     - 774
+     - 695
    * - overlap-add banks
      - ``fakeram_256x64``
-     - 420.3
+     - 326.2
      - 239.8
-     - 660
+     - 566
    * - noise profile
      - ``fakeram7_64x21``
-     - 487.8
+     - 374.8
      - 239.8
-     - 728
+     - 615
 
-Generated by ``make integration-figures`` from run final-4. Own sta query on sign-off's netlist and parasitics of the partition, functional mode, SS; its worst slack is 29.0 ps against sign-off's 29.0 ps.
+Generated by ``make integration-figures`` from run final-5. Own sta query on sign-off's netlist and parasitics of the partition, functional mode, SS; its worst slack is 13.3 ps against sign-off's 12.8 ps.
 
 .. end generated sram-launch
 
@@ -795,34 +813,34 @@ instead.
      - worst pin
    * - forward transposes
      - ``fakeram7_256x34``
-     - 145.3
-     - 145.4
+     - 266.6
+     - 266.6
      - 50.0
-     - 195
-     - ``addr_in[0]``
+     - 317
+     - ``addr_in[1]``
    * - inverse transposes
      - ``fakeram7_256x34``
-     - 307.1
-     - 307.1
+     - 167.9
+     - 167.9
      - 50.0
-     - 357
-     - ``ce_in``
+     - 218
+     - ``addr_in[3]``
    * - overlap-add banks
      - ``fakeram_256x64``
-     - 149.7
-     - 149.7
+     - 199.6
+     - 199.6
      - 50.0
-     - 200
-     - ``addr_in[7]``
+     - 250
+     - ``addr_in[6]``
    * - noise profile
      - ``fakeram7_64x21``
-     - 149.4
-     - 149.4
+     - 109.6
+     - 109.6
      - 50.0
-     - 199
+     - 160
      - ``addr_in[4]``
 
-Generated by ``make integration-figures`` from run final-4. Same query; the sign-off column is the partition's sign-off timing.
+Generated by ``make integration-figures`` from run final-5. Same query; the sign-off column is the partition's sign-off timing.
 
 .. end generated sram-capture
 
@@ -849,7 +867,7 @@ Making the figures again
 
    make handoff
    make handoff-check-broken
-   make integration-figures HANDOFF_RUN=final-4
+   make integration-figures HANDOFF_RUN=final-5
 
 ``make integration-figures`` reads the top's DEF, the partition's chain
 lengths that the ECO wrote and the top's placement log, both
