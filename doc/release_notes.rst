@@ -1,6 +1,120 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Orthosie-SDN is tagged ``v1.3``. It is a second speed grade of
+release 1.2, for ``clk`` at 833 ps (1200 MHz): release 1.2's RTL, bench,
+registers, pins, latency and workload, built again from synthesis at both
+levels with the grade's own constraints (``constraints/*-1200.*.sdc``), in
+release 1.2's outlines, pins, partition placements and orientations and power
+grid. Software cannot tell it from release 1.2, and it drops into the same
+place in the SoC. Release 1.2 stays the 1100 MHz part; both are built by
+``make signoff`` and keep their configurations.
+
+How it closes 833 ps. A synthesis and placement trial (``runs/grade-1.rst``)
+reported the worst slack of each class of paths before the first layout of
+record. Synthesis at the grade's period with the longer search and a leakage
+price of 0.1, so that SLVT serves the late paths within the cap, release
+1.0's placement and repair, and an ECO stage after routing that gives the
+cells of the last missing paths their SLVT twin without moving a wire close
+every class. No pipeline register was added and no count of cycles changed.
+Each SRAM's clock gate, which release 1.2's RTL adds, is left to the tree
+builder as a gated branch, as the ICGx5 SLVT cell at the SRAM's clock pin.
+The partition keeps 282 ps behind each link, credit, reset and scan pin and
+the top takes 524 ps; ``scan_en`` keeps 482 ps and the top takes 324 ps.
+
+Sign-off verdicts of the closure run final-5 (one ``make signoff`` call from a
+clean checkout of commit e72c128) and of the release runs on its build
+(``--release``, each with its own output folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - final-5
+     - release run
+   * - ``sdn_plane-1200``
+     - SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults, record
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults
+   * - ``sdn_top-1200``
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       faults, record
+     - SIGNOFF PASS, 30 passed; not applicable: frozen, antenna,
+       rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (final-4)
+     - release 1.3 (final-5)
+   * - ``clk`` period
+     - 909 ps
+     - 833 ps
+   * - partition setup and hold slack
+     - +29.0 ps, +9.8 ps
+     - +12.8 ps, +11.8 ps (margins 10 and 8 ps)
+   * - top setup and hold slack
+     - +60.1 ps, +5.9 ps
+     - +20.2 ps, +13.7 ps
+   * - flat timing, whole design, setup and hold (``func``)
+     - +20.7 ps, +5.1 ps
+     - +10.8 ps, +11.9 ps
+   * - power on the workload, partition and block
+     - 25.30 mW, 104.8 mW
+     - 26.19 mW, 108.6 mW (goals at most 28.0 and 116.3)
+   * - static drop (partition, top)
+     - 0.068%, 0.20%
+     - 0.064%, 0.20%
+   * - SLVT share (partition, top)
+     - 13.9%, 3.5%
+     - 21.6%, 5.6%
+   * - partition utilization, final
+     - 55.5%
+     - 55.1%
+   * - sign-off cell area (partition, top)
+     - 5,343.2 um2, 1,755.3 um2
+     - 5,278.8 um2, 1,845.6 um2
+   * - whole-design ``clk`` skew, slow and fast
+     - 34.0 ps, 27.5 ps
+     - 22.9 ps, 21.1 ps
+
+Every power figure rests on typical-only SRAM views and is an estimate. The
+grade's power is measured with the workload run at 0.833 ns (``[power]
+workload`` of its configurations), since its design files keep release 1.2's
+bench clock of 0.909 ns.
+
+Every own check passed on the grade in final-5, and each failed on its broken
+input: floorplan with the chain-clock rule, targets, flat timing at all four placements in both modes and corners, clock trees, latency (5 and 6 cycles at all four partitions), four-state reset and scan shift (36 chains, 26,724 scan cells). ``release-1.0-check``, ``release-1.1-check`` and the new
+``release-1.2-check`` found all three rebuilt releases equal to their
+recorded content. On final-5's build, release 1.2's two configurations gave
+SIGNOFF PASS again (``runs/final-5.rst``). ``make handoff`` builds the grade's
+views; ``HANDOFF_RELEASE=1.2``, ``1.1`` and ``1.0`` build the earlier
+releases'. On final-5's build the hand-off check passed on the grade's views (456
+slacks within +5 and -15 ps of flat timing, 16 flat log figures reproduced),
+and its broken run failed as it must. The integration notes, the bus plan,
+the worst-path list and the layout pictures were regenerated from final-5 and
+say what differs from release 1.2.
+
+Not checked or not met in release 1.3, beyond what the earlier releases list:
+
+- Power, drop and every SRAM path are estimates on typical-only SRAM views,
+  as before; the grade's block power of 108.6 mW is 3.8 mW above release
+  1.2's.
+- The class report of the trial times the paths itself from the sign-off
+  run's extraction and reads the partition's worst path 7 to 9 ps below
+  sign-off's figure; sign-off's figures are the ones that are judged.
+- The grade's ECO stage changes cells' threshold voltage only; the partition
+  needed no swap in final-5 and the top 48 (``build/grade/sdn_*/eco.log``).
+- The same six mutants survive as in release 1.2 (two in the partition, four
+  in the top), since the RTL and bench are release 1.2's.
+- DRC runs on a sample of windows, as before (36 of 169 in the partition, 188
+  of 936 in the top).
+
 Release 1.2
 -----------
 
