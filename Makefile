@@ -159,6 +159,9 @@ include eco/power.mk
 # release 1.3, the 1200 MHz speed grade of release 1.2
 include flow/grade.mk
 
+# release 1.4, the 1200 MHz grade with spare cells
+include flow/spare.mk
+
 .PHONY: synth $(STAGES) $(foreach level,$(LEVELS),synth-$(level) $(STAGES:%=%-$(level)) equivalence-$(level))
 synth: $(LEVELS:%=synth-%)
 $(foreach stage,$(STAGES),$(eval $(stage): $(LEVELS:%=$(stage)-%)))
