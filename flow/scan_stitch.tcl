@@ -113,6 +113,10 @@ foreach {clock chains} $scan_chains {
     if {![string match SDF* [[$inst getMaster] getName]]} {
       continue
     }
+    # Leave the spare flops off the chains: their scan enable is tied low
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     lassign [center $inst] x y
     set dx [expr {$x - $origin_x}]
     set dy [expr {$y - $origin_y}]

@@ -110,4 +110,11 @@ if {[info exists ::env(PLACE_DENSITY)]} {
   set density $::env(PLACE_DENSITY)
 }
 global_placement -timing_driven -density $density
+
+# Fix the spare groups of release 1.4 at the units' cells, and put each unused
+# revision cell beside its used twin
+if {[info exists ::env(SPARE_CELLS)]} {
+  source [file join [file dirname [info script]] spare_top.tcl]
+  spare_revision
+}
 save_stage 3_1_global_place
