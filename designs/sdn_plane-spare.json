@@ -80,9 +80,9 @@
       "+test=workload",
       "+test=stalls +seed=2",
       "+test=reset_main",
-      "+test=reset_ring",
+      "+test=reset_ring +also=stripe_hold",
       "+test=profile",
-      "+test=commit",
+      "+test=commit +also=commit_timing",
       "+test=markers",
       "+test=fullscale",
       "+test=zeroprof",

@@ -153,6 +153,13 @@ module sdn_tb;
   logic [20:0] profile_shadow [1:4][0:63];
   bit profile_known [1:4][0:63];
 
+  // Checks added in release 1.4, each switched on by +also=NAME
+  string also_name = "";
+  bit manual_input = 1'b0;
+  bit output_hold = 1'b0;
+  real clk_edge_time = 0.0;
+  longint phase_sent = 0;
+
   // Stall pattern
   logic [31:0] valid_state;
   logic [31:0] ready_state;
@@ -260,6 +267,7 @@ module sdn_tb;
   // Main clock side: handshakes, port checks and input drive
   always @(posedge clk) begin
     cycle = cycle + 1;
+    clk_edge_time = $realtime;
 
     // Check the ports while in reset
     if (rst_n !== 1'b1) begin
@@ -350,7 +358,7 @@ module sdn_tb;
       withdraw = 1'b0;
       in_valid <= 1'b0;
       in_data <= {junk_state[5:0], junk_state, junk_state};
-    end else if (!(in_valid && in_ready !== 1'b1)) begin
+    end else if (!manual_input && !(in_valid && in_ready !== 1'b1)) begin
       if (random_valid) begin
         valid_state = next_random(valid_state);
         if (cycle % 1024 == 0)
@@ -384,7 +392,220 @@ module sdn_tb;
     end else begin
       out_ready <= 1'b1;
     end
+    if (output_hold)
+      out_ready <= 1'b0;
   end
+
+  // Stripe change with the output held
+  //
+  // A tile waits only for the drain of the block that shares its bank rows.
+  // After a stripe of an odd count of tile rows, the last finished band is in
+  // the other bank from the next stripe's first tile row, so with the output
+  // held once the bands before it have left, the input must still run on
+  // through the first tile of the next stripe.
+  localparam int STRIPE_HOLD_LIMIT = 20000;
+  localparam int TILE_ROW_QUADS = 17 * 256;
+  localparam int BAND_QUADS = 8 * 128;
+
+  initial begin
+    int stripe_start;
+    int rows;
+    int band_outputs;
+    longint hold_start;
+    void'($value$plusargs("also=%s", also_name));
+    if (also_name != "" && also_name != "stripe_hold" && also_name != "commit_timing")
+      fail($sformatf("unknown check %s", also_name));
+    if (also_name == "stripe_hold") begin
+      wait (in_count > 0);
+      @(negedge clk);
+      stripe_start = 0;
+      for (int q = 1; q < in_count && stripe_start == 0; q++)
+        if (in_mem[q][69])
+          stripe_start = q;
+      rows = stripe_start / TILE_ROW_QUADS;
+      if (stripe_start == 0 || stripe_start % TILE_ROW_QUADS != 0 || rows < 3 || rows % 2 == 0) begin
+        fail($sformatf("stripe_hold needs a first stripe of an odd count of 3 or more tile rows (stripe start at quad %0d)",
+                       stripe_start));
+      end else begin
+        band_outputs = (rows - 2) * BAND_QUADS;
+        wait (outputs >= band_outputs);
+        hold_start = cycle;
+        output_hold = 1'b1;
+        $display("[clk %0d] output held after %0d outputs, before the last band of a stripe of %0d tile rows; input at quad %0d",
+                 cycle, outputs, rows, accepted);
+        while (accepted < stripe_start + 256 && cycle - hold_start < STRIPE_HOLD_LIMIT)
+          @(negedge clk);
+        if (accepted < stripe_start + 256)
+          fail($sformatf("input stopped at quad %0d with the output held, short of the first tile of the stripe at quad %0d",
+                         accepted, stripe_start));
+        else
+          $display("[clk %0d] first tile of the next stripe accepted with the output held, %0d outputs", cycle, outputs);
+        output_hold = 1'b0;
+      end
+    end
+  end
+
+  // Commit landing against a FETCH
+  //
+  // COMMIT and FETCH of the top cross by the same request, so packets sent at
+  // the same phase of ring_clk and clk reach the clk side in the same cycle. A
+  // FETCH captures the status in that cycle. A commit that arrives while the
+  // top searches is active at once, from the second clk edge on, so CONTROL = 0
+  // drops in_ready in the cycle after that edge. Each trial starts from a main
+  // reset, with the top searching, and sends its packet on a repeat of one
+  // phase of the two clocks.
+  function automatic int common_divisor(input int a, input int b);
+    int rest;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  task automatic trial_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (MAIN_RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (READY_RISE_LIMIT) @(negedge clk);
+    if (in_ready !== 1'b1)
+      fail("in_ready low after a main reset with the top searching");
+    progress_cycle = cycle;
+  endtask
+
+  // Send one packet from the next falling ring_clk edge of the given phase, or
+  // from this one when called on it. The clk cycle of its first byte is kept
+  // in phase_sent.
+  task automatic phase_packet(input longint base, input int period, input bit on_edge,
+                              input logic [7:0] header, input logic [7:0] addr, input logic [23:0] value,
+                              output logic [7:0] returned_header);
+    logic [7:0] bytes [0:4];
+    int waited;
+    bytes = '{header, addr, value[23:16], value[15:8], value[7:0]};
+    if (!on_edge)
+      @(negedge ring_clk);
+    while ((ring_cycle - base) % period != 0)
+      @(negedge ring_clk);
+    phase_sent = cycle;
+    for (int b = 0; b < 5; b++) begin
+      if (b > 0)
+        @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[b];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = junk_state[23:16];
+    waited = 0;
+    while (ret_q.size() < 5 && waited < RING_RETURN_LIMIT) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    #0.01;
+    returned_header = 8'hFF;
+    if (ret_q.size() < 5) begin
+      fail($sformatf("packet %02h %02h did not come back on the ring", header, addr));
+    end else begin
+      returned_header = ret_q.pop_front();
+      for (int b = 1; b < 5; b++)
+        void'(ret_q.pop_front());
+    end
+    ret_q.delete();
+    progress_cycle = cycle;
+  endtask
+
+  // Offer one stripe start in the given clk cycle, from a falling edge
+  task automatic offer_stripe_start(input longint at);
+    while (cycle < at)
+      @(negedge clk);
+    if (cycle != at || in_ready !== 1'b1)
+      fail($sformatf("stripe start for clk %0d not offered (clk %0d, in_ready %b)", at, cycle, in_ready));
+    in_valid <= 1'b1;
+    in_data <= {2'b11, 4'd0, 64'd0};
+    @(negedge clk);
+    in_valid <= 1'b0;
+    in_data <= {junk_state[5:0], junk_state, junk_state};
+  endtask
+
+  task automatic commit_timing();
+    int ring_ps;
+    int period_ps;
+    int period;
+    longint base;
+    longint sent;
+    longint stop_delay;
+    logic [7:0] header;
+    logic [23:0] status;
+    logic [23:0] value;
+    logic [23:0] expected;
+    ring_ps = int'(2000.0 * RING_HALF);
+    period_ps = int'(1000.0 * period_ns);
+    period = period_ps / common_divisor(period_ps, ring_ps);
+    $display("[clk %0d] commit timing: trials every %0d ring cycles, where both clocks repeat their phase", cycle,
+             period);
+    manual_input = 1'b1;
+    in_valid <= 1'b0;
+    write_until_taken(0, ADDR_CONTROL, 24'h000000);
+    trial_reset();
+
+    // Take a phase with no clk edge near the falling ring_clk edge
+    @(negedge ring_clk);
+    while ($realtime - clk_edge_time < 0.05 || $realtime - clk_edge_time > period_ns - 0.05)
+      @(negedge ring_clk);
+    base = ring_cycle;
+
+    // Commit CONTROL = 0 and time the stop
+    phase_sent = -1;
+    fork
+      phase_packet(base, period, 1'b1, {3'd0, 5'b10000}, ADDR_COMMIT, 24'h000000, header);
+      begin
+        wait (phase_sent >= 0);
+        @(negedge clk);
+        while (in_ready === 1'b1 && cycle - phase_sent < 400)
+          @(negedge clk);
+        stop_delay = cycle - phase_sent;
+      end
+    join
+    sent = phase_sent;
+    if (header[3] !== 1'b0)
+      fail("commit timing: the COMMIT was refused");
+    if (in_ready !== 1'b0) begin
+      fail($sformatf("commit timing: in_ready still high %0d cycles after a COMMIT of CONTROL = 0", stop_delay));
+      stop_delay = 0;
+    end else begin
+      $display("[clk %0d] COMMIT of CONTROL = 0 sent at clk %0d, in_ready low from %0d cycles later", cycle, sent,
+               stop_delay);
+    end
+    wait_idle(0, status);
+
+    // A FETCH with the same timing captures the search one cycle before the commit is active
+    for (int trial = 0; trial < 2 && stop_delay > 0; trial++) begin
+      trial_reset();
+      expected = (trial == 0) ? 24'h000004 : 24'h00000C;
+      phase_sent = -1;
+      fork
+        phase_packet(base, period, 1'b0, {3'd0, 5'b10000}, ADDR_FETCH, 24'h000000, header);
+        begin
+          wait (phase_sent >= 0);
+          offer_stripe_start(phase_sent + stop_delay - 3 + trial);
+        end
+      join
+      sent = phase_sent;
+      if (header[3] !== 1'b0)
+        fail("commit timing: the FETCH was refused");
+      wait_idle(0, status);
+      packet({3'd0, 5'b00000}, ADDR_FETCHED, FILLER, header, value);
+      $display("[clk %0d] FETCH sent at clk %0d, stripe start offered %0d cycles later: FETCHED %06h, expected %06h",
+               cycle, sent, stop_delay - 3 + trial, value, expected);
+      if (value !== expected)
+        fail($sformatf("commit timing: FETCHED %06h with the stripe start %0d cycles after the FETCH, expected %06h",
+                       value, stop_delay - 3 + trial, expected));
+    end
+    trial_reset();
+    manual_input = 1'b0;
+  endtask
 
   // Ring side: forwarding delay and returned bytes
   always @(posedge ring_clk) begin
@@ -1069,6 +1290,8 @@ module sdn_tb;
     $display("input: first quad at clk %0d, last at clk %0d, in_valid low in %0d cycles; output held in %0d cycles",
              first_accept_cycle, last_accept_cycle, valid_low_cycles, output_held_cycles);
     $display("FIGURE cycles %0d", cycle);
+    if (also_name == "commit_timing")
+      commit_timing();
   endtask
 
   // Register map and refusal steps
