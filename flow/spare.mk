@@ -12,7 +12,7 @@ SPARE_RTL_sdn_plane := $(call design_files,sdn_plane-$(SPARE_NAME))
 SPARE_RTL_sdn_top := $(call design_files,sdn_top-$(SPARE_NAME))
 
 # Copy the frozen RTL and the bench, and apply the patches to the copy
-$(SPARE_SRC)/sources.sha: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(SPARE_PATCHES) FORCE
+$(SPARE_SRC)/sources.sha: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/models/*.sv) $(SPARE_PATCHES) FORCE
 	$(call stamp,)
 
 $(SPARE_SRC)/sources.done: $(SPARE_SRC)/sources.sha
@@ -172,3 +172,9 @@ doc/sdn_%_spares.png: $(SPARE)/sdn_%/finish.done scripts/spare_picture.tcl $(SPA
 	  openroad -no_splash -exit scripts/spare_picture.tcl > $(SPARE)/picture_sdn_$*.log 2>&1 \
 	  || { tail -20 $(SPARE)/picture_sdn_$*.log; exit 1; }
 	test -s $@
+
+# The placed partition of release 1.4: constraints, endpoints and loops
+.PHONY: spare-check-placed
+spare-check-placed: $(SPARE)/sdn_plane/place.done
+	PLACED_DB=$$(python3 scripts/placed_files.py $< odb) SDC=$(SPARE_SDC_sdn_plane) \
+	LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" $(LAYOUT) scripts/check_placed.tcl
