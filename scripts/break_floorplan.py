@@ -23,11 +23,21 @@ def main():
 
     # Cut the first scan chain at its input.
     text, cut = re.subn(r"(\(\s*PIN\s+scan_in\[0\]\s*\))\s*\(\s*\S+\s+SI\s*\)", r"\1", text, count=1)
+    if not cut:
+        # Cut the top's first chain after its input buffer.
+        text, cut = re.subn(r"(\(\s*PIN\s+scan_in\[32\]\s*\))\s*\(\s*\S+\s+(?:SI|A)\s*\)", r"\1", text, count=1)
+
+    # Take out the first spare flop, so that the level falls one short of the planned count.
+    text, dropped = re.subn(r"^\s*- spare_\S+ SDF\S+ [^;]*;\n", "", text, count=1, flags=re.M)
+    if dropped:
+        count = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1))
+        text = re.sub(r"^COMPONENTS \d+ ;", "COMPONENTS %d ;" % (count - 1), text, count=1, flags=re.M)
 
     with open(target, "w") as out:
         out.write(text)
-    print("break_floorplan: %s with %d SRAM turned, %d pin moved west, %d chain cut" % (target, turned, moved, cut))
-    if turned + moved + cut == 0:
+    print("break_floorplan: %s with %d SRAM turned, %d pin moved west, %d chain cut, %d spare flop taken out"
+          % (target, turned, moved, cut, dropped))
+    if turned + moved + cut + dropped == 0:
         sys.exit("break_floorplan: nothing to break in %s" % source)
 
 

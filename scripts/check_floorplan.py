@@ -11,6 +11,7 @@ import sys
 TARGETS = {
     "sdn_plane": {
         "utilization": (0.50, 0.56),
+        "macros": "sram",
         "pin_edge": "east",
         "pin_band": 0.5,
         "inner_keepout_um": 10.0,
@@ -19,6 +20,7 @@ TARGETS = {
     },
     "sdn_top": {
         "utilization": None,
+        "macros": "partition",
         "pin_edge": None,
         "pin_band": None,
         "inner_keepout_um": None,
@@ -30,6 +32,9 @@ CHAIN_MOST = 1300
 CHAIN_SPREAD = 0.25
 PIN_CHANNEL_UM = 4.0
 ORIENTATIONS = {"N", "FN"}
+PARTITIONS = 4
+SPARE_PREFIX = "spare_"
+SPARE_FLOPS_PER_GROUP = 2
 
 
 class Failures:
@@ -184,6 +189,23 @@ def check_macros(result, targets, units, core, components, sizes, pins_of):
     return boxes
 
 
+def check_partitions(result, units, components, sizes):
+    partitions = {name: component for name, component in components.items() if component[0] == "sdn_plane"}
+    result.check(len(partitions) == PARTITIONS, "%d partitions (%d)" % (len(partitions), PARTITIONS))
+    boxes = {}
+    for name, (master, place) in sorted(partitions.items()):
+        if place is None or master not in sizes:
+            result.check(False, "partition %s has %s" % (name, "no place" if place is None else "no abstract"))
+            continue
+        boxes[name] = box_of((master, place), sizes, units)
+    names = sorted(boxes)
+    for index, name in enumerate(names):
+        for other in names[index + 1:]:
+            if overlap(boxes[name], boxes[other]):
+                result.check(False, "partitions %s and %s overlap" % (name, other))
+    return boxes
+
+
 def check_keepouts(result, units, components, sizes, boxes):
     inside = 0
     for name, (master, place) in components.items():
@@ -282,7 +304,7 @@ def next_scan_flop(net, end_port, nets, components, seen):
     return None, False
 
 
-def check_chains(result, targets, components, nets, lef_pins):
+def check_chains(result, targets, components, nets, lef_pins, spare_groups=None):
     index_nets(nets)
     # Find each net's driver: an output pin of a cell, or an input port.
     driver_of = {}
@@ -294,6 +316,11 @@ def check_chains(result, targets, components, nets, lef_pins):
             if lef_pins.get(master, {}).get(pin, {}).get("direction") == "OUTPUT":
                 driver_of[net] = (inst, pin)
     scan_flops = {name for name, (master, _) in components.items() if master.startswith("SDF")}
+    # Count the spare flops apart, because their tied inputs would break shift on a chain.
+    spare_flops = set()
+    if spare_groups is not None:
+        spare_flops = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+        scan_flops -= spare_flops
     plain_flops = sorted(name for name, (master, _) in components.items()
                          if re.match(r"DFF[HL]Q", master) and "sync" not in name)
     result.check(len(scan_flops) > 0, "%d scan flops" % len(scan_flops))
@@ -329,6 +356,13 @@ def check_chains(result, targets, components, nets, lef_pins):
         result.check("stage1" not in flops[-1], "chain %d does not end on a synchronizer's first stage" % chain)
     missing = scan_flops - seen
     result.check(not missing, "%d scan flops on no chain" % len(missing))
+    if spare_groups is not None:
+        planned = SPARE_FLOPS_PER_GROUP * spare_groups
+        result.check(len(spare_flops) == planned, "%d spare flops (%d in each of %d planned groups)"
+                     % (len(spare_flops), SPARE_FLOPS_PER_GROUP, spare_groups))
+        chained = sorted(spare_flops & seen)
+        result.check(not chained, "%d spare flops on a chain%s"
+                     % (len(chained), (" (%s)" % ", ".join(chained[:3])) if chained else ""))
     clk_lengths = [lengths[chain] for chain, clock in targets["chains"].items() if clock == "clk" and lengths.get(chain)]
     if clk_lengths:
         spread = (max(clk_lengths) - min(clk_lengths)) / max(clk_lengths)
@@ -360,10 +394,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--level", choices=sorted(TARGETS), required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--partition-lef", help="the partition's abstract, for the top")
+    parser.add_argument("--spare-groups", type=int, help="planned spare groups, whose flops stay off the chains")
     args = parser.parse_args()
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     lefs = args.lef or sorted(glob.glob(platform + "/lef/asap7sc7p5t_28_*_1x_*.lef") + glob.glob(platform + "/lef/fakeram*.lef"))
-    sizes, lef_pins = read_lef(lefs)
+    sizes, lef_pins = read_lef(lefs + ([args.partition_lef] if args.partition_lef else []))
     targets = TARGETS[args.level]
     print("check_floorplan: %s, %s" % (args.level, args.def_file))
     units, die, rows, components, pins, nets, routed_layers, special_layers = read_def(args.def_file)
@@ -374,13 +410,16 @@ def main():
         core[2] = max(core[2], int(row[1]) + int(row[3]) * int(row[5]))
         core[3] = max(core[3], int(row[2]) + int(row[4]) * int(round(height * units)))
     result = Failures()
-    boxes = check_macros(result, targets, units, core, components, sizes, lef_pins)
+    if targets["macros"] == "sram":
+        boxes = check_macros(result, targets, units, core, components, sizes, lef_pins)
+    else:
+        boxes = check_partitions(result, units, components, sizes)
     check_keepouts(result, units, components, sizes, boxes)
     if targets["utilization"]:
         check_utilization(result, targets, units, core, components, sizes, boxes)
     if targets["pin_edge"]:
         check_pins(result, targets, units, die, pins, targets["top_layer"])
-    check_chains(result, targets, components, nets, lef_pins)
+    check_chains(result, targets, components, nets, lef_pins, args.spare_groups)
     check_layers(result, targets, pins, routed_layers, special_layers, args.level)
     if result.count:
         print("check_floorplan: %d checks failed" % result.count)

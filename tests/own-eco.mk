@@ -52,9 +52,10 @@ eco-own-checks:
 	scripts/run_steps.sh $(ECO_OWN)/steps $(ECO_SIGNOFF_OWN_STEPS)
 
 # floorplan and scan chains of the partition
+ECO_FLOORPLAN_ARGS ?=
 eco-check-floorplan-final: $(ECO_PLANE_DONE)
 	@mkdir -p $(ECO_OWN)
-	python3 scripts/check_floorplan.py --def $(ECO_PLANE_DIR)/6_final.def --level sdn_plane \
+	python3 scripts/check_floorplan.py --def $(ECO_PLANE_DIR)/6_final.def --level sdn_plane $(ECO_FLOORPLAN_ARGS) \
 	  | tee $(ECO_OWN)/floorplan.log
 
 # A clk flop on the ring_clk chain fails hold in shift, which neither the
@@ -64,11 +65,11 @@ eco-check-floorplan-final: $(ECO_PLANE_DONE)
 ECO_CHAIN_CLOCK_MISS = check_floorplan: FAIL chain 7 is clocked by ring_clk alone (found clk, ring_clk)
 eco-check-floorplan-broken-chains: $(ECO_PLANE_DONE)
 	@mkdir -p $(ECO_BROKEN)
-	python3 scripts/check_floorplan.py --def $(ECO_PLANE_DIR)/6_final.def --level sdn_plane \
+	python3 scripts/check_floorplan.py --def $(ECO_PLANE_DIR)/6_final.def --level sdn_plane $(ECO_FLOORPLAN_ARGS) \
 	  > $(ECO_BROKEN)/chains_real.log \
 	  || { grep FAIL $(ECO_BROKEN)/chains_real.log; echo "eco-check-floorplan-broken-chains: the real DEF fails"; exit 1; }
 	python3 scripts/break_chains.py $(ECO_PLANE_DIR)/6_final.def $(ECO_BROKEN)/chains.def
-	if python3 scripts/check_floorplan.py --def $(ECO_BROKEN)/chains.def --level sdn_plane \
+	if python3 scripts/check_floorplan.py --def $(ECO_BROKEN)/chains.def --level sdn_plane $(ECO_FLOORPLAN_ARGS) \
 	  > $(ECO_BROKEN)/chains.log; then \
 	  echo "eco-check-floorplan-broken-chains: the check passed a clk flop on the ring_clk chain"; exit 1; fi
 	grep ': FAIL ' $(ECO_BROKEN)/chains.log || true
@@ -169,7 +170,7 @@ ECO_PLANE_CHAINS ?= $(ECO_PLANE_DIR)/chains.txt
 ECO_TOP_PLACE_LOG ?= $(BUILD)/sdn_top/place.log
 ECO_SCAN_NETLISTS = $(ECO_TOP_DIR)/6_final.v $(ECO_PLANE_DIR)/6_final.v
 ECO_SCAN_LENGTHS = $(ECO_OWN)/scan/lengths.txt
-ECO_SCAN_SRAM_MODELS = $(filter-out %/ICGx1_ASAP7_75t_R.sv,$(ECO_OWN_MODELS))
+ECO_SCAN_SRAM_MODELS = $(filter-out %_ASAP7_75t_R.sv,$(ECO_OWN_MODELS))
 
 eco-scan-shift: $(ECO_LEVELS_DONE) $(ECO_OWN_SRC)/sources.done $(SCAN_BUILD)/cells/.done
 	@mkdir -p $(ECO_OWN)/scan

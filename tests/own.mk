@@ -74,7 +74,8 @@ SCAN_NETLISTS ?= $(BUILD)/sdn_top/6_final.v $(BUILD)/sdn_plane/6_final.v
 SCAN_CELL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 SCAN_CELL_MODELS = $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*_RVT_*.v)
 SCAN_EMPTY_MODELS = $(wildcard $(SCAN_CELL_DIR)/empty.v)
-SCAN_SRAM_MODELS = $(filter-out %/ICGx1_ASAP7_75t_R.sv,$(OWN_MODELS))
+# The kit's models stand for its cells, so only the SRAM models come from the bench.
+SCAN_SRAM_MODELS = $(filter-out %_ASAP7_75t_R.sv,$(OWN_MODELS))
 SCAN_LENGTHS ?= $(SCAN_BUILD)/lengths.txt
 SCAN_SHIFT_ARGS = +max_length=4000 +seed=1
 SCAN_ARGS = $(SCAN_SHIFT_ARGS) $(if $(SCAN_LENGTHS),+lengths=$(SCAN_LENGTHS))

@@ -169,10 +169,20 @@ foreach clock $clocks {
   # Collect the register clock pins behind the clock, which are the sinks,
   # leaving out the clock gates, which belong to the tree
   set sinks {}
+  set spares 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set cell [get_cells -of_objects $pin]
+    # Spare flops sit behind clock gates tied shut, so no edge arrives at them.
+    if {[string match spare_* [lindex [split [get_full_name $cell] /] end]]} {
+      incr spares
+      continue
+    }
+    if {![string match ICG* [get_property $cell ref_name]]} {
       lappend sinks $pin
     }
+  }
+  if {$spares} {
+    puts "clocks: $corner $clock, $spares spare flops left out"
   }
 
   # Add the SRAM clock pins that the clock reaches
