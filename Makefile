@@ -161,6 +161,7 @@ include flow/grade.mk
 
 # release 1.4, the 1200 MHz grade with spare cells
 include flow/spare.mk
+include tests/own-spare.mk
 
 .PHONY: synth $(STAGES) $(foreach level,$(LEVELS),synth-$(level) $(STAGES:%=%-$(level)) equivalence-$(level))
 synth: $(LEVELS:%=synth-%)
@@ -221,14 +222,14 @@ designs:
 bench-sdn_plane bench-sdn_top: bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/bench/$*
 
-# Rebuild release 1.0's levels to GDS, release 1.1 on them and release 1.2 on
-# release 1.1, check all three against their recorded content, run the
-# benches of 1.0, 1.1 and 1.2, build the 1200 MHz grade (release 1.3) from
-# synthesis, sign off both of its levels, the partition first, and run the
-# project's own checks on the grade. Every step runs, and the count comes
-# last. make signoff-1.0, signoff-1.1 and signoff-1.2 run the sign-off and own
-# checks of those releases on the same build.
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-sdn_plane signoff-sdn_top
+# Rebuild release 1.0's levels to GDS, release 1.1 on them, release 1.2 on
+# release 1.1 and the 1200 MHz grade (release 1.3) from synthesis, check all
+# four against their recorded content, run their benches, build release 1.4
+# from synthesis, sign off both of its levels, the partition first, and run
+# the project's own checks on it. Every step runs, and the count comes last.
+# make signoff-1.0 to signoff-1.3 run the sign-off and own checks of those
+# releases on the same build.
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-sdn_plane signoff-sdn_top
 # Record the figures that the run gives into runs/signoff.csv, unless told otherwise
 SIGNOFF_FLAGS ?= --record
 
@@ -253,9 +254,14 @@ SIGNOFF_STEPS_1_2 := signoff-sdn_plane-power signoff-sdn_top-power power-arrival
 signoff-1.2:
 	scripts/run_steps.sh $(BUILD)/signoff-steps-1.2 $(SIGNOFF_STEPS_1_2)
 
+SIGNOFF_STEPS_1_3 := signoff-sdn_plane-$(GRADE_NAME) signoff-sdn_top-$(GRADE_NAME) grade-classes $(GRADE_OWN_STEPS)
+signoff-1.3:
+	scripts/run_steps.sh $(BUILD)/signoff-steps-1.3 $(SIGNOFF_STEPS_1_3)
+
 SIGNOFF_STEPS = release-1.0-check release-1.0-check-broken release-1.1-check release-1.1-check-broken \
-  release-1.2-check release-1.2-check-broken bench-sdn_plane bench-sdn_top bench-eco bench-power \
-  signoff-sdn_plane-$(GRADE_NAME) signoff-sdn_top-$(GRADE_NAME) grade-classes $(GRADE_OWN_STEPS)
+  release-1.2-check release-1.2-check-broken release-1.3-check release-1.3-check-broken \
+  bench-sdn_plane bench-sdn_top bench-eco bench-power bench-grade \
+  signoff-sdn_plane-$(SPARE_NAME) signoff-sdn_top-$(SPARE_NAME) spare-classes $(SPARE_OWN_STEPS)
 signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps $(SIGNOFF_STEPS)
 
@@ -301,13 +307,13 @@ clock-check-broken: $(BUILD)/sdn_top/finish.done $(BUILD)/sdn_plane/finish.done
 	@echo "clock-check-broken: the check failed on the broken top, as it must"
 
 # continuous integration
-# The 1200 MHz grade (release 1.3): lock, design and bench of its configurations,
-# its partition through global placement with its checks, equivalence of that
-# netlist, early sign-off of both levels and the floorplan check
-CI_STEPS := designs bench-grade grade-place-sdn_plane grade-check-placed@grade-place-sdn_plane \
-  grade-equivalence-sdn_plane@grade-place-sdn_plane early-sdn_plane-$(GRADE_NAME)@grade-place-sdn_plane \
-  grade-synth-sdn_top early-sdn_top-$(GRADE_NAME)@grade-synth-sdn_top \
-  grade-check-floorplan@grade-place-sdn_plane grade-check-floorplan-broken@grade-place-sdn_plane
+# Release 1.4: lock, design and bench of its configurations, its partition
+# through placement with its checks, equivalence of that netlist, early
+# sign-off of both levels and the floorplan check
+CI_STEPS := designs bench-spare spare-place-sdn_plane spare-check-placed@spare-place-sdn_plane \
+  spare-equivalence-sdn_plane@spare-place-sdn_plane early-sdn_plane-$(SPARE_NAME)@spare-place-sdn_plane \
+  spare-synth-sdn_top early-sdn_top-$(SPARE_NAME)@spare-synth-sdn_top \
+  spare-check-floorplan@spare-place-sdn_plane spare-check-floorplan-broken@spare-place-sdn_plane
 .PHONY: ci
 ci:
 	scripts/run_steps.sh $(BUILD)/ci $(CI_STEPS)

@@ -736,7 +736,13 @@ Bits ``[7:4]`` of both ``ID`` registers hold the revision of the design.
      - 0x5D5010 + part_id
 
 Release 1.2 keeps revision 1, because nothing that software can see changes
-(see Changes in release 1.2).
+(see Changes in release 1.2). Releases 1.3 and 1.4 keep revision 1 for the
+same reason.
+
+From release 1.4 on, each revision bit is driven by one of two tie cells, a
+tie-high and a tie-low cell placed beside the ring station that reads them. A
+later release can turn a bit by a change in the metal layers alone, without a
+new cell, so a metal-only fix can also raise the revision that software reads.
 
 Read the revision before you use ``GAIN_FLOOR``. On release 1.0 partition
 address 0x04 is undefined, so a write there changes nothing and sets no sticky
@@ -932,3 +938,17 @@ input link, 455 ps for the output link and 2.25 ns each way for the ring,
 counted from the mean clock arrival at the block's registers, with the shorter
 period for ``clk``. The other clocks do not change: ``ring_clk`` stays at 5.0
 ns and scan shift at 10 ns.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a new base of the 1200 MHz grade for later fixes in the metal
+layers alone. It adds spare cells at both levels and drives the revision bits
+of both ``ID`` registers from tie cells (see Identification). The spare cells
+have their inputs tied and their outputs open, so they change no function.
+Every port, register, reset value, latency in cycles, output, port budget and
+``ID`` value is release 1.3's, and the ``ID`` registers read revision 1, so
+software cannot tell release 1.4 from release 1.3. The block's outline and
+pins, the partition's outline and pins, its four placements and the power grid
+are release 1.3's.
+

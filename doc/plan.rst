@@ -1101,3 +1101,224 @@ partitions at 28.0 mW, the top's own 3.93 mW and 0.37 mW for its new
 synthesis. The top takes each partition's power from the partition's own
 sign-off run. Every power figure rests on typical-only SRAM views and is an
 estimate.
+
+Release 1.4: spare cells for metal-only changes
+-----------------------------------------------
+
+Release 1.4 is a new base of the 1200 MHz grade that a later functional fix
+can change in its metal and via layers alone. It is release 1.3 with spare
+groups spread over both levels and with the revision field of both ``ID``
+registers driven by tie cells. Function, registers, pins, latency, workload,
+outlines, the partition's four placements and orientations, the power grid and
+every limit and margin of release 1.3 stay as they are, and the ``ID``
+registers keep revision 1. It is built by ``flow/spare.mk`` into
+``build/spare`` with release 1.3's flow and settings, and signed off with
+``signoff/sdn_plane-spare.toml`` and ``signoff/sdn_top-spare.toml``, which take
+the locked limits of those names.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+``eco/revision.patch`` is applied after release 1.1's and release 1.2's
+patches. It adds ``sdn_revision``, which holds a ``TIEHIx1_ASAP7_75t_R`` and a
+``TIELOx1_ASAP7_75t_R`` cell for each of the four bits and connects one of
+them to the ``ID`` read mux, and instantiates it in the partition's and the
+top's ring registers (``u_ring/u_revision``). Both cells of a bit are kept
+through synthesis, and the flow puts the unused one beside the used one after
+global placement. Turning a bit is a change of the wire between the read mux
+and one of the two cells, so no cell is added. The eight cells of each level
+are not spares and carry no spare prefix.
+
+The spare group
+~~~~~~~~~~~~~~~
+
+A group holds the cells that the project's own ECOs needed, at the smallest
+drive that the flow allows (``flow/spare_cells.txt``). All are RVT cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - kit cell
+     - sites
+     - area (um2)
+   * - tie for every input of the group
+     - ``TIELOx1``
+     - 3
+     - 0.044
+   * - two 2-input NAND gates
+     - ``NAND2x1``
+     - 2 x 6
+     - 0.175
+   * - two 2-input NOR gates
+     - ``NOR2x1``
+     - 2 x 6
+     - 0.175
+   * - two inverters
+     - ``INVx1``
+     - 2 x 3
+     - 0.087
+   * - AND-OR
+     - ``AO21x1``
+     - 6
+     - 0.087
+   * - OR-AND
+     - ``OA21x2`` (the kit has no x1)
+     - 7
+     - 0.102
+   * - exclusive OR
+     - ``XOR2x2`` (narrower than ``XOR2x1``)
+     - 11
+     - 0.160
+   * - 2-input multiplexer
+     - ``AO22x1`` with a spare inverter on the select (the kit has no
+       multiplexer cell)
+     - 9
+     - 0.131
+   * - buffers
+     - ``BUFx2``, ``BUFx4``
+     - 5, 7
+     - 0.073, 0.102
+   * - clock gate
+     - ``ICGx1``
+     - 18
+     - 0.262
+   * - two scan flip-flops
+     - ``SDFHx1``
+     - 2 x 25
+     - 0.729
+   * - group, 16 cells
+     -
+     - 146
+     - 2.129
+
+A site is 0.054 um by one 0.27 um row. The group is placed as one block of
+two rows, about 4 um wide.
+
+Every stage behind the input buffer runs on a gated clock, and both earlier
+ECOs added clock gates (release 1.1 a stage of 49 flip-flops behind a gate of
+its own, release 1.2 seven gates), so a spare flip-flop is usable only behind
+a gate of its own (review finding M-3). The group's clock gate takes ``clk``
+in the base, with its enable and test enable tied low, and drives the group's
+two flip-flops. The flip-flops therefore get no edge and draw no clock power,
+and the gate is a sink of the ``clk`` tree like every other gate. A fix wires
+the gate's enable to the stage's enable and the flip-flops' data, and the tree
+does not change. A metal-only fix is limited to the flip-flops of the groups
+within reach of the logic it changes, two for each group.
+
+Every other input of the group is tied to the group's own tie cell, and every
+output is open. The tied flip-flops keep ``SE`` low, so a flip-flop in a chain
+would break shift, and plain flip-flops would fail the floorplan check's rule
+that every flip-flop has scan (review finding M-1). Spare instances therefore
+carry the reserved prefix ``spare_`` (``spare_<group>_<cell>``, the cell's
+name from the list above), the scan stitch skips every instance with that
+prefix, and the floorplan check counts spare flip-flops apart from the chains
+against two for each planned group.
+
+Why this mix and count
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mix follows the project's own ECOs. Release 1.1's patch was 72
+registers and clock gates and about 220 gates in one stage, and its top ECO
+three gates. Release 1.2 added seven clock gates. A change of release 1.1's
+size is beyond any spare set and needs new base layers. A metal-only fix is a
+few gates, a clock gate and a register or two in one place, which one group
+holds, and the count of groups is set by reach rather than by volume: a fix
+can use the groups within about 20 um of the logic it changes without a long
+wire that breaks the cycle.
+
+The partition's standard-cell area outside the SRAMs and the pin channels is
+about 10,800 um2. At one group for every 400 um2 (a 20 um grid) that gives
+about 27 groups, and a blind grid loses a third of its points to the SRAMs and
+the channels and leaves the strips between facing transposes far from any
+group (review finding M-2). The groups are therefore placed by legal region:
+
+- Three groups along each strip between facing SRAMs, at a sixth, a half
+  and five sixths of its height: the two strips between the facing transposes
+  (x 15.0 to 25.0 um) and the strip between the overlap-add banks (x 62.8 to
+  76.7 um), nine groups.
+- A staggered grid of 22 um over the rest of the core. A point on an SRAM,
+  its halo or a pin channel moves to the nearest open place within 10 um, and
+  is dropped where that comes within 12.1 um of another group, 26 groups.
+
+That gives 35 groups, fixed before global placement (``flow/spare_plane.tcl``),
+so that the placer and the tree work around them. The four copies of the
+partition are one design, so every copy has the same groups in mirrored
+places. The largest Manhattan distance from a standard cell's centre to the
+centre of its nearest group, taken from the trial's layout by the spare
+check, is 18.55 um (an inverter near the south edge, east of the overlap-add
+banks), and the partition's bound is 18.6 um.
+
+The top fences only the lane stations, and its other units are placed freely
+(review finding M-4), so its groups are made after global placement at the
+cell centroid of each unit, found by hierarchy name (``flow/spare_top.tcl``).
+A unit whose cells lie more than 20 um from their centroid on average gets
+two groups, at the centroids of its two halves. That gives 16 groups: one each
+at the configuration, scale and ring units, two each at the frame unit, the
+reassembly unit and each of the four lanes, and one on the input side. The
+groups are legalized next to their points, fixed, and the flow's detailed
+placement places the rest around them. The largest distance from a standard
+cell to its nearest group is 127.9 um, to the repeaters in the port band on
+the north edge, which belong to no unit. Leaving out buffers and inverters it
+is 44.6 um. The top's bound is 128.0 um, and a fix in the port band needs new
+base layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - spare flip-flops
+     - spare area (um2)
+     - distance bound (um)
+   * - ``sdn_plane``
+     - 35
+     - 560
+     - 70
+     - 74.5
+     - 18.6
+   * - ``sdn_top``
+     - 16
+     - 256
+     - 32
+     - 34.1
+     - 128.0
+
+``make spare-check`` reports the count of each kind and the distance at both
+levels against this table.
+
+Area, timing and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's 35 groups take 74.5 um2 of its core of 15,105 um2, 0.49%. The
+project's utilization check, which counts cells, SRAMs and taps over the frozen
+core, read 55.1% in release 1.3 (final-5), so release 1.4 reads about 55.6%,
+inside its 56%. The trial (``runs/spare-1.rst``) read 55.6% (8,406 of 15,105
+um2) on its layout.
+
+The groups take sites from the placer, so the trial repeated release 1.3's
+class report at placement before the first full layout. The tied cells make
+no timed path, because sign-off skips constant pins, and the flip-flops get no
+edge. Every margin of release 1.3 must hold at sign-off: at least 10 ps of
+setup and 8 ps of hold in the partition.
+
+A spare cell behind tied inputs and a closed clock gate adds leakage, and each
+gate's clock pin adds a little clock power. Both are well under 0.1 mW a
+partition, so the power goals of release 1.3 hold: at most 28.0 mW a
+partition and 116.3 mW for the block on the workload.
+
+Sign-off
+~~~~~~~~
+
+``signoff/sdn_plane-spare.toml`` and ``signoff/sdn_top-spare.toml`` include
+the locked limits of their names, which are release 1.3's with ``clk`` at
+0.833 ns. Their design files equal release 1.3's but for the RTL folder
+(``build/spare/src``), the revision module and the bench cases for the six
+mutants that survived in releases 1.1 to 1.3. The spare cells' tied inputs
+and open outputs raise no structure fault (sign-off's structure check passed
+on the trial's layouts with none listed), so the configurations list no
+structure allowance. The content checksums of release 1.3's routed DEF and
+GDS at both levels are recorded from final-5's build in
+``eco/release-1.3.sha256``, and ``make release-1.3-check`` compares every
+rebuild of release 1.3 with them, as for the earlier releases.
