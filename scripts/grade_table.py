@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Table of release 1.2 against the 1200 MHz grade, from two builds
+"""Table of one release against the next, from two builds
 
 Reads, from each build folder: the sign-off reports of both levels
 (signoff/NAME/report.json), the own checks' logs (flat timing, clock check,
-targets) and the class report of scripts/grade_classes.tcl, and prints an
-RST list-table. Every figure it prints is read from those files; a missing
+targets, and the spare check where a release has one) and the class report of
+scripts/grade_classes.tcl, and prints an RST list-table. The defaults compare
+release 1.2 with the 1200 MHz grade; --old-release and --new-release name
+others. Every figure it prints is read from those files; a missing
 file or figure stops it with an error, so that no cell of the table is left
 empty or guessed.
 """
@@ -98,21 +100,41 @@ def classes(path):
     return table
 
 
+def spares(path):
+    """Groups and reach of the spare check"""
+    match = re.search(r"^SPARE CHECK (PASS|FAIL): \w+, (\d+) groups, reach ([\d.]+) um$", read(path), re.M)
+    if not match:
+        fail("%s has no verdict line of the spare check" % path)
+    return "%s groups, %s um (SPARE CHECK %s)" % (match.group(2), match.group(3), match.group(1))
+
+
+# Sign-off variant, own-check folder and class-report folder of each release
+RELEASES = {
+    "1.2": ("-power", "power/own", "power", False),
+    "1.3": ("-1200", "grade/own", "grade", False),
+    "1.4": ("-spare", "spare/own", "spare", True),
+}
+
+
 def ps(value_ns):
     return "%+.1f ps" % (1000.0 * value_ns)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--old", required=True, help="build folder of release 1.2")
-    parser.add_argument("--new", required=True, help="build folder of the grade")
-    parser.add_argument("--old-name", default="1.2")
-    parser.add_argument("--new-name", default="1.3")
+    parser.add_argument("--old", required=True, help="build folder of the older release")
+    parser.add_argument("--new", required=True, help="build folder of the newer release")
+    parser.add_argument("--old-release", default="1.2", choices=sorted(RELEASES))
+    parser.add_argument("--new-release", default="1.3", choices=sorted(RELEASES))
+    parser.add_argument("--old-name")
+    parser.add_argument("--new-name")
     args = parser.parse_args()
+    args.old_name = args.old_name or args.old_release
+    args.new_name = args.new_name or args.new_release
 
     runs = {}
-    for side, root, variant, own in (("old", args.old, "-power", "power/own"),
-                                     ("new", args.new, "-1200", "grade/own")):
+    for side, root, release in (("old", args.old, args.old_release), ("new", args.new, args.new_release)):
+        variant, own, class_folder, has_spares = RELEASES[release]
         side_runs = {}
         for level in ("sdn_plane", "sdn_top"):
             path = "%s/signoff/%s%s/report.json" % (root, level, variant)
@@ -120,8 +142,9 @@ def main():
         side_runs["flat"] = flat("%s/%s/flat_timing.log" % (root, own))
         side_runs["clocks"] = clocks("%s/%s/clock_check.log" % (root, own))
         side_runs["targets"] = targets("%s/%s/targets.log" % (root, own))
-        class_file = "%s/%s/classes.txt" % (root, "grade" if side == "new" else "power")
-        side_runs["classes"] = classes(class_file)
+        side_runs["classes"] = classes("%s/%s/classes.txt" % (root, class_folder))
+        side_runs["spares"] = {level: spares("%s/%s/spares-%s.log" % (root, own, level)) if has_spares else "none"
+                               for level in ("sdn_plane", "sdn_top")}
         runs[side] = side_runs
 
     rows = []
@@ -174,6 +197,8 @@ def main():
                  for side in ("old", "new")]
         rows.append(("clk skew, whole design, %s" % corner, cells))
     rows.append(("clock check verdict", [runs[side]["clocks"][2] for side in ("old", "new")]))
+    for level in ("sdn_plane", "sdn_top"):
+        rows.append(("%s spare groups and reach" % level, [runs[side]["spares"][level] for side in ("old", "new")]))
 
     print(".. list-table::")
     print("   :header-rows: 1")
