@@ -81,14 +81,14 @@
       "+test=stalls +seed=2",
       "+test=reset_main",
       "+test=reset_ring +also=stripe_hold",
-      "+test=profile",
+      "+test=profile +also=tile_end_pause,drain_restart",
       "+test=commit +also=commit_timing",
-      "+test=markers",
-      "+test=fullscale",
-      "+test=zeroprof",
-      "+test=flush",
+      "+test=markers +also=search_junk",
+      "+test=fullscale +also=credit_trickle,reset_tile_start",
+      "+test=zeroprof +also=fullscale_patterns",
+      "+test=flush +also=reset_held,input_bursts",
       "+test=ring +then=ringmid",
-      "+test=floor"
+      "+test=floor +also=scale_pileup,output_phases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -153,10 +153,23 @@ module sdn_tb;
   logic [20:0] profile_shadow [1:4][0:63];
   bit profile_known [1:4][0:63];
 
-  // Checks added in release 1.4, each switched on by +also=NAME
+  // Checks added in release 1.4, each switched on by +also=NAME or by a
+  // comma-separated list +also=NAME,NAME
   string also_name = "";
+  string also_list [$];
   bit manual_input = 1'b0;
   bit output_hold = 1'b0;
+  int pause_left = 0;
+  longint ready_hold_end = 0;
+  int ready_holds = 0;
+  int next_ready_hold = 0;
+  int phase_holds = 0;
+  bit pattern_active = 1'b0;
+  int pattern_stripe = 0;
+  int pattern_outputs = 0;
+  int pattern_worst = 0;
+  bit pileup_done = 1'b0;
+  longint held_cycles = 0;
   real clk_edge_time = 0.0;
   longint phase_sent = 0;
 
@@ -304,6 +317,7 @@ module sdn_tb;
       last_accept_cycle = cycle;
       accepted = accepted + 1;
       progress_cycle = cycle;
+      shape_after_accept();
     end else if (measure_rate && first_accept_cycle >= 0 && accepted < in_count && in_valid) begin
       ready_low_cycles = ready_low_cycles + 1;
     end
@@ -327,7 +341,9 @@ module sdn_tb;
     // Compare an output quad
     if (rst_n === 1'b1 && out_valid === 1'b1 && out_ready) begin
       progress_cycle = cycle;
-      if (checking_pre) begin
+      if (pattern_active) begin
+        pattern_output(out_data);
+      end else if (checking_pre) begin
         if (pre_outputs >= pre_count)
           fail($sformatf("output %0d before the reset is past the end of out_pre.hex", pre_outputs));
         else if (out_data !== pre_mem[pre_outputs])
@@ -365,7 +381,7 @@ module sdn_tb;
           valid_percent = (valid_state[7:0] < 8'd90) ? 100 : (valid_state[7:0] < 8'd160) ? 90 :
                           (valid_state[7:0] < 8'd210) ? 60 : (valid_state[7:0] < 8'd240) ? 30 : 5;
       end
-      if (!stopped && accepted < hold_at && accepted < in_count &&
+      if (!stopped && accepted < hold_at && accepted < in_count && !input_paused() &&
           (!random_valid || int'(valid_state[31:16] % 100) < valid_percent)) begin
         in_valid <= 1'b1;
         in_data <= in_mem[accepted][69:0];
@@ -392,7 +408,7 @@ module sdn_tb;
     end else begin
       out_ready <= 1'b1;
     end
-    if (output_hold)
+    if (output_hold || output_paused())
       out_ready <= 1'b0;
   end
 
@@ -412,10 +428,8 @@ module sdn_tb;
     int rows;
     int band_outputs;
     longint hold_start;
-    void'($value$plusargs("also=%s", also_name));
-    if (also_name != "" && also_name != "stripe_hold" && also_name != "commit_timing")
-      fail($sformatf("unknown check %s", also_name));
-    if (also_name == "stripe_hold") begin
+    read_also();
+    if (also("stripe_hold")) begin
       wait (in_count > 0);
       @(negedge clk);
       stripe_start = 0;
@@ -444,6 +458,286 @@ module sdn_tb;
       end
     end
   end
+
+  // Split +also into its names and check each
+  function automatic void read_also();
+    string known [$];
+    string name;
+    known = '{"stripe_hold", "commit_timing", "credit_trickle", "drain_restart", "input_bursts", "scale_pileup",
+              "tile_end_pause", "output_phases", "search_junk", "reset_tile_start", "reset_held",
+              "fullscale_patterns"};
+    also_list.delete();
+    void'($value$plusargs("also=%s", also_name));
+    name = "";
+    for (int i = 0; i <= also_name.len(); i++) begin
+      if (i == also_name.len() || also_name[i] == ",") begin
+        if (name != "")
+          also_list.push_back(name);
+        name = "";
+      end else begin
+        name = {name, also_name.substr(i, i)};
+      end
+    end
+    foreach (also_list[i]) begin
+      bit found;
+      found = 1'b0;
+      foreach (known[k])
+        if (known[k] == also_list[i])
+          found = 1'b1;
+      if (!found)
+        fail($sformatf("unknown check %s", also_list[i]));
+    end
+    if (also_list.size() > 0)
+      $display("checks added to the run:%s", also_text());
+  endfunction
+
+  function automatic string also_text();
+    string text;
+    text = "";
+    foreach (also_list[i])
+      text = {text, " ", also_list[i]};
+    return text;
+  endfunction
+
+  function automatic bit also(input string name);
+    foreach (also_list[i])
+      if (also_list[i] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Input and output timing of the added checks
+  //
+  // These change only when quads are offered and taken, so every output is
+  // still compared with the model's out.hex.
+  localparam int BLOCK_SAMPLES = 64;
+  localparam int RESTART_STEP = 67;
+  localparam int PILEUP_CYCLES = 5000;
+  localparam int PHASE_HOLD_CYCLES = 2500;
+  localparam int JUNK_QUADS = 96;
+
+  // Set up a gap after the quad just taken
+  function automatic void shape_after_accept();
+    if (also("input_bursts") && accepted >= TILE_ROW_QUADS && accepted % 4 == 0)
+      pause_left = (accepted / 4) % 4;
+    if (also("tile_end_pause") && accepted % 256 == 0)
+      pause_left = 12 + (accepted / 256) % 9;
+  endfunction
+
+  function automatic bit input_paused();
+    if (pause_left > 0) begin
+      pause_left--;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit output_paused();
+    int period;
+
+    // Return output credits one at a time, 2 to 7 cycles apart, changing at each block
+    if (also("credit_trickle") && outputs < out_count) begin
+      period = 2 + (outputs / BLOCK_SAMPLES) % 6;
+      if (cycle % period != 0)
+        return 1'b1;
+    end
+
+    // Stop the output for 24 to 32 cycles every 67 outputs, so that the drain
+    // restarts at every word of a block in turn
+    if (also("drain_restart") && ready_hold_end <= cycle && outputs >= next_ready_hold + RESTART_STEP &&
+        outputs < out_count) begin
+      next_ready_hold = next_ready_hold + RESTART_STEP;
+      ready_hold_end = cycle + 24 + ready_holds % 9;
+      ready_holds++;
+    end
+
+    // Stop the output from the first output of the first band, so that the
+    // tiles of the third tile row wait in the input buffers
+    if (also("scale_pileup") && !pileup_done && outputs > 0) begin
+      ready_hold_end = cycle + PILEUP_CYCLES;
+      pileup_done = 1'b1;
+      $display("[clk %0d] scale_pileup: output held for %0d cycles from output %0d, input at quad %0d", cycle,
+               PILEUP_CYCLES, outputs, accepted);
+    end
+
+    // Stop the output at four places of the second tile row
+    if (also("output_phases") && phase_holds < 4 &&
+        accepted >= TILE_ROW_QUADS + phase_holds * (4 * 256 + 37) + 2 * 256) begin
+      ready_hold_end = cycle + PHASE_HOLD_CYCLES;
+      $display("[clk %0d] output_phases: output held for %0d cycles at quad %0d (quad %0d of its tile)", cycle,
+               PHASE_HOLD_CYCLES, accepted, accepted % 256);
+      phase_holds++;
+    end
+
+    if (cycle < ready_hold_end) begin
+      held_cycles++;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Offer quads that the top must discard while it searches: no markers, a
+  // tile start alone and a stripe start alone. Each must be taken at once.
+  task automatic search_junk();
+    int taken;
+    manual_input = 1'b1;
+    @(negedge clk);
+    taken = accepted;
+    for (int q = 0; q < JUNK_QUADS; q++) begin
+      in_valid <= 1'b1;
+      in_data <= {(q % 3 == 1) ? 2'b10 : (q % 3 == 2) ? 2'b01 : 2'b00, 4'(q), junk_state, junk_state};
+      @(negedge clk);
+      if (in_ready !== 1'b1)
+        fail($sformatf("search_junk: in_ready low for discarded quad %0d while the top searches", q));
+    end
+    in_valid <= 1'b0;
+    @(negedge clk);
+    $display("[clk %0d] search_junk: %0d quads without both markers taken and discarded", cycle,
+             accepted - taken);
+    if (accepted - taken != JUNK_QUADS)
+      fail($sformatf("search_junk: %0d of %0d quads taken", accepted - taken, JUNK_QUADS));
+    accepted = taken;
+    first_accept_cycle = -1;
+    manual_input = 1'b0;
+  endtask
+
+  // Main resets inside a tile, as restarts of the case. reset_tile_start pulls
+  // rst_n low for one cycle just after quad 0 of a tile is taken. reset_held
+  // holds the output from the start, so that the third tile row's first tile
+  // stops in the input buffers, and resets there.
+  initial begin
+    #0.01;
+    if (also("reset_tile_start")) begin
+      restart_index = TILE_ROW_QUADS + 5 * 256 + 1;
+      restart_cycles = SHORT_RESET_CYCLES;
+    end
+    if (also("reset_held")) begin
+      restart_index = 2 * TILE_ROW_QUADS + 8;
+      output_hold = 1'b1;
+      wait (restart_index < 0);
+      output_hold = 1'b0;
+      $display("[clk %0d] reset_held: output released after the reset with the input buffers holding a tile",
+               cycle);
+    end
+  end
+
+  // Full-scale patterns through a gain of 1.0
+  //
+  // With GAIN_FLOOR at 32768 every bin passes unscaled, so the output is the
+  // input to within the rounding of the transforms. Each lane gets its own
+  // full-scale pattern (checkerboard, its inverse, column pairs, alternate
+  // rows), and the second stripe turns the patterns by one lane, so that every
+  // plane sees two of them in its forward column FFT.
+  localparam logic [7:0] FLOOR_REGISTER = 8'h04;
+  localparam int PATTERN_ROWS = 3;
+  localparam int PATTERN_STRIPES = 2;
+  localparam int PATTERN_TOLERANCE = 256;
+  localparam int PATTERN_DRAIN_LIMIT = 20000;
+
+  function automatic logic [15:0] pattern_sample(input int pattern, input int row, input int column);
+    bit high;
+    case (pattern % 4)
+      0: high = ((row + column) & 1) == 1;
+      1: high = ((row + column) & 1) == 0;
+      2: high = (column & 2) != 0;
+      default: high = (row & 1) == 1;
+    endcase
+    return high ? 16'hFFFF : 16'h0000;
+  endfunction
+
+  function automatic logic [69:0] pattern_quad(input int stripe, input int index);
+    int tile_row;
+    int tile;
+    int y;
+    int x;
+    logic [69:0] quad;
+    tile_row = index / TILE_ROW_QUADS;
+    tile = (index % TILE_ROW_QUADS) / 256;
+    y = (index % 256) / 16;
+    x = index % 16;
+    quad = '0;
+    for (int lane = 0; lane < 4; lane++)
+      quad[16*lane +: 16] = pattern_sample(lane + stripe, 8 * tile_row - 8 + y, 8 * tile - 8 + x);
+    quad[67:64] = 4'd1;
+    quad[68] = (index % 256) == 0;
+    quad[69] = index == 0;
+    return quad;
+  endfunction
+
+  // Compare one output with the pattern at its place
+  function automatic void pattern_output(input logic [63:0] data);
+    int band;
+    int block;
+    int row;
+    int column;
+    int expected;
+    int difference;
+    band = pattern_outputs / (16 * 64);
+    block = (pattern_outputs / 64) % 16;
+    row = 8 * band + (pattern_outputs % 64) / 8;
+    column = 8 * block + pattern_outputs % 8;
+    for (int lane = 0; lane < 4; lane++) begin
+      expected = pattern_sample(lane + pattern_stripe, row, column);
+      difference = int'(data[16*lane +: 16]) - expected;
+      if (difference < 0)
+        difference = -difference;
+      if (difference > pattern_worst)
+        pattern_worst = difference;
+      if (difference > PATTERN_TOLERANCE)
+        fail($sformatf("fullscale_patterns: stripe %0d output %0d lane %0d (row %0d, column %0d): %04h, expected %04h within %0d",
+                       pattern_stripe, pattern_outputs, lane, row, column, data[16*lane +: 16], expected,
+                       PATTERN_TOLERANCE));
+    end
+    pattern_outputs++;
+  endfunction
+
+  task automatic fullscale_patterns();
+    int expected_outputs;
+    int taken;
+    int quad;
+    expected_outputs = (PATTERN_ROWS - 1) * 16 * 64;
+    manual_input = 1'b1;
+    in_valid <= 1'b0;
+    trial_reset();
+
+    // Set a gain of 1.0 in every partition
+    write_until_taken(7, ADDR_LOAD, 24'h000001);
+    wait_load_mode(7);
+    write_until_taken(7, FLOOR_REGISTER, 24'h008000);
+    write_until_taken(7, ADDR_LOAD, 24'h000000);
+    $display("[clk %0d] fullscale_patterns: GAIN_FLOOR 32768 in every partition", cycle);
+
+    for (int stripe = 0; stripe < PATTERN_STRIPES; stripe++) begin
+      pattern_stripe = stripe;
+      pattern_outputs = 0;
+      pattern_active = 1'b1;
+      @(negedge clk);
+      taken = accepted;
+      quad = 0;
+      in_valid <= 1'b1;
+      in_data <= pattern_quad(stripe, 0);
+      while (quad < PATTERN_ROWS * TILE_ROW_QUADS && cycle - progress_cycle < STALL_LIMIT) begin
+        @(negedge clk);
+        if (accepted != taken) begin
+          taken = accepted;
+          quad++;
+          in_data <= pattern_quad(stripe, quad);
+        end
+      end
+      in_valid <= 1'b0;
+      in_data <= {junk_state[5:0], junk_state, junk_state};
+      while (pattern_outputs < expected_outputs && cycle - progress_cycle < PATTERN_DRAIN_LIMIT)
+        @(negedge clk);
+      if (pattern_outputs != expected_outputs)
+        fail($sformatf("fullscale_patterns: %0d of %0d outputs of stripe %0d", pattern_outputs, expected_outputs,
+                       stripe));
+      $display("[clk %0d] fullscale_patterns: stripe %0d, %0d outputs, largest difference %0d", cycle, stripe,
+               pattern_outputs, pattern_worst);
+    end
+    repeat (LINGER_CYCLES / 10) @(negedge clk);
+    pattern_active = 1'b0;
+    manual_input = 1'b0;
+  endtask
 
   // Commit landing against a FETCH
   //
@@ -1259,6 +1553,8 @@ module sdn_tb;
     longint window;
     int rate;
     load_case();
+    if (also("search_junk"))
+      search_junk();
     hold_at = next_hold(0);
     run_events();
     $display("[clk %0d] all %0d events done", cycle, cfg_count);
@@ -1289,9 +1585,14 @@ module sdn_tb;
       $display("%0d profile entries read while tiles streamed", probes);
     $display("input: first quad at clk %0d, last at clk %0d, in_valid low in %0d cycles; output held in %0d cycles",
              first_accept_cycle, last_accept_cycle, valid_low_cycles, output_held_cycles);
+    if (also_list.size() > 0)
+      $display("added checks:%s; out_ready held low by them in %0d cycles, %0d drain restarts", also_text(),
+               held_cycles, ready_holds);
     $display("FIGURE cycles %0d", cycle);
-    if (also_name == "commit_timing")
+    if (also("commit_timing"))
       commit_timing();
+    if (also("fullscale_patterns"))
+      fullscale_patterns();
   endtask
 
   // Register map and refusal steps
