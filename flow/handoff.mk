@@ -5,40 +5,50 @@
 # finish stamps record, and nothing here starts a layout stage. The stage
 # stamps hold THREADS, though, so run the hand-off with the THREADS that built
 # the levels, or make lays them out again before it starts.
-# The views of release 1.3, the 1200 MHz grade, come from its levels in
-# $(BUILD)/grade, built from synthesis with constraints of their own.
-# HANDOFF_RELEASE=1.2, 1.1 and 1.0 build the earlier releases' views into
-# folders of their own, with release 1.0's constraints, which both ECOs keep.
-# flow/grade.mk is read after this file, so the grade's folder and name are
-# written out here.
-HANDOFF_RELEASE ?= 1.3
+# Release 1.4, the 1200 MHz grade with spare cells, is the default, from its
+# levels in $(BUILD)/spare. HANDOFF_RELEASE=1.3 builds the grade's views of
+# release 1.3 from $(BUILD)/grade, and 1.2, 1.1 and 1.0 the earlier releases',
+# each into a folder of its own. Releases 1.3 and 1.4 take the grade's
+# constraints, and 1.0 to 1.2 release 1.0's, which both ECOs keep.
+# flow/grade.mk and flow/spare.mk are read after this file, so their folders
+# and names are written out here.
+HANDOFF_RELEASE ?= 1.4
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_LEVELS := $(BUILD)
 HANDOFF := $(BUILD)/handoff-1.0
 HANDOFF_FLAT_LOG := $(BUILD)/flat_timing.log
 HANDOFF_VARIANT :=
+HANDOFF_SDC_VARIANT :=
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_LEVELS := $(BUILD)/eco
 HANDOFF := $(BUILD)/handoff-1.1
 HANDOFF_FLAT_LOG := $(BUILD)/eco/own/flat_timing.log
 HANDOFF_VARIANT := -eco
+HANDOFF_SDC_VARIANT :=
 else ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_LEVELS := $(BUILD)/power
 HANDOFF := $(BUILD)/handoff-1.2
 HANDOFF_FLAT_LOG := $(BUILD)/power/own/flat_timing.log
 HANDOFF_VARIANT := -power
+HANDOFF_SDC_VARIANT :=
 else ifeq ($(HANDOFF_RELEASE),1.3)
 HANDOFF_LEVELS := $(BUILD)/grade
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff-1.3
 HANDOFF_FLAT_LOG := $(BUILD)/grade/own/flat_timing.log
 HANDOFF_VARIANT := -1200
+HANDOFF_SDC_VARIANT := -1200
+else ifeq ($(HANDOFF_RELEASE),1.4)
+HANDOFF_LEVELS := $(BUILD)/spare
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FLAT_LOG := $(BUILD)/spare/own/flat_timing.log
+HANDOFF_VARIANT := -spare
+HANDOFF_SDC_VARIANT := -1200
 else
-$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2 or 1.3, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4, not $(HANDOFF_RELEASE))
 endif
 
 # constraints of a level and mode, and the partition's sign-off configuration,
 # whose port entries are its budgets
-HANDOFF_SDC_VARIANT := $(filter -1200,$(HANDOFF_VARIANT))
 handoff_sdc = constraints/$(1)$(HANDOFF_SDC_VARIANT).$(2).sdc
 HANDOFF_TOP_SDC_FUNC := $(call handoff_sdc,sdn_top,func)
 HANDOFF_PLANE_CONFIG := signoff/sdn_plane$(HANDOFF_VARIANT).toml

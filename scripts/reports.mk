@@ -6,9 +6,10 @@ RUN_COMMIT ?= HEAD
 
 # The reports read the levels of the release that HANDOFF_RELEASE chooses, as
 # the hand-off views do, and its sign-off runs, which carry the release's
-# variant (-eco, -power or -1200). The partition's chain lengths of releases
-# 1.1 and 1.2 come from release 1.1's chain list, because neither ECO places
-# the partition again and 1.2 adds no flop. The grade places both levels anew.
+# variant (-eco, -power, -1200 or -spare). The partition's chain lengths of
+# releases 1.1 and 1.2 come from release 1.1's chain list, because neither ECO
+# places the partition again and 1.2 adds no flop. Releases 1.3 and 1.4 place
+# both levels anew.
 REPORT_VARIANT := $(HANDOFF_VARIANT)
 REPORT_LEVELS := $(HANDOFF_LEVELS)
 ifeq ($(HANDOFF_RELEASE),1.0)
@@ -16,7 +17,7 @@ REPORT_WORK := $(BUILD)
 REPORT_PLANE_LEF := $(PLANE_LEF)
 REPORT_PLANE_CHAINS := $(BUILD)/sdn_plane/place.log
 REPORT_TOP_CHAINS := $(BUILD)/sdn_top/place.log
-else ifeq ($(HANDOFF_RELEASE),1.3)
+else ifneq ($(filter 1.3 1.4,$(HANDOFF_RELEASE)),)
 REPORT_WORK := $(HANDOFF_LEVELS)
 REPORT_PLANE_LEF := $(HANDOFF_LEVELS)/sdn_plane/sdn_plane.lef
 REPORT_PLANE_CHAINS := $(HANDOFF_LEVELS)/sdn_plane/place.log
@@ -38,7 +39,7 @@ REPORT_TOP_SDC_PREFIX := constraints/sdn_top$(HANDOFF_SDC_VARIANT)
 SIGNOFF_RUNS = $(REPORT_PLANE_RUN) $(REPORT_TOP_RUN)
 WORST_PATHS ?= runs/worst-paths.txt
 WORST_BROKEN ?= $(REPORT_WORK)/broken/worst-paths
-WORST_PERIOD ?= $(if $(filter 1.3,$(HANDOFF_RELEASE)),757,826)
+WORST_PERIOD ?= $(if $(filter 1.3 1.4,$(HANDOFF_RELEASE)),757,826)
 
 .PHONY: worst-paths worst-paths-broken
 worst-paths:
@@ -135,3 +136,32 @@ pictures: $(REPORT_LEVELS)/sdn_plane/finish.done $(REPORT_LEVELS)/sdn_top/finish
 	    || { tail -20 $(REPORT_WORK)/picture_$$level.log; exit 1; }; \
 	  test -s $(PICTURE_DIR)/$${level}_routed.png || { echo "pictures: no picture of $$level"; exit 1; }; \
 	done
+
+# Spare groups and revision cells of release 1.4's final levels, written into
+# the integration notes. flow/spare.mk is read after this file, so the folder
+# is written out here.
+SPARE_TABLE_LEVELS := $(BUILD)/spare
+SPARE_TABLE_WORK := $(SPARE_TABLE_LEVELS)/spare_table
+SPARE_TABLE_DOC ?= doc/integration.rst
+SPARE_TABLE_INPUTS = --plane-def $(SPARE_TABLE_LEVELS)/sdn_plane/6_final.def \
+  --top-def $(SPARE_TABLE_LEVELS)/sdn_top/6_final.def --cells flow/spare_cells.txt
+
+.PHONY: spare-table spare-table-broken
+spare-table: $(SPARE_TABLE_LEVELS)/sdn_plane/finish.done $(SPARE_TABLE_LEVELS)/sdn_top/finish.done
+	python3 scripts/spare_table.py $(SPARE_TABLE_INPUTS) --doc $(SPARE_TABLE_DOC) --run "$(RUN_NAME)"
+
+# Take one spare flop out of a copy of the partition's DEF, and expect the
+# table writer to fail on the group that lacks it.
+SPARE_TABLE_BROKEN_CELL := spare_g00_flop_1
+spare-table-broken: $(SPARE_TABLE_LEVELS)/sdn_plane/finish.done $(SPARE_TABLE_LEVELS)/sdn_top/finish.done
+	mkdir -p $(SPARE_TABLE_WORK)/broken
+	cp $(SPARE_TABLE_DOC) $(SPARE_TABLE_WORK)/broken/integration.rst
+	grep -v '^ *- $(SPARE_TABLE_BROKEN_CELL) ' $(SPARE_TABLE_LEVELS)/sdn_plane/6_final.def \
+	  > $(SPARE_TABLE_WORK)/broken/sdn_plane.def || true
+	! cmp -s $(SPARE_TABLE_LEVELS)/sdn_plane/6_final.def $(SPARE_TABLE_WORK)/broken/sdn_plane.def
+	if python3 scripts/spare_table.py $(SPARE_TABLE_INPUTS) --plane-def $(SPARE_TABLE_WORK)/broken/sdn_plane.def \
+	  --doc $(SPARE_TABLE_WORK)/broken/integration.rst | tee $(SPARE_TABLE_WORK)/broken/table.log; then \
+	  echo "spare-table-broken: the table writer passed a group without a flop"; exit 1; fi
+	grep -q '^SPARE TABLE FAIL' $(SPARE_TABLE_WORK)/broken/table.log
+	grep -q 'group g00 has no flop_1' $(SPARE_TABLE_WORK)/broken/table.log
+	@echo "spare-table-broken: the table writer failed on the group without a flop, as it must"
