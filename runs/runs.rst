@@ -208,3 +208,35 @@ area is the design area that the layout tool reports.
      - 16 tracks on 15 gcell edges, 1 on 1 after the repair's reroute
      - 0 router markers, 0 DRC markers beyond the stock rules (188 of 936 windows)
      - 64,522
+   * - spare-1 partition (development build, release 1.4 with 35 spare groups; ECO stage swapped no cell)
+     - finish, GDS
+     - +14.4 (sign-off slack only +17.7)
+     - 0
+     - +12.0 (sign-off slack only +11.5)
+     - not reported by the partition's global route
+     - 0 router markers
+     - not recorded
+   * - spare-1 top (on spare-1's partition views, 16 spare groups; ECO stage swapped no cell)
+     - finish, GDS
+     - +27.4 (sign-off slack only +34.6)
+     - 0
+     - +12.7 (sign-off slack only +8.6)
+     - not recorded
+     - 0 router markers
+     - not recorded
+   * - final-6 partition (make signoff from aa19445, clean checkout, release 1.4; the same DEF and GDS as spare-1)
+     - finish, SIGNOFF PASS
+     - +14.4 (sign-off +17.7)
+     - 0
+     - +12.0 (sign-off +11.5)
+     - not reported by the partition's global route
+     - 0 router markers, 0 DRC markers beyond the stock rules (36 of 169 windows)
+     - 8,406
+   * - final-6 top (same make signoff call; the same DEF and GDS as spare-1)
+     - finish, SIGNOFF PASS
+     - +27.4 (sign-off +34.6)
+     - 0
+     - +12.7 (sign-off +8.6)
+     - not recorded
+     - 0 router markers, 0 DRC markers beyond the stock rules (188 of 936 windows)
+     - 64,530

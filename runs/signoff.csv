@@ -59,6 +59,21 @@ sdn_plane-power,setup_slack_ns,0.029006
 sdn_plane-power,synth_cells,35057
 sdn_plane-power,timed_endpoints,24766
 sdn_plane-power,wire_length_um,151171
+sdn_plane-spare,bench_cycles,63379
+sdn_plane-spare,bench_quads_per_kcycle,1000
+sdn_plane-spare,cell_area_um2,5367.15
+sdn_plane-spare,core_area_um2,15105.3
+sdn_plane-spare,die_area_um2,15641
+sdn_plane-spare,excepted_endpoints,380
+sdn_plane-spare,exceptions,12
+sdn_plane-spare,hold_slack_ns,0.011541
+sdn_plane-spare,max_delays_ns,0.833
+sdn_plane-spare,period_ns,0.833
+sdn_plane-spare,power_mw,26.6106
+sdn_plane-spare,setup_slack_ns,0.017713
+sdn_plane-spare,synth_cells,30085
+sdn_plane-spare,timed_endpoints,24766
+sdn_plane-spare,wire_length_um,148040
 sdn_top,bench_cycles,63378
 sdn_top,bench_quads_per_kcycle,1000
 sdn_top,cell_area_um2,1755.1
@@ -119,3 +134,18 @@ sdn_top-power,setup_slack_ns,0.060128
 sdn_top-power,synth_cells,10533
 sdn_top-power,timed_endpoints,11869
 sdn_top-power,wire_length_um,90044.3
+sdn_top-spare,bench_cycles,63379
+sdn_top-spare,bench_quads_per_kcycle,1000
+sdn_top-spare,cell_area_um2,1853.53
+sdn_top-spare,core_area_um2,91059.4
+sdn_top-spare,die_area_um2,92386.3
+sdn_top-spare,excepted_endpoints,340
+sdn_top-spare,exceptions,16
+sdn_top-spare,hold_slack_ns,0.008592
+sdn_top-spare,max_delays_ns,0.833
+sdn_top-spare,period_ns,0.833
+sdn_top-spare,power_mw,110.562
+sdn_top-spare,setup_slack_ns,0.034616
+sdn_top-spare,synth_cells,8046
+sdn_top-spare,timed_endpoints,11869
+sdn_top-spare,wire_length_um,92402.7
