@@ -346,3 +346,67 @@ Release 1.3 review
      - the grade's power and goals checks in final-5: partition 26.19 mW,
        block 108.6 mW against 116.3 mW (its macro class, 104.75 mW, is four times the partition run's 26.19 mW), estimates on typical-only SRAM views
 
+
+Release 1.4 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M-1
+     - Spare flip-flops fail the project's own scan checks whichever way they
+       are wired: tied scan flops on no chain fail the floorplan check, a
+       tied flop in a chain breaks shift, and plain flops fail the rule that
+       every flop has scan
+     - high
+     - Spare instances carry the prefix ``spare_``; the scan stitch skips
+       them, and the floorplan check counts spare flops apart from the chains
+       against two for each planned group, at both levels
+     - the floorplan check on final-6's layouts at both levels
+       (all checks passed; 70 and 32 spare flops, none on a chain) with its broken runs failing, and the scan shift of
+       every chain in final-6 (SCAN PASS: 36 chains, spare flops not counted)
+   * - M-2
+     - A blind 20 um grid gives neither 36 groups nor a short reach in this
+       floorplan
+     - medium
+     - Groups placed by legal region: three in each strip between facing
+       SRAMs and a staggered 22 um grid over the open area, 35 groups; the
+       bound, 18.6 um, is taken from the trial's layout (the plan's section
+       on release 1.4)
+     - the spare check at both levels in final-6 (SPARE CHECK PASS: 35 groups, farthest standard cell 18.55 um against the bound of 18.6 um), with its broken
+       run failing
+   * - M-3
+     - The spare mix had no clock gate, though every stage is clock gated
+     - medium
+     - Each group holds an ``ICGx1`` fed by ``clk`` in the base, with its
+       enable and test enable tied low, driving the group's two flops; a fix
+       wires the enable, and is limited to the flops of the groups within
+       reach
+     - the spare check's clock-gate items and the clock check in final-6
+       (CLOCKS PASS, the 312 tied spare flops left out), and sign-off's clocks and crossings checks of both
+       1.4 levels in final-6; the later metal-only release
+   * - M-4
+     - The top's groups cannot be placed beside units that are placed after
+       them
+     - low
+     - The top's 16 groups are made after global placement at the cell
+       centroids of the units, found by hierarchy name, legalized and fixed
+       before detailed placement
+     - the spare check at the top in final-6 (SPARE CHECK PASS: 16 groups, 127.90 um against 128.0 um); the port band's
+       repeaters on the north edge are the farthest cells, and the plan
+       states that bound
+   * - M-5
+     - The bench has no room for new runs
+     - low
+     - The new cases ride inside existing runs of release 1.4's design files
+       (``+also=NAME``), which still list twelve runs
+     - sign-off's design, bench and mutant checks of both 1.4 levels in
+       final-6 (all passed; mutants 93.3% and 96.7%, control 100% and 95%): survivors 6 and 90 of the top are caught; 3 and
+       7 of the partition and 14 and 93 of the top still survive, with the
+       cases and reasons in ``runs/bench-1.4.rst``

@@ -10,52 +10,49 @@ registers and number formats are specified in the Orthosie-SDN interface
 document, and the bus latencies and routes in the Orthosie-SDN bus plan. These
 notes give what you need to place, supply, clock, time and test the block.
 
-The block comes in two speed grades. These notes describe release 1.3, the
-1200 MHz grade (``clk`` at 833 ps): release 1.2's RTL, built again from
-synthesis at both levels with the grade's own constraints. Release 1.2, the
-1100 MHz grade, clocks each SRAM of a plane through a clock gate of its own,
-as an ECO on release 1.1's routed layouts; release 1.1 added a gain floor to
-each plane as an ECO on release 1.0's. The figures are those of run final-5,
-the closure run in which one ``make signoff`` call rebuilt releases 1.0, 1.1
-and 1.2 from a clean checkout of commit e72c128, built the grade, and both
-grade levels gave SIGNOFF PASS (run record "Closure run of release 1.3, the
-1200 MHz grade"). The tables marked as generated are written by ``make
-integration-figures`` from the reports of the build folder, and every other
-figure names its source. When a later run replaces final-5, renew the
-generated tables with ``make integration-figures HANDOFF_RUN=NAME`` and read
-the hand-written figures again.
+The block comes in two speed grades. These notes describe release 1.4, the
+current base of the 1200 MHz grade (``clk`` at 833 ps): release 1.3 with
+spare cells at both levels and the revision bits of both ``ID`` registers
+driven by tie cells, so that the next functional fix can be made in metal
+alone (see Metal-only fixes on release 1.4). Release 1.3 is release 1.2's RTL
+built again from synthesis at both levels with the grade's own constraints.
+Release 1.2, the 1100 MHz grade, clocks each SRAM of a plane through a clock
+gate of its own, as an ECO on release 1.1's routed layouts; release 1.1 added
+a gain floor to each plane as an ECO on release 1.0's. The figures are those
+of run final-6, the closure run in which one ``make signoff`` call rebuilt
+releases 1.0 to 1.3 from a clean checkout of commit aa19445, built release
+1.4, and both 1.4 levels gave SIGNOFF PASS (run record "Closure run of
+release 1.4, spare cells on the 1200 MHz grade"). The tables marked as
+generated are written by ``make integration-figures`` and ``make
+spare-table`` from the reports of the build folder, and every other figure
+names its source. When a later run replaces final-6, renew the generated
+tables with ``make integration-figures HANDOFF_RUN=NAME`` and ``make
+spare-table RUN_NAME=NAME``, and read the hand-written figures again.
 
-The grade changes nothing that you place against. The outline, the notch,
+Release 1.4 changes nothing that you place against. The outline, the notch,
 every pin with its layer and place, the supply grid, the clock and scan pins,
-the ring order, the keep-outs and the block's port budgets in ps are those of
-release 1.2, so either grade drops into the same place. What differs from
-release 1.2 (final-4):
+the ring order, the keep-outs, the block's port budgets in ps and the
+``ID`` values are those of release 1.3, so either release drops into the same
+place. What differs from release 1.3 (final-5):
 
-- ``clk`` runs at 833 ps. The block's input and output budgets stay 320 and
-  455 ps, counted from the mean clock arrival at the block's registers, so the
-  time left inside the block is 76 ps shorter on every ``clk`` path.
-- Both levels are placed and routed anew, so every cell, wire and scan chain
-  inside them differs from release 1.2's, and so do the partition's abstract
-  and timing views. The partition's pins keep their places on its inner edge.
-- Power on the workload, at the shorter period: 26.19 mW a partition
-  (25.30 mW in release 1.2) and 108.6 mW for the block (104.8 mW), estimates
-  on typical-only SRAM views. The worst static drop is 0.064% in a partition
-  and 0.20% in the top (0.068% and 0.20%).
-- The trees are built anew: the whole-design ``clk`` skew is 22.9 ps slow and
-  21.1 ps fast (34.0 and 27.5 ps in release 1.2).
-- The scan chains are stitched anew: seven ``clk`` chains of 838 to 839 flops
-  and one ``ring_clk`` chain of 121 in each partition, 26,724 scan flip-flops
-  in all, as before.
+- Both levels are placed and routed anew with the spare groups fixed among
+  the logic, so every cell, wire and scan chain inside them differs from
+  release 1.3's, and so do the partition's abstract and timing views. The
+  partition's pins keep their places on its inner edge.
+- Power on the workload: 26.61 mW a partition (26.19 mW in release 1.3) and
+  110.6 mW for the block (108.6 mW), estimates on typical-only SRAM views. The
+  worst static drop is 0.075% in a partition and 0.21% in the top (0.064% and
+  0.20%).
+- The whole-design ``clk`` skew is 27.0 ps slow and 24.3 ps fast (22.9 and
+  21.1 ps in release 1.3). The 312 spare flip-flops sit behind clock gates
+  that are tied shut, get no clock edge and are not counted.
+- The scan chains are stitched anew, without the spare flip-flops: seven
+  ``clk`` chains and one ``ring_clk`` chain in each partition, 26,724 scan
+  flip-flops in all, as before.
 
-Release 1.4 is release 1.3 with spare cells at both levels and with the
-revision bits of both ``ID`` registers driven by tie cells, so that the next
-functional fix can be made in metal alone (see Metal-only fixes on release
-1.4). It keeps release 1.3's outline, pins, grid, budgets and revision 1, and
-it is the release that ``make handoff`` now builds. The tables that ``make
-integration-figures`` generates still hold final-5's figures of release 1.3
-until the closure run of release 1.4 renews them.
-``make HANDOFF_RELEASE=1.3 handoff`` builds release 1.3's views, and ``1.2``,
-``1.1`` and ``1.0`` still build the earlier releases'.
+``make handoff`` builds release 1.4's views. ``make HANDOFF_RELEASE=1.3
+handoff`` builds release 1.3's, and ``1.2``, ``1.1`` and ``1.0`` still build
+the earlier releases'.
 
 Hand-off views
 --------------
@@ -166,7 +163,7 @@ shapes in it, and the input link's pins face it from its north edge.
      - (134.784, 0) to (224.640, 86.400)
      - 89.856 x 86.400
 
-Generated by ``make integration-figures`` from run final-5. Top DEF.
+Generated by ``make integration-figures`` from run final-6. Top DEF.
 
 .. end generated outline
 
@@ -205,7 +202,7 @@ edge.
      - (359.424, 125.280)
      - MY
 
-Generated by ``make integration-figures`` from run final-5. Top DEF.
+Generated by ``make integration-figures`` from run final-6. Top DEF.
 
 .. end generated placements
 
@@ -358,7 +355,7 @@ pin centres.
      - M5
      - 203.820 to 220.620
 
-Generated by ``make integration-figures`` from run final-5. Top DEF, pin centres.
+Generated by ``make integration-figures`` from run final-6. Top DEF, pin centres.
 
 .. end generated pins
 
@@ -399,7 +396,7 @@ whole block, outside the notch.
 The specification's static drop limit of 2.5% a rail is divided into 1.0%
 inside a partition and 1.5% in the top, because the two drops add. Sign-off
 fed the top over every M7 strap along its whole length, with each partition
-drawing the 26.19 mW that its own sign-off run measured on the workload.
+drawing the 26.61 mW that its own sign-off run measured on the workload.
 
 .. generated power
 
@@ -413,16 +410,16 @@ drawing the 26.19 mW that its own sign-off run measured on the workload.
      - share of the 2.5% limit (%)
    * - ``sdn_plane``
      - PASS
-     - 26.19
-     - 0.06 (0.45 mV)
+     - 26.61
+     - 0.07 (0.52 mV)
      - 1.0
    * - ``sdn_top``
      - PASS
-     - 108.64
-     - 0.20 (1.42 mV)
+     - 110.56
+     - 0.21 (1.44 mV)
      - 1.5
 
-Generated by ``make integration-figures`` from run final-5. Sign-off reports of both levels.
+Generated by ``make integration-figures`` from run final-6. Sign-off reports of both levels.
 
 .. end generated power
 
@@ -461,38 +458,38 @@ and the top's own parasitics.
      - partition tree, pin to registers (ps)
    * - ``clk``
      - slow
-     - 337.1 to 401.8
-     - 64.8
-     - 367.9
-     - 81.5 / 81.4 / 81.3 / 79.2
-     - 2.3
-     - 265.6 to 298.6
+     - 361.5 to 430.0
+     - 68.6
+     - 395.2
+     - 126.0 / 121.4 / 126.4 / 125.6
+     - 5.0
+     - 244.2 to 283.4
    * - ``ring_clk``
      - slow
-     - 244.7 to 287.0
-     - 42.3
-     - 263.8
-     - 153.7 / 151.8 / 155.5 / 153.9
-     - 3.7
-     - 101.1 to 108.3
+     - 213.5 to 253.9
+     - 40.4
+     - 233.9
+     - 140.8 / 140.6 / 138.8 / 139.4
+     - 2.0
+     - 80.6 to 87.6
    * - ``clk``
      - fast
-     - 197.7 to 242.3
-     - 44.6
-     - 217.2
-     - 49.3 / 49.2 / 49.1 / 46.6
-     - 2.7
-     - 162.6 to 185.3
+     - 207.9 to 257.2
+     - 49.3
+     - 226.9
+     - 72.7 / 69.3 / 70.0 / 72.1
+     - 3.4
+     - 153.2 to 177.8
    * - ``ring_clk``
      - fast
-     - 148.1 to 175.0
-     - 26.9
-     - 159.5
-     - 96.1 / 95.3 / 96.2 / 97.5
-     - 2.2
-     - 64.2 to 69.0
+     - 131.6 to 156.4
+     - 24.8
+     - 140.9
+     - 87.3 / 87.5 / 88.2 / 90.2
+     - 2.9
+     - 52.1 to 57.3
 
-Generated by ``make integration-figures`` from run final-5. Own sta query, functional mode, top with the partition's views.
+Generated by ``make integration-figures`` from run final-6. Own sta query, functional mode, top with the partition's views.
 
 .. end generated clocks
 
@@ -586,7 +583,7 @@ every chain inverts. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
      - ``ring_clk``
      - 202
 
-Generated by ``make integration-figures`` from run final-5. Stitch lines of both placement logs, 26724 scan flip-flops in all.
+Generated by ``make integration-figures`` from run final-6. Stitch lines of both placement logs, 26724 scan flip-flops in all.
 
 .. end generated scan
 
@@ -640,83 +637,83 @@ that the budget assumes.
    * - ``in_*``
      - ``clk``
      - in 0 to 524, out 0 to 524
-     - 356.9
-     - 71.8
-     - 299.6 / 180.0
+     - 366.5
+     - 67.1
+     - 278.7 / 170.0
    * - ``scale_*``
      - ``clk``
      - in 0 to 524
-     - 359.2
-     - 72.3
-     - 299.6 / 180.0
+     - 358.5
+     - 70.3
+     - 278.7 / 170.0
    * - ``out_*``
      - ``clk``
      - in 0 to 524, out 0 to 524
-     - 205.6
-     - 70.2
-     - 299.6 / 180.0
+     - 324.1
+     - 67.2
+     - 278.7 / 170.0
    * - ``rst_n``
      - ``clk``
      - in 0 to 524
-     - 177.4
-     - 164.3
-     - 299.6 / 180.0
+     - 210.8
+     - 147.2
+     - 278.7 / 170.0
    * - ``ring_in_*``
      - ``ring_clk``
      - in 0 to 3950
-     - 3881.4
-     - 68.3
-     - 123.0 / 75.1
+     - 3731.9
+     - 75.6
+     - 104.4 / 63.8
    * - ``ring_out_*``
      - ``ring_clk``
      - out 0 to 3950
-     - 2342.6
-     - 115.4
-     - 123.0 / 75.1
+     - 2349.7
+     - 114.4
+     - 104.4 / 63.8
    * - ``ring_rst_n``
      - ``ring_clk``
      - in 0 to 3950
-     - 4283.4
-     - 112.5
-     - 123.0 / 75.1
+     - 4424.9
+     - 97.7
+     - 104.4 / 63.8
    * - ``part_id*``
      - ``ring_clk``
      - in 0 to 3950
      - untimed
      - untimed
-     - 123.0 / 75.1
+     - 104.4 / 63.8
    * - ``scan_in[7]``
      - ``ring_clk``
      - in 0 to 3950
-     - 4212.3
-     - 41.0
-     - 123.0 / 75.1
+     - 4183.9
+     - 46.8
+     - 104.4 / 63.8
    * - ``scan_out[7]``
      - ``ring_clk``
      - out 0 to 3950
-     - 3964.2
-     - 145.8
-     - 123.0 / 75.1
+     - 4016.1
+     - 148.1
+     - 104.4 / 63.8
    * - ``scan_in*``
      - ``clk``
      - in 0 to 524
-     - 81.7
-     - 55.0
-     - 299.6 / 180.0
+     - 57.0
+     - 48.7
+     - 278.7 / 170.0
    * - ``scan_out*``
      - ``clk``
      - out 0 to 524
-     - 62.6
-     - 102.9
-     - 299.6 / 180.0
+     - 82.7
+     - 91.2
+     - 278.7 / 170.0
    * - ``scan_en``
      - ``clk``
      - in 0 to 324
      - untimed
      - untimed
-     - 299.6 / 180.0
+     - 278.7 / 170.0
 
-Generated by ``make integration-figures`` from run final-5. Flat sta run, functional mode; insertion from the partition's sign-off report.
+Generated by ``make integration-figures`` from run final-6. Flat sta run, functional mode; insertion from the partition's sign-off report.
 
 .. end generated budgets
 
@@ -750,10 +747,11 @@ netlist inside the top's view, which is worth about as much again. A view
 slack may lie at most 15 ps below the flat figure. Only a grossly wrong view
 breaks that bound, and it is wide because a pessimistic view hides no miss.
 
-In final-5 the check compared 456 slacks, all within the bounds. Of the
-largest difference of each bus and check, the most optimistic was 1.2 ps above
-the flat figure (hold of ``scan_in[23]``) and the most pessimistic 8.1 ps below
-it (setup of ``ring_in_data[0]``). In final-4, final-3 and final-2 the extremes
+In final-6 the check compared 456 slacks, all within the bounds. Of the
+largest difference of each bus and check, the most optimistic was 1.4 ps above
+the flat figure (hold of ``scan_in[23]``) and the most pessimistic 10.9 ps
+below it (hold of ``ring_in_data[0]``). In final-5 they were 1.2 ps above
+(hold of ``scan_in[23]``) and 8.1 ps below (``ring_in_data[0]``). In final-4, final-3 and final-2 the extremes
 were 2.4 ps above (setup of ``out_ready``) and 8.9 ps below (hold of
 ``out_ready``). In final-1 the hold arcs of ``out_ready`` and
 ``in_data[34]`` were also the most pessimistic, 10.9 and 9.1 ps below the flat
@@ -782,26 +780,26 @@ Paths launched by an SRAM read, worst of each group, setup at SS:
      - read time that fails (ps)
    * - forward transposes
      - ``fakeram7_256x34``
-     - 472.3
+     - 462.6
      - 239.8
-     - 712
+     - 702
    * - inverse transposes
      - ``fakeram7_256x34``
-     - 455.3
+     - 460.4
      - 239.8
-     - 695
+     - 700
    * - overlap-add banks
      - ``fakeram_256x64``
-     - 326.2
+     - 338.3
      - 239.8
-     - 566
+     - 578
    * - noise profile
      - ``fakeram7_64x21``
-     - 374.8
+     - 395.4
      - 239.8
-     - 615
+     - 635
 
-Generated by ``make integration-figures`` from run final-5. Own sta query on sign-off's netlist and parasitics of the partition, functional mode, SS; its worst slack is 13.3 ps against sign-off's 12.8 ps.
+Generated by ``make integration-figures`` from run final-6. Own sta query on sign-off's netlist and parasitics of the partition, functional mode, SS; its worst slack is 17.0 ps against sign-off's 17.7 ps.
 
 .. end generated sram-launch
 
@@ -823,34 +821,34 @@ instead.
      - worst pin
    * - forward transposes
      - ``fakeram7_256x34``
-     - 266.6
-     - 266.6
+     - 223.6
+     - 223.6
      - 50.0
-     - 317
-     - ``addr_in[1]``
+     - 274
+     - ``addr_in[2]``
    * - inverse transposes
      - ``fakeram7_256x34``
-     - 167.9
-     - 167.9
+     - 158.5
+     - 158.5
      - 50.0
-     - 218
-     - ``addr_in[3]``
+     - 208
+     - ``addr_in[0]``
    * - overlap-add banks
      - ``fakeram_256x64``
-     - 199.6
-     - 199.6
+     - 156.4
+     - 156.4
      - 50.0
-     - 250
-     - ``addr_in[6]``
+     - 206
+     - ``addr_in[3]``
    * - noise profile
      - ``fakeram7_64x21``
-     - 109.6
-     - 109.6
+     - 119.1
+     - 119.1
      - 50.0
-     - 160
-     - ``addr_in[4]``
+     - 169
+     - ``addr_in[1]``
 
-Generated by ``make integration-figures`` from run final-5. Same query; the sign-off column is the partition's sign-off timing.
+Generated by ``make integration-figures`` from run final-6. Same query; the sign-off column is the partition's sign-off timing.
 
 .. end generated sram-capture
 
@@ -1062,7 +1060,7 @@ partition's east edge (see Outline and placement).
      - 95.04
      - ``spare_g34_*``, 16
 
-Generated by ``make spare-table`` from the development build, ``sdn_plane`` final DEF, 35 groups. The centre is that of the box around the group's cells.
+Generated by ``make spare-table RUN_NAME=final-6`` from run final-6, ``sdn_plane`` final DEF, 35 groups. The centre is that of the box around the group's cells.
 
 .. end generated spares sdn_plane
 
@@ -1141,7 +1139,7 @@ Generated by ``make spare-table`` from the development build, ``sdn_plane`` fina
      - 127.17
      - ``spare_scale0_*``, 16
 
-Generated by ``make spare-table`` from the development build, ``sdn_top`` final DEF, 16 groups. The centre is that of the box around the group's cells.
+Generated by ``make spare-table RUN_NAME=final-6`` from run final-6, ``sdn_top`` final DEF, 16 groups. The centre is that of the box around the group's cells.
 
 .. end generated spares sdn_top
 
@@ -1198,7 +1196,7 @@ supply rails and straps stay as they are.
      - 0
      - 89,539
 
-Generated by ``make spare-table`` from the development build, routed signal nets of both final DEFs (vias not counted).
+Generated by ``make spare-table RUN_NAME=final-6`` from run final-6, routed signal nets of both final DEFs (vias not counted).
 
 .. end generated signal layers
 
@@ -1296,7 +1294,7 @@ add no cell. Release 1.4 reads revision 1 at both levels.
      - (168.78, 149.18)
      - (168.29, 149.18)
 
-Generated by ``make spare-table`` from the development build, final DEF of both levels.
+Generated by ``make spare-table RUN_NAME=final-6`` from run final-6, final DEF of both levels.
 
 .. end generated revision cells
 
@@ -1393,8 +1391,8 @@ Making the figures again
 
    make handoff
    make handoff-check-broken
-   make integration-figures HANDOFF_RUN=final-5
-   make spare-table RUN_NAME=NAME
+   make integration-figures HANDOFF_RUN=final-6
+   make spare-table RUN_NAME=final-6
    make spare-table-broken
 
 ``make integration-figures`` reads the top's DEF, the placement logs of both

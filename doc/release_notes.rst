@@ -1,6 +1,105 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of Orthosie-SDN is tagged ``v1.4``. It is the current base of the
+1200 MHz grade: release 1.3 with spare cells at both levels and the revision
+bits of both ``ID`` registers driven by tie cells, so that a later functional
+fix can be made in the metal and via layers alone. Every port, register,
+reset value, latency, output, port budget and ``ID`` value is release 1.3's,
+and the ``ID`` registers read revision 1, so software cannot tell it from
+release 1.3. The outlines, pins, partition placements and orientations and
+power grid are release 1.3's, and so are every limit and margin: ``clk`` at
+833 ps, at least 10 ps of setup and 8 ps of hold at the partition's own
+sign-off.
+
+What it adds:
+
+- Revision cells (``eco/revision.patch``, applied after the patches of
+  releases 1.1 and 1.2): a tie-high and a tie-low cell for each of the bits
+  ``[7:4]`` of both ``ID`` registers, one of them wired to the read mux.
+- Spare groups of 16 cells (two NAND2, two NOR2, two inverters, AO21, OA21,
+  XOR2, AO22 as the multiplexer, BUFx2, BUFx4, a clock gate, two scan flops
+  and a tie cell), 35 in the partition and 16 in the top, all named
+  ``spare_*``. Each clock gate takes ``clk`` with its enables tied low, so its
+  two flops get no edge. The spare flops are on no scan chain.
+
+Sign-off verdicts of the closure run final-6 (one ``make signoff`` call from a
+clean checkout of commit aa19445) and of the release runs on its build
+(``--release``, each with its own output folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - final-6
+     - release run
+   * - ``sdn_plane-spare``
+     - SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults, record
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults
+   * - ``sdn_top-spare``
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       faults, record
+     - SIGNOFF PASS, 30 passed; not applicable: frozen, antenna,
+       rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (final-5)
+     - release 1.4 (final-6)
+   * - partition setup and hold slack
+     - +12.8 ps, +11.8 ps
+     - +17.7 ps, +11.5 ps (margins 10 and 8 ps)
+   * - top setup and hold slack
+     - +20.2 ps, +13.7 ps
+     - +34.6 ps, +8.6 ps
+   * - flat timing, whole design, setup and hold
+     - +10.8 ps, +11.9 ps
+     - +15.6 ps, +12.0 ps
+   * - power on the workload, partition and block
+     - 26.19 mW, 108.64 mW
+     - 26.61 mW, 110.56 mW (goals 28.0 and 116.3 mW)
+   * - partition cell area and utilization
+     - 5,278.8 um2, 55.1%
+     - 5,367.1 um2, 55.6% (at most 56%)
+   * - SLVT share, partition and top
+     - 21.6%, 5.6%
+     - 18.8%, 5.8%
+   * - spare groups and reach, partition and top
+     - none
+     - 35 groups within 18.55 um, 16 groups within 127.90 um
+
+Power figures are estimates on typical-only SRAM views. Release 1.3 keeps its
+configurations: on final-6's build it was rebuilt equal to its recorded
+content (``make release-1.3-check``), and ``sdn_plane-1200`` and
+``sdn_top-1200`` gave SIGNOFF PASS again (29 and 30 passed).
+
+How a metal-only fix uses the spares, which layers it may change and how the
+revision bits are turned is in ``doc/integration.rst`` (Metal-only fixes on
+release 1.4).
+
+What is not checked, and open items:
+
+- Four mutants survive release 1.4's mutant checks: 3 and 7 in the
+  partition, 14 and 93 in the top. Each has cases of its own in the bench,
+  none of which catches it, and ``runs/bench-1.4.rst`` says why the interface
+  cannot reach each. The top's survivors 6 and 90 of releases 1.1 to 1.3 are
+  caught.
+- The top's repeaters in the port band on the north edge are up to 127.9 um
+  from a spare group, so a fix there needs new base layers.
+- Nothing is changed in metal yet: the frozen check of the base layers, which
+  a later release runs against release 1.4's routed layouts, is not run here.
+- In the rtl checks, 553 of 18,364 compare points of the partition and 32 of
+  8,627 of the top rest on 20,000 random cycles rather than a proof.
+- DRC runs on sampled windows (36 of 169 and 188 of 936), the SRAM views are
+  typical only, and the SRAM GDS cells are empty, as in release 1.3.
+
 Release 1.3
 -----------
 
