@@ -20,11 +20,15 @@ changes no cell or wire of the top, only the partitions' SRAM clocks.
 
 Release 1.3, the 1200 MHz grade, keeps every bus, station, width, register
 count and pin, but its top is placed and routed anew from synthesis at 833
-ps, so every route and every figure below differs from release 1.2's. The
-figures below are regenerated from final-5, the grade's closure run; those of
-release 1.2, from final-4, stand in the history of this file at tag ``v1.2``.
-At the shorter period the lane buses keep well over 100 ps of setup slack,
-so the 5 and 6 cycle counts hold with the same stations.
+ps, so every route differs from release 1.2's. At the shorter period the lane
+buses keep well over 100 ps of setup slack, so the 5 and 6 cycle counts hold
+with the same stations.
+
+Release 1.4 keeps release 1.3's buses, stations, widths, register counts and
+pins. Its top is placed and routed again with the spare groups among the
+units, so the routes and figures below, regenerated from final-6, release
+1.4's closure run, differ from release 1.3's, which stand in the history of
+this file at tag ``v1.3``.
 
 How the buses run
 -----------------
@@ -62,17 +66,17 @@ slack at the fast corner, all in ps and in the functional mode unless a row
 says otherwise. Wire lengths are in um, and the layer and route shares are
 percentages of a bus's wire. They were made by ``make bus-plan``
 (``scripts/bus_figures.tcl``, ``scripts/bus_wires.py`` and
-``scripts/bus_plan.py``) from the layouts in ``build/grade/sdn_top`` and
-``build/grade/sdn_plane`` of final-5, which the sign-off runs in
+``scripts/bus_plan.py``) from the layouts in ``build/spare/sdn_top`` and
+``build/spare/sdn_plane`` of final-6, which the sign-off runs in
 ``build/signoff`` judged (verdicts PASS for the top and PASS for the
 partition). The top's run records 6 sources, all equal to those of commit
-e72c128.
+aa19445.
 
 From the input ports to the input pins of all four partitions the samples pass
 5 registers, and from the output pins of all four partitions to ``out_data`` 6
-registers. The worst setup slack of any lane bus is +134.9 ps (input credit,
-nw), the worst hold slack +24.5 ps (input credit, ne) and the largest
-transition 106.4 ps (tile scale, sw).
+registers. The worst setup slack of any lane bus is +291.4 ps (input lane
+samples, sw), the worst hold slack +33.8 ps (input credit, se) and the largest
+transition 104.4 ps (output lane samples, se).
 
 Lane buses
 ~~~~~~~~~~
@@ -107,35 +111,35 @@ input register at the notch.
    * - route
      - spine 100%
      - spine 100%
-     - spine 38%, west notch channel 62%
+     - spine 36%, west notch channel 64%
      - spine 35%, east notch channel 65%
    * - wire (um)
-     - 2056
-     - 2041
-     - 1959
-     - 1843
+     - 2038
+     - 2135
+     - 1974
+     - 1866
    * - layers (%)
-     - M2 14, M3 25, M4 28, M5 27, M6 4, M7 2
-     - M2 15, M3 30, M4 27, M5 24, M6 3, M7 1
-     - M2 11, M3 33, M4 19, M5 26, M6 5, M7 6
-     - M2 12, M3 31, M4 19, M5 22, M6 6, M7 10
+     - M2 13, M3 25, M4 29, M5 27, M6 3, M7 3
+     - M2 12, M3 26, M4 29, M5 29, M6 4, M7 1
+     - M2 13, M3 36, M4 20, M5 19, M6 4, M7 8
+     - M2 13, M3 28, M4 20, M5 26, M6 5, M7 9
    * - setup slack
-     - +350.5
-     - +359.2
-     - +356.9
-     - +369.7
+     - +363.8
+     - +366.5
+     - +291.4
+     - +369.0
    * - hold slack
-     - +32.9
-     - +30.8
-     - +32.2
-     - +33.9
+     - +35.2
+     - +39.8
+     - +36.1
+     - +45.4
    * - transition
-     - 96.0
-     - 93.0
-     - 94.2
-     - 89.8
+     - 91.3
+     - 87.1
+     - 92.3
+     - 89.2
 
-A further 901 um of wire, from the spine logic to the first stations, is shared
+A further 839 um of wire, from the spine logic to the first stations, is shared
 by the four lanes.
 
 Tile markers: partition pins ``in_tile_start``, ``in_stripe_start``, from the
@@ -168,35 +172,35 @@ input register at the notch.
    * - route
      - spine 100%
      - spine 100%
-     - spine 43%, west notch channel 57%
-     - spine 35%, east notch channel 65%
+     - spine 36%, west notch channel 64%
+     - spine 33%, east notch channel 67%
    * - wire (um)
-     - 220
      - 210
-     - 279
-     - 246
+     - 212
+     - 235
+     - 239
    * - layers (%)
-     - M2 10, M3 28, M4 37, M5 23, M6 2
-     - M2 8, M3 16, M4 29, M5 34, M6 11, M7 1
-     - M2 13, M3 18, M4 25, M5 28, M6 3, M7 13
-     - M2 13, M3 30, M4 22, M5 33, M6 3
+     - M2 13, M3 10, M4 20, M5 35, M6 16, M7 5
+     - M2 20, M3 23, M4 28, M5 28, M6 1
+     - M2 12, M3 23, M4 19, M5 25, M6 8, M7 13
+     - M2 14, M3 35, M4 16, M5 26, M6 9
    * - setup slack
-     - +386.6
-     - +405.3
-     - +363.3
-     - +372.0
+     - +409.4
+     - +388.4
+     - +403.9
+     - +374.1
    * - hold slack
-     - +42.9
-     - +31.1
-     - +45.9
-     - +43.3
+     - +45.8
+     - +47.1
+     - +46.5
+     - +45.4
    * - transition
-     - 66.8
-     - 70.4
-     - 76.1
-     - 66.5
+     - 85.6
+     - 76.8
+     - 66.6
+     - 82.0
 
-A further 178 um of wire, from the spine logic to the first stations, is shared
+A further 171 um of wire, from the spine logic to the first stations, is shared
 by the four lanes.
 
 Tile scale: partition pins ``scale_valid``, ``scale_value[15:0]``, from the
@@ -228,36 +232,36 @@ scale unit in the spine.
      - 8 to 12
    * - route
      - spine 100%
-     - spine 100%
-     - spine 44%, west notch channel 56%
-     - spine 44%, east notch channel 55%, over ``u_plane_se`` (M6-M7) 13 um
+     - spine 99%, over ``u_plane_ne`` (M7) 12 um
+     - spine 45%, west notch channel 55%
+     - spine 44%, east notch channel 55%, over ``u_plane_se`` (M6-M7) 17 um
    * - wire (um)
-     - 2004
-     - 2179
-     - 2199
-     - 2176
+     - 2075
+     - 1974
+     - 2203
+     - 2069
    * - layers (%)
-     - M2 13, M3 23, M4 28, M5 28, M6 6, M7 1
-     - M2 14, M3 25, M4 27, M5 25, M6 4, M7 4
-     - M2 11, M3 32, M4 25, M5 25, M6 6, M7 1
-     - M2 15, M3 31, M4 24, M5 27, M6 1, M7 2
+     - M2 13, M3 18, M4 31, M5 30, M6 4, M7 3
+     - M2 13, M3 27, M4 30, M5 22, M6 3, M7 5
+     - M2 13, M3 29, M4 29, M5 27, M6 1, M7 1
+     - M2 16, M3 37, M4 22, M5 24, M6 1, M7 1
    * - setup slack
-     - +350.6
-     - +359.4
-     - +359.2
-     - +371.2
+     - +375.2
+     - +369.7
+     - +358.5
+     - +372.9
    * - hold slack
-     - +31.3
-     - +31.0
-     - +39.8
-     - +42.1
+     - +44.9
+     - +40.7
+     - +44.2
+     - +46.5
    * - transition
-     - 92.2
-     - 92.5
-     - 106.4
-     - 88.7
+     - 83.0
+     - 88.5
+     - 102.4
+     - 92.6
 
-A further 1449 um of wire, from the spine logic to the first stations, is
+A further 1457 um of wire, from the spine logic to the first stations, is
 shared by the four lanes.
 
 Output credit: partition pins ``out_credit``, from the reassembly buffer's pop.
@@ -289,35 +293,35 @@ Output credit: partition pins ``out_credit``, from the reassembly buffer's pop.
    * - route
      - spine 100%
      - spine 100%
-     - spine 39%, west notch channel 61%
-     - spine 32%, east notch channel 68%
+     - spine 40%, west notch channel 60%
+     - spine 45%, east notch channel 55%
    * - wire (um)
-     - 95
-     - 85
-     - 146
-     - 126
+     - 96
+     - 83
+     - 145
+     - 152
    * - layers (%)
-     - M2 9, M3 25, M4 47, M5 19
-     - M2 18, M3 22, M4 42, M5 17
-     - M2 6, M3 28, M4 23, M5 41, M6 1
-     - M2 18, M3 38, M4 6, M5 39
+     - M2 14, M3 41, M4 42, M5 3
+     - M2 16, M3 22, M4 35, M5 27
+     - M2 14, M3 28, M4 18, M5 40
+     - M2 19, M3 46, M4 13, M5 22
    * - setup slack
-     - +433.1
-     - +435.9
-     - +395.8
-     - +382.6
+     - +413.6
+     - +413.6
+     - +374.4
+     - +372.7
    * - hold slack
-     - +30.8
-     - +34.6
-     - +34.4
-     - +36.8
+     - +39.6
+     - +33.9
+     - +42.0
+     - +41.0
    * - transition
-     - 67.9
-     - 66.7
-     - 77.6
-     - 61.1
+     - 66.2
+     - 64.8
+     - 73.1
+     - 80.0
 
-A further 379 um of wire, from the spine logic to the first stations, is shared
+A further 247 um of wire, from the spine logic to the first stations, is shared
 by the four lanes.
 
 Output lane samples: partition pins ``out_valid``, ``out_sample[15:0]``, from
@@ -351,32 +355,32 @@ the partition's output pins.
      - spine 100%
      - spine 100%
      - spine 43%, west notch channel 57%
-     - spine 43%, east notch channel 57%
+     - spine 45%, east notch channel 55%
    * - wire (um)
-     - 2701
-     - 2675
-     - 3206
-     - 3222
+     - 2501
+     - 2454
+     - 3194
+     - 3151
    * - layers (%)
-     - M2 15, M3 28, M4 30, M5 20, M6 3, M7 5
-     - M2 13, M3 34, M4 31, M5 18, M6 4
-     - M2 12, M3 24, M4 18, M5 41, M6 3, M7 2
-     - M2 11, M3 29, M4 19, M5 35, M6 3, M7 3
+     - M2 12, M3 31, M4 33, M5 18, M6 3, M7 4
+     - M2 12, M3 35, M4 32, M5 17, M6 4
+     - M2 11, M3 29, M4 19, M5 33, M6 2, M7 5
+     - M2 10, M3 27, M4 20, M5 39, M6 2, M7 1
    * - setup slack
-     - +205.6
-     - +216.3
-     - +218.5
-     - +255.9
+     - +346.4
+     - +344.3
+     - +302.3
+     - +348.1
    * - hold slack
-     - +36.2
-     - +37.2
-     - +33.1
+     - +41.1
+     - +40.4
      - +40.1
+     - +40.9
    * - transition
-     - 87.7
-     - 85.7
-     - 91.1
-     - 88.1
+     - 91.3
+     - 90.7
+     - 98.6
+     - 104.4
 
 Input credit: partition pins ``in_credit``, from the partition's output pin.
 
@@ -407,33 +411,33 @@ Input credit: partition pins ``in_credit``, from the partition's output pin.
    * - route
      - spine 100%
      - spine 100%
-     - spine 53%, west notch channel 47%
-     - spine 50%, east notch channel 50%
+     - spine 55%, west notch channel 45%
+     - spine 52%, east notch channel 48%
    * - wire (um)
-     - 113
-     - 120
-     - 154
-     - 154
+     - 109
+     - 109
+     - 155
+     - 151
    * - layers (%)
-     - M2 14, M3 29, M4 37, M5 20
-     - M2 17, M3 28, M4 36, M5 19
-     - M2 10, M3 48, M4 30, M5 11
-     - M2 27, M3 27, M4 18, M5 28, M7 1
+     - M2 24, M3 41, M4 32, M5 3
+     - M2 27, M3 28, M4 27, M5 18
+     - M2 13, M3 25, M4 26, M5 32, M6 1, M7 3
+     - M2 9, M3 34, M4 32, M5 25
    * - setup slack
-     - +134.9
-     - +160.3
-     - +202.6
-     - +191.1
+     - +325.0
+     - +299.8
+     - +342.6
+     - +357.3
    * - hold slack
-     - +32.4
-     - +24.5
-     - +36.3
-     - +40.8
+     - +39.2
+     - +39.1
+     - +35.9
+     - +33.8
    * - transition
-     - 85.1
-     - 52.0
-     - 54.6
-     - 67.6
+     - 84.3
+     - 80.2
+     - 96.0
+     - 75.8
 
 Resets: partition pins ``rst_n`` and ``ring_rst_n``. Registers are counted as
 the synchronizer's flip-flops plus the pipe stages after it.
@@ -465,35 +469,35 @@ the synchronizer's flip-flops plus the pipe stages after it.
    * - route
      - spine 100%
      - spine 100%
-     - spine 64%, west notch channel 36%
-     - spine 57%, east notch channel 43%
+     - spine 61%, west notch channel 39%
+     - spine 56%, east notch channel 44%
    * - wire (um)
      - 110
-     - 116
-     - 189
-     - 168
+     - 119
+     - 190
+     - 164
    * - layers (%)
-     - M2 10, M3 25, M4 34, M5 21, M6 10
-     - M2 7, M3 37, M4 39, M5 9, M6 8
-     - M2 16, M3 39, M4 26, M5 19
-     - M2 14, M3 40, M4 25, M5 21, M6 1
+     - M2 17, M3 25, M4 29, M5 22, M6 6
+     - M2 12, M3 38, M4 35, M5 8, M6 6
+     - M2 13, M3 19, M4 20, M5 38, M6 10
+     - M2 8, M3 32, M4 29, M5 31
    * - setup slack
-     - +177.4
-     - +190.7
-     - +193.7
-     - +194.0
+     - +250.3
+     - +210.8
+     - +256.2
+     - +258.1
    * - hold slack
-     - +170.1
-     - +112.5
-     - +175.8
-     - +176.1
+     - +145.2
+     - +97.7
+     - +152.0
+     - +147.3
    * - transition
-     - 69.6
-     - 69.1
-     - 70.5
-     - 73.4
+     - 86.2
+     - 75.9
+     - 71.2
+     - 71.2
 
-A further 474 um of reset wire is shared by the four partitions.
+A further 470 um of reset wire is shared by the four partitions.
 
 Scan chains: partition pins ``scan_in`` and ``scan_out``, straight from and to
 the ports on the north edge.
@@ -518,45 +522,45 @@ the ports on the north edge.
      - 0
      - 0
    * - route
+     - spine 99%, over ``u_plane_nw`` (M6-M7) 26 um
      - spine 100%
-     - spine 98%, over ``u_plane_ne`` (M7) 38 um
-     - spine 72%, west notch channel 27%, over ``u_plane_sw`` (M6-M7) 74 um
-     - spine 70%, east notch channel 29%, over ``u_plane_se`` (M6-M7) 39 um
+     - spine 72%, over ``u_plane_sw`` (M6-M7) 3 um, west notch channel 28%
+     - spine 70%, east notch channel 27%, over ``u_plane_se`` (M6-M7) 96 um
    * - wire (um)
-     - 1914
-     - 2070
-     - 4196
-     - 4043
+     - 1908
+     - 2073
+     - 4206
+     - 4030
    * - layers (%)
-     - M2 1, M3 21, M4 3, M5 35, M6 4, M7 35
-     - M3 20, M4 8, M5 37, M6 6, M7 28
-     - M3 7, M4 2, M5 30, M6 5, M7 56
-     - M3 8, M4 1, M5 20, M6 3, M7 67
+     - M2 1, M3 36, M4 5, M5 37, M6 2, M7 19
+     - M2 1, M3 28, M4 8, M5 22, M6 7, M7 34
+     - M3 12, M4 3, M5 26, M6 5, M7 54
+     - M3 12, M4 2, M5 27, M6 2, M7 56
    * - setup slack
-     - +65.0
-     - +66.9
-     - +77.8
-     - +62.6
+     - +88.9
+     - +92.2
+     - +57.0
+     - +73.0
    * - hold slack
-     - +41.0
-     - +55.0
-     - +90.5
-     - +84.2
+     - +48.7
+     - +46.7
+     - +94.3
+     - +83.5
    * - setup slack, shift
-     - +6591.6
-     - +6593.3
-     - +6419.2
-     - +6449.9
+     - +6583.3
+     - +6612.6
+     - +6471.1
+     - +6476.9
    * - hold slack, shift
-     - +41.0
-     - +56.3
-     - +91.8
-     - +85.5
+     - +51.1
+     - +46.7
+     - +96.6
+     - +89.9
    * - transition
      - 81.0
-     - 88.4
-     - 81.0
-     - 75.9
+     - 83.6
+     - 80.9
+     - 78.1
 
 Station places
 ~~~~~~~~~~~~~~
@@ -574,45 +578,45 @@ next to the partition pins.
      - station 2
      - station 3
    * - ``nw`` down
-     - (167.6, 112.3)
-     - (161.4, 126.4)
-     - (150.6, 137.0)
-     - (137.7, 154.6)
+     - (166.9, 111.5)
+     - (160.3, 126.3)
+     - (151.3, 137.3)
+     - (137.7, 155.1)
    * - ``nw`` up
      - (138.8, 145.1)
-     - (151.5, 136.2)
-     - (157.7, 130.3)
-     - (167.1, 117.4)
+     - (150.2, 135.0)
+     - (159.2, 130.8)
+     - (167.5, 117.8)
    * - ``ne`` down
-     - (191.6, 112.3)
-     - (196.5, 124.3)
-     - (207.8, 134.8)
-     - (220.7, 154.7)
+     - (191.4, 112.2)
+     - (196.3, 124.8)
+     - (206.9, 137.9)
+     - (221.3, 153.5)
    * - ``ne`` up
-     - (219.1, 145.0)
-     - (208.9, 136.8)
-     - (198.7, 130.5)
-     - (188.2, 117.9)
+     - (218.9, 145.0)
+     - (208.2, 137.9)
+     - (199.5, 130.5)
+     - (188.6, 118.2)
    * - ``sw`` down
-     - (155.6, 94.5)
-     - (133.3, 93.6)
-     - (128.6, 84.2)
-     - (126.9, 54.6)
+     - (155.9, 94.5)
+     - (133.6, 94.0)
+     - (129.2, 83.7)
+     - (128.2, 51.5)
    * - ``sw`` up
-     - (130.8, 51.3)
-     - (131.8, 81.1)
-     - (135.2, 99.7)
-     - (152.9, 102.5)
+     - (130.3, 59.2)
+     - (131.7, 79.8)
+     - (134.8, 100.2)
+     - (153.2, 103.1)
    * - ``se`` down
-     - (202.9, 94.7)
-     - (223.9, 94.0)
-     - (228.0, 82.8)
-     - (230.2, 54.1)
+     - (203.4, 94.7)
+     - (224.1, 94.0)
+     - (228.5, 84.0)
+     - (229.8, 55.7)
    * - ``se`` up
-     - (227.5, 50.8)
-     - (226.6, 75.6)
-     - (223.2, 99.7)
-     - (204.4, 102.8)
+     - (227.6, 51.3)
+     - (226.3, 77.1)
+     - (224.6, 97.6)
+     - (204.8, 101.9)
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
@@ -637,47 +641,47 @@ between two partitions passes no register of the top.
      - 9
      - 1
      - spine 100%
-     - 1570
-     - M2 10, M3 23, M4 20, M5 37, M6 4, M7 5
-     - +1964.0
-     - +27.8
-     - 93.8
+     - 1566
+     - M2 10, M3 26, M4 17, M5 30, M6 7, M7 11
+     - +1972.1
+     - +28.3
+     - 90.0
    * - ``u_plane_nw`` to ``u_plane_sw``
      - 9
      - 0
      - spine 51%, west notch channel 49%
-     - 1192
-     - M2 1, M3 41, M4 2, M5 41, M7 15
-     - +3963.4
-     - +127.0
-     - 65.8
+     - 1188
+     - M2 1, M3 42, M4 2, M5 43, M7 11
+     - +3922.0
+     - +127.5
+     - 81.6
    * - ``u_plane_sw`` to ``u_plane_se``
      - 9
      - 0
-     - west notch channel 28%, over ``u_plane_se`` (M6-M7) 21 um, spine 46%, east notch channel 25%
-     - 2308
-     - M2 8, M3 20, M4 28, M5 26, M6 7, M7 11
-     - +3881.4
-     - +183.8
-     - 78.6
+     - over ``u_plane_sw`` (M6-M7) 40 um, west notch channel 26%, spine 46%, east notch channel 26%
+     - 2303
+     - M2 7, M3 22, M4 27, M5 23, M6 10, M7 12
+     - +3732.0
+     - +197.3
+     - 81.7
    * - ``u_plane_se`` to ``u_plane_ne``
      - 9
      - 0
-     - over ``u_plane_se`` (M6-M7) 73 um, east notch channel 42%, spine 52%
-     - 1254
-     - M2 1, M3 42, M4 2, M5 49, M7 6
-     - +3986.7
-     - +131.9
-     - 66.3
+     - east notch channel 49%, spine 47%, over ``u_plane_se`` (M7) 23 um, over ``u_plane_ne`` (M7) 25 um
+     - 1256
+     - M2 1, M3 39, M4 2, M5 42, M7 15
+     - +3927.4
+     - +136.3
+     - 87.3
    * - ``u_plane_ne`` to the control hub
      - 9
      - 0
      - spine 100%
      - 1186
-     - M2 2, M3 43, M4 19, M5 36
-     - +2342.6
-     - +94.6
-     - 81.0
+     - M2 2, M3 30, M4 16, M5 42, M6 4, M7 7
+     - +2349.7
+     - +91.8
+     - 81.1
 
 Links, scan and resets at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -707,50 +711,50 @@ Links, scan and resets at the ports
      - spine 100%
      - spine 100%
      - spine 100%
-     - spine 87%, west notch channel 6%, east notch channel 7%
+     - spine 88%, west notch channel 6%, east notch channel 5%, over ``u_plane_se`` (M6-M7) 64 um
      - spine 100%
    * - wire (um)
-     - 1122
-     - 8206
-     - 667
-     - 4353
-     - 150
+     - 1106
+     - 8214
+     - 696
+     - 4402
+     - 152
    * - layers (%)
-     - M2 18, M3 55, M4 14, M5 13
-     - M2 2, M3 45, M4 2, M5 30, M6 2, M7 18
-     - M2 1, M3 51, M4 6, M5 38, M6 4
-     - M2 16, M3 36, M4 21, M5 21, M6 5, M7 1
-     - M2 1, M3 32, M4 12, M5 28, M6 12, M7 15
+     - M2 14, M3 51, M4 15, M5 18, M7 2
+     - M2 2, M3 46, M4 3, M5 35, M6 3, M7 11
+     - M2 1, M3 57, M4 8, M5 31, M6 4
+     - M2 17, M3 40, M4 21, M5 13, M6 5, M7 4
+     - M2 1, M3 21, M4 20, M5 55, M6 2
    * - setup slack
-     - +17.6
-     - +52.4
-     - +116.0
+     - +38.5
+     - +53.6
+     - +114.4
      - none
-     - +718.4
+     - +677.0
    * - hold slack
-     - +28.8
-     - +27.1
-     - +19.1
+     - +23.8
+     - +27.9
+     - +15.2
      - none
      - none
    * - setup slack, shift
      -
      -
-     - +6676.1
+     - +6717.0
      -
      -
    * - hold slack, shift
      -
      -
-     - +24.9
+     - +15.2
      -
      -
    * - transition
      - 47.3
-     - 91.7
-     - 84.0
-     - 98.9
-     - 28.6
+     - 86.9
+     - 78.2
+     - 98.3
+     - 27.8
 
 A slack of none means that no path is timed: ``scan_en`` and ``scan_mode`` are
 constant in both modes, and the raw resets reach only the synchronizers'
@@ -810,19 +814,19 @@ Clocks
      - spread at the pins
      - transition
    * - ``clk``
-     - 109
-     - spine 80%, east notch channel 7%, west notch channel 13%
-     - 3055
-     - M2 9, M3 17, M4 19, M5 16, M6 19, M7 19
+     - 169
+     - spine 83%, east notch channel 8%, west notch channel 10%
+     - 3317
+     - M2 10, M3 21, M4 18, M5 14, M6 21, M7 17
      - nan
-     - 54.9
+     - 54.1
    * - ``ring_clk``
      - 28
-     - spine 85%, west notch channel 8%, east notch channel 7%
-     - 920
-     - M2 8, M3 9, M4 10, M5 6, M6 28, M7 39
+     - spine 85%, west notch channel 8%, east notch channel 7%, over ``u_plane_se`` (M7) 9 um
+     - 893
+     - M2 8, M3 9, M4 10, M5 9, M6 28, M7 36
      - nan
-     - 54.6
+     - 48.6
 
 A tree's wire, buffers and transition run from its port to the partition pins
 and the top's clock gates and registers, without the gated branches behind the

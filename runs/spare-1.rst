@@ -260,3 +260,7 @@ Not checked
   here.
 - The top's groups are not reached from the repeaters on its north edge,
   154 cells lie more than 80 um from a group.
+
+The closure run final-6 later built both levels from a clean checkout to the
+same routed DEF and GDS as this trial and ran the sign-off, flat timing and
+clock checks on them (``runs/final-6.rst``).
