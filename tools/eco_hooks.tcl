@@ -19,3 +19,8 @@ proc eco_finish_route {} {
 proc eco_repair_routed {args} {
   repair_routed_timing {*}$args
 }
+
+# Hold nets to a range of routing layers in both routers
+proc eco_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
