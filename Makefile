@@ -163,6 +163,9 @@ include flow/grade.mk
 include flow/spare.mk
 include tests/own-spare.mk
 
+# release 1.5, the load-mode fix and revision 2 in metal only
+include flow/metal.mk
+
 .PHONY: synth $(STAGES) $(foreach level,$(LEVELS),synth-$(level) $(STAGES:%=%-$(level)) equivalence-$(level))
 synth: $(LEVELS:%=synth-%)
 $(foreach stage,$(STAGES),$(eval $(stage): $(LEVELS:%=$(stage)-%)))
