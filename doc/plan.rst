@@ -1322,3 +1322,111 @@ structure allowance. The content checksums of release 1.3's routed DEF and
 GDS at both levels are recorded from final-5's build in
 ``eco/release-1.3.sha256``, and ``make release-1.3-check`` compares every
 rebuild of release 1.3 with them, as for the earlier releases.
+
+Release 1.5: the load-mode fix in metal only
+--------------------------------------------
+
+Release 1.5 removes release 1.0's load-mode erratum for broadcast writes and
+raises the revision of both ``ID`` registers to 2 (top 0x5D4E20, partition
+0x5D5020 + ``part_id``). It is a change of metal and via layers alone on
+release 1.4's final routed layouts of both levels: no cell is added, removed,
+moved or resized, and the fill stays. Everything else is release 1.4's. It is
+built by ``flow/metal.mk`` into ``build/metal`` and signed off with
+``signoff/sdn_plane-metal.toml`` and ``signoff/sdn_top-metal.toml``.
+
+The fault and the fix
+~~~~~~~~~~~~~~~~~~~~~
+
+A broadcast ``LOAD`` = 1 written while the input flows reaches the partitions
+one ring cycle apart, and a tile boundary inside that spread splits them.
+Only the top knows whether its input is stopped, so the fix is at station 0:
+
+* Station 0 sets the refused bit [3] of the header of every station-7 write
+  that passes it, unless ``CONTROL`` reads 0 and ``FETCHED`` [1] is 1.
+* A ``COMMIT`` or a ``FETCH`` at station 0 clears ``FETCHED`` [1] as the
+  crossing takes it, so only a fetch completed after it can set the bit again
+  (review finding L-2).
+* A partition station takes no write whose header arrives refused, and
+  forwards the header unchanged.
+
+Both ring registers exist in release 1.4, so the fix adds no register and no
+crossing. The RTL change is ``eco/metal.patch``, applied after release 1.4's
+patches.
+
+Logic at each level
+~~~~~~~~~~~~~~~~~~~
+
+The edits are found by query on release 1.4's database from the registers,
+ports and revision cells named below, with the master of each cell on the way
+checked (``eco/metal_edits.tcl``). Each level takes its gates from the spare
+group nearest the logic that has every cell it needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - spare cell (group)
+     - function
+     - inputs and load
+   * - partition
+     - ``NOR2x1`` (g14, 11.0 um from the address gate)
+     - write bit and not refused
+     - inverse of ``ring_in_data[4]`` and buffered ``ring_in_data[3]``; drives
+       the write-bit input of ``write_accepted``'s address gate in place of
+       the buffered ``ring_in_data[4]``
+   * - top
+     - ``NAND2x1`` (ring0)
+     - ``!(d7 d6)``
+     - buffered ``ring_in_data[7]`` and ``[6]``
+   * - top
+     - ``NAND2x1`` (ring0)
+     - ``!(d5 d4)``
+     - buffered ``ring_in_data[5]`` and ``[4]``
+   * - top
+     - ``AO22x1`` (ring0)
+     - ``!(d5 d4) | (FETCHED[1] & !CONTROL)``
+     - both inputs of the second term tied together
+   * - top
+     - ``OA21x2`` (ring0, 6.5 um from the header gate)
+     - ``!refuse & !(broadcast & held)``
+     - drives the header bit's AND-OR gate in place of ``!refuse``
+   * - top
+     - ``INVx1`` and ``NOR2x1`` (ring0)
+     - ``FETCHED[1]`` next value and not start
+     - the start that the crossing takes; drives ``FETCHED[1]``'s D pin
+
+The revision bits 0 and 1 turn at both levels: the read mux's input moves from
+the tie-high to the tie-low cell of bit 0, and from the tie-low to the
+tie-high cell of bit 1. The partition uses 1 of group g14's 16 cells, and the
+top 6 of group ring0's 16. No flip-flop or clock gate of a group is used, and
+the other 34 partition groups and 15 top groups stay whole for the next fix.
+
+Wires and layers
+~~~~~~~~~~~~~~~~
+
+The allowed layers are M1 to M3 and their vias (V1, V2) at both levels, the
+only layers that the ``[frozen]`` tables list. Every spare and station pin is
+on M1 or M2, and the groups lie within 11 um of the logic they serve.
+
+* A net that gains a load keeps its wires. The router is given a scratch net
+  of the new pin and the nearest old pin reached by a via (the driver's output
+  where it lies within 20 um) and routes only that branch, on M2 and M3, while
+  every other wire of the level is held as fixed wiring.
+* A net that loses a pin loses the via on that pin. Where no second-layer wire
+  passes that via, the second-layer patch and the V2 via above it go too, so
+  that the new net can reach the pin. A net left with no load (the revision
+  bits' old tie nets) loses its whole wire, which lies on M1 to M3.
+* New nets are routed whole on M2 and M3.
+
+``eco/metal_splice.py`` joins the branches to release 1.4's DEF, and the
+result is read back, checked by the router's own rules and for antennas,
+extracted, timed and streamed. The partition's views are written from it, and
+the top's change is timed with them.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The changed paths are ring-domain paths with a 5.0 ns period: the ring input
+ports through station 0's header logic (2.25 ns budget at the top, 3.95 ns in
+the partition) and the clear of ``FETCHED`` [1]. Power changes by a few
+gates on the ring clock, against goals of 28.0 and 116.3 mW.
