@@ -15,12 +15,14 @@ gds = "build/metal/sdn_top/6_final.gds"
 figure = "power_mw"
 max = 116.3
 
-# a metal-only change: release 1.4's cells, fill, pins and outline stay, and
-# wires change only on the layers that the plan names (review finding L-5)
+# A metal-only change: release 1.4's cells, fill, pins and outline stay. The
+# table names the layers that must stay unchanged, which are all but the
+# plan's M1 to M3 and their vias, so that a wire on any other layer fails it
+# (review finding L-5).
 [frozen]
 start = "build/spare/sdn_top/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 [[goal]]
 figure = "cells_added"
