@@ -123,3 +123,16 @@ signoff-sdn_plane-$(METAL_NAME): $(METAL)/sdn_plane/finish.done $(METAL)/sdn_pla
 
 signoff-sdn_top-$(METAL_NAME): $(METAL)/sdn_top/finish.done $(METAL)/sdn_top/1_synth.v $(METAL_SRC)/sources.done
 	signoff run signoff/sdn_top-$(METAL_NAME).toml $(SIGNOFF_FLAGS)
+
+# Pictures of each level around its changed nets, which are highlighted with
+# the spare cells that they use
+METAL_PICTURES := doc/sdn_plane_metal.png doc/sdn_top_metal.png
+.PHONY: metal-pictures
+metal-pictures: $(METAL_PICTURES)
+
+doc/sdn_%_metal.png: $(METAL)/sdn_%/finish.done scripts/metal_picture.tcl
+	DESIGN=sdn_$* DEF=$(METAL)/sdn_$*/6_final.def CHANGED=$(METAL)/sdn_$*/metal_branches.txt MARGIN=4 \
+	  IMAGE=$@ IMAGE_RESOLUTION=0.02 PLANE_LEF=$(METAL_PLANE)/sdn_plane.lef QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/metal_picture.tcl > $(METAL)/picture_sdn_$*.log 2>&1 \
+	  || { tail -20 $(METAL)/picture_sdn_$*.log; exit 1; }
+	test -s $@
