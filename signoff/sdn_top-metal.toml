@@ -144,7 +144,7 @@ name = "sdn_plane"
 lef = "build/metal/sdn_plane/sdn_plane.lef"
 gds = "build/metal/sdn_plane/6_final.gds"
 lib = { slow = "build/metal/sdn_plane/sdn_plane_slow.lib", typical = "build/metal/sdn_plane/sdn_plane_typical.lib", fast = "build/metal/sdn_plane/sdn_plane_fast.lib" }
-report = "build/signoff/sdn_plane-spare/report.json"
+report = "build/signoff/sdn_plane-metal/report.json"
 
 # SRAMs inside the partitions
 [[macro]]
