@@ -165,6 +165,7 @@ include tests/own-spare.mk
 
 # release 1.5, the load-mode fix and revision 2 in metal only
 include flow/metal.mk
+include tests/own-metal.mk
 
 .PHONY: synth $(STAGES) $(foreach level,$(LEVELS),synth-$(level) $(STAGES:%=%-$(level)) equivalence-$(level))
 synth: $(LEVELS:%=synth-%)
@@ -226,13 +227,13 @@ bench-sdn_plane bench-sdn_top: bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/bench/$*
 
 # Rebuild release 1.0's levels to GDS, release 1.1 on them, release 1.2 on
-# release 1.1 and the 1200 MHz grade (release 1.3) from synthesis, check all
-# four against their recorded content, run their benches, build release 1.4
-# from synthesis, sign off both of its levels, the partition first, and run
-# the project's own checks on it. Every step runs, and the count comes last.
-# make signoff-1.0 to signoff-1.3 run the sign-off and own checks of those
-# releases on the same build.
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-sdn_plane signoff-sdn_top
+# release 1.1, the 1200 MHz grade (release 1.3) and release 1.4 from
+# synthesis, check all five against their recorded content, run their
+# benches, build release 1.5 on release 1.4's layouts, sign off both of its
+# levels, the partition first, and run the project's own checks on it. Every
+# step runs, and the count comes last. make signoff-1.0 to signoff-1.4 run the
+# sign-off and own checks of those releases on the same build.
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-sdn_plane signoff-sdn_top
 # Record the figures that the run gives into runs/signoff.csv, unless told otherwise
 SIGNOFF_FLAGS ?= --record
 
@@ -261,10 +262,15 @@ SIGNOFF_STEPS_1_3 := signoff-sdn_plane-$(GRADE_NAME) signoff-sdn_top-$(GRADE_NAM
 signoff-1.3:
 	scripts/run_steps.sh $(BUILD)/signoff-steps-1.3 $(SIGNOFF_STEPS_1_3)
 
+SIGNOFF_STEPS_1_4 := signoff-sdn_plane-$(SPARE_NAME) signoff-sdn_top-$(SPARE_NAME) spare-classes $(SPARE_OWN_STEPS)
+signoff-1.4:
+	scripts/run_steps.sh $(BUILD)/signoff-steps-1.4 $(SIGNOFF_STEPS_1_4)
+
 SIGNOFF_STEPS = release-1.0-check release-1.0-check-broken release-1.1-check release-1.1-check-broken \
   release-1.2-check release-1.2-check-broken release-1.3-check release-1.3-check-broken \
-  bench-sdn_plane bench-sdn_top bench-eco bench-power bench-grade \
-  signoff-sdn_plane-$(SPARE_NAME) signoff-sdn_top-$(SPARE_NAME) spare-classes $(SPARE_OWN_STEPS)
+  release-1.4-check release-1.4-check-broken \
+  bench-sdn_plane bench-sdn_top bench-eco bench-power bench-grade bench-spare \
+  signoff-sdn_plane-$(METAL_NAME) signoff-sdn_top-$(METAL_NAME) $(METAL_OWN_STEPS)
 signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps $(SIGNOFF_STEPS)
 
@@ -310,12 +316,13 @@ clock-check-broken: $(BUILD)/sdn_top/finish.done $(BUILD)/sdn_plane/finish.done
 	@echo "clock-check-broken: the check failed on the broken top, as it must"
 
 # continuous integration
-# Release 1.4: lock, design and bench of its configurations, its partition
-# through placement with its checks, equivalence of that netlist, early
-# sign-off of both levels and the floorplan check
-CI_STEPS := designs bench-spare spare-place-sdn_plane spare-check-placed@spare-place-sdn_plane \
-  spare-equivalence-sdn_plane@spare-place-sdn_plane early-sdn_plane-$(SPARE_NAME)@spare-place-sdn_plane \
-  spare-synth-sdn_top early-sdn_top-$(SPARE_NAME)@spare-synth-sdn_top \
+# Release 1.5: lock, design and bench of its configurations, release 1.4's
+# partition through placement with its checks, equivalence of that netlist,
+# early sign-off of both 1.5 levels (the partition on release 1.4's placed
+# layout, the top on its synthesized patched RTL) and the floorplan check
+CI_STEPS := designs bench-$(METAL_NAME) spare-place-sdn_plane spare-check-placed@spare-place-sdn_plane \
+  spare-equivalence-sdn_plane@spare-place-sdn_plane early-sdn_plane-$(METAL_NAME)@spare-place-sdn_plane \
+  metal-synth-sdn_top early-sdn_top-$(METAL_NAME)@metal-synth-sdn_top \
   spare-check-floorplan@spare-place-sdn_plane spare-check-floorplan-broken@spare-place-sdn_plane
 .PHONY: ci
 ci:

@@ -132,6 +132,167 @@ def center(component, sizes, units):
     return ((box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units), box
 
 
+def read_plan(path, level):
+    """Spare cells that the change uses at a level, with their roles, from lines LEVEL CELL ROLE."""
+    plan = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) < 3 or words[0] not in ("sdn_plane", "sdn_top"):
+            raise ValueError("%s:%d: expected LEVEL CELL ROLE, found %r" % (path, number, line.strip()))
+        if words[0] != level:
+            continue
+        if words[1] in plan:
+            raise ValueError("%s:%d: %s listed twice" % (path, number, words[1]))
+        plan[words[1]] = " ".join(words[2:])
+    return plan
+
+
+def loads_of(inst, pin, nets):
+    net = floorplan.pin_net(inst, pin)
+    if net is None:
+        return []
+    return [member for member in nets.get(net, []) if member != (inst, pin)]
+
+
+def tie_off_misses(cell, members, tie, gate, flops, nets, components, lef_pins, driver_of):
+    """Where a spare cell differs from its tie-off in release 1.4, pin by pin."""
+    master = components[cell][0]
+    tie_net = floorplan.pin_net(tie, "L") if tie else None
+    misses = [] if master in lef_pins else ["no abstract of %s" % master]
+    for pin, info in sorted(lef_pins.get(master, {}).items()):
+        if info["use"] in ("POWER", "GROUND"):
+            continue
+        net = floorplan.pin_net(cell, pin)
+        if info["direction"] == "INPUT":
+            if pin == "CLK" and cell == gate:
+                if clock_root(net, nets, driver_of, components) != "clk":
+                    misses.append("%s off the clk tree" % pin)
+            elif pin == "CLK" and cell in flops:
+                if gate is None or net is None or net != floorplan.pin_net(gate, "GCLK"):
+                    misses.append("%s off the group's gate" % pin)
+            elif net is None or net != tie_net:
+                misses.append("%s on %s" % (pin, net or "no net"))
+        elif info["direction"] == "OUTPUT":
+            loads = loads_of(cell, pin, nets)
+            if cell == gate:
+                if sorted(loads) != sorted((flop, "CLK") for flop in flops):
+                    misses.append("%s drives %d pins, not the group's %d flops" % (pin, len(loads), len(flops)))
+            elif cell == tie:
+                strangers = [inst for inst, _ in loads if inst not in members]
+                if strangers:
+                    misses.append("%s drives %s outside the group" % (pin, plain(strangers[0])))
+            elif loads:
+                misses.append("%s drives %s/%s" % (pin, plain(loads[0][0]), loads[0][1]))
+    return misses
+
+
+def use_misses(cell, tie_nets, nets, components, lef_pins, driver_of):
+    """Why a planned spare cell does no logic: an open output, an undriven input, or every input tied."""
+    master = components[cell][0]
+    misses = []
+    inputs = []
+    for pin, info in sorted(lef_pins.get(master, {}).items()):
+        if info["use"] in ("POWER", "GROUND"):
+            continue
+        net = floorplan.pin_net(cell, pin)
+        if info["direction"] == "OUTPUT" and not loads_of(cell, pin, nets):
+            misses.append("%s drives nothing" % pin)
+        if info["direction"] == "INPUT":
+            inputs.append(net)
+            # A pin of a port or of a block without an abstract counts as a driver.
+            driven = net in driver_of or any(inst == "PIN" or components.get(inst, ("",))[0] not in lef_pins
+                                             for inst, _ in nets.get(net, []))
+            if not driven:
+                misses.append("%s undriven" % pin)
+    if inputs and all(net in tie_nets for net in inputs):
+        misses.append("every input tied")
+    return misses
+
+
+def revision_values(components, nets):
+    """The revision that each wrapper's wires give: a bit is 1 where its tie-high cell drives a load."""
+    bits = {}
+    for name in components:
+        match = re.match(r"(.*u_revision)\.g_bit\[(\d+)\]\.u_(high|low)$", plain(name))
+        if match:
+            bits.setdefault(match.group(1), {}).setdefault(int(match.group(2)), {})[match.group(3)] = name
+    values = {}
+    for wrapper, cells in sorted(bits.items()):
+        value = 0
+        for bit, pair in sorted(cells.items()):
+            high = bool(pair.get("high") and loads_of(pair["high"], "H", nets))
+            low = bool(pair.get("low") and loads_of(pair["low"], "L", nets))
+            if high == low:
+                value = None
+                break
+            value |= high << bit
+        values[wrapper] = value
+    return values
+
+
+def check_plan(result, level, planned, groups, kit, components, nets, lef_pins, driver_of):
+    """Hold the spare cells in use to the plan, and every other one to its tie-off."""
+    print("check_spares: spare cells in use against the plan")
+    tie_cell = next(name for name, master in kit if master.startswith("TIE"))
+    gate_cell = next(name for name, master in kit if master.startswith("ICG"))
+    flop_cells = [name for name, master in kit if master.startswith("SDF")]
+    group_of = {}
+    changed = {}
+    tie_nets = set()
+    for group, cells in sorted(groups.items()):
+        members = {name for names in cells.values() for name in names}
+        tie = cells.get(tie_cell, [None])[0]
+        gate = cells.get(gate_cell, [None])[0]
+        flops = [flop for cell in flop_cells for flop in cells.get(cell, [])]
+        if tie and floorplan.pin_net(tie, "L"):
+            tie_nets.add(floorplan.pin_net(tie, "L"))
+        for name in sorted(members):
+            group_of[plain(name)] = (group, name)
+            misses = tie_off_misses(name, members, tie, gate, flops, nets, components, lef_pins, driver_of)
+            if misses:
+                changed[plain(name)] = misses
+
+    # Each planned cell must drive a load from driven inputs
+    strangers = sorted(set(planned) - set(group_of))
+    for name in strangers:
+        print("check_spares: planned %s is no spare cell of %s" % (name, level))
+    idle = []
+    for name in sorted(set(planned) & set(group_of)):
+        misses = use_misses(group_of[name][1], tie_nets, nets, components, lef_pins, driver_of)
+        if name not in changed:
+            misses.insert(0, "keeps its tie-off")
+        print("check_spares: planned %-24s %-28s %s" % (name, planned[name], "; ".join(misses) or "in use"))
+        if misses:
+            idle.append(name)
+    result.check(planned and not strangers and not idle,
+                 "%d of %d planned spare cells in use, each driving a load from driven inputs"
+                 % (len(planned) - len(strangers) - len(idle), len(planned)))
+
+    # Every other spare cell must keep its tie-off
+    unplanned = sorted(set(changed) - set(planned))
+    for name in unplanned[:10]:
+        print("check_spares: unplanned %s: %s" % (name, "; ".join(changed[name][:3])))
+    others = len(group_of) - len(set(planned) & set(group_of))
+    result.check(not unplanned, "%d of %d other spare cells keep their tie-off connections"
+                 % (others - len(unplanned), others))
+
+    # Report the groups in use and those left whole
+    used = {}
+    for name in set(changed) | (set(planned) & set(group_of)):
+        used.setdefault(group_of[name][0], []).append(name)
+    for group in sorted(used):
+        size = sum(len(names) for names in groups[group].values())
+        cells = ", ".join("%s (%s)" % (name[len(PREFIX) + len(group) + 1:], planned.get(name, "unplanned"))
+                          for name in sorted(used[group]))
+        print("check_spares: %s group %s in use: %s; %d of its %d cells left" % (level, group, cells,
+                                                                                 size - len(used[group]), size))
+    whole = sorted(set(groups) - set(used))
+    print("check_spares: %s groups in use: %d (%s); unused and whole: %d (%s)"
+          % (level, len(used), " ".join(sorted(used)) or "none", len(whole), " ".join(whole) or "none"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -140,6 +301,8 @@ def main():
     parser.add_argument("--distance", type=float, required=True, help="planned distance bound, um")
     parser.add_argument("--cells", default="flow/spare_cells.txt")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--used", help="spare cells that a metal-only change uses, as lines of LEVEL CELL ROLE")
+    parser.add_argument("--revision", type=int, help="revision that the wrappers' wires must give")
     args = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
@@ -150,6 +313,9 @@ def main():
     kit_names = [name for name, _ in kit]
     print("check_spares: %s, %s" % (args.level, args.def_file))
     print("check_spares: plan of %d groups of %d cells, reach at most %.1f um" % (args.groups, len(kit), args.distance))
+    planned = read_plan(args.used, args.level) if args.used else {}
+    if args.used:
+        print("check_spares: %d spare cells in use by the plan in %s" % (len(planned), args.used))
     result = Result()
 
     # Read the level
@@ -222,24 +388,26 @@ def main():
             gate_misses.append("%s has no clock gate" % group)
             continue
         root = clock_root(floorplan.pin_net(gate, "CLK"), nets, driver_of, components)
-        if root != "clk":
+        if root != "clk" and plain(gate) not in planned:
             gate_misses.append("%s gate CLK from %s" % (group, root))
         for pin in ("ENA", "SE"):
             tie = driver_master(floorplan.pin_net(gate, pin), driver_of, components, nets)
-            if not (tie or "").startswith("TIELO"):
+            if not (tie or "").startswith("TIELO") and plain(gate) not in planned:
                 gate_misses.append("%s gate %s from %s" % (group, pin, tie))
         gated = floorplan.pin_net(gate, "GCLK")
         for cell in flop_cells:
             for flop in cells.get(cell, []):
-                source = clock_source(floorplan.pin_net(flop, "CLK"), driver_of, components)
-                if gated is None or source != (gate, "GCLK"):
-                    flop_misses.append("%s CLK from %s" % (plain(flop), source and "%s/%s" % (plain(source[0]), source[1])))
-                tie = driver_master(floorplan.pin_net(flop, "SE"), driver_of, components, nets)
-                if not (tie or "").startswith("TIELO"):
-                    flop_misses.append("%s SE from %s" % (plain(flop), tie))
-                tie = driver_master(floorplan.pin_net(flop, "SI"), driver_of, components, nets)
-                if not (tie or "").startswith(("TIELO", "TIEHI")):
-                    flop_misses.append("%s SI from %s" % (plain(flop), tie))
+                # A flop or gate that the plan uses is held to the plan alone.
+                if plain(flop) not in planned:
+                    source = clock_source(floorplan.pin_net(flop, "CLK"), driver_of, components)
+                    if gated is None or source != (gate, "GCLK"):
+                        flop_misses.append("%s CLK from %s" % (plain(flop), source and "%s/%s" % (plain(source[0]), source[1])))
+                    tie = driver_master(floorplan.pin_net(flop, "SE"), driver_of, components, nets)
+                    if not (tie or "").startswith("TIELO"):
+                        flop_misses.append("%s SE from %s" % (plain(flop), tie))
+                    tie = driver_master(floorplan.pin_net(flop, "SI"), driver_of, components, nets)
+                    if not (tie or "").startswith(("TIELO", "TIEHI")):
+                        flop_misses.append("%s SI from %s" % (plain(flop), tie))
                 if plain(flop) in chained:
                     on_chains.append("%s on the chain from %s" % (plain(flop), chained[plain(flop)]))
                 elif listed is not None and plain(flop) in listed:
@@ -263,6 +431,18 @@ def main():
                 revision[kind] += 1
     result.check(revision == {"TIEHI": 4, "TIELO": 4}, "revision cells: %d tie-high and %d tie-low (4 of each)"
                  % (revision["TIEHI"], revision["TIELO"]))
+
+    # Wires of the revision cells
+    if args.revision is not None:
+        values = revision_values(components, nets)
+        for wrapper, value in sorted(values.items()):
+            print("check_spares: %s wired for revision %s" % (wrapper, "none" if value is None else value))
+        result.check(values and all(value == args.revision for value in values.values()),
+                     "%d revision wrappers wired for revision %d" % (len(values), args.revision))
+
+    # Spare cells in use against the plan
+    if args.used:
+        check_plan(result, args.level, planned, groups, kit, components, nets, lef_pins, driver_of)
 
     # Find the group centres and each standard cell's nearest group
     print("check_spares: distance from each standard cell to its nearest group")
