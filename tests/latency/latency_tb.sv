@@ -12,6 +12,8 @@ module latency_tb;
   localparam longint WATCHDOG_CYCLES = 4_000_000;
 
   localparam logic [7:0] ADDR_LOAD    = 8'h03;
+  localparam logic [7:0] ADDR_CONTROL = 8'h05;
+  localparam logic [7:0] ADDR_COMMIT  = 8'h08;
   localparam logic [7:0] ADDR_STATUS  = 8'h09;
   localparam logic [7:0] ADDR_FETCH   = 8'h0A;
   localparam logic [7:0] ADDR_FETCHED = 8'h0B;
@@ -120,6 +122,12 @@ module latency_tb;
   int     errors;
   bit     stopped;
 
+  // Stopped-input procedure around broadcast writes, for releases whose
+  // station 0 refuses them unless the input is known to be stopped
+  bit     broadcast_procedure;
+  bit     control_stopped;
+  bit     broadcast_open;
+
   typedef struct {
     longint     cycle;
     logic [15:0] sample;
@@ -162,6 +170,9 @@ module latency_tb;
     mismatches      = 0;
     errors          = 0;
     stopped         = 1'b0;
+    broadcast_procedure = $test$plusargs("broadcast_procedure");
+    control_stopped = 1'b0;
+    broadcast_open  = 1'b0;
     credit_delay    = '{default: 0};
     first_pop_cycle = 0;
     pop_history     = '0;
@@ -311,6 +322,9 @@ module latency_tb;
     logic [23:0] fetched;
 
     station = int'(event_word[31:29]);
+    if (broadcast_procedure && station == 0) begin
+      note_station0(ADDR_FETCH);
+    end
     ring_write(station, ADDR_FETCH, {8'd0, event_word[23:8]}, 1'b1);
     wait_idle(station);
     ring_read(station, ADDR_FETCHED, fetched);
@@ -320,11 +334,61 @@ module latency_tb;
     end
   endtask
 
+  // Stop the input by CONTROL, and fetch station 0's status until it reads stopped
+  task automatic open_broadcast();
+    logic [23:0] fetched;
+    int          polls;
+
+    if (!control_stopped) begin
+      ring_write(0, ADDR_CONTROL, 24'd0, 1'b1);
+      ring_write(0, ADDR_COMMIT, 24'd0, 1'b1);
+      wait_idle(0);
+      control_stopped = 1'b1;
+    end
+    polls = 0;
+    do begin
+      ring_write(0, ADDR_FETCH, 24'd0, 1'b1);
+      wait_idle(0);
+      ring_read(0, ADDR_FETCHED, fetched);
+      polls++;
+    end while (fetched[1] !== 1'b1 && polls < 200);
+    if (fetched[1] !== 1'b1) begin
+      $fatal(1, "LATENCY FAIL: station 0 never reported the input stopped for a broadcast write");
+    end
+    broadcast_open = 1'b1;
+  endtask
+
+  // Enable the input again before it is driven
+  task automatic close_broadcast();
+    ring_write(0, ADDR_CONTROL, 24'd1, 1'b1);
+    ring_write(0, ADDR_COMMIT, 24'd0, 1'b1);
+    wait_idle(0);
+    control_stopped = 1'b0;
+    broadcast_open  = 1'b0;
+  endtask
+
+  // Note the case's station 0 writes that close the way for broadcasts, or
+  // take CONTROL back from the bench
+  task automatic note_station0(input logic [7:0] address);
+    if (address inside {ADDR_COMMIT, ADDR_FETCH, ADDR_CONTROL}) begin
+      broadcast_open = 1'b0;
+    end
+    if (address == ADDR_CONTROL) begin
+      control_stopped = 1'b0;
+    end
+  endtask
+
   // Held configuration write
   task automatic held_write(input logic [79:0] event_word);
     int station;
 
     station = int'(event_word[39:37]);
+    if (broadcast_procedure && station == 7 && !broadcast_open) begin
+      open_broadcast();
+    end
+    if (broadcast_procedure && station == 0) begin
+      note_station0(event_word[31:24]);
+    end
     ring_write(station, event_word[31:24], event_word[23:0], 1'b1);
     for (int s = first_station(station); s <= last_station(station); s++) begin
       wait_idle(s);
@@ -400,6 +464,10 @@ module latency_tb;
         endcase
       end
       if (held || stopped) begin
+        continue;
+      end
+      if (control_stopped) begin
+        close_broadcast();
         continue;
       end
 
