@@ -1341,8 +1341,10 @@ A broadcast ``LOAD`` = 1 written while the input flows reaches the partitions
 one ring cycle apart, and a tile boundary inside that spread splits them.
 Only the top knows whether its input is stopped, so the fix is at station 0:
 
-* Station 0 sets the refused bit [3] of the header of every station-7 write
-  that passes it, unless ``CONTROL`` reads 0 and ``FETCHED`` [1] is 1.
+* Station 0, once armed, sets the refused bit [3] of the header of every
+  station-7 write that passes it, unless ``CONTROL`` reads 0 and ``FETCHED``
+  [1] is 1. Like the refusal of a busy station, it waits for the station to
+  be armed, so that a data byte is never taken for a header.
 * A ``COMMIT`` or a ``FETCH`` at station 0 clears ``FETCHED`` [1] as the
   crossing takes it, so only a fetch completed after it can set the bit again
   (review finding L-2).
@@ -1383,8 +1385,13 @@ group nearest the logic that has every cell it needs.
      - ``!(d5 d4)``
      - buffered ``ring_in_data[5]`` and ``[4]``
    * - top
+     - ``NOR2x1`` and ``INVx1`` (ring0)
+     - ``!(armed d5 d4)``
+     - the inverse of the station's armed flag, so that a data byte read as
+       a header after a ring reset inside a packet is never marked
+   * - top
      - ``AO22x1`` (ring0)
-     - ``!(d5 d4) | (FETCHED[1] & !CONTROL)``
+     - ``!(armed d5 d4) | (FETCHED[1] & !CONTROL)``
      - both inputs of the second term tied together
    * - top
      - ``OA21x2`` (ring0, 6.5 um from the header gate)
@@ -1398,7 +1405,7 @@ group nearest the logic that has every cell it needs.
 The revision bits 0 and 1 turn at both levels: the read mux's input moves from
 the tie-high to the tie-low cell of bit 0, and from the tie-low to the
 tie-high cell of bit 1. The partition uses 1 of group g14's 16 cells, and the
-top 6 of group ring0's 16. No flip-flop or clock gate of a group is used, and
+top 8 of group ring0's 16. No flip-flop or clock gate of a group is used, and
 the other 34 partition groups and 15 top groups stay whole for the next fix.
 
 Wires and layers

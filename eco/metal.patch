@@ -52,7 +52,7 @@ diff -ruN a/rtl/sdn_ring_station.sv b/rtl/sdn_ring_station.sv
 +                           && !(BROADCAST && header_refused);
 +  // Station 0 refuses every broadcast write that passes it unless its ring
 +  // registers say that the input is stopped (release 1.5)
-+  assign broadcast_held = !BROADCAST && header_write && (in_data[7:5] == ALL_PARTITIONS)
++  assign broadcast_held = !BROADCAST && armed && header_write && (in_data[7:5] == ALL_PARTITIONS)
 +                          && !broadcasts_open;
    assign refuse = armed && write_addressed && busy;
  

@@ -156,8 +156,8 @@ proc metal_edits_sdn_plane {} {
   turn_revision_bit 1
 }
 
-# Top: station 0 refuses broadcast writes unless CONTROL reads 0 and
-# FETCHED [1] is set, and a commit or a fetch that the crossing takes clears
+# Top: station 0, once armed, refuses broadcast writes unless CONTROL reads 0
+# and FETCHED [1] is set, and a commit or a fetch that the crossing takes clears
 # FETCHED [1].
 proc metal_edits_sdn_top {} {
   # the header bit: the inverse of refuse feeds an AND-OR gate that forms
@@ -174,6 +174,11 @@ proc metal_edits_sdn_top {} {
   set data7 [port_net [pin_net $station C] ring_in_data\[7\]]
   set write_inverse [expect_master [net_driver [pin_net $decode B]] INVx*]
   set data4 [port_net [pin_net $write_inverse A] ring_in_data\[4\]]
+  set armed [metal_cell_name {u_ring.u_station.armed$_DFFE_PP_}]
+  set armed_inverse [pin_net [expect_master $armed SDFHx*] QN]
+  if {[pin_net $decode D] ne $armed_inverse} {
+    error "metal: the station decode does not take the armed flag's inverse"
+  }
 
   # the ring registers of the condition
   set enable [metal_cell_name {u_ring.enable$_SDFFE_PP1P_}]
@@ -191,25 +196,32 @@ proc metal_edits_sdn_top {} {
   set fetched_next [pin_net $fetched D]
   expect_master [net_driver $fetched_next] AO33x2_*
 
-  set group [spare_group_near $refused {nand2_0 nand2_1 mux oa21 nor2_0 inv_0}]
+  set group [spare_group_near $refused {nand2_0 nand2_1 nor2_1 inv_1 mux oa21 nor2_0 inv_0}]
   set nand_high spare_${group}_nand2_0
   set nand_low spare_${group}_nand2_1
+  set armed_low spare_${group}_nor2_1
+  set armed_low_inverse spare_${group}_inv_1
   set open spare_${group}_mux
   set held spare_${group}_oa21
   set clear spare_${group}_nor2_0
   set keep spare_${group}_inv_0
 
-  # broadcast = d7 d6 d5 d4; held = !broadcast || (!enable && stopped), with !refuse
+  # held = armed d7 d6 d5 d4 (enable || !stopped); the gate passes !refuse && !held
   metal_move $nand_high A $data7
   metal_move $nand_high B $data6
   metal_move $nand_high Y eco_station_high
   metal_move $nand_low A $data5
   metal_move $nand_low B $data4
   metal_move $nand_low Y eco_station_low
+  metal_move $armed_low A eco_station_low
+  metal_move $armed_low B $armed_inverse
+  metal_move $armed_low Y eco_station_armed
+  metal_move $armed_low_inverse A eco_station_armed
+  metal_move $armed_low_inverse Y eco_station_low_unarmed
   metal_move $open A1 $stopped
   metal_move $open A2 $enable_inverse
-  metal_move $open B1 eco_station_low
-  metal_move $open B2 eco_station_low
+  metal_move $open B1 eco_station_low_unarmed
+  metal_move $open B2 eco_station_low_unarmed
   metal_move $open Y eco_broadcast_open
   metal_move $held A1 eco_station_high
   metal_move $held A2 eco_broadcast_open
