@@ -61,6 +61,14 @@ router reroute the touched nets in place.
      - a V2 via inside a cut pin's box but not on the pin had been taken as
        the pin's landing. A V2 via now counts only where no V1 via lands on
        the pin
+   * - bench on the patched RTL
+     - the ring-reset case (``ringmid``) saw a station-0 write come back with
+       bit 3 set in its last data byte
+     - after a ring reset inside a packet, station 0 read a data byte
+       (0xF0) as a station-7 header and marked it. The RTL now marks a header
+       only once the station is armed, as it already refuses a busy write,
+       and the top's change takes a ``NOR2x1`` and an ``INVx1`` more from
+       group ring0 for the armed flag
 
 Result
 ------
@@ -82,14 +90,14 @@ release 1.4's:
      - 29, 24, 8, 46
      - 4, 1, 7, 3
    * - top
-     - 20
-     - 85, 65, 30, 128
-     - 3, 1, 19, 3
+     - 23
+     - 88, 66, 36, 128
+     - 3, 1, 22, 3
 
 No wire was added or removed on M1 or above M3. The partition's change is one
 ``NOR2x1`` of group g14 (11.0 um from the address gate) and two revision
-bits; the top's is six cells of group ring0 (6.5 um from the header gate) and
-two revision bits.
+bits; the top's is eight cells of group ring0 (6.5 um from the header gate)
+and two revision bits.
 
 Slack of the changed ring paths, from the stage's own timing after extraction
 (``build/metal/*/metal_paths.rpt``, the worst path through any changed net):
@@ -104,7 +112,7 @@ Slack of the changed ring paths, from the stage's own timing after extraction
      - +412.2 ps
      - +50.3 ps
    * - top
-     - +1953.0 ps (+564.2 ps in the reset's max-delay group)
+     - +1953.1 ps (+565.3 ps in the reset's max-delay group)
      - +39.1 ps
 
 Sign-off on the trial layouts
@@ -112,7 +120,8 @@ Sign-off on the trial layouts
 
 ``signoff run ... --only logic,layout,timing,decks`` (partition) and
 ``--only logic,layout,timing`` (top), each with its own ``--out`` under
-``build/metal/try``, passed every check but ``frozen``, which failed on the
+``build/metal/try`` and run before the armed fix, passed every check but
+``frozen``, which failed on the
 layers M1, V1, M2, V2 and M3 at both levels. Sign-off's ``layers`` key names
 the layers that must stay unchanged, and the first configurations listed the
 plan's changed layers there. The table now lists V3 and every layer above
@@ -133,7 +142,7 @@ with ``--only frozen``:
    * - top
      - PASS, 16 of 16
      - 0, 0, 0, 0
-     - 20
+     - 20 (23 after the armed fix, ``--only equiv,frozen``, both passed)
 
 Other figures of the same runs: partition setup +17.0 ps, hold +11.5 ps,
 26.61 mW, utilization 55.6%; top setup +34.6 ps, hold +8.6 ps; equivalence
