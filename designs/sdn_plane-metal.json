@@ -78,16 +78,16 @@
     "instance": "dut.u_plane_nw",
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=2",
-      "+test=reset_main",
-      "+test=reset_ring +also=stripe_hold",
+      "+test=stalls +seed=2 +also=load_phases",
+      "+test=reset_main +also=reset_main_broadcast",
+      "+test=reset_ring +also=stripe_hold,reset_ring_broadcast",
       "+test=profile +also=tile_end_pause,drain_restart",
-      "+test=commit +also=commit_timing",
-      "+test=markers +also=search_junk",
-      "+test=fullscale +also=credit_trickle,reset_tile_start",
-      "+test=zeroprof +also=fullscale_patterns",
-      "+test=flush +also=reset_held,input_bursts",
-      "+test=ring +then=ringmid",
+      "+test=commit +also=commit_timing,load_zero_way_out",
+      "+test=markers +also=search_junk,single_load",
+      "+test=fullscale +also=credit_trickle,reset_tile_start,station7_kinds",
+      "+test=zeroprof +also=fullscale_patterns,fetch_load_reset",
+      "+test=flush +also=reset_held,input_bursts,stop_procedure",
+      "+test=ring +then=ringmid +also=fetched_clear",
       "+test=floor +also=scale_pileup,output_phases"
     ]
   },

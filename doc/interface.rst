@@ -455,7 +455,8 @@ gap.
      - 1 write, 0 read
    * -
      - ``[3]``
-     - refused: set by an addressed station that is busy
+     - refused: set by an addressed station that is busy, and in release 1.5
+       by station 0 on a broadcast write (see Broadcast writes in release 1.5)
    * -
      - ``[2:0]``
      - zero, forwarded as received
@@ -483,7 +484,9 @@ busy, a station refuses every write addressed to it: the header leaves with
 alone, because the header has left before the address arrives. Reads are never
 refused. For a broadcast, ``refused`` says that at least one partition refused;
 the others executed the write, so repeat it only where a repeat does no harm
-(``LOAD``, ``PROFILE``, ``GAIN_FLOOR``). A crossing takes about 40 ns, so leave
+(``LOAD``, ``PROFILE``, ``GAIN_FLOOR``). In release 1.5 only the partitions
+ahead of the one that refused have executed it (see Broadcast writes in
+release 1.5). A crossing takes about 40 ns, so leave
 at least 50 ns after such a write before the next write to the same station, or
 read ``STATUS`` first. A write to an undefined address changes nothing. A read
 of an undefined address, of a write-only register or of an unnamed bit returns
@@ -553,7 +556,7 @@ Top registers (station 0)
    * - 0x00
      - ``ID``
      - r
-     - 0x5D4E10
+     - 0x5D4E10, 0x5D4E20 in release 1.5
      - block identifier, ``[7:4]`` revision (see Identification)
    * - 0x01 to 0x04
      - ``STRENGTH0`` to ``STRENGTH3``
@@ -570,7 +573,8 @@ Top registers (station 0)
      - w
      -
      - copies ``STRENGTH0`` to ``STRENGTH3`` and ``CONTROL`` into the held copy,
-       and sends it to the ``clk`` domain
+       and sends it to the ``clk`` domain; in release 1.5 it also clears
+       ``FETCHED`` ``[1]`` as its crossing starts
    * - 0x09
      - ``STATUS``
      - r
@@ -583,7 +587,8 @@ Top registers (station 0)
      - w
      -
      - captures the ``clk`` domain status into ``FETCHED``; ``[0]`` = 1 also
-       clears the sticky bits after capture
+       clears the sticky bits after capture; in release 1.5 it clears
+       ``FETCHED`` ``[1]`` as its crossing starts, and the answer sets it again
    * - 0x0B
      - ``FETCHED``
      - r
@@ -616,7 +621,7 @@ Partition registers (stations 1 to 4, and 7 for writes)
    * - 0x00
      - ``ID``
      - r
-     - 0x5D5010 + part_id
+     - 0x5D5010 + part_id, 0x5D5020 + part_id in release 1.5
      - partition identifier, ``[7:4]`` revision (see Identification)
    * - 0x03
      - ``LOAD``
@@ -727,17 +732,21 @@ Bits ``[7:4]`` of both ``ID`` registers hold the revision of the design.
 
    * - register
      - release 1.0 (revision 0)
-     - release 1.1 (revision 1)
+     - releases 1.1 to 1.4 (revision 1)
+     - release 1.5 (revision 2)
    * - top ``ID``, station 0
      - 0x5D4E00
      - 0x5D4E10
+     - 0x5D4E20
    * - partition ``ID``, stations 1 to 4
      - 0x5D5000 + part_id
      - 0x5D5010 + part_id
+     - 0x5D5020 + part_id
 
 Release 1.2 keeps revision 1, because nothing that software can see changes
 (see Changes in release 1.2). Releases 1.3 and 1.4 keep revision 1 for the
-same reason.
+same reason. Release 1.5 reads revision 2, because broadcast writes behave
+differently (see Broadcast writes in release 1.5).
 
 From release 1.4 on, each revision bit is driven by one of two tie cells, a
 tie-high and a tie-low cell placed beside the ring station that reads them. A
@@ -775,10 +784,14 @@ Step 2 makes sure that the four partitions hold their input buffers at the
 same tile boundary. The top stops only between tiles, so after ``input
 stopped`` each partition finishes the tile that it has started and then enters
 load mode. The procedure applies to release 1.0 as well, with ``PROFILE``
-writes only.
+writes only. Release 1.5 adds two rules to it, given under Broadcast writes in
+release 1.5.
 
-A ``LOAD`` broadcast sent while the input flows has the following outcome, in
-release 1.0 as in release 1.1. The partitions take the write in ring order (nw,
+A ``LOAD`` broadcast sent while the input flows has the following outcome in
+releases 1.0 to 1.4. Release 1.5 refuses it at station 0. ``LOAD`` = 1 written
+to stations 1 to 4 one at a time has this outcome in every release, because
+the hub's writes then reach the partitions about 17 ring cycles apart instead
+of one. The partitions take the write in ring order (nw,
 sw, se, ne), each one ring cycle (5 ns, about 5.5 cycles of ``clk``) after the
 one before, so nw and ne take it up to 15 ns (about 16.5 cycles) apart. If no
 tile boundary of the input falls inside that spread, all four hold before the
@@ -794,6 +807,133 @@ is lost. After ``LOAD`` = 0 the early partitions take the tile, their credits
 return, the top accepts input again and streaming resumes. The planes may then
 filter with different profiles or floors until the hub loads them again by the
 procedure.
+
+Broadcast writes in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 removes the outcome above for writes to station 7. Station 0 takes
+a broadcast write through only while the hub has stopped the input and has
+seen it stopped, and marks every other one refused, so that no partition takes
+it. The decision uses two ring registers of station 0 that earlier releases
+already have, read as the header of the broadcast passes station 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register or bit
+     - station
+     - role in release 1.5
+   * - ``CONTROL`` ``[0]`` (0x05)
+     - 0
+     - must read 0 for a broadcast write to pass
+   * - ``FETCHED`` ``[1]`` (0x0B), input stopped
+     - 0
+     - must be 1 for a broadcast write to pass. It is set only by the answer
+       of a ``FETCH`` that finds the input stopped
+   * - ``COMMIT`` (0x08)
+     - 0
+     - clears ``FETCHED`` ``[1]`` as its crossing starts
+   * - ``FETCH`` (0x0A)
+     - 0
+     - clears ``FETCHED`` ``[1]`` as its crossing starts. Its answer, about
+       40 ns later, sets the bit again if the input is stopped
+   * - header ``[3]``, refused
+     - every packet
+     - set by station 0 on a write to station 7 unless ``CONTROL`` reads 0 and
+       ``FETCHED`` ``[1]`` is 1. A partition takes no write whose header
+       arrives with it set and forwards the packet unchanged
+
+Writes to stations 0 to 4 and every read pass station 0 as before. A station
+that is not armed (see Ring reset) never sets ``refused``, station 0 included.
+
+While the input is not known stopped (``CONTROL`` reads 1, or ``FETCHED``
+``[1]`` is 0), every write to station 7 comes back with ``refused`` set and
+changes nothing, whatever its address. The table gives each kind against
+release 1.4, with the input flowing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write to station 7
+     - release 1.4
+     - release 1.5
+   * - ``LOAD`` = 1
+     - taken by every partition whose crossing is idle. A tile boundary inside
+       the spread of their arrivals leaves the late partitions out of load
+       mode and the input stalled until ``LOAD`` = 0
+     - refused at station 0. No partition enters load mode and the input runs
+       on
+   * - ``LOAD`` = 0
+     - taken, ends load mode where it is active
+     - refused at station 0. A partition in load mode stays in it (see the
+       way out below)
+   * - ``PROFILE``
+     - taken, applied in the partitions in load mode, dropped with the sticky
+       refused bit set in the others
+     - refused at station 0. No entry changes and no sticky bit is set
+   * - ``GAIN_FLOOR``
+     - as ``PROFILE``
+     - as ``PROFILE``
+   * - ``FETCH``
+     - taken. Each partition captures its status, floor or profile entry into
+       ``FETCHED`` and sets its fresh bit, and ``[0]`` = 1 clears its sticky
+       bits
+     - refused at station 0. ``FETCHED``, the fresh bits and the sticky bits
+       keep their values
+   * - ``ID``, ``STATUS``, ``FETCHED``, or an address that a partition does not
+       define (``COMMIT``'s 0x08 among them)
+     - changes nothing. ``refused`` is set only if a partition's crossing is
+       busy
+     - changes nothing. ``refused`` is set
+
+A broadcast that passes station 0 can still be refused by a partition whose
+crossing is busy. In release 1.5 it is then executed by the partitions ahead
+of that one in ring order (nw, sw, se, ne) and by none after it. In release
+1.4 every partition with an idle crossing executed it.
+
+The fix covers station 7 only. Station 0 never refuses a write to stations 1
+to 4, so ``LOAD`` = 1 written to single stations while the input flows keeps
+release 1.4's outcome, described above.
+
+Loading in release 1.5
+^^^^^^^^^^^^^^^^^^^^^^
+
+The procedure under Loading the profile and the floor still holds. Steps 1
+and 2 open station 0 for broadcasts, and the ``COMMIT`` of step 7 closes it
+again. Two rules are added:
+
+- Between steps 2 and 6, write neither ``CONTROL`` nor ``COMMIT``. A
+  ``FETCH`` at station 0 in that time closes station 0 until its answer
+  arrives, so read ``FETCHED`` back before the next broadcast.
+- In step 6, send ``LOAD`` = 0 to station 7 again until it comes back without
+  ``refused``, and go on to step 7 only then.
+
+A broadcast ``LOAD`` = 0 that a busy partition refuses leaves that partition
+and the ones after it in load mode. If step 7 is written anyway, the input
+restarts, the partitions in load mode return no credits, so the top stops
+accepting after 16 quads, and station 0 refuses every broadcast from then on.
+The input then never reaches a tile boundary, and a commit of ``CONTROL`` = 0
+cannot open station 0 again. The way out is ``LOAD`` = 0 written to stations 1
+to 4, which station 0 never refuses. After it every partition leaves load mode
+and streaming resumes with no sample lost.
+
+Resets in release 1.5
+^^^^^^^^^^^^^^^^^^^^^
+
+A main reset alone sets the active enable back to 1, so the input restarts,
+while ``CONTROL`` and ``FETCHED`` keep their values. If the input was stopped by
+steps 1 and 2, station 0 still passes broadcast writes after the reset although
+the input flows, until a ``COMMIT`` or ``FETCH`` at station 0 is taken. After a
+main reset you must therefore write ``FETCH`` at station 0 and read ``FETCHED``
+back before the next broadcast write, and run steps 1 and 2 again if ``[1]`` is
+0. A broadcast written right behind that ``FETCH``, even back to back with it,
+is refused, because the ``FETCH`` clears ``[1]`` as its crossing starts and
+the answer comes several ring cycles later.
+
+A ring reset alone sets ``CONTROL`` to 1 and clears ``FETCHED``. Station 0
+refuses every broadcast write from the first packet after the reset until
+steps 1 and 2 have run again. The ``clk`` domain keeps its active enable, so an
+input that was stopped stays stopped.
 
 Where requests meet
 -------------------
@@ -826,7 +966,8 @@ Where requests meet
        credits stop, and the top stops accepting input
    * - a marker against the top's count
      - marker error, as described under Image geometry
-   * - ``LOAD`` = 1 sent while the input flows, in either release
+   * - ``LOAD`` = 1 sent to station 7 while the input flows, releases 1.0 to
+       1.4, or to stations 1 to 4 in turn in any release
      - every partition enters load mode if no tile boundary falls between the
        partitions' arrivals. Otherwise the late partitions stay out of load
        mode until ``LOAD`` = 0, as described under Loading the profile and the
@@ -875,6 +1016,28 @@ Where requests meet
        cycle later for the same input. A floor written in load mode reaches
        only tiles taken after ``LOAD`` = 0, and every bin of a tile sees the
        same floor
+   * - any write to station 7 while ``CONTROL`` reads 1 or ``FETCHED`` ``[1]``
+       is 0 (release 1.5)
+     - refused at station 0 and taken by no partition, as listed under
+       Broadcast writes in release 1.5
+   * - ``COMMIT`` or ``FETCH`` at station 0 and a write to station 7 right
+       behind it, back to back included (release 1.5)
+     - the broadcast is refused. ``FETCHED`` ``[1]`` is cleared as the first
+       write's crossing starts, and only a ``FETCH`` answer sets it again
+   * - broadcast refused by a partition whose crossing is busy (release 1.5)
+     - executed by the partitions ahead of it in ring order and by none after
+       it. Send it again once every crossing is idle
+   * - ``LOAD`` = 0 to station 7 refused by a busy partition, then ``CONTROL``
+       = 1 committed (release 1.5)
+     - the partitions still in load mode stall the input, and station 0 refuses
+       every broadcast. Write ``LOAD`` = 0 to stations 1 to 4
+   * - main reset alone after steps 1 and 2 (release 1.5)
+     - the input restarts while ``CONTROL`` and ``FETCHED`` ``[1]`` keep 0 and
+       1, so broadcasts still pass station 0 until a ``COMMIT`` or ``FETCH``
+       there is taken. Write ``FETCH`` and read ``FETCHED`` first
+   * - ring reset alone (release 1.5)
+     - ``CONTROL`` reads 1 and ``FETCHED`` 0, so broadcasts are refused until
+       steps 1 and 2 have run again
 
 Changes in release 1.1
 ----------------------
@@ -952,3 +1115,42 @@ software cannot tell release 1.4 from release 1.3. The block's outline and
 pins, the partition's outline and pins, its four placements and the power grid
 are release 1.3's.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 is release 1.4 changed in its metal and via layers only. It takes
+a write to station 7 only while the input is known stopped, and both ``ID``
+registers read revision 2. Every port, every other register, the reset
+values, the latencies in cycles, the outputs, the port budgets and the clocks
+are release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4
+     - release 1.5
+   * - write to station 7 while ``CONTROL`` reads 1 or ``FETCHED`` ``[1]`` is 0
+     - taken by the partitions
+     - refused at station 0, taken by no partition (see Broadcast writes in
+       release 1.5)
+   * - write that arrives at a partition with ``refused`` set
+     - taken if its crossing is idle
+     - not taken, forwarded unchanged
+   * - ``COMMIT`` and ``FETCH`` at station 0
+     - leave ``FETCHED`` as it is until a ``FETCH`` answer
+     - clear ``FETCHED`` ``[1]`` as their crossing starts
+   * - loading procedure
+     - steps 1 to 7
+     - steps 1 to 7, ``LOAD`` = 0 resent until unrefused before step 7, and no
+       ``CONTROL`` or ``COMMIT`` write between steps 2 and 6
+   * - ``LOAD`` written to stations 1 to 4
+     - as listed
+     - unchanged
+   * - ``ID`` revision, ``[7:4]``
+     - 1 (0x5D4E10, 0x5D5010 + part_id)
+     - 2 (0x5D4E20, 0x5D5020 + part_id)
+
+The erratum of release 1.0 under Loading the profile and the floor is removed
+for writes to station 7. It remains for ``LOAD`` written to single stations,
+and after a main reset alone until the hub fetches the top's status again.

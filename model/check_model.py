@@ -251,8 +251,65 @@ def check_ring(rule):
         check(unchanged, f"ring ({rule}): reset ends before byte {position}, bytes come back unchanged")
 
 
+def check_broadcast_gate():
+    """Release 1.5 on the byte-level ring: station 0 refuses broadcasts unless the input is known stopped."""
+    def write(station, address, data=0):
+        return [m.header(station), address, (data >> 16) & 0xFF, (data >> 8) & 0xFF, data & 0xFF]
+
+    settle = [(0, 0)] * 20
+    packets = [
+        ("broadcast with CONTROL 1", write(7, m.ADDR_LOAD, 1), 20),
+        ("", write(0, m.ADDR_CONTROL, 0), 2),
+        ("", write(0, m.ADDR_COMMIT), 20),
+        ("broadcast after the commit, before a FETCH", write(7, m.ADDR_FETCH), 20),
+        ("", write(0, m.ADDR_FETCH), 20),
+        ("broadcast with the input stopped and fetched", write(7, m.ADDR_FETCH), 20),
+        ("", write(0, m.ADDR_COMMIT), 20),
+        ("broadcast after a second commit", write(7, m.ADDR_FETCH), 20),
+        ("", write(0, m.ADDR_FETCH), 20),
+        ("broadcast after a second FETCH", write(7, m.ADDR_FETCH), 20),
+        ("", write(0, m.ADDR_FETCH), 0),
+        ("broadcast right behind a FETCH", write(7, m.ADDR_FETCH), 20),
+        ("broadcast once that FETCH is answered", write(7, m.ADDR_LOAD, 1), 20),
+        ("", write(3, m.ADDR_FETCH), 2),
+        ("broadcast LOAD = 0 while station 3 is busy", write(7, m.ADDR_LOAD, 0), 20),
+    ]
+    refused_at = {
+        2: {"broadcast with CONTROL 1", "broadcast after the commit, before a FETCH",
+            "broadcast after a second commit", "broadcast right behind a FETCH",
+            "broadcast LOAD = 0 while station 3 is busy"},
+        1: {"broadcast LOAD = 0 while station 3 is busy"},
+    }
+    stream = list(settle)
+    starts = []
+    for name, packet, gap in packets:
+        starts.append((name, len(stream)))
+        stream += [(1, byte) for byte in packet] + [(0, 0)] * gap
+    stream += settle
+    for revision in (1, 2):
+        out, stations, _ = m.run_ring(stream, [], revision=revision)
+        for name, start in starts:
+            if not name:
+                continue
+            refused = bool(out[start + len(m.RING_ORDER)] & 0x08)
+            check(refused == (name in refused_at[revision]),
+                  f"revision {revision}: {name} comes back {'refused' if refused else 'taken'}")
+
+        # the busy partition's LOAD = 0: north-west ahead of it takes it; in release 1.5 none after it does
+        last = starts[-1][1]
+        takers = [number for station, number in zip(stations, m.RING_ORDER)
+                  for entry, *_ in station.executed if entry == last]
+        expected = [1] if revision == 2 else [1, 4, 2]
+        check(takers == expected, f"revision {revision}: LOAD = 0 past a busy station 3 taken by stations {takers}")
+
+
 def check_cases():
-    """Rebuild every case of both releases and compare it with tests/cases and tests/cases-1.1."""
+    """Rebuild every case of both releases and compare it with tests/cases and tests/cases-1.1.
+
+    Release 1.5 has no set of its own. Its cases are built too, and every
+    expectation in which they differ from release 1.1's is listed, which are
+    the ones that release 1.5's bench moves.
+    """
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     for revision, release in ((0, "cases"), (1, "cases-1.1")):
         committed = os.path.join(root, "tests", release)
@@ -265,6 +322,27 @@ def check_cases():
                                                        os.path.join(committed, name), files, shallow=False)
                 check(not mismatch and not errors,
                       f"{release} {name} matches the model ({mismatch + errors or 'all files'})")
+
+    committed = os.path.join(root, "tests", "cases-1.1")
+    with tempfile.TemporaryDirectory() as folder:
+        subprocess.run([sys.executable, os.path.join(root, "model", "gen_cases.py"), "--revision", "2",
+                        "--out", folder], check=True, stdout=subprocess.DEVNULL)
+        for name in sorted(os.listdir(folder)):
+            for data in ("in.hex", "out.hex", "out_pre.hex", "len.hex"):
+                built = os.path.join(folder, name, data)
+                if os.path.exists(built):
+                    check(filecmp.cmp(built, os.path.join(committed, name, data), shallow=False),
+                          f"release 1.5 {name} {data} equals release 1.1's")
+            for data in ("cfg.hex", "ring.hex"):
+                built = os.path.join(folder, name, data)
+                if not os.path.exists(built):
+                    continue
+                with open(built) as handle, open(os.path.join(committed, name, data)) as old:
+                    moved = [(number, before.strip(), after.strip())
+                             for number, (after, before) in enumerate(zip(handle, old)) if after != before]
+                for number, before, after in moved:
+                    print(f"     release 1.5 {name} {data} line {number}: {before} -> {after}")
+                print(f"     release 1.5 {name} {data}: {len(moved)} expectations moved", flush=True)
 
 
 def main():
@@ -292,6 +370,9 @@ def main():
 
     print("checking station arming on the ring", flush=True)
     check_ring(args.ring_rule)
+
+    print("checking broadcast refusal at station 0 (release 1.5)", flush=True)
+    check_broadcast_gate()
 
     print("checking the whole-block model", flush=True)
     check_block(rng)

@@ -13,8 +13,10 @@ from sdn_model import Event, header
 CASES = ("workload", "stalls", "reset_main", "reset_ring", "profile", "commit",
          "markers", "fullscale", "zeroprof", "flush", "ringmid", "floor")
 
-# Cases of each release, by ID revision
-RELEASE_CASES = {0: CASES[:11], 1: CASES}
+# Cases of each release, by ID revision. Release 1.5 (revision 2) has no set
+# of its own: its bench moves release 1.1's expectations, and a set written
+# with --out shows which ones.
+RELEASE_CASES = {0: CASES[:11], 1: CASES, 2: CASES}
 RELEASE_FOLDERS = {0: "tests/cases", 1: "tests/cases-1.1"}
 
 ROW_QUADS = m.TILES_PER_ROW * m.QUADS_PER_TILE
@@ -809,10 +811,13 @@ def main():
     parser.add_argument("--width", type=int, default=15)
     parser.add_argument("--seed", type=int, default=2026)
     parser.add_argument("--revision", type=int, default=0, choices=sorted(RELEASE_CASES),
-                        help="ID revision: 0 for release 1.0, 1 for release 1.1 with the gain floor")
+                        help="ID revision: 0 for release 1.0, 1 for release 1.1 with the gain floor, "
+                             "2 for release 1.5 with broadcast writes refused unless the input is stopped")
     parser.add_argument("--out", help="case folder, by default the release's own")
     args = parser.parse_args()
     cases = args.cases or list(RELEASE_CASES[args.revision])
+    if args.out is None and args.revision not in RELEASE_FOLDERS:
+        parser.error(f"revision {args.revision} has no committed case folder; give --out")
     out = args.out or RELEASE_FOLDERS[args.revision]
     for name in cases:
         if name not in RELEASE_CASES[args.revision]:

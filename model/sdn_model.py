@@ -364,6 +364,13 @@ TOP_ID = 0x5D4E00
 PLANE_ID = 0x5D5000
 
 
+# Release 1.5 (revision 2) takes a broadcast write only while CONTROL reads 0
+# and FETCHED [1] (input stopped) is 1, and a COMMIT or FETCH at the top
+# clears FETCHED [1] as it is taken
+BROADCAST_GATE_REVISION = 2
+TOP_STOPPED_BIT = 0x02
+
+
 def top_id(revision):
     return TOP_ID | revision << 4
 
@@ -555,6 +562,8 @@ class SdnBlock:
         self.held = None
         self.top_fetched = 0
         self.top_fresh = False
+        self.hub_saved_control = None
+        self.refused_broadcasts = 0
         self.reset_main()
 
     # Resets
@@ -571,6 +580,8 @@ class SdnBlock:
         self.tile_quads = []
         self.captured = None
         self.commit_quad = None
+        # the hub must fetch the top's status again before it trusts FETCHED [1]
+        self.hub_fetched = False
         for plane in self.planes:
             plane.reset_main()
 
@@ -580,6 +591,7 @@ class SdnBlock:
         self.held = None
         self.top_fetched = 0
         self.top_fresh = False
+        self.hub_fetched = False
         for plane in self.planes:
             plane.reset_ring()
 
@@ -594,6 +606,32 @@ class SdnBlock:
     def top_status(self):
         return (int(self.marker_error) | int(self.input_stopped()) << 1 | self.active_enable << 2
                 | int(self.searching) << 3)
+
+    def gated(self):
+        return self.revision >= BROADCAST_GATE_REVISION
+
+    def broadcasts_open(self):
+        return self.ring_control == 0 and bool(self.top_fetched & TOP_STOPPED_BIT)
+
+    def hub_open(self):
+        """Steps 1 and 2 of the procedure ahead of a held broadcast, as the bench does."""
+        if self.broadcasts_open() and self.hub_fetched:
+            return
+        if self.inside_tile():
+            raise ModelError("a held broadcast inside a tile never sees the input stopped")
+        if self.hub_saved_control is None:
+            self.hub_saved_control = self.ring_control
+        self.ring_control = 0
+        self.write_top(Event(0, WRITE_PAUSE, header(TOP_STATION), ADDR_COMMIT))
+        self.wait_stopped()
+
+    def hub_close(self):
+        """CONTROL back to its value, with a commit, before the input is offered again."""
+        if self.hub_saved_control is None:
+            return
+        self.ring_control = self.hub_saved_control
+        self.hub_saved_control = None
+        self.write_top(Event(0, WRITE_PAUSE, header(TOP_STATION), ADDR_COMMIT))
 
     def activate_pending(self):
         if self.pending is not None:
@@ -619,6 +657,8 @@ class SdnBlock:
                 return
             if None in self.ring_strength or self.ring_control is None:
                 raise ModelError("commit of a ring register whose write may have been refused")
+            if self.gated():
+                self.top_fetched &= ~TOP_STOPPED_BIT
             self.held = (list(self.ring_strength), self.ring_control)
             self.pending = (list(self.held[0]), self.held[1])
             if not self.inside_tile():
@@ -631,6 +671,7 @@ class SdnBlock:
             if event.kind == WRITE_FLOW:
                 raise ModelError("a FETCH must hold the input")
             self.top_fetched = self.top_status()
+            self.hub_fetched = True
             if data & 1:
                 self.marker_error = False
             self.top_fresh = True
@@ -670,6 +711,15 @@ class SdnBlock:
         if station == TOP_STATION:
             self.write_top(event)
             return
+        if station == BROADCAST_STATION and self.gated():
+            if event.kind == WRITE_PAUSE:
+                self.hub_open()
+            elif not self.broadcasts_open():
+                if event.kind == WRITE_OPEN:
+                    raise ModelError("a broadcast by the procedure before input stopped is seen")
+                # refused at station 0 and taken by no partition
+                self.refused_broadcasts += 1
+                return
         if station == BROADCAST_STATION:
             targets = self.planes
         elif 1 <= station <= 4:
@@ -707,6 +757,7 @@ class SdnBlock:
         # the bench polls the top's status with FETCH
         self.top_fetched = self.top_status()
         self.top_fresh = False
+        self.hub_fetched = True
 
     def load_flow(self, event):
         """LOAD = 1 broadcast with the input flowing, then LOAD = 0.
@@ -718,6 +769,12 @@ class SdnBlock:
             raise ModelError("LOAD_FLOW is a broadcast LOAD = 1")
         if any(plane.load_active for plane in self.planes):
             raise ModelError("LOAD_FLOW in load mode")
+
+        # release 1.5 refuses both writes at station 0 while the input flows
+        if self.gated():
+            if self.broadcasts_open():
+                raise ModelError("LOAD_FLOW with the input known stopped")
+            self.refused_broadcasts += 2
 
         # the bench fetches every status, whose load bit depends on timing
         for plane in self.planes:
@@ -824,6 +881,9 @@ class SdnBlock:
                 position += 1
                 if index < quiet_until and event.kind != STOP:
                     raise ModelError(f"event at quad {index} while a LOAD_FLOW is still running")
+                if event.kind in (WAIT_STOPPED, RESET_MAIN, RESET_RING, WRITE_FLOW, LOAD_FLOW) or \
+                        event.station == TOP_STATION and event.kind != STOP:
+                    self.hub_close()
                 if event.kind in (WRITE_PAUSE, WRITE_FLOW):
                     self.write_ring(event)
                 elif event.kind == WRITE_OPEN:
@@ -851,6 +911,7 @@ class SdnBlock:
                     stopped = True
                 else:
                     raise ModelError(f"unknown event kind {event.kind}")
+            self.hub_close()
             if index == len(quads):
                 break
             if stopped:
@@ -922,6 +983,12 @@ class TopRingRegisters:
     def addressed(self, station):
         return station == self.number
 
+    def refuses_broadcast(self):
+        """Release 1.5: station 0 marks a broadcast write refused unless the input is known stopped."""
+        if self.revision < BROADCAST_GATE_REVISION:
+            return False
+        return not (self.control == 0 and self.fetched & TOP_STOPPED_BIT)
+
     def busy(self, cycle):
         return self.crossing is not None and self.crossing[0] < cycle
 
@@ -964,6 +1031,8 @@ class TopRingRegisters:
         elif address == ADDR_FETCH:
             self.crossing = (cycle, cycle + crossing, ADDR_FETCH, data)
             self.fresh = 0
+        if address in (ADDR_COMMIT, ADDR_FETCH) and self.revision >= BROADCAST_GATE_REVISION:
+            self.fetched &= ~TOP_STOPPED_BIT
 
 
 class PlaneRingRegisters:
@@ -981,6 +1050,9 @@ class PlaneRingRegisters:
 
     def addressed(self, station):
         return station in (self.number, BROADCAST_STATION)
+
+    def refuses_broadcast(self):
+        return False
 
     def busy(self, cycle):
         return self.crossing is not None and self.crossing[0] < cycle
@@ -1091,6 +1163,14 @@ class RingStation:
             if registers is None:
                 return byte
             addressed = write and registers.addressed(station)
+
+            # release 1.5: station 0 refuses a broadcast unless the input is
+            # known stopped, and no partition takes a write that arrives refused
+            if write and station == BROADCAST_STATION and registers.refuses_broadcast():
+                return byte | 0x08
+            if write and byte & 0x08 and registers.number != TOP_STATION and \
+                    registers.revision >= BROADCAST_GATE_REVISION:
+                addressed = False
             if addressed and registers.busy(cycle):
                 return byte | 0x08
             self.packet["write"] = bool(addressed)
