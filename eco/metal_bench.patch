@@ -96,7 +96,7 @@ diff -ruN a/tb/sdn_tb.sv b/tb/sdn_tb.sv
      $display("[clk %0d] fullscale_patterns: GAIN_FLOOR 32768 in every partition", cycle);
  
      for (int stripe = 0; stripe < PATTERN_STRIPES; stripe++) begin
-@@ -913,6 +949,547 @@
+@@ -913,6 +949,551 @@
      manual_input = 1'b0;
    endtask
  
@@ -436,7 +436,11 @@ diff -ruN a/tb/sdn_tb.sv b/tb/sdn_tb.sv
 +      fail($sformatf("fetched_clear: FETCHED %06h once the FETCH is answered, input stopped expected", value));
 +    broadcast_probe("fetched_clear after the answer", 1'b1);
 +
-+    // CONTROL = 1 closes station 0 again
++    // CONTROL = 1 closes station 0 even before it is committed
++    write_until_taken(0, ADDR_CONTROL, 24'h000001);
++    broadcast_probe("fetched_clear with CONTROL 1 written", 1'b0);
++    write_until_taken(0, ADDR_CONTROL, 24'h000000);
++    broadcast_probe("fetched_clear with CONTROL 0 written back", 1'b1);
 +    commit_control(1'b1);
 +    broadcast_probe("fetched_clear with enable 1", 1'b0);
 +  endtask
@@ -644,7 +648,7 @@ diff -ruN a/tb/sdn_tb.sv b/tb/sdn_tb.sv
    // Ring side: forwarding delay and returned bytes
    always @(posedge ring_clk) begin
      ring_cycle = ring_cycle + 1;
-@@ -931,6 +1508,113 @@
+@@ -931,6 +1512,113 @@
      end
    end
  
@@ -758,7 +762,7 @@ diff -ruN a/tb/sdn_tb.sv b/tb/sdn_tb.sv
    // Check the outputs shortly after a reset is asserted, ahead of the next clock edge
    task automatic check_ring_silent();
      #0.05;
-@@ -1138,6 +1822,7 @@
+@@ -1138,6 +1826,7 @@
          fail($sformatf("station %0d load mode not active after %0d polls (status %06h)", s, polls, value));
        else
          $display("[clk %0d] station %0d load mode active after %0d polls", cycle, s, polls);
@@ -766,7 +770,7 @@ diff -ruN a/tb/sdn_tb.sv b/tb/sdn_tb.sv
      end
    endtask
  
-@@ -1156,32 +1841,63 @@
+@@ -1156,32 +1845,63 @@
        $display("[clk %0d] input stopped at quad %0d after %0d polls", cycle, accepted, polls);
    endtask
  
@@ -845,7 +849,7 @@ diff -ruN a/tb/sdn_tb.sv b/tb/sdn_tb.sv
      @(negedge ring_clk);
      ring_rst_n = 1'b0;
      ring_in_valid = 1'b0;
-@@ -1190,22 +1906,36 @@
+@@ -1190,22 +1910,36 @@
      ring_rst_n = 1'b1;
      $display("[clk %0d] ring_rst_n released, first packet at ring edge %0d", cycle, RING_FIRST_EDGE);
      repeat (RING_FIRST_EDGE - 1) @(posedge ring_clk);
@@ -898,7 +902,7 @@ diff -ruN a/tb/sdn_tb.sv b/tb/sdn_tb.sv
    endtask
  
    // Pull rst_n low for the given length, from a falling clk edge
-@@ -1286,7 +2016,8 @@
+@@ -1286,7 +2020,8 @@
        FETCH_FULL: push(OP_FETCH, event_word[39:32], ADDR_FETCH, {16'h0000, event_word[31:24]}, 32'h00FFFFFF,
                         {8'h00, event_word[23:0]}, "FETCH_CHECK");
        READ_CHECK: push(OP_PACKET, event_word[39:32], event_word[31:24], FILLER, 32'h00FFFFFF,
@@ -908,7 +912,7 @@ diff -ruN a/tb/sdn_tb.sv b/tb/sdn_tb.sv
        default: fail($sformatf("no ring job for event kind %0d", kind));
      endcase
    endfunction
-@@ -1312,6 +2043,15 @@
+@@ -1312,6 +2047,15 @@
        job = job_q[0];
        note = note_q[0];
        station = job.header[7:5];
@@ -924,7 +928,7 @@ diff -ruN a/tb/sdn_tb.sv b/tb/sdn_tb.sv
        case (job.op)
          OP_PACKET: begin
            packet(job.header, job.addr, job.value, header, value);
-@@ -1324,6 +2064,8 @@
+@@ -1324,6 +2068,8 @@
            if (!job.header[4]) begin
              packet(job.header, job.addr, job.value, header, value);
            end else begin
@@ -933,7 +937,7 @@ diff -ruN a/tb/sdn_tb.sv b/tb/sdn_tb.sv
              write_until_taken(station, job.addr, job.value);
              if (station != 0 && job.addr == ADDR_LOAD && job.value[0])
                wait_load_mode(station);
-@@ -1336,6 +2078,13 @@
+@@ -1336,6 +2082,13 @@
          end
          OP_FETCH: begin
            fetch(station, job.value, value);
@@ -947,7 +951,7 @@ diff -ruN a/tb/sdn_tb.sv b/tb/sdn_tb.sv
            check_job(job, note, 8'h00, value);
            if (note == "FETCH_CHECK")
              $display("[clk %0d] station %0d FETCH %06h: FETCHED %06h, mask %06h, expected %06h", cycle, station,
-@@ -1419,6 +2168,8 @@
+@@ -1419,6 +2172,8 @@
              fail($sformatf("%s: the FETCH was refused", note));
            check_job(job, note, rt_hdr[1], rt_data[1]);
          end
@@ -956,7 +960,7 @@ diff -ruN a/tb/sdn_tb.sv b/tb/sdn_tb.sv
          OP_IDS: begin
            for (int s = 0; s <= 4; s++) begin
              pk_hdr[s] = {3'(s), 5'b00000};
-@@ -1470,13 +2221,24 @@
+@@ -1470,13 +2225,24 @@
          @(negedge clk);
      end
  
@@ -981,7 +985,7 @@ diff -ruN a/tb/sdn_tb.sv b/tb/sdn_tb.sv
    endtask
  
    // Clear the case position after a restart
-@@ -1536,6 +2298,14 @@
+@@ -1536,6 +2302,14 @@
          STOP: stopped = 1'b1;
          default: fail($sformatf("event %0d has unknown kind %0d", e, kind));
        endcase
@@ -996,7 +1000,7 @@ diff -ruN a/tb/sdn_tb.sv b/tb/sdn_tb.sv
        if (!stopped)
          hold_at = next_hold(e + 1);
        if (restart_idle && restart_index >= 0 && hold_at > restart_index)
-@@ -1886,6 +2656,9 @@
+@@ -1886,6 +2660,9 @@
      push_read(0, ADDR_CONTROL, 24'hFFFFFF, 24'h1, "CONTROL after the second ring reset");
      push_fetch(4, 24'h000045, 24'hFFFFFF, 24'h1F0F00 ^ 24'(4 * 24'h111), "profile kept through a ring reset");
      push_fetch(4, 24'h000080, 24'hFFFFFF, 24'h002222, "GAIN_FLOOR kept through a ring reset");
@@ -1006,7 +1010,7 @@ diff -ruN a/tb/sdn_tb.sv b/tb/sdn_tb.sv
    endfunction
  
    task automatic run_ring();
-@@ -1924,6 +2697,7 @@
+@@ -1924,6 +2701,7 @@
      int reported;
      int resets;
      int sent_at;
@@ -1014,7 +1018,7 @@ diff -ruN a/tb/sdn_tb.sv b/tb/sdn_tb.sv
      bit packet_wrong;
      string sent;
      string back;
-@@ -1939,6 +2713,21 @@
+@@ -1939,6 +2717,21 @@
      $readmemh({case_dir, "/ring.hex"}, ring_mem, 0, count - 1);
      $display("case %s: %0d ring cycles", case_dir, count);
  
