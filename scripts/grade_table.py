@@ -6,7 +6,8 @@ Reads, from each build folder: the sign-off reports of both levels
 targets, and the spare check where a release has one) and the class report of
 scripts/grade_classes.tcl, and prints an RST list-table. The defaults compare
 release 1.2 with the 1200 MHz grade; --old-release and --new-release name
-others. Every figure it prints is read from those files; a missing
+others. A release without a class report shows its classes as not
+reported. Every figure it prints is read from those files; a missing
 file or figure stops it with an error, so that no cell of the table is left
 empty or guessed.
 """
@@ -105,7 +106,11 @@ def spares(path):
     match = re.search(r"^SPARE CHECK (PASS|FAIL): \w+, (\d+) groups, reach ([\d.]+) um$", read(path), re.M)
     if not match:
         fail("%s has no verdict line of the spare check" % path)
-    return "%s groups, %s um (SPARE CHECK %s)" % (match.group(2), match.group(3), match.group(1))
+    text = "%s groups, %s um (SPARE CHECK %s)" % (match.group(2), match.group(3), match.group(1))
+    used = re.search(r"^check_spares: \w+ groups in use: (\d+) \(([^)]*)\); unused and whole: (\d+)", read(path), re.M)
+    if used:
+        text += ", %s in use (%s), %s whole" % (used.group(1), used.group(2), used.group(3))
+    return text
 
 
 # Sign-off variant, own-check folder and class-report folder of each release
@@ -113,6 +118,7 @@ RELEASES = {
     "1.2": ("-power", "power/own", "power", False),
     "1.3": ("-1200", "grade/own", "grade", False),
     "1.4": ("-spare", "spare/own", "spare", True),
+    "1.5": ("-metal", "metal/own", None, True),
 }
 
 
@@ -142,7 +148,7 @@ def main():
         side_runs["flat"] = flat("%s/%s/flat_timing.log" % (root, own))
         side_runs["clocks"] = clocks("%s/%s/clock_check.log" % (root, own))
         side_runs["targets"] = targets("%s/%s/targets.log" % (root, own))
-        side_runs["classes"] = classes("%s/%s/classes.txt" % (root, class_folder))
+        side_runs["classes"] = classes("%s/%s/classes.txt" % (root, class_folder)) if class_folder else {}
         side_runs["spares"] = {level: spares("%s/%s/spares-%s.log" % (root, own, level)) if has_spares else "none"
                                for level in ("sdn_plane", "sdn_top")}
         runs[side] = side_runs
@@ -199,6 +205,14 @@ def main():
     rows.append(("clock check verdict", [runs[side]["clocks"][2] for side in ("old", "new")]))
     for level in ("sdn_plane", "sdn_top"):
         rows.append(("%s spare groups and reach" % level, [runs[side]["spares"][level] for side in ("old", "new")]))
+    for level in ("sdn_plane", "sdn_top"):
+        for name in ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"):
+            cells = []
+            for side in ("old", "new"):
+                table = runs[side][level][0]
+                cells.append("%s" % table[name] if name in table else "not checked")
+            if cells != ["not checked", "not checked"]:
+                rows.append(("%s frozen check, %s" % (level, name.replace("_", " ")), cells))
 
     print(".. list-table::")
     print("   :header-rows: 1")
