@@ -240,3 +240,27 @@ area is the design area that the layout tool reports.
      - not recorded
      - 0 router markers, 0 DRC markers beyond the stock rules (188 of 936 windows)
      - 64,530
+   * - metal-1 (trial of release 1.5's ECO stage on both levels of a development build equal to final-6; ``runs/metal-1.rst``)
+     - ECO, GDS; sign-off with --only (logic, layout, timing; decks at the partition)
+     - +14.4 partition, +27.4 top
+     - 0
+     - +12.0 partition, +12.7 top
+     - not applicable (no global route)
+     - 0 router markers
+     - 8,406 and 64,530
+   * - final-7 partition (make signoff from 5502302, clean checkout, release 1.5: metal-only ECO on final-6's routed partition; the router's own timing after the ECO stage)
+     - ECO, SIGNOFF PASS
+     - +14.4 (sign-off +17.0)
+     - 0
+     - +12.0 (sign-off +11.5)
+     - not applicable (no global route; branches on M2 and M3 only)
+     - 0 router markers, 0 DRC markers beyond the stock rules (36 of 169 windows)
+     - 8,406
+   * - final-7 top (same make signoff call; metal-only ECO on final-6's routed top, timed with the 1.5 partition's views)
+     - ECO, SIGNOFF PASS
+     - +27.4 (sign-off +34.6)
+     - 0
+     - +12.7 (sign-off +8.7)
+     - not applicable (no global route; branches on M2 and M3 only)
+     - 0 router markers, 0 DRC markers beyond the stock rules (188 of 936 windows)
+     - 64,530

@@ -44,6 +44,21 @@ sdn_plane-eco,setup_slack_ns,0.028266
 sdn_plane-eco,synth_cells,34853
 sdn_plane-eco,timed_endpoints,24752
 sdn_plane-eco,wire_length_um,151052
+sdn_plane-metal,bench_cycles,63379
+sdn_plane-metal,bench_quads_per_kcycle,1000
+sdn_plane-metal,cell_area_um2,5367.15
+sdn_plane-metal,core_area_um2,15105.3
+sdn_plane-metal,die_area_um2,15641
+sdn_plane-metal,excepted_endpoints,380
+sdn_plane-metal,exceptions,12
+sdn_plane-metal,hold_slack_ns,0.011541
+sdn_plane-metal,max_delays_ns,0.833
+sdn_plane-metal,period_ns,0.833
+sdn_plane-metal,power_mw,26.6107
+sdn_plane-metal,setup_slack_ns,0.017032
+sdn_plane-metal,synth_cells,29946
+sdn_plane-metal,timed_endpoints,24766
+sdn_plane-metal,wire_length_um,148072
 sdn_plane-power,bench_cycles,63379
 sdn_plane-power,bench_quads_per_kcycle,1000
 sdn_plane-power,cell_area_um2,5343.19
@@ -119,6 +134,21 @@ sdn_top-eco,setup_slack_ns,0.060128
 sdn_top-eco,synth_cells,10533
 sdn_top-eco,timed_endpoints,11869
 sdn_top-eco,wire_length_um,90044.3
+sdn_top-metal,bench_cycles,63379
+sdn_top-metal,bench_quads_per_kcycle,1000
+sdn_top-metal,cell_area_um2,1853.53
+sdn_top-metal,core_area_um2,91059.4
+sdn_top-metal,die_area_um2,92386.3
+sdn_top-metal,excepted_endpoints,340
+sdn_top-metal,exceptions,16
+sdn_top-metal,hold_slack_ns,0.008654
+sdn_top-metal,max_delays_ns,0.833
+sdn_top-metal,period_ns,0.833
+sdn_top-metal,power_mw,110.563
+sdn_top-metal,setup_slack_ns,0.034615
+sdn_top-metal,synth_cells,7953
+sdn_top-metal,timed_endpoints,11869
+sdn_top-metal,wire_length_um,92536.4
 sdn_top-power,bench_cycles,63379
 sdn_top-power,bench_quads_per_kcycle,1000
 sdn_top-power,cell_area_um2,1755.26
