@@ -66,11 +66,11 @@ slack at the fast corner, all in ps and in the functional mode unless a row
 says otherwise. Wire lengths are in um, and the layer and route shares are
 percentages of a bus's wire. They were made by ``make bus-plan``
 (``scripts/bus_figures.tcl``, ``scripts/bus_wires.py`` and
-``scripts/bus_plan.py``) from the layouts in ``build/spare/sdn_top`` and
-``build/spare/sdn_plane`` of final-6, which the sign-off runs in
+``scripts/bus_plan.py``) from the layouts in ``build/metal/sdn_top`` and
+``build/metal/sdn_plane`` of final-7, which the sign-off runs in
 ``build/signoff`` judged (verdicts PASS for the top and PASS for the
 partition). The top's run records 6 sources, all equal to those of commit
-aa19445.
+5502302.
 
 From the input ports to the input pins of all four partitions the samples pass
 5 registers, and from the output pins of all four partitions to ``out_data`` 6
@@ -369,7 +369,7 @@ the partition's output pins.
    * - setup slack
      - +346.4
      - +344.3
-     - +302.3
+     - +302.4
      - +348.1
    * - hold slack
      - +41.1
@@ -487,7 +487,7 @@ the synchronizer's flip-flops plus the pipe stages after it.
      - +256.2
      - +258.1
    * - hold slack
-     - +145.2
+     - +145.3
      - +97.7
      - +152.0
      - +147.3
@@ -537,20 +537,20 @@ the ports on the north edge.
      - M3 12, M4 3, M5 26, M6 5, M7 54
      - M3 12, M4 2, M5 27, M6 2, M7 56
    * - setup slack
-     - +88.9
-     - +92.2
-     - +57.0
-     - +73.0
+     - +89.2
+     - +91.8
+     - +57.3
+     - +73.3
    * - hold slack
-     - +48.7
+     - +49.1
      - +46.7
-     - +94.3
-     - +83.5
+     - +94.6
+     - +83.9
    * - setup slack, shift
      - +6583.3
      - +6612.6
-     - +6471.1
-     - +6476.9
+     - +6471.4
+     - +6477.2
    * - hold slack, shift
      - +51.1
      - +46.7
@@ -641,18 +641,18 @@ between two partitions passes no register of the top.
      - 9
      - 1
      - spine 100%
-     - 1566
-     - M2 10, M3 26, M4 17, M5 30, M6 7, M7 11
-     - +1972.1
-     - +28.3
-     - 90.0
+     - 1637
+     - M2 12, M3 26, M4 16, M5 29, M6 7, M7 11
+     - +1957.1
+     - +28.2
+     - 115.1
    * - ``u_plane_nw`` to ``u_plane_sw``
      - 9
      - 0
      - spine 51%, west notch channel 49%
      - 1188
      - M2 1, M3 42, M4 2, M5 43, M7 11
-     - +3922.0
+     - +3920.8
      - +127.5
      - 81.6
    * - ``u_plane_sw`` to ``u_plane_se``
@@ -661,7 +661,7 @@ between two partitions passes no register of the top.
      - over ``u_plane_sw`` (M6-M7) 40 um, west notch channel 26%, spine 46%, east notch channel 26%
      - 2303
      - M2 7, M3 22, M4 27, M5 23, M6 10, M7 12
-     - +3732.0
+     - +3730.8
      - +197.3
      - 81.7
    * - ``u_plane_se`` to ``u_plane_ne``
@@ -670,7 +670,7 @@ between two partitions passes no register of the top.
      - east notch channel 49%, spine 47%, over ``u_plane_se`` (M7) 23 um, over ``u_plane_ne`` (M7) 25 um
      - 1256
      - M2 1, M3 39, M4 2, M5 42, M7 15
-     - +3927.4
+     - +3926.9
      - +136.3
      - 87.3
    * - ``u_plane_ne`` to the control hub
@@ -679,7 +679,7 @@ between two partitions passes no register of the top.
      - spine 100%
      - 1186
      - M2 2, M3 30, M4 16, M5 42, M6 4, M7 7
-     - +2349.7
+     - +2350.1
      - +91.8
      - 81.1
 
@@ -716,43 +716,43 @@ Links, scan and resets at the ports
    * - wire (um)
      - 1106
      - 8214
-     - 696
+     - 706
      - 4402
      - 152
    * - layers (%)
      - M2 14, M3 51, M4 15, M5 18, M7 2
      - M2 2, M3 46, M4 3, M5 35, M6 3, M7 11
-     - M2 1, M3 57, M4 8, M5 31, M6 4
+     - M2 1, M3 57, M4 7, M5 31, M6 4
      - M2 17, M3 40, M4 21, M5 13, M6 5, M7 4
      - M2 1, M3 21, M4 20, M5 55, M6 2
    * - setup slack
-     - +38.5
-     - +53.6
-     - +114.4
+     - +38.9
+     - +53.9
+     - +113.9
      - none
      - +677.0
    * - hold slack
-     - +23.8
-     - +27.9
-     - +15.2
+     - +24.2
+     - +28.2
+     - +15.1
      - none
      - none
    * - setup slack, shift
      -
      -
-     - +6717.0
+     - +6689.0
      -
      -
    * - hold slack, shift
      -
      -
-     - +15.2
+     - +15.1
      -
      -
    * - transition
      - 47.3
      - 86.9
-     - 78.2
+     - 107.2
      - 98.3
      - 27.8
 
