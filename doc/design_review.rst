@@ -410,3 +410,66 @@ Release 1.4 review
        final-6 (all passed; mutants 93.3% and 96.7%, control 100% and 95%): survivors 6 and 90 of the top are caught; 3 and
        7 of the partition and 14 and 93 of the top still survive, with the
        cases and reasons in ``runs/bench-1.4.rst``
+
+Release 1.5 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-1
+     - A broadcast ``LOAD`` = 0 that a busy partition refuses reaches no
+       station after it; if the hub then writes ``CONTROL`` = 1 and
+       ``COMMIT``, the input restarts with partitions still in load mode and
+       station 0 refuses every later broadcast, so the block stalls
+     - high
+     - The procedure waits for ``LOAD`` = 0 to come back unrefused before
+       step 7 and writes neither ``CONTROL`` nor ``COMMIT`` between steps 2
+       and 6; ``LOAD`` = 0 at stations 1 to 4, never refused at station 0, is
+       the way out (interface, Broadcast writes in release 1.5)
+     - bench case ``load_zero_way_out`` (run ``commit``) at both levels in
+       final-7
+   * - L-2
+     - After a main reset alone, a ``FETCH`` and a broadcast ``LOAD`` = 1
+       written back to back let the broadcast pass on the stopped bit fetched
+       before the reset
+     - high
+     - A ``FETCH`` at station 0 clears ``FETCHED`` ``[1]`` as its crossing
+       starts, as a ``COMMIT`` does, and the hub reads ``FETCHED`` back
+       before its broadcast
+     - bench cases ``fetch_load_reset`` (run ``zeroprof``) and
+       ``fetched_clear`` (run ``ring``) at both levels in final-7
+   * - L-3
+     - ``LOAD`` = 1 written to stations 1 to 4 one at a time while the input
+       flows still splits the partitions at a tile boundary
+     - medium
+     - The fix covers station 7 only; the interface states that single
+       station writes keep release 1.4's outcome
+     - bench case ``single_load`` (run ``markers``), which expects release
+       1.4's outcome, at both levels in final-7
+   * - L-4
+     - Station 0 decides on the header, so every station-7 write kind changes,
+       not only ``LOAD``, and bench cases that expect release 1.4's outcome
+       fail on the patched RTL
+     - medium
+     - The interface gives the outcome of each station-7 kind in release 1.5
+       against release 1.4, and the bench's expectations move in
+       ``eco/metal_bench.patch``
+     - bench case ``station7_kinds`` (run ``fullscale``) at both levels in
+       final-7
+   * - L-5
+     - Rerouting every wire of a changed net deletes release 1.4 routes up to
+       M5 and M7, and a layer list written from the result cannot fail
+     - medium
+     - A net that gains a load keeps its wires and gets a branch; a net is
+       cut at the pin that leaves it; the router is held to M2 and M3 for the
+       new routes, and the ``[frozen]`` table keeps V3 and every layer above,
+       so that a wire outside the plan's M1 to M3 and their vias fails it
+     - sign-off's frozen check of both 1.5 levels against release 1.4's
+       routed DEFs in final-7; the trial record ``runs/metal-1.rst``

@@ -10,30 +10,43 @@ registers and number formats are specified in the Orthosie-SDN interface
 document, and the bus latencies and routes in the Orthosie-SDN bus plan. These
 notes give what you need to place, supply, clock, time and test the block.
 
-The block comes in two speed grades. These notes describe release 1.4, the
-current base of the 1200 MHz grade (``clk`` at 833 ps): release 1.3 with
-spare cells at both levels and the revision bits of both ``ID`` registers
-driven by tie cells, so that the next functional fix can be made in metal
-alone (see Metal-only fixes on release 1.4). Release 1.3 is release 1.2's RTL
+The block comes in two speed grades. These notes describe release 1.5, the
+current release of the 1200 MHz grade (``clk`` at 833 ps): release 1.4 with
+the load-mode erratum removed for broadcast writes and revision 2 in both
+``ID`` registers, made in the metal and via layers alone on release 1.4's
+routed layouts (see Release 1.5: the metal-only fix). Release 1.4 is release
+1.3 with spare cells at both levels and the revision bits of both ``ID``
+registers driven by tie cells, so that such a fix can be made in metal alone
+(see Metal-only fixes on release 1.4). Release 1.3 is release 1.2's RTL
 built again from synthesis at both levels with the grade's own constraints.
 Release 1.2, the 1100 MHz grade, clocks each SRAM of a plane through a clock
 gate of its own, as an ECO on release 1.1's routed layouts; release 1.1 added
 a gain floor to each plane as an ECO on release 1.0's. The figures are those
-of run final-6, the closure run in which one ``make signoff`` call rebuilt
-releases 1.0 to 1.3 from a clean checkout of commit aa19445, built release
-1.4, and both 1.4 levels gave SIGNOFF PASS (run record "Closure run of
-release 1.4, spare cells on the 1200 MHz grade"). The tables marked as
-generated are written by ``make integration-figures`` and ``make
-spare-table`` from the reports of the build folder, and every other figure
-names its source. When a later run replaces final-6, renew the generated
-tables with ``make integration-figures HANDOFF_RUN=NAME`` and ``make
-spare-table RUN_NAME=NAME``, and read the hand-written figures again.
+of run final-7, the closure run in which one ``make signoff`` call rebuilt
+releases 1.0 to 1.4 from a clean checkout of commit 5502302 and checked each
+against its recorded content, built release 1.5, and both 1.5 levels gave
+SIGNOFF PASS (run record "Closure run of release 1.5, the load-mode fix in
+metal only"). The tables marked as generated are written by ``make
+integration-figures`` and ``make spare-table`` from the reports of the build
+folder, and every other figure names its source. The spare tables describe
+release 1.4's levels, which final-7 rebuilt equal to final-6's, and are
+generated from final-6; the groups that release 1.5 uses are under Release
+1.5: the metal-only fix. When a later run replaces final-7, renew the
+generated tables with ``make integration-figures HANDOFF_RUN=NAME`` and
+``make spare-table RUN_NAME=NAME``, and read the hand-written figures again.
 
-Release 1.4 changes nothing that you place against. The outline, the notch,
+Release 1.5 changes nothing that you place against: outline, notch, pins,
+supply grid, clock and scan pins, ring order, keep-outs, port budgets and
+every cell are release 1.4's, and so are its base layers. What differs from
+release 1.4 (final-6) is in the metal and via layers M1 to M3 and in the
+behaviour of station 0 and the partitions' stations (Release 1.5: the
+metal-only fix), and both ``ID`` registers read revision 2.
+
+Release 1.4 changes nothing that you place against either. The outline, the notch,
 every pin with its layer and place, the supply grid, the clock and scan pins,
 the ring order, the keep-outs, the block's port budgets in ps and the
 ``ID`` values are those of release 1.3, so either release drops into the same
-place. What differs from release 1.3 (final-5):
+place. What release 1.4 changed from release 1.3 (final-5):
 
 - Both levels are placed and routed anew with the spare groups fixed among
   the logic, so every cell, wire and scan chain inside them differs from
@@ -42,29 +55,31 @@ place. What differs from release 1.3 (final-5):
 - Power on the workload: 26.61 mW a partition (26.19 mW in release 1.3) and
   110.6 mW for the block (108.6 mW), estimates on typical-only SRAM views. The
   worst static drop is 0.075% in a partition and 0.21% in the top (0.064% and
-  0.20%).
+  0.20%). Release 1.5's figures are the same (final-7).
 - The whole-design ``clk`` skew is 27.0 ps slow and 24.3 ps fast (22.9 and
-  21.1 ps in release 1.3). The 312 spare flip-flops sit behind clock gates
-  that are tied shut, get no clock edge and are not counted.
+  21.1 ps in release 1.3), and the same in release 1.5. The 312 spare
+  flip-flops sit behind clock gates that are tied shut, get no clock edge and
+  are not counted.
 - The scan chains are stitched anew, without the spare flip-flops: seven
   ``clk`` chains and one ``ring_clk`` chain in each partition, 26,724 scan
-  flip-flops in all, as before.
+  flip-flops in all, as before. Release 1.5 keeps them.
 
-``make handoff`` builds release 1.4's views. ``make HANDOFF_RELEASE=1.3
-handoff`` builds release 1.3's, and ``1.2``, ``1.1`` and ``1.0`` still build
-the earlier releases'.
+``make handoff`` builds release 1.5's views. ``make HANDOFF_RELEASE=1.4
+handoff`` builds release 1.4's, and ``1.3``, ``1.2``, ``1.1`` and ``1.0``
+still build the earlier releases'.
 
 Hand-off views
 --------------
 
-``make handoff`` writes release 1.4's views into ``build/handoff/`` from the
-final databases of both levels in ``build/spare``, and ``make
-HANDOFF_RELEASE=1.3 handoff`` writes release 1.3's into
-``build/handoff-1.3/``. It depends only on the finish stamps of the two
+``make handoff`` writes release 1.5's views into ``build/handoff/`` from the
+final databases of both levels in ``build/metal``, and ``make
+HANDOFF_RELEASE=1.4 handoff`` writes release 1.4's into
+``build/handoff-1.4/`` (``1.3`` into ``build/handoff-1.3/``). It depends only on the finish stamps of the two
 layouts, so it never starts a layout stage once they are up to date. It ends
 with ``make handoff-check``, which also reads the flat timing log of the
-release's own checks, so run ``make spare-flat-timing`` (``make
-grade-flat-timing`` for release 1.3) first, with the ``THREADS`` that built
+release's own checks, so run ``make metal-flat-timing`` (``make
+spare-flat-timing`` for release 1.4, ``make grade-flat-timing`` for release
+1.3) first, with the ``THREADS`` that built
 the layouts.
 
 .. list-table::
@@ -163,7 +178,7 @@ shapes in it, and the input link's pins face it from its north edge.
      - (134.784, 0) to (224.640, 86.400)
      - 89.856 x 86.400
 
-Generated by ``make integration-figures`` from run final-6. Top DEF.
+Generated by ``make integration-figures`` from run final-7. Top DEF.
 
 .. end generated outline
 
@@ -202,7 +217,7 @@ edge.
      - (359.424, 125.280)
      - MY
 
-Generated by ``make integration-figures`` from run final-6. Top DEF.
+Generated by ``make integration-figures`` from run final-7. Top DEF.
 
 .. end generated placements
 
@@ -355,7 +370,7 @@ pin centres.
      - M5
      - 203.820 to 220.620
 
-Generated by ``make integration-figures`` from run final-6. Top DEF, pin centres.
+Generated by ``make integration-figures`` from run final-7. Top DEF, pin centres.
 
 .. end generated pins
 
@@ -419,7 +434,7 @@ drawing the 26.61 mW that its own sign-off run measured on the workload.
      - 0.21 (1.44 mV)
      - 1.5
 
-Generated by ``make integration-figures`` from run final-6. Sign-off reports of both levels.
+Generated by ``make integration-figures`` from run final-7. Sign-off reports of both levels.
 
 .. end generated power
 
@@ -466,12 +481,12 @@ and the top's own parasitics.
      - 244.2 to 283.4
    * - ``ring_clk``
      - slow
-     - 213.5 to 253.9
-     - 40.4
-     - 233.9
+     - 213.5 to 254.1
+     - 40.6
+     - 234.0
      - 140.8 / 140.6 / 138.8 / 139.4
      - 2.0
-     - 80.6 to 87.6
+     - 80.6 to 87.7
    * - ``clk``
      - fast
      - 207.9 to 257.2
@@ -482,14 +497,14 @@ and the top's own parasitics.
      - 153.2 to 177.8
    * - ``ring_clk``
      - fast
-     - 131.6 to 156.4
+     - 131.6 to 156.5
      - 24.8
-     - 140.9
+     - 141.0
      - 87.3 / 87.5 / 88.2 / 90.2
      - 2.9
      - 52.1 to 57.3
 
-Generated by ``make integration-figures`` from run final-6. Own sta query, functional mode, top with the partition's views.
+Generated by ``make integration-figures`` from run final-7. Own sta query, functional mode, top with the partition's views.
 
 .. end generated clocks
 
@@ -583,7 +598,7 @@ every chain inverts. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
      - ``ring_clk``
      - 202
 
-Generated by ``make integration-figures`` from run final-6. Stitch lines of both placement logs, 26724 scan flip-flops in all.
+Generated by ``make integration-figures`` from run final-7. Stitch lines of both placement logs, 26724 scan flip-flops in all.
 
 .. end generated scan
 
@@ -661,19 +676,19 @@ that the budget assumes.
    * - ``ring_in_*``
      - ``ring_clk``
      - in 0 to 3950
-     - 3731.9
+     - 3730.8
      - 75.6
      - 104.4 / 63.8
    * - ``ring_out_*``
      - ``ring_clk``
      - out 0 to 3950
-     - 2349.7
+     - 2350.1
      - 114.4
      - 104.4 / 63.8
    * - ``ring_rst_n``
      - ``ring_clk``
      - in 0 to 3950
-     - 4424.9
+     - 4424.8
      - 97.7
      - 104.4 / 63.8
    * - ``part_id*``
@@ -685,26 +700,26 @@ that the budget assumes.
    * - ``scan_in[7]``
      - ``ring_clk``
      - in 0 to 3950
-     - 4183.9
-     - 46.8
+     - 4183.5
+     - 46.7
      - 104.4 / 63.8
    * - ``scan_out[7]``
      - ``ring_clk``
      - out 0 to 3950
-     - 4016.1
+     - 4016.4
      - 148.1
      - 104.4 / 63.8
    * - ``scan_in*``
      - ``clk``
      - in 0 to 524
-     - 57.0
-     - 48.7
+     - 57.3
+     - 49.1
      - 278.7 / 170.0
    * - ``scan_out*``
      - ``clk``
      - out 0 to 524
-     - 82.7
-     - 91.2
+     - 82.3
+     - 90.9
      - 278.7 / 170.0
    * - ``scan_en``
      - ``clk``
@@ -713,7 +728,7 @@ that the budget assumes.
      - untimed
      - 278.7 / 170.0
 
-Generated by ``make integration-figures`` from run final-6. Flat sta run, functional mode; insertion from the partition's sign-off report.
+Generated by ``make integration-figures`` from run final-7. Flat sta run, functional mode; insertion from the partition's sign-off report.
 
 .. end generated budgets
 
@@ -747,10 +762,10 @@ netlist inside the top's view, which is worth about as much again. A view
 slack may lie at most 15 ps below the flat figure. Only a grossly wrong view
 breaks that bound, and it is wide because a pessimistic view hides no miss.
 
-In final-6 the check compared 456 slacks, all within the bounds. Of the
+In final-7 the check compared 456 slacks, all within the bounds. Of the
 largest difference of each bus and check, the most optimistic was 1.4 ps above
 the flat figure (hold of ``scan_in[23]``) and the most pessimistic 10.9 ps
-below it (hold of ``ring_in_data[0]``). In final-5 they were 1.2 ps above
+below it (hold of ``ring_in_data[0]``), as in final-6. In final-5 they were 1.2 ps above
 (hold of ``scan_in[23]``) and 8.1 ps below (``ring_in_data[0]``). In final-4, final-3 and final-2 the extremes
 were 2.4 ps above (setup of ``out_ready``) and 8.9 ps below (hold of
 ``out_ready``). In final-1 the hold arcs of ``out_ready`` and
@@ -799,7 +814,7 @@ Paths launched by an SRAM read, worst of each group, setup at SS:
      - 239.8
      - 635
 
-Generated by ``make integration-figures`` from run final-6. Own sta query on sign-off's netlist and parasitics of the partition, functional mode, SS; its worst slack is 17.0 ps against sign-off's 17.7 ps.
+Generated by ``make integration-figures`` from run final-7. Own sta query on sign-off's netlist and parasitics of the partition, functional mode, SS; its worst slack is 17.1 ps against sign-off's 17.0 ps.
 
 .. end generated sram-launch
 
@@ -848,7 +863,7 @@ instead.
      - 169
      - ``addr_in[1]``
 
-Generated by ``make integration-figures`` from run final-6. Same query; the sign-off column is the partition's sign-off timing.
+Generated by ``make integration-figures`` from run final-7. Same query; the sign-off column is the partition's sign-off timing.
 
 .. end generated sram-capture
 
@@ -1368,6 +1383,106 @@ wires and clock trunks when it routes the changed nets, and
 repair that inserts diodes adds cells, so repair antennas on a fix by
 routing alone.
 
+Release 1.5: the metal-only fix
+-------------------------------
+
+Release 1.5 is the first fix made on release 1.4 as described above. It
+removes release 1.0's load-mode erratum for broadcast writes and sets both
+``ID`` registers to revision 2. It changes only the metal and via layers M1
+to M3 of both levels; every cell, its place and the fill are release 1.4's.
+
+What changes for the control hub
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Station 0 refuses every write to station 7 unless ``CONTROL`` reads 0 and
+  ``FETCHED`` ``[1]`` (input stopped) is 1. A refused broadcast comes back
+  with the refused bit set and is taken by no partition.
+- A ``COMMIT`` or a ``FETCH`` taken at station 0 clears ``FETCHED`` ``[1]``,
+  so read ``FETCHED`` back after a ``FETCH`` before the next broadcast.
+- Run the stopped-input procedure as the interface gives it for release 1.5:
+  write neither ``CONTROL`` nor ``COMMIT`` between steps 2 and 6, and send
+  ``LOAD`` = 0 to station 7 again until it comes back unrefused before step
+  7. If a busy partition refused it and the input stalled, ``LOAD`` = 0 to
+  stations 1 to 4 is the way out.
+- ``LOAD`` written to single stations behaves as in release 1.4, and after a
+  main reset alone write ``FETCH`` at station 0 and read ``FETCHED`` back
+  before a broadcast.
+- ``ID`` reads 0x5D4E20 at the top and 0x5D5020 + ``part_id`` in the
+  partitions. Software that checks for revision 1 must accept 2.
+
+The interface specification gives the outcome of each station-7 write kind
+in both releases (Orthosie-SDN interface, Broadcast writes in release 1.5).
+A broadcast that a hub of release 1.4 sends while the input flows now comes
+back refused, so check the refused bit of every broadcast.
+
+Mask layers
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers that change
+     - layers as in release 1.4
+   * - ``sdn_plane``
+     - V1, M2, V2 and M3 (M1 may change and did not in the trial)
+     - every base layer, V3 and M4 to M9 with their vias, the pins and the
+       outline
+   * - ``sdn_top``
+     - V1, M2, V2 and M3 (M1 may change and did not in the trial)
+     - every base layer, V3 and M4 to M9 with their vias, the pins and the
+       outline
+
+The sign-off configuration of each 1.5 level keeps ``base_layers``,
+``pins``, ``pin_order`` and ``outline`` against release 1.4's routed DEF, and
+lists V3 and M4 to M9 with their vias under ``layers``, which sign-off holds
+unchanged. In final-7 that check passed at both levels with 0 cells added,
+removed, resized or moved, and 9 nets rerouted in the partition and 23 in the
+top (run record "Closure run of release 1.5, the load-mode fix in metal
+only"). The top's GDS holds the 1.5 partition, so a top mask set of release
+1.5 takes the partition's changed M1 to M3 as well.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+From ``make metal-spare-check`` in final-7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - group
+     - cells used, with the function each takes
+     - left in the group
+   * - ``sdn_plane``
+     - g14
+     - ``nor2_0``: write bit and not refused
+     - 15 of 16
+   * - ``sdn_top``
+     - ring0
+     - ``nand2_0`` and ``nand2_1``: station number high and low; ``nor2_1``:
+       station low and armed; ``inv_1``: its inverse; ``mux`` (AO22): the
+       broadcast-open term; ``oa21``: not refused; ``inv_0`` and ``nor2_0``:
+       the clear of ``FETCHED`` ``[1]``
+     - 8 of 16
+
+Both revision wrappers are wired for revision 2, and every other spare cell
+keeps its tie-off (559 of 559 in the partition, 248 of 248 in the top).
+
+What is left for the next fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- In the partition, 34 groups are whole and g14 keeps 15 cells, both
+  flip-flops and its clock gate among them. The reach is unchanged: every
+  standard cell lies within 18.55 um of a group.
+- In the top, 15 groups are whole. Group ring0 keeps its XOR2, AO21, BUFx2,
+  BUFx4, clock gate, two flip-flops and tie cell, but no NAND2, NOR2,
+  inverter, AO22 or OA21. A further fix of the top's ring station takes
+  those gates from group config0, whose centre lies 8.8 um from ring0's
+  (centres from the table of top groups above).
+- The revision cells stay: a later revision turns the bits of both ``ID``
+  registers as under Turning a revision bit.
+
 Known limits
 ------------
 
@@ -1391,7 +1506,7 @@ Making the figures again
 
    make handoff
    make handoff-check-broken
-   make integration-figures HANDOFF_RUN=final-6
+   make integration-figures HANDOFF_RUN=final-7
    make spare-table RUN_NAME=final-6
    make spare-table-broken
 

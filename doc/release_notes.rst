@@ -1,6 +1,102 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of Orthosie-SDN is tagged ``v1.5``. It is the current release of
+the 1200 MHz grade: release 1.4 with the load-mode erratum of release 1.0
+removed for broadcast writes, made in the metal and via layers alone on
+release 1.4's routed layouts. Both ``ID`` registers read revision 2 (top
+0x5D4E20, partition 0x5D5020 + ``part_id``). No cell is added, removed, moved
+or resized at either level and the fill stays, so the base layers are release
+1.4's. Ports, registers, reset values, latency, outlines, pins, placements,
+power grid, ``clk`` at 833 ps and every limit and margin are release 1.4's.
+
+What changes for the control hub:
+
+- Station 0 refuses every write to station 7 (``LOAD``, ``PROFILE``,
+  ``GAIN_FLOOR``, ``FETCH``) unless ``CONTROL`` reads 0 and ``FETCHED``
+  ``[1]`` (input stopped) is 1. A refused broadcast is taken by no partition
+  and sets no sticky refused bit.
+- A ``COMMIT`` or a ``FETCH`` at station 0 clears ``FETCHED`` ``[1]`` as its
+  crossing starts, so a broadcast right behind it is refused until a fetch
+  completed after it finds the input stopped.
+- A partition takes no write whose header arrives refused.
+- The stopped-input procedure waits for ``LOAD`` = 0 to come back unrefused
+  before it restarts the input, and writes neither ``CONTROL`` nor ``COMMIT``
+  between its steps 2 and 6. ``LOAD`` = 0 written to stations 1 to 4 is the way
+  out if a busy partition refused the broadcast ``LOAD`` = 0.
+
+The interface specification gives the outcome of each station-7 kind in both
+releases and the changed procedure (Orthosie-SDN interface, Broadcast writes in
+release 1.5).
+
+Sign-off verdicts of the closure run final-7 (one ``make signoff`` call from a
+clean checkout of commit 5502302) and of the release runs on its build
+(``--release``, each with its own output folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - final-7
+     - release run
+   * - ``sdn_plane-metal``
+     - SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels,
+       faults, record
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels,
+       faults
+   * - ``sdn_top-metal``
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, faults,
+       record
+     - SIGNOFF PASS, 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.4's configurations passed on the same build (SIGNOFF PASS,
+partition first).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (final-6)
+     - release 1.5 (final-7)
+   * - cells added, removed, resized, moved (sign-off's frozen check)
+     - not applicable
+     - 0, 0, 0, 0 at both levels
+   * - nets rerouted, partition and top
+     - not applicable
+     - 9 and 23
+   * - layers changed
+     - not applicable
+     - M1, V1, M2, V2 and M3 may change; branches on V1, M2, V2 and M3;
+       base layers, V3 and M4 to M9 unchanged at both levels
+   * - partition setup and hold slack
+     - +17.7 ps, +11.5 ps
+     - +17.0 ps, +11.5 ps (margins 10 and 8 ps)
+   * - top setup and hold slack
+     - +34.6 ps, +8.6 ps
+     - +34.6 ps, +8.7 ps
+   * - flat timing, whole design, setup and hold
+     - +15.6 ps, +12.0 ps
+     - +15.6 ps, +12.0 ps
+   * - power on the workload, partition and block
+     - 26.61 mW, 110.56 mW
+     - 26.61 mW, 110.56 mW (goals 28.0 and 116.3 mW)
+   * - spare groups in use, partition and top
+     - none
+     - 1 cell of g14 (34 groups whole), 8 cells of ring0 (15 groups whole)
+   * - ``ID`` revision, top and partition
+     - 1 (0x5D4E10, 0x5D5010 + ``part_id``)
+     - 2 (0x5D4E20, 0x5D5020 + ``part_id``)
+
+The figures are from ``runs/final-7.rst``, whose table compares both releases
+on final-7's build; release 1.4's figures there equal final-6's. Open as in
+release 1.4: four surviving mutants (3 and 7 in the partition, 15 and 93 in
+the top, release 1.4's), compare points of the rtl checks on random cycles,
+DRC on sampled windows, and typical-only SRAM views. The erratum below
+remains for ``LOAD`` written to single stations and after a main reset alone.
+
 Release 1.4
 -----------
 
@@ -614,3 +710,12 @@ partitions wait inside the tile for samples that no longer come, so they do not
 enter load mode until ``LOAD`` = 0 is sent. A broadcast ``PROFILE`` write in
 that time is applied in some planes and refused in the others, which set their
 sticky refused bit. No sample is lost, and streaming resumes after ``LOAD`` = 0.
+
+Release 1.5 fixes this erratum for writes to station 7: station 0 refuses
+every broadcast write while the input is not known to be stopped, so a
+broadcast ``LOAD`` = 1 can no longer split the partitions. Two cases remain.
+``LOAD`` = 1 written to stations 1 to 4 one at a time while the input flows
+still has the outcome above, since the fix covers station 7 only. After a main
+reset alone, ``CONTROL`` and ``FETCHED`` keep their values while the input
+restarts, so a broadcast can still pass until the hub writes ``FETCH`` at
+station 0 and reads ``FETCHED`` back.
