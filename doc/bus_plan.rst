@@ -26,9 +26,18 @@ with the same stations.
 
 Release 1.4 keeps release 1.3's buses, stations, widths, register counts and
 pins. Its top is placed and routed again with the spare groups among the
-units, so the routes and figures below, regenerated from final-6, release
-1.4's closure run, differ from release 1.3's, which stand in the history of
-this file at tag ``v1.3``.
+units, so its routes and figures (final-6, release 1.4's closure run) differ
+from release 1.3's, which stand in the history of this file at tag ``v1.3``.
+
+Release 1.5 changes no bus, station, width or register count, and moves no
+cell. Its metal-only fix adds branches on M2 and M3 to nets of the top's ring
+station, so the figures below, regenerated from final-7, release 1.5's
+closure run, differ from final-6's in two places. The bus from
+the control hub to ``u_plane_nw`` has 1,637 um of wire (1,566 in release 1.4),
+setup slack +1957.1 ps (+1972.1) and a transition of 115.1 ps (90.0), and the
+top's own scan chains have 706 um of
+wire (696), shift setup slack +6689.0 ps (+6717.0) and a transition of 107.2
+ps (78.2). Every other slack below moved by 1.2 ps or less.
 
 How the buses run
 -----------------
