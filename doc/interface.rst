@@ -30,9 +30,13 @@ Clocks, resets and modes
      - held high throughout scan test; holds both synchronized resets inactive
 
 Each reset is synchronized in the top by two flip-flops that assert at once and
-release on the second clock edge. The synchronized reset then reaches the top's
-own logic and every partition through the same number of pipeline stages, so
-that no partition leaves reset after the top has started to send to it.
+release on the second clock edge. The synchronized main reset reaches the top's
+own logic through two pipeline stages and each partition through three, the
+third being the register at the partition's pin. The partitions therefore
+leave reset one ``clk`` edge after the top's logic, at the fifth rising edge
+after ``rst_n`` rises instead of the fourth. The synchronized ring reset
+reaches station 0 with no stage and each partition's station through its pin
+register.
 
 A reset of one domain alone resets that domain's logic and nothing else:
 
@@ -69,8 +73,10 @@ byte unchanged, so the reset puts no gap into the stream, and each station
 leaves reset armed or unarmed as described under Configuration ring.
 
 A ring reset during a crossing withdraws a request that the ``clk`` side has
-not taken yet; a commit already in the pending copy still becomes active. The
-next crossing write after the ring reset is accepted. A main reset during a
+not taken yet; a commit already in the pending copy still becomes active,
+unless a commit sent after the reset reaches the ``clk`` side before that
+boundary, which replaces it. The next crossing write after the ring reset is
+accepted. A main reset during a
 crossing leaves the ring's request standing, and the ``clk`` side executes it
 after the reset, so a commit then lands on the reset configuration.
 
@@ -97,7 +103,8 @@ Top-level ports
    * - ``out_valid``, ``out_ready``
      - out, in
      - ``clk``
-     - output handshake
+     - output handshake; a quad is transferred on a rising edge where both are
+       high, and ``out_valid`` and ``out_data`` hold until it is taken
    * - ``out_data[63:0]``
      - out
      - ``clk``
@@ -210,13 +217,10 @@ Between two stations there is only a hold multiplexer and repeaters. The one
 exception to the fixed input latency is a quad that showed a marker error: it
 is replayed after the zero quads that complete the broken tile row.
 
-The main reset passes two synchronizer edges and two distribution stages, the
-same for the top and every partition, so ``in_ready`` can first be high after
-the fifth rising edge of ``clk`` after ``rst_n`` rises. The ring reset has no
-distribution stages in the top. Each partition registers it at its pin, so a
-partition's station leaves reset one edge after the top's station. The bytes
-reach the first partition one edge after the top's station too, and the others
-later still.
+``in_ready`` rises at the fifth rising edge of ``clk`` after ``rst_n`` rises,
+and a waiting quad is taken at the sixth. After a ring reset the bytes reach
+the first partition's station one ``ring_clk`` edge after the top's station,
+and the others later still.
 
 Image geometry
 --------------
@@ -261,7 +265,8 @@ has already forwarded part of a tile row, it completes that tile row by sending
 zero quads (samples 0, frame count 0) to the partitions, and the scales of the
 tiles that it completes, with ``in_ready`` low. The quad that showed the error
 is then taken as the first quad of the search, so that a stripe start one quad
-early or late begins the new stripe. The partitions therefore always receive
+early or late begins the new stripe. The held quad is replayed only while the
+active enable is 1. The partitions therefore always receive
 whole tile rows, and the output stays in whole bands. The scale of the broken
 tile uses the strengths captured at its start and the frame counts of its
 forwarded quads, with zero for the rest. While searching, a quad with a stripe
@@ -286,7 +291,8 @@ samples ``s[y][x]`` (16-bit unsigned):
    arithmetic), then ``o = min(max(o, 0), lim[y][x])``.
 8. Overlap-add of ``o`` into the block that the sample falls in.
 
-``W`` is ``FFT_WIDTH``, the FFT's word length (15 to 17). ``>>`` is an
+``W`` is ``FFT_WIDTH``, the FFT's word length (15 to 17), and every release is
+built with W = 15. ``>>`` is an
 arithmetic shift that rounds toward minus infinity. ``sat`` limits a value to
 the signed W-bit range ``[-2**(W-1), 2**(W-1)-1]``.
 
@@ -417,6 +423,12 @@ The output carries every finished block of every stripe: by stripe, band and
 block left to right, and inside a block by row and then column. Each output quad
 holds the four planes' samples at one position.
 
+The partitions move with their input. When the input stops at a tile boundary,
+each partition pushes its last tiles out with empty rows and columns, so every
+finished block leaves. While the input pauses inside a tile, including a tile
+that begins before that push is through, the blocks that the last three
+complete tiles finish can wait until the input goes on.
+
 Top noise scale
 ~~~~~~~~~~~~~~~
 
@@ -467,8 +479,11 @@ gap.
      - ``[7:0]``
      - data bits 23:16, 15:8 and 7:0
 
-A gap in ``ring_in_valid`` inside a packet ends it: its bytes so far are
-forwarded unchanged, nothing executes, and the next valid byte is a header.
+A gap in ``ring_in_valid`` inside a packet ends it. Its bytes so far are
+forwarded as the stations passed them (a read's data bytes may already be
+replaced, and a header may carry ``refused``), nothing executes, and the next
+valid byte is a header. A read is answered at its address byte, so a read of
+``FETCHED`` cut after that byte still clears the fresh bit.
 A station takes part in packets only while it is armed, which it is in normal
 operation (see Ring reset below).
 A station executes a write addressed to it and forwards the packet unchanged.
@@ -486,9 +501,11 @@ refused. For a broadcast, ``refused`` says that at least one partition refused;
 the others executed the write, so repeat it only where a repeat does no harm
 (``LOAD``, ``PROFILE``, ``GAIN_FLOOR``). In release 1.5 only the partitions
 ahead of the one that refused have executed it (see Broadcast writes in
-release 1.5). A crossing takes about 40 ns, so leave
-at least 50 ns after such a write before the next write to the same station, or
-read ``STATUS`` first. A write to an undefined address changes nothing. A read
+release 1.5). A crossing other than a commit's ends about 30 ns after the
+write's last byte: a station refuses a header that reaches it up to five
+``ring_clk`` cycles after that byte and takes one from the sixth on. Leave at
+least 50 ns after the write's last byte before the next write to the same
+station, or read ``STATUS`` first. A write to an undefined address changes nothing. A read
 of an undefined address, of a write-only register or of an unnamed bit returns
 zero.
 
@@ -587,7 +604,8 @@ Top registers (station 0)
      - w
      -
      - captures the ``clk`` domain status into ``FETCHED``; ``[0]`` = 1 also
-       clears the sticky bits after capture; in release 1.5 it clears
+       clears the sticky bits in the cycle of the capture, and an error in that
+       cycle stays set; in release 1.5 it clears
        ``FETCHED`` ``[1]`` as its crossing starts, and the answer sets it again
    * - 0x0B
      - ``FETCHED``
@@ -627,7 +645,8 @@ Partition registers (stations 1 to 4, and 7 for writes)
      - ``LOAD``
      - w
      -
-     - ``[0]`` = 1 requests load mode, 0 leaves it
+     - ``[0]`` = 1 requests load mode, 0 leaves load mode, or cancels a
+       request that has not reached its tile boundary
    * - 0x04
      - ``GAIN_FLOOR``
      - w, read through ``FETCH``
@@ -799,8 +818,8 @@ same tile and enter load mode. If a boundary falls inside it, the partitions
 that took the write first hold their input buffers before that tile, while the
 later ones have already started it. The early ones return no more credits, so
 the top stops accepting input once their buffers are full, and the late ones
-wait inside the tile for samples that no longer come. The late ones do not
-enter load mode until ``LOAD`` = 0 is sent. A broadcast ``PROFILE`` or
+wait inside the tile for samples that no longer come. The late ones never
+enter load mode, because ``LOAD`` = 0 cancels their request. A broadcast ``PROFILE`` or
 ``GAIN_FLOOR`` write in that time is applied in the partitions in load mode
 only and refused in the others, which set their sticky refused bit. No sample
 is lost. After ``LOAD`` = 0 the early partitions take the tile, their credits
@@ -836,7 +855,8 @@ already have, read as the header of the broadcast passes station 0.
    * - ``FETCH`` (0x0A)
      - 0
      - clears ``FETCHED`` ``[1]`` as its crossing starts. Its answer, about
-       40 ns later, sets the bit again if the input is stopped
+       30 ns after the write's last byte, sets the bit again if the input is
+       stopped
    * - header ``[3]``, refused
      - every packet
      - set by station 0 on a write to station 7 unless ``CONTROL`` reads 0 and

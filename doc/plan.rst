@@ -48,7 +48,8 @@ sample.
 
 Every unit in a partition handles one sample a cycle. Tiles start every 8 rows
 and 8 columns, so in the stripe's interior each tile of 256 quads finishes one
-8x8 block of every plane: one quad in a cycle gives one quad out a cycle. The 17
+8x8 block of every plane: one quad in a cycle gives one finished pixel a
+cycle, a quarter of an output quad. The 17
 tiles of a tile row give 16 blocks, so the output rate at the stripe edges is
 16/17 of the input rate, which is a property of the tiling and not a stall. The
 workload bench run measures the input acceptance with the output always ready
@@ -206,10 +207,10 @@ The ring is a byte-wide chain on ``ring_clk``: the top's station, then nw, sw,
 se and ne. Each station forwards a byte one cycle after it receives it, so a
 packet takes five ring cycles to pass a station and the whole ring adds five
 cycles of latency. Writes that change ``clk`` state cross by a four-phase
-request and acknowledge with two-flop synchronizers each way. A crossing takes
-two synchronizer delays in each direction, about 4 ring cycles and 4 ``clk``
-cycles, or about 25 ns, so a station refuses writes for about 40 ns after such
-a write.
+request and acknowledge with two-flop synchronizers each way. A crossing other
+than a commit's ends about 30 ns after the write's last byte: the station
+refuses a header that reaches it up to five ring cycles after that byte and
+takes one from the sixth on.
 
 Clocking and reset
 ------------------
@@ -218,8 +219,11 @@ Clocking and reset
 partition clock pins with equal delay. The top's registers on the partition
 buses are balanced to the partitions' internal clock latency. ``ring_clk`` has
 its own tree. Each reset is synchronized in the top by two flip-flops that
-assert at once and release on the second edge, and is then piped to the top's
-logic and to all four partitions through the same number of stages. ASAP7's
+assert at once and release on the second edge. The main reset is then piped
+to the top's logic through two stages and to each partition through two and
+the register at the partition's pin, so the partitions leave reset one edge
+after the top's logic. The ring reset goes to station 0 with no stage and to
+each partition's station through its pin register. ASAP7's
 scan flip-flop has no reset, so every other reset is synchronous.
 
 Clock trees
@@ -1071,16 +1075,16 @@ count of cycles changes.
 SRAM clocks
 ~~~~~~~~~~~
 
-Release 1.2's RTL clocks each SRAM through a clock gate of its own. Release
-1.0's tree script takes the SRAM clock pins off the clock net before the tree
-is built and hangs each on the register tree by a buffer of its own
+Release 1.2's RTL clocks each SRAM through a clock gate of its own. For the
+grade, each gated SRAM stays behind its own gate. The tree script gives the
+gate the ICGx5 SLVT cell that release 1.2's ECO chose and moves it to the
+SRAM's clock pin, and the tree builder balances it as a gated branch. The
+RTL's ICGx1 left the gate's output slew at 412 ps against the 320 ps limit.
+Release 1.0's tree script takes the SRAM clock pins off the clock net before
+the tree is built and hangs each on the register tree by a buffer of its own
 (``clkbuf_sram_*``), fed from further up the tree while the SRAM comes more
-than 20 ps after the registers' mean arrival. For the grade it takes the
-gate's clock pin off in the SRAM's place, moves the gate to the SRAM's clock
-pin and gives it the ICGx5 SLVT cell that release 1.2's ECO chose; the RTL's
-ICGx1 left the gate's output slew at 412 ps against the 320 ps limit. The
-feed may now climb six levels of the tree instead of four, which release
-1.0's SRAMs never needed (at most one level each).
+than 20 ps after the registers' mean arrival. In the grade that loop serves
+only ungated SRAM clock pins and climbs at most four levels.
 
 Area
 ~~~~
