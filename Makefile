@@ -167,6 +167,10 @@ include tests/own-spare.mk
 include flow/metal.mk
 include tests/own-metal.mk
 
+# release 1.6, station 0's crossing mended after a ring reset
+include flow/fix.mk
+include tests/own-fix.mk
+
 .PHONY: synth $(STAGES) $(foreach level,$(LEVELS),synth-$(level) $(STAGES:%=%-$(level)) equivalence-$(level))
 synth: $(LEVELS:%=synth-%)
 $(foreach stage,$(STAGES),$(eval $(stage): $(LEVELS:%=$(stage)-%)))
@@ -228,12 +232,12 @@ bench-sdn_plane bench-sdn_top: bench-%:
 
 # Rebuild release 1.0's levels to GDS, release 1.1 on them, release 1.2 on
 # release 1.1, the 1200 MHz grade (release 1.3) and release 1.4 from
-# synthesis, check all five against their recorded content, run their
-# benches, build release 1.5 on release 1.4's layouts, sign off both of its
-# levels, the partition first, and run the project's own checks on it. Every
-# step runs, and the count comes last. make signoff-1.0 to signoff-1.4 run the
+# synthesis and release 1.5 on release 1.4's layouts, check all six against
+# their recorded content, run their benches, build release 1.6's top on
+# release 1.5's, sign off both 1.6 levels, the partition first, and run the
+# project's own checks on them. Every step runs, and the count comes last. make signoff-1.0 to signoff-1.5 run the
 # sign-off and own checks of those releases on the same build.
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-sdn_plane signoff-sdn_top
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-sdn_plane signoff-sdn_top
 # Record the figures that the run gives into runs/signoff.csv, unless told otherwise
 SIGNOFF_FLAGS ?= --record
 
@@ -266,11 +270,15 @@ SIGNOFF_STEPS_1_4 := signoff-sdn_plane-$(SPARE_NAME) signoff-sdn_top-$(SPARE_NAM
 signoff-1.4:
 	scripts/run_steps.sh $(BUILD)/signoff-steps-1.4 $(SIGNOFF_STEPS_1_4)
 
+SIGNOFF_STEPS_1_5 := signoff-sdn_plane-$(METAL_NAME) signoff-sdn_top-$(METAL_NAME) $(METAL_OWN_STEPS)
+signoff-1.5:
+	scripts/run_steps.sh $(BUILD)/signoff-steps-1.5 $(SIGNOFF_STEPS_1_5)
+
 SIGNOFF_STEPS = release-1.0-check release-1.0-check-broken release-1.1-check release-1.1-check-broken \
   release-1.2-check release-1.2-check-broken release-1.3-check release-1.3-check-broken \
-  release-1.4-check release-1.4-check-broken \
-  bench-sdn_plane bench-sdn_top bench-eco bench-power bench-grade bench-spare \
-  signoff-sdn_plane-$(METAL_NAME) signoff-sdn_top-$(METAL_NAME) $(METAL_OWN_STEPS)
+  release-1.4-check release-1.4-check-broken release-1.5-check release-1.5-check-broken \
+  bench-sdn_plane bench-sdn_top bench-eco bench-power bench-grade bench-spare bench-metal \
+  signoff-sdn_plane-$(FIX_NAME) signoff-sdn_top-$(FIX_NAME) $(FIX_OWN_STEPS)
 signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps $(SIGNOFF_STEPS)
 
@@ -316,13 +324,13 @@ clock-check-broken: $(BUILD)/sdn_top/finish.done $(BUILD)/sdn_plane/finish.done
 	@echo "clock-check-broken: the check failed on the broken top, as it must"
 
 # continuous integration
-# Release 1.5: lock, design and bench of its configurations, release 1.4's
+# Release 1.6: lock, design and bench of its configurations, release 1.4's
 # partition through placement with its checks, equivalence of that netlist,
-# early sign-off of both 1.5 levels (the partition on release 1.4's placed
+# early sign-off of both 1.6 levels (the partition on release 1.4's placed
 # layout, the top on its synthesized patched RTL) and the floorplan check
-CI_STEPS := designs bench-$(METAL_NAME) spare-place-sdn_plane spare-check-placed@spare-place-sdn_plane \
-  spare-equivalence-sdn_plane@spare-place-sdn_plane early-sdn_plane-$(METAL_NAME)@spare-place-sdn_plane \
-  metal-synth-sdn_top early-sdn_top-$(METAL_NAME)@metal-synth-sdn_top \
+CI_STEPS := designs bench-$(FIX_NAME) spare-place-sdn_plane spare-check-placed@spare-place-sdn_plane \
+  spare-equivalence-sdn_plane@spare-place-sdn_plane early-sdn_plane-$(FIX_NAME)@spare-place-sdn_plane \
+  fix-synth-sdn_top early-sdn_top-$(FIX_NAME)@fix-synth-sdn_top \
   spare-check-floorplan@spare-place-sdn_plane spare-check-floorplan-broken@spare-place-sdn_plane
 .PHONY: ci
 ci:

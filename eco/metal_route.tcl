@@ -10,7 +10,8 @@
 # DEF; nothing of this database is kept.
 #
 # Settings: DESIGN, RESULTS_DIR, METAL_FROM (release 1.4's final database),
-# METAL_LAYERS (lowest and highest routing layer), ECO_HOOKS.
+# METAL_LAYERS (lowest and highest routing layer), ECO_HOOKS, and for a later
+# metal-only change on release 1.5 METAL_EDITS.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
@@ -94,8 +95,15 @@ foreach net [$metal_block getNets] {
   }
 }
 
+# Take release 1.5's edits, or those of a later change that METAL_EDITS
+# names, whose procedure is named after its file
 source [file join [file dirname [info script]] metal_edits.tcl]
-if {[catch {metal_edits_$design} message]} {
+set edits metal_edits
+if {[info exists ::env(METAL_EDITS)]} {
+  source $::env(METAL_EDITS)
+  set edits [file rootname [file tail $::env(METAL_EDITS)]]
+}
+if {[catch {${edits}_$design} message]} {
   puts $::errorInfo
   error $message
 }
