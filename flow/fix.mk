@@ -100,3 +100,21 @@ signoff-sdn_plane-$(FIX_NAME): $(METAL)/sdn_plane/finish.done $(METAL)/sdn_plane
 
 signoff-sdn_top-$(FIX_NAME): $(FIX)/sdn_top/finish.done $(FIX)/sdn_top/1_synth.v $(FIX_SRC)/sources.done
 	signoff run signoff/sdn_top-$(FIX_NAME).toml $(SIGNOFF_FLAGS)
+
+# Release 1.6's partition is release 1.5's. Link it beside the top, so that
+# the hand-off reads both levels from one folder.
+$(FIX)/sdn_plane/finish.done: $(METAL)/sdn_plane/finish.done
+	mkdir -p $(FIX)
+	ln -sfn ../metal/sdn_plane $(FIX)/sdn_plane
+
+# Picture of the top around its changed nets, which are highlighted with the
+# spare cell that they use
+.PHONY: fix-pictures
+fix-pictures: doc/sdn_top_fix.png
+
+doc/sdn_top_fix.png: $(FIX)/sdn_top/finish.done scripts/metal_picture.tcl
+	DESIGN=sdn_top DEF=$(FIX)/sdn_top/6_final.def CHANGED=$(FIX)/sdn_top/metal_branches.txt MARGIN=4 \
+	  IMAGE=$@ IMAGE_RESOLUTION=0.02 PLANE_LEF=$(METAL_PLANE)/sdn_plane.lef QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/metal_picture.tcl > $(FIX)/picture_sdn_top.log 2>&1 \
+	  || { tail -20 $(FIX)/picture_sdn_top.log; exit 1; }
+	test -s $@

@@ -5,14 +5,16 @@
 # finish stamps record, and nothing here starts a layout stage. The stage
 # stamps hold THREADS, though, so run the hand-off with the THREADS that built
 # the levels, or make lays them out again before it starts.
-# Release 1.5, the metal-only change of release 1.4, is the default, from its
-# levels in $(BUILD)/metal. HANDOFF_RELEASE=1.4 builds release 1.4's views
-# from $(BUILD)/spare, 1.3 the grade's from $(BUILD)/grade, and 1.2, 1.1 and
-# 1.0 the earlier releases', each into a folder of its own. Releases 1.3 to
-# 1.5 take the grade's constraints, and 1.0 to 1.2 release 1.0's, which both
-# ECOs keep. flow/grade.mk, flow/spare.mk and flow/metal.mk are read after
-# this file, so their folders and names are written out here.
-HANDOFF_RELEASE ?= 1.5
+# Release 1.6, the metal-only change of release 1.5's top, is the default,
+# from its levels in $(BUILD)/fix, where the partition is release 1.5's.
+# HANDOFF_RELEASE=1.5 builds release 1.5's views from $(BUILD)/metal, 1.4
+# release 1.4's from $(BUILD)/spare, 1.3 the grade's from $(BUILD)/grade, and
+# 1.2, 1.1 and 1.0 the earlier releases', each into a folder of its own.
+# Releases 1.3 to 1.6 take the grade's constraints, and 1.0 to 1.2 release
+# 1.0's, which both ECOs keep. flow/grade.mk, flow/spare.mk, flow/metal.mk
+# and flow/fix.mk are read after this file, so their folders and names are
+# written out here.
+HANDOFF_RELEASE ?= 1.6
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_LEVELS := $(BUILD)
 HANDOFF := $(BUILD)/handoff-1.0
@@ -45,12 +47,18 @@ HANDOFF_VARIANT := -spare
 HANDOFF_SDC_VARIANT := -1200
 else ifeq ($(HANDOFF_RELEASE),1.5)
 HANDOFF_LEVELS := $(BUILD)/metal
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff-1.5
 HANDOFF_FLAT_LOG := $(BUILD)/metal/own/flat_timing.log
 HANDOFF_VARIANT := -metal
 HANDOFF_SDC_VARIANT := -1200
+else ifeq ($(HANDOFF_RELEASE),1.6)
+HANDOFF_LEVELS := $(BUILD)/fix
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FLAT_LOG := $(BUILD)/fix/own/flat_timing.log
+HANDOFF_VARIANT := -fix
+HANDOFF_SDC_VARIANT := -1200
 else
-$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6, not $(HANDOFF_RELEASE))
 endif
 
 # constraints of a level and mode, and the partition's sign-off configuration,
