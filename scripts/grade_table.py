@@ -119,6 +119,7 @@ RELEASES = {
     "1.3": ("-1200", "grade/own", "grade", False),
     "1.4": ("-spare", "spare/own", "spare", True),
     "1.5": ("-metal", "metal/own", None, True),
+    "1.6": ("-fix", "fix/own", None, True),
 }
 
 
