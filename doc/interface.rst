@@ -573,7 +573,7 @@ Top registers (station 0)
    * - 0x00
      - ``ID``
      - r
-     - 0x5D4E10, 0x5D4E20 in release 1.5
+     - 0x5D4E10, 0x5D4E20 in releases 1.5 and 1.6
      - block identifier, ``[7:4]`` revision (see Identification)
    * - 0x01 to 0x04
      - ``STRENGTH0`` to ``STRENGTH3``
@@ -752,7 +752,7 @@ Bits ``[7:4]`` of both ``ID`` registers hold the revision of the design.
    * - register
      - release 1.0 (revision 0)
      - releases 1.1 to 1.4 (revision 1)
-     - release 1.5 (revision 2)
+     - releases 1.5 and 1.6 (revision 2)
    * - top ``ID``, station 0
      - 0x5D4E00
      - 0x5D4E10
@@ -765,7 +765,10 @@ Bits ``[7:4]`` of both ``ID`` registers hold the revision of the design.
 Release 1.2 keeps revision 1, because nothing that software can see changes
 (see Changes in release 1.2). Releases 1.3 and 1.4 keep revision 1 for the
 same reason. Release 1.5 reads revision 2, because broadcast writes behave
-differently (see Broadcast writes in release 1.5).
+differently (see Broadcast writes in release 1.5). Release 1.6 keeps revision
+2. It changes only the outcome of a crossing in a window that the hub cannot
+see or avoid, so the hub has nothing to do differently (see Changes in release
+1.6).
 
 From release 1.4 on, each revision bit is driven by one of two tie cells, a
 tie-high and a tie-low cell placed beside the ring station that reads them. A
@@ -1174,3 +1177,34 @@ are release 1.4's.
 The erratum of release 1.0 under Loading the profile and the floor is removed
 for writes to station 7. It remains for ``LOAD`` written to single stations,
 and after a main reset alone until the hub fetches the top's status again.
+
+Changes in release 1.6
+----------------------
+
+Release 1.6 is release 1.5 with the top changed in its metal and via layers
+only. The partition is release 1.5's. After a ring reset has withdrawn a
+commit whose values wait in the pending copy, the activation of those values
+at the next tile boundary no longer completes another crossing. Every port,
+register, reset value, latency in cycles, output, port budget, clock and
+``ID`` value is release 1.5's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing at station 0 after a ring reset withdrew a pending commit
+     - releases 1.0 to 1.5
+     - release 1.6
+   * - ``FETCH`` taken by the ``clk`` side one cycle after the withdrawn
+       commit's values become active
+     - answered with the previous capture, while ``[0]`` = 1 clears the sticky
+       bits that the ``FETCH`` captured
+     - answered with its own capture
+   * - ``COMMIT`` taken by the ``clk`` side in the cycle in which the withdrawn
+       commit's values become active, or one cycle after it
+     - ends at once, while its values still wait for the next tile boundary, so
+       a further ``COMMIT`` is accepted and can replace them
+     - ends at the tile boundary at which its values become active
+
+The window is one ``clk`` cycle for a ``FETCH`` and two for a ``COMMIT``, once
+for each withdrawn commit. The hub cannot see tile boundaries and cannot avoid
+it. Releases 1.0 to 1.5 keep this erratum.

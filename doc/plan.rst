@@ -1441,3 +1441,51 @@ The changed paths are ring-domain paths with a 5.0 ns period: the ring input
 ports through station 0's header logic (2.25 ns budget at the top, 3.95 ns in
 the partition) and the clear of ``FETCHED`` [1]. Power changes by a few
 gates on the ring clock, against goals of 28.0 and 116.3 mW.
+
+Release 1.6: station 0's crossing after a ring reset
+----------------------------------------------------
+
+Release 1.6 mends the top's configuration unit so that a commit withdrawn by a
+ring reset leaves no completion behind. It is a change of metal and via
+layers alone on release 1.5's routed top, with one spare cell. The partition,
+its layout and its views are release 1.5's, and the ``ID`` registers keep
+revision 2. It is built by ``flow/fix.mk`` into ``build/fix`` and signed off
+with ``signoff/sdn_plane-fix.toml``, which takes release 1.5's partition with
+release 1.6's sources and bench and freezes every layer, and
+``signoff/sdn_top-fix.toml``.
+
+The fault and the fix
+~~~~~~~~~~~~~~~~~~~~~
+
+The commit's done was the activation of the pending copy, one cycle late,
+whether or not a commit stood. A ring reset withdraws a commit that waits in
+the pending copy, and its activation then answered whatever crossing stood in
+that cycle. The crossing also registers its reply in that edge, so a
+``FETCH`` took the previous capture while its ``[0]`` cleared the bit just
+captured, and a ``COMMIT`` ended with its values still pending.
+
+The done now also takes ``commit_seen``, which is set while a taken commit
+request stands and falls one cycle after the request. A new request reaches
+the ``clk`` side at least eight ring cycles after a withdrawal, so the done
+answers only the commit that filled the pending copy. A commit taken while a
+withdrawn one waits replaces it in the pending copy, as before. The other
+crossings were read for the same fault: the top's fetch and the partition's
+commands are done one or two cycles after they are taken, while their request
+stands, so none can meet a later request. The RTL change is
+``eco/fix.patch``, applied after release 1.5's patches.
+
+Logic, wires and layers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The done's next state is an ``AND3x1`` whose input B comes from an inverter.
+A ``NOR2x1`` of spare group scale0, 6.4 um from the gate, takes that
+inverter's input and ``commit_seen``'s inverted output, and drives input B in
+place of the inverter (``eco/fix_edits.tcl``). The other 15 cells of scale0
+and 14 more top groups stay whole. Release 1.5's ECO stage routes the two
+branches and the new net on M2 and M3, with the same rules for held wires,
+cut pins and the splice. The ``[frozen]`` table of the top keeps the base
+layers, V3 and M4 to M9 of release 1.5's top.
+
+The changed path is a ``clk`` path inside the configuration unit with more
+than 500 ps of slack in the ECO stage's own timing, and power changes by one
+gate.
