@@ -6,10 +6,11 @@ RUN_COMMIT ?= HEAD
 
 # The reports read the levels of the release that HANDOFF_RELEASE chooses, as
 # the hand-off views do, and its sign-off runs, which carry the release's
-# variant (-eco, -power, -1200, -spare or -metal). The partition's chain lengths of
-# releases 1.1 and 1.2 come from release 1.1's chain list, because neither ECO
-# places the partition again and 1.2 adds no flop. Releases 1.3 and 1.4 place
-# both levels anew, and release 1.5 keeps release 1.4's placement.
+# variant (-eco, -power, -1200, -spare, -metal or -fix). The partition's chain
+# lengths of releases 1.1 and 1.2 come from release 1.1's chain list, because
+# neither ECO places the partition again and 1.2 adds no flop. Releases 1.3
+# and 1.4 place both levels anew, and releases 1.5 and 1.6 keep release 1.4's
+# placement.
 REPORT_VARIANT := $(HANDOFF_VARIANT)
 REPORT_LEVELS := $(HANDOFF_LEVELS)
 ifeq ($(HANDOFF_RELEASE),1.0)
@@ -22,7 +23,7 @@ REPORT_WORK := $(HANDOFF_LEVELS)
 REPORT_PLANE_LEF := $(HANDOFF_LEVELS)/sdn_plane/sdn_plane.lef
 REPORT_PLANE_CHAINS := $(HANDOFF_LEVELS)/sdn_plane/place.log
 REPORT_TOP_CHAINS := $(HANDOFF_LEVELS)/sdn_top/place.log
-else ifeq ($(HANDOFF_RELEASE),1.5)
+else ifneq ($(filter 1.5 1.6,$(HANDOFF_RELEASE)),)
 REPORT_WORK := $(HANDOFF_LEVELS)
 REPORT_PLANE_LEF := $(HANDOFF_LEVELS)/sdn_plane/sdn_plane.lef
 REPORT_PLANE_CHAINS := $(BUILD)/spare/sdn_plane/place.log
@@ -44,7 +45,7 @@ REPORT_TOP_SDC_PREFIX := constraints/sdn_top$(HANDOFF_SDC_VARIANT)
 SIGNOFF_RUNS = $(REPORT_PLANE_RUN) $(REPORT_TOP_RUN)
 WORST_PATHS ?= runs/worst-paths.txt
 WORST_BROKEN ?= $(REPORT_WORK)/broken/worst-paths
-WORST_PERIOD ?= $(if $(filter 1.3 1.4 1.5,$(HANDOFF_RELEASE)),757,826)
+WORST_PERIOD ?= $(if $(filter 1.3 1.4 1.5 1.6,$(HANDOFF_RELEASE)),757,826)
 
 .PHONY: worst-paths worst-paths-broken
 worst-paths:
