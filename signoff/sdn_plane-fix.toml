@@ -14,28 +14,9 @@ gds = "build/metal/sdn_plane/6_final.gds"
 figure = "power_mw"
 max = 28.0
 
-# Release 1.6 changes only the top, so the partition is release 1.5's layout
-# with every cell, connection and layer unchanged
-[frozen]
-start = "build/metal/sdn_plane/6_final.def"
-keep = ["netlist", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+# Release 1.6 changes only the top. The partition is release 1.5's layout
+# itself, which make release-1.5-check holds to its recorded content, so it
+# has no frozen table: sign-off refuses one whose start is the final layout.
 
 # The bench runs the workload at the design files' period, release 1.2's
 # 0.909 ns; the grade's power is measured with clk at its own 0.833 ns
