@@ -264,3 +264,19 @@ area is the design area that the layout tool reports.
      - not applicable (no global route; branches on M2 and M3 only)
      - 0 router markers, 0 DRC markers beyond the stock rules (188 of 936 windows)
      - 64,530
+   * - final-8 (make signoff from 9d58ef2, clean checkout, release 1.6; ``runs/final-8.rst``)
+     - ECO of the top; stopped at the partition's sign-off (frozen table whose start is the final layout)
+     - +27.4 top (router's own timing)
+     - 0
+     - +12.7 top
+     - not applicable (no global route; branches on M2 and M3 only)
+     - 0 router markers
+     - 64,530
+   * - final-9 top (make signoff from 67671fe, clean checkout, release 1.6: metal-only ECO on release 1.5's routed top; the router's own timing after the ECO stage; the partition is release 1.5's)
+     - ECO, SIGNOFF PASS
+     - +27.4 (sign-off +34.6)
+     - 0
+     - +12.7 (sign-off +8.7)
+     - not applicable (no global route; branches on M2 and M3 only)
+     - 0 router markers, 0 DRC markers beyond the stock rules (188 of 936 windows)
+     - 64,530

@@ -44,6 +44,21 @@ sdn_plane-eco,setup_slack_ns,0.028266
 sdn_plane-eco,synth_cells,34853
 sdn_plane-eco,timed_endpoints,24752
 sdn_plane-eco,wire_length_um,151052
+sdn_plane-fix,bench_cycles,63379
+sdn_plane-fix,bench_quads_per_kcycle,1000
+sdn_plane-fix,cell_area_um2,5367.15
+sdn_plane-fix,core_area_um2,15105.3
+sdn_plane-fix,die_area_um2,15641
+sdn_plane-fix,excepted_endpoints,380
+sdn_plane-fix,exceptions,12
+sdn_plane-fix,hold_slack_ns,0.011541
+sdn_plane-fix,max_delays_ns,0.833
+sdn_plane-fix,period_ns,0.833
+sdn_plane-fix,power_mw,26.6107
+sdn_plane-fix,setup_slack_ns,0.017032
+sdn_plane-fix,synth_cells,29946
+sdn_plane-fix,timed_endpoints,24766
+sdn_plane-fix,wire_length_um,148072
 sdn_plane-metal,bench_cycles,63379
 sdn_plane-metal,bench_quads_per_kcycle,1000
 sdn_plane-metal,cell_area_um2,5367.15
@@ -134,6 +149,21 @@ sdn_top-eco,setup_slack_ns,0.060128
 sdn_top-eco,synth_cells,10533
 sdn_top-eco,timed_endpoints,11869
 sdn_top-eco,wire_length_um,90044.3
+sdn_top-fix,bench_cycles,63379
+sdn_top-fix,bench_quads_per_kcycle,1000
+sdn_top-fix,cell_area_um2,1853.53
+sdn_top-fix,core_area_um2,91059.4
+sdn_top-fix,die_area_um2,92386.3
+sdn_top-fix,excepted_endpoints,340
+sdn_top-fix,exceptions,16
+sdn_top-fix,hold_slack_ns,0.008654
+sdn_top-fix,max_delays_ns,0.833
+sdn_top-fix,period_ns,0.833
+sdn_top-fix,power_mw,110.563
+sdn_top-fix,setup_slack_ns,0.034592
+sdn_top-fix,synth_cells,7957
+sdn_top-fix,timed_endpoints,11869
+sdn_top-fix,wire_length_um,92569.4
 sdn_top-metal,bench_cycles,63379
 sdn_top-metal,bench_quads_per_kcycle,1000
 sdn_top-metal,cell_area_um2,1853.53
