@@ -39,6 +39,10 @@ top's own scan chains have 706 um of
 wire (696), shift setup slack +6689.0 ps (+6717.0) and a transition of 107.2
 ps (78.2). Every other slack below moved by 1.2 ps or less.
 
+Release 1.6 changes no bus either. Its fix adds one gate and two branches on
+M2 and M3 inside the top's configuration unit, on nets that no bus below
+carries, and the figures were not generated again for it.
+
 How the buses run
 -----------------
 

@@ -10,23 +10,29 @@ registers and number formats are specified in the Orthosie-SDN interface
 document, and the bus latencies and routes in the Orthosie-SDN bus plan. These
 notes give what you need to place, supply, clock, time and test the block.
 
-The block comes in two speed grades. These notes describe release 1.5, the
-current release of the 1200 MHz grade (``clk`` at 833 ps): release 1.4 with
-the load-mode erratum removed for broadcast writes and revision 2 in both
-``ID`` registers, made in the metal and via layers alone on release 1.4's
-routed layouts (see Release 1.5: the metal-only fix). Release 1.4 is release
+The block comes in two speed grades. These notes describe release 1.6, the
+current release of the 1200 MHz grade (``clk`` at 833 ps): release 1.5 with
+the erratum of the crossing after a ring reset removed, made in the metal and
+via layers of the top alone on release 1.5's routed top (see Release 1.6: the
+crossing after a ring reset). Release 1.5 is release 1.4 with the load-mode
+erratum removed for broadcast writes and revision 2 in both ``ID`` registers,
+made in the metal and via layers alone on release 1.4's routed layouts (see
+Release 1.5: the metal-only fix). Release 1.4 is release
 1.3 with spare cells at both levels and the revision bits of both ``ID``
 registers driven by tie cells, so that such a fix can be made in metal alone
 (see Metal-only fixes on release 1.4). Release 1.3 is release 1.2's RTL
 built again from synthesis at both levels with the grade's own constraints.
 Release 1.2, the 1100 MHz grade, clocks each SRAM of a plane through a clock
 gate of its own, as an ECO on release 1.1's routed layouts; release 1.1 added
-a gain floor to each plane as an ECO on release 1.0's. The figures are those
-of run final-7, the closure run in which one ``make signoff`` call rebuilt
-releases 1.0 to 1.4 from a clean checkout of commit 5502302 and checked each
-against its recorded content, built release 1.5, and both 1.5 levels gave
-SIGNOFF PASS (run record "Closure run of release 1.5, the load-mode fix in
-metal only"). The tables marked as generated are written by ``make
+a gain floor to each plane as an ECO on release 1.0's. Release 1.6's sign-off
+figures are those of run final-9, the closure run in which one ``make
+signoff`` call rebuilt releases 1.0 to 1.5 from a clean checkout of commit
+67671fe and checked each against its recorded content, built release 1.6,
+and both 1.6 levels gave SIGNOFF PASS (run record "Closure run of release
+1.6, station 0's crossing after a ring reset"). Release 1.6 changes one gate
+and five nets of the top's configuration unit. The other figures of these
+notes, the generated tables included, are from final-7's build of release
+1.5 and were not generated again for release 1.6. The tables marked as generated are written by ``make
 integration-figures`` and ``make spare-table`` from the reports of the build
 folder, and every other figure names its source. The spare tables describe
 release 1.4's levels, which final-7 rebuilt equal to final-6's, and are
@@ -64,22 +70,22 @@ place. What release 1.4 changed from release 1.3 (final-5):
   ``clk`` chains and one ``ring_clk`` chain in each partition, 26,724 scan
   flip-flops in all, as before. Release 1.5 keeps them.
 
-``make handoff`` builds release 1.5's views. ``make HANDOFF_RELEASE=1.4
-handoff`` builds release 1.4's, and ``1.3``, ``1.2``, ``1.1`` and ``1.0``
-still build the earlier releases'.
+``make handoff`` builds release 1.6's views. ``make HANDOFF_RELEASE=1.5
+handoff`` builds release 1.5's, and ``1.4``, ``1.3``, ``1.2``, ``1.1`` and
+``1.0`` still build the earlier releases'.
 
 Hand-off views
 --------------
 
-``make handoff`` writes release 1.5's views into ``build/handoff/`` from the
-final databases of both levels in ``build/metal``, and ``make
-HANDOFF_RELEASE=1.4 handoff`` writes release 1.4's into
-``build/handoff-1.4/`` (``1.3`` into ``build/handoff-1.3/``). It depends only on the finish stamps of the two
+``make handoff`` writes release 1.6's views into ``build/handoff/`` from the
+final databases of both levels in ``build/fix``, where the partition is
+release 1.5's, and ``make HANDOFF_RELEASE=1.5 handoff`` writes release 1.5's
+into ``build/handoff-1.5/`` (``1.4`` into ``build/handoff-1.4/``). It depends only on the finish stamps of the two
 layouts, so it never starts a layout stage once they are up to date. It ends
 with ``make handoff-check``, which also reads the flat timing log of the
-release's own checks, so run ``make metal-flat-timing`` (``make
-spare-flat-timing`` for release 1.4, ``make grade-flat-timing`` for release
-1.3) first, with the ``THREADS`` that built
+release's own checks, so run ``make fix-flat-timing`` (``make
+metal-flat-timing`` for release 1.5, ``make spare-flat-timing`` for release
+1.4, ``make grade-flat-timing`` for release 1.3) first, with the ``THREADS`` that built
 the layouts.
 
 .. list-table::
@@ -1482,6 +1488,42 @@ What is left for the next fix
   (centres from the table of top groups above).
 - The revision cells stay: a later revision turns the bits of both ``ID``
   registers as under Turning a revision bit.
+
+Release 1.6: the crossing after a ring reset
+--------------------------------------------
+
+Release 1.6 changes only the top, in its metal and via layers M1 to M3, on
+release 1.5's routed top. The partition is release 1.5's, with its layout,
+GDS, abstract and timing views, and so is everything that you place against.
+Both ``ID`` registers keep revision 2.
+
+What changes for the control hub: nothing that it does. After a ring reset
+that withdrew a commit waiting in the pending copy, a ``FETCH`` or ``COMMIT``
+at station 0 ends as its own crossing does, where releases 1.0 to 1.5 could
+end it early in a window of one or two ``clk`` cycles (Orthosie-SDN
+interface, Changes in release 1.6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers that change from release 1.5
+     - layers as in release 1.5
+   * - ``sdn_plane``
+     - none
+     - every layer
+   * - ``sdn_top``
+     - M1 to M3 with V1 and V2 may change; the new wires lie on M2 and M3
+     - every base layer, V3 and M4 to M9 with their vias, the pins and the
+       outline
+
+The spare cell in use is ``nor2_0`` of the top's group scale0, which gives
+the done's AND gate ``commit_seen``. From ``make fix-spare-check`` in
+final-8: in the top, groups ring0 (8 of 16 cells left) and scale0 (15 of 16
+left) are in use and 14 groups are whole; the partition is release 1.5's,
+with g14 in use and 34 groups whole. A further fix of the top's
+configuration unit can take its gates from group config0 or from what
+scale0 keeps.
 
 Known limits
 ------------

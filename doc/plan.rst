@@ -1451,8 +1451,10 @@ layers alone on release 1.5's routed top, with one spare cell. The partition,
 its layout and its views are release 1.5's, and the ``ID`` registers keep
 revision 2. It is built by ``flow/fix.mk`` into ``build/fix`` and signed off
 with ``signoff/sdn_plane-fix.toml``, which takes release 1.5's partition with
-release 1.6's sources and bench and freezes every layer, and
-``signoff/sdn_top-fix.toml``.
+release 1.6's sources and bench, and ``signoff/sdn_top-fix.toml``. The
+partition's layout is release 1.5's file itself, which ``make
+release-1.5-check`` holds to its recorded content, so its configuration has no
+frozen table.
 
 The fault and the fix
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,12 +1,84 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 of Orthosie-SDN is tagged ``v1.6``. It is the current release of
+the 1200 MHz grade: release 1.5 with the erratum of the crossing after a ring
+reset removed, made in the metal and via layers M1 to M3 alone on release
+1.5's routed top with one spare cell. The partition is release 1.5's, layout
+and views included. No cell is added, removed, moved or resized and the fill
+stays. Ports, registers, ``ID`` values (revision 2), reset values, latency,
+outlines, pins, placements, power grid, ``clk`` at 833 ps and every limit and
+margin are release 1.5's.
+
+What changes for the control hub: after a ring reset that withdrew a commit
+whose values wait in the pending copy, a ``FETCH`` or ``COMMIT`` at station 0
+ends only as its own crossing does. In releases 1.0 to 1.5 the activation of
+the withdrawn commit could end it early (Erratum of releases 1.0 to 1.5: the
+crossing after a ring reset). Nothing else changes for the hub, and since the
+hub cannot see or avoid the window, it needs no change either. Software
+cannot tell release 1.6 from release 1.5 by ``ID``.
+
+Sign-off verdicts of the closure run final-9 (one ``make signoff`` call from a
+clean checkout of commit 67671fe):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - final-9
+   * - ``sdn_plane-fix``
+     - SIGNOFF PASS sdn_plane-fix: 28 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults, record
+   * - ``sdn_top-fix``
+     - SIGNOFF PASS sdn_top-fix: 30 passed; not applicable: antenna, rebuilt,
+       faults, record (levels passed on the partition's run above)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (final-7)
+     - release 1.6 (final-9)
+   * - cells added, removed, resized, moved at the top (frozen check)
+     - 0, 0, 0, 0 against release 1.4
+     - 0, 0, 0, 0 against release 1.5
+   * - nets rerouted at the top
+     - 23 against release 1.4
+     - 5 against release 1.5
+   * - partition setup and hold slack
+     - +17.0 ps, +11.5 ps
+     - +17.0 ps, +11.5 ps (margins 10 and 8 ps)
+   * - top setup and hold slack
+     - +34.6 ps, +8.7 ps
+     - +34.6 ps, +8.7 ps
+   * - power on the workload, partition and block
+     - 26.61 mW, 110.56 mW
+     - 26.61 mW, 110.56 mW (goals 28.0 and 116.3 mW)
+   * - spare groups in use at the top
+     - ring0 (8 cells), 15 groups whole
+     - ring0 (8 cells) and scale0 (1 cell), 14 groups whole
+
+The release runs on final-9's build (``--release``, each with its own output
+folder) gave SIGNOFF PASS sdn_plane-fix, 29 passed, and SIGNOFF PASS
+sdn_top-fix, 31 passed (``runs/release-1.6-signoff.txt``). The figures are
+from ``runs/final-9.rst``.
+
+Open as in release 1.5: four surviving mutants (3 and 7 in the partition, 15
+and 93 in the top), compare points of the rtl checks on random cycles, DRC on
+sampled windows, and typical-only SRAM views. One hand mutant of the mend,
+``commit_seen`` as a one-cycle pulse, is not caught by the bench, which does
+not check how soon a commit's crossing ends once its values are active
+(``runs/bench-1.6.rst``). The load-mode erratum remains for ``LOAD`` written
+to single stations and after a main reset alone.
+
 Release 1.5
 -----------
 
-Release 1.5 of Orthosie-SDN is tagged ``v1.5``. It is the current release of
-the 1200 MHz grade: release 1.4 with the load-mode erratum of release 1.0
-removed for broadcast writes, made in the metal and via layers alone on
+Release 1.5 of Orthosie-SDN is tagged ``v1.5``. It is release 1.4 with the
+load-mode erratum of release 1.0 removed for broadcast writes, made in the metal and via layers alone on
 release 1.4's routed layouts. Both ``ID`` registers read revision 2 (top
 0x5D4E20, partition 0x5D5020 + ``part_id``). No cell is added, removed, moved
 or resized at either level and the fill stays, so the base layers are release
@@ -96,6 +168,8 @@ release 1.4: four surviving mutants (3 and 7 in the partition, 15 and 93 in
 the top, release 1.4's), compare points of the rtl checks on random cycles,
 DRC on sampled windows, and typical-only SRAM views. The erratum below
 remains for ``LOAD`` written to single stations and after a main reset alone.
+Release 1.5 keeps the erratum of the crossing after a ring reset (Erratum of
+releases 1.0 to 1.5: the crossing after a ring reset).
 
 Release 1.4
 -----------
@@ -706,8 +780,8 @@ A ``LOAD`` broadcast sent while the input flows reaches the partitions one ring
 cycle apart, nw first and ne 15 ns later. If a tile boundary falls inside that
 spread, the early partitions hold their input before the tile while the late
 ones have started it. The top then stops for lack of credits, and the late
-partitions wait inside the tile for samples that no longer come, so they do not
-enter load mode until ``LOAD`` = 0 is sent. A broadcast ``PROFILE`` write in
+partitions wait inside the tile for samples that no longer come, and they never
+enter load mode, because ``LOAD`` = 0 cancels their request. A broadcast ``PROFILE`` write in
 that time is applied in some planes and refused in the others, which set their
 sticky refused bit. No sample is lost, and streaming resumes after ``LOAD`` = 0.
 
@@ -719,3 +793,25 @@ still has the outcome above, since the fix covers station 7 only. After a main
 reset alone, ``CONTROL`` and ``FETCHED`` keep their values while the input
 restarts, so a broadcast can still pass until the hub writes ``FETCH`` at
 station 0 and reads ``FETCHED`` back.
+
+Erratum of releases 1.0 to 1.5: the crossing after a ring reset
+---------------------------------------------------------------
+
+A ring reset withdraws a crossing request that the ``clk`` side has not
+taken, while a commit already in the pending copy still becomes active at the
+next tile boundary. In releases 1.0 to 1.5 that activation also completes
+whatever crossing of station 0 stands one cycle later:
+
+- A ``FETCH`` that the ``clk`` side takes one cycle after the activation
+  comes back with the previous capture in ``FETCHED``, while its ``[0]`` = 1
+  clears the sticky bits that it captured. A marker error can then be cleared
+  without ever being reported.
+- A ``COMMIT`` that the ``clk`` side takes in the cycle of the activation or
+  one cycle after it ends its crossing at once, while its values still wait
+  for the next tile boundary. A further ``COMMIT`` is then accepted and can
+  replace them before any tile uses them.
+
+The window is one ``clk`` cycle for a ``FETCH`` and two for a ``COMMIT``, once
+for each withdrawn commit. The hub cannot see tile boundaries, so it cannot
+avoid the window. Release 1.6 removes the erratum (Orthosie-SDN interface,
+Changes in release 1.6).
